@@ -1,0 +1,384 @@
+Hackberry-ACQ interface
+=======================
+
+This document gives what is seen at the ports of ``hackberry_acq`` and of the
+correlator partition ``acq_corr``: the link words, the packets, the registers
+and the results, and what happens where two requests meet on one resource.
+The signal processing behind the results is described in the specification
+(`Hackberry-ACQ specification`, sections Signal processing and Dwells).
+
+Clock, reset and slots
+----------------------
+
+Everything runs on ``clk`` (137.5 MHz). ``rst_n`` is asserted asynchronously
+and released through a two-stage synchronizer, so the engine leaves reset on
+the second rising edge after ``rst_n`` rises. In test mode (``test_mode`` high)
+the raw port drives the reset.
+
+A free-running two-bit slot counter starts at 0 in the first cycle after reset
+and counts every cycle. Cycle 0 of each four-cycle slot is the only cycle in
+which the ingress accepts a word, so the engine takes at most one word every
+four cycles (34.375 Mwords/s). A source that offers a word in every cycle has
+one accepted exactly every four cycles.
+
+While the reset is asserted ``in_ready`` and ``out_valid`` are low.
+
+Top-level ports
+---------------
+
+======================  =====  =====  ==============  ================================================
+port                    dir    width  edge            use
+======================  =====  =====  ==============  ================================================
+clk                     in     1      north, middle   core clock, 25 MHz in scan shift
+rst_n                   in     1      north, middle   reset, active low
+in_valid                in     1      north, middle   ingress word offered
+in_ready                out    1      north, middle   ingress word accepted when both are high
+in_type                 in     2      north, middle   ingress word type
+in_data                 in     16     north, middle   ingress word
+out_valid               out    1      south, middle   egress word offered
+out_ready               in     1      south, middle   egress word taken when both are high
+out_type                out    2      south, middle   egress word type
+out_data                out    16     south, middle   egress word
+scan_en                 in     1      west            scan shift enable
+test_mode               in     1      west            test mode (reset and clock gate bypass)
+scan_in                 in     4      west            scan chain inputs
+scan_out                out    4      east            scan chain outputs
+======================  =====  =====  ==============  ================================================
+
+Both links use valid/ready. A word transfers on a rising edge where valid and
+ready are both high. ``out_valid``, ``out_type`` and ``out_data`` hold steady
+from the cycle ``out_valid`` rises until the word is taken. ``in_ready`` does
+not depend on ``in_valid`` in the same cycle.
+
+Ingress words
+-------------
+
+=======  ====================  ==============================================
+in_type  name                  in_data
+=======  ====================  ==============================================
+0        sample                I in bits 15:8, Q in bits 7:0, two's complement
+1        configuration header  see `Configuration packets`_
+2        configuration data    16 bits of a register write
+3        end of dwell          ignored, should be 0
+=======  ====================  ==============================================
+
+Egress words
+------------
+
+========  ==============  ==============================================
+out_type  name            use
+========  ==============  ==============================================
+0         read data       low half of a register read
+1         result          words 0 to 6 of a result packet
+2         end of packet   last word of a read reply or a result packet
+3         status          sent alone, first word after every reset
+========  ==============  ==============================================
+
+The status word carries 0xAC01 (engine 0xAC, packet format 1). It leaves
+before any other word after a reset, so the receiver can find the next packet
+boundary even when the reset cut a packet in half.
+
+Configuration packets
+---------------------
+
+A packet starts with a header word:
+
+=====  ==========  ================================================
+bits   field       meaning
+=====  ==========  ================================================
+15     read        1 for a read, 0 for a write
+14:10  reserved    must be 0
+9:0    address     word address, see `Address map`_
+=====  ==========  ================================================
+
+A write packet is the header followed by two data words, the low half of the
+32-bit value first. The write takes effect when the second data word is
+decoded. A read packet is the header alone. Its reply is two egress words: a
+read data word with bits 15:0 and an end-of-packet word with bits 31:16.
+
+The decoder discards configuration words that it cannot place and counts each
+one in ``BAD_WORDS``. After a discarded word it drops configuration data words
+until the next header. The following words are discarded:
+
+* a data word with no header before it, including the data words of a packet
+  cut by a reset;
+* a header with a reserved bit set or an address outside the map, and the
+  data words after it;
+* a header that names a read-only register in a write, and its data words;
+* a third data word after a write packet.
+
+A header that arrives while a write packet still waits for a data word ends
+the old packet without a write; the old header is counted as one bad word and
+the new header starts its own packet. Samples and end-of-dwell words may come
+between the words of a packet and do not disturb it.
+
+Address map
+-----------
+
+All registers are 32 bits. Bits not named read 0 and are ignored on write.
+
+=======  ================  ====  ============================================================
+address  name              mode  fields
+=======  ================  ====  ============================================================
+0x000    ID                RO    0x41430001
+0x001    CTRL              RW    0: run, 1: loop, 2: refine
+0x002    STATUS            RO    0: armed, 1: open, 2: readout, 3: refine busy,
+                                 15:8: entry, 19:16: depth, 20: bank of the next dwell
+0x003    SCHED_LEN         RW    7:0: schedule entries used, 0 to 128
+0x004    REFINE_DEPTH      RW    3:0: most refinement dwells after a scheduled one
+0x005    REFINE_TOL        RW    23:0: frequency tolerance of the alias tests
+0x006    THRESHOLD         RW    31:0: least winner energy that is accepted
+0x007    CAND_COUNT        RW    7:0: candidates in the list, 0 to 128
+0x008    SAMPLE_COUNT      RO    31:0: samples accepted since reset, wrapping
+0x010    IDLE_DROPS        CNT   samples accepted with no dwell open
+0x011    TAIL_DROPS        CNT   samples of an open dwell after its last metric
+0x012    SHORT_DWELLS      CNT   dwells ended by a marker before their last metric
+0x013    STRAY_MARKERS     CNT   end-of-dwell words with no dwell open
+0x014    RESULT_DROPS      CNT   result packets dropped at a busy egress
+0x015    BAD_WORDS         CNT   configuration words discarded
+0x016    DWELLS_DONE       CNT   dwells completed (scheduled and refinement)
+0x017    BAD_ENTRIES       CNT   schedule entries skipped as invalid
+0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15) in the last readout
+0x030+j  HYP_BIN[j]        RO    6:0: offset k of that bin
+0x100+i  SCHEDULE[i]       RW    word i of the schedule memory, 0 to 255
+0x200+i  CANDIDATE[i]      RW    word i of the candidate memory, 0 to 255
+=======  ================  ====  ============================================================
+
+Every other address is outside the map. Registers marked CNT are 16-bit
+counters in bits 15:0 that stop at 0xFFFF. A write of any value to a counter
+clears it. A counter that is written and incremented in the same cycle reads 0
+afterwards.
+
+All registers reset to 0 (CTRL stopped, SCHED_LEN 0, CAND_COUNT 0, counters 0,
+HYP_ENERGY and HYP_BIN 0). The schedule and candidate memories keep their
+contents through a reset, and their contents after power-up are unknown.
+
+Schedule
+--------
+
+Entry e (0 to 127) of the hypothesis schedule takes schedule words 2e and
+2e+1:
+
+=========  =======  =================================================
+word       bits     field
+=========  =======  =================================================
+2e         31       rail: 0 takes I, 1 takes Q as the sample x
+2e         30:24    L, samples per symbol, 8 to 120
+2e         23:0     base: frequency word of hypothesis 0
+2e+1       31:28    shift: metric LSBs dropped, 0 to 15
+2e+1       27:16    symbols: whole symbols accumulated, 1 to 4095
+2e+1       15:0     step: frequency spacing of the hypotheses
+=========  =======  =================================================
+
+Hypothesis j (0 to 15) tests the frequency word base + j x step, modulo
+2^24. It runs in partition j / 4 (``u_corr0`` to ``u_corr3``), lane j mod 4.
+An entry with L outside 8 to 120, or with symbols 0, is skipped and counted in
+``BAD_ENTRIES``.
+
+Writing CTRL with run set while run is clear starts the schedule at entry 0.
+After the last entry (SCHED_LEN - 1) the sequencer starts again at entry 0 if
+loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once.
+Clearing run stops the arming of new dwells. An armed dwell that has not
+opened is disarmed, and an open dwell runs on to its marker and gives its
+result.
+
+Dwells
+------
+
+A dwell opens at the first sample accepted after the sequencer has armed it.
+That sample is n = 0, and its ``SAMPLE_COUNT`` value before the increment is
+the dwell's start count. Metrics are taken for 2L <= n < (2 + symbols)L.
+The end-of-dwell word then closes the dwell:
+
+* if it arrives after the last metric's sample, the dwell is complete. Its
+  grid bank is read out, its winner goes to the refinement, and a result
+  packet follows. ``DWELLS_DONE`` counts it. Samples after the last metric
+  and before the marker are dropped and counted in ``TAIL_DROPS``;
+* if it arrives earlier, the dwell is short. It gives no result and starts no
+  readout, ``SHORT_DWELLS`` counts it, and the same dwell (entry, depth and
+  lanes) is armed again on the same bank.
+
+An end-of-dwell word with no open dwell (the engine stopped, or a dwell armed
+but not yet opened) is counted in ``STRAY_MARKERS`` and changes nothing else.
+A sample with no open dwell is dropped and counted in ``IDLE_DROPS``.
+
+Grid banks alternate between complete dwells, starting with bank 0 after each
+reset. The sequencer arms a dwell only when the bank that it will write has
+been read out, so no bank is overwritten before its result is formed. Readouts
+run one at a time in the order of the dwells.
+
+Arming time
+~~~~~~~~~~~
+
+When refinement is off, the sequencer loads the next dwell's lanes while the
+current one is open. If the bank of the next dwell is free when the marker
+arrives, the next dwell is armed within the marker's slot, so the first sample
+accepted after the marker is its n = 0. Otherwise the dwell is armed within 8
+cycles of the bank's readout ending.
+
+A readout starts between 16 and 24 cycles after the marker is accepted, or
+within 8 cycles of the end of the readout before it, and takes exactly 4L
+cycles of that bank's L. The result packet is offered to the egress at most
+2 x CAND_COUNT + 40 cycles after the readout ends. When refinement is on,
+the next dwell is armed at most 64 cycles after the result packet is offered,
+and samples until then are dropped.
+
+Samples accepted between a close and the next arming are dropped and counted
+in ``IDLE_DROPS``; the ingress never stalls them. The start count in each
+result tells the receiver where the dwell began.
+
+Results
+-------
+
+When a complete dwell's bank has been read out, the peak search takes the
+bin with the largest energy over all 16 hypotheses and L offsets. Ties go to
+the lowest hypothesis, then to the lowest offset. The best energy and its
+offset for each hypothesis are kept in ``HYP_ENERGY`` and ``HYP_BIN``.
+
+The refinement controller then tests the winner (frequency f, L, energy E)
+against each candidate c < CAND_COUNT in the list (fc, Lc, Ec), leaving out
+the candidate that the current refinement chain owns:
+
+* third harmonic: \|f - 3fc\| <= REFINE_TOL or \|3f - fc\| <= REFINE_TOL,
+  with L = Lc and Ec > E;
+* half-rate alias: \|f - fc\| <= REFINE_TOL and L = 2Lc.
+
+Frequencies here are unsigned integers, without wrap. A winner with energy
+below THRESHOLD, or that matches either test, is rejected. An accepted
+winner of a scheduled dwell is written to the candidate list at CAND_COUNT,
+which then counts up, and that entry belongs to the refinement chain that
+follows. An accepted winner of a refinement dwell overwrites its chain's
+entry. With CAND_COUNT at 128 a scheduled winner is not written and the full
+flag is set. Candidate c takes candidate words 2c and 2c+1:
+
+=========  =======  =================================================
+word       bits     field
+=========  =======  =================================================
+2c         30:24    L
+2c         23:0     frequency word
+2c+1       31:0     energy
+=========  =======  =================================================
+
+If refine is set and the winner was accepted, and depth < REFINE_DEPTH and
+step / 4 (rounded down) is not zero, the next dwell refines it: same entry,
+rail, L, shift and symbols, depth + 1, step' = step / 4 and base' = f - 8
+step' modulo 2^24, so that the winner sits at hypothesis 8. Otherwise the
+schedule goes on with the next entry.
+
+A result packet has eight words, each with 16 bits of data:
+
+=====  ==============  ==============================================================
+word   out_type        data
+=====  ==============  ==============================================================
+0      result          15:8 entry, 7:4 depth, 3:0 flags
+1      result          15:12 hypothesis, 6:0 offset k of the winner
+2      result          frequency word bits 15:0
+3      result          14:8 L, 7:0 frequency word bits 23:16
+4      result          energy bits 15:0
+5      result          energy bits 31:16
+6      result          start count bits 15:0
+7      end of packet   start count bits 31:16
+=====  ==============  ==============================================================
+
+Flags: bit 0 third harmonic, bit 1 half-rate alias, bit 2 below threshold, bit
+3 list full. A winner with no flag set was accepted and written to the list.
+
+The winner's offset k marks the symbol boundary: the samples with start count
++ n, where n mod L = k, are the last samples of symbols. The count wraps at
+2^32, like ``SAMPLE_COUNT``, and counts from the first sample accepted after
+the reset.
+
+Egress order
+------------
+
+The egress holds one read reply and one result packet. Packets never
+interleave. At a packet boundary a waiting read reply goes first.
+
+* A result packet that is formed while another result packet has not been
+  fully sent is dropped whole and counted in ``RESULT_DROPS``. The search
+  goes on.
+* A read header that is decoded while a read reply still waits is held, and
+  the ingress stalls (``in_ready`` low) until the waiting reply has left. This
+  is the only stall beyond the slot rate.
+
+Requests that meet
+------------------
+
+=========================================================  =====================================================================
+case                                                       outcome
+=========================================================  =====================================================================
+write to CTRL, SCHED_LEN or the schedule while a dwell     the sequencer reads an entry when it loads that dwell; a write decoded
+runs                                                       before the load is used, a later one from the next load on
+write to CAND_COUNT in the cycle a winner is appended      the written value stands
+write to the candidate memory during a refinement scan     the order is free: the scan may see the old or the new word
+host access to a top memory in a cycle the engine uses it  the host goes first, the engine waits a cycle
+read of HYP_ENERGY or HYP_BIN during a readout             the order is free: each register gives the old or the new value
+read of a counter in the cycle it counts                   the value before the increment
+write to a counter in the cycle it counts                  the counter reads 0 afterwards
+end-of-dwell word with no open dwell                       counted in STRAY_MARKERS, no bank changes
+readout of one bank while the next dwell writes the other  both run; each grid memory gives its spare cycles to the readout
+result formed while a result is still being sent           dropped and counted in RESULT_DROPS
+second read while a reply waits                            ingress stalls until the reply leaves
+reset in the middle of a packet or dwell                   everything is abandoned; the egress starts again with a status word
+=========================================================  =====================================================================
+
+Reset in mid-traffic
+--------------------
+
+A reset abandons the open dwell, the readout, the refinement, the packet being
+decoded and the packet being sent. After the reset the ingress takes words as
+in normal operation from its first slot: in_ready rises in the first slot
+cycle 0 after the synchronizer releases the reset. The first egress word is
+the status word. Configuration data words that follow the reset are discarded
+until a header arrives.
+
+Partition ports
+---------------
+
+The top drives each partition through its own copy of the broadcast bus. All
+copies carry the same words in the same cycle, except the lane frequencies,
+which are those of the partition's own hypotheses.
+
+======================  =====  =====  ==============================================
+port                    dir    width  use
+======================  =====  =====  ==============================================
+clk                     in     1      clock, a sink of the top's tree
+rst_n                   in     1      the top's synchronized reset
+scan_en                 in     1      scan shift enable
+test_mode               in     1      test mode
+bc_valid                in     1      broadcast word valid
+bc_cmd                  in     2      0 sample, 1 register write, 2 dwell open, 3 dwell close
+bc_addr                 in     3      register of a write
+bc_data                 in     26     payload
+ro_start                in     1      stream the oldest complete bank not yet read
+ro_valid                out    1      readout word valid
+ro_data                 out    32     bin energy
+ro_last                 out    1      last word of the readout
+scan_in                 in     4      scan chain inputs
+scan_out                out    4      scan chain outputs
+======================  =====  =====  ==============================================
+
+Every input is captured in a flip-flop at its pin and every output comes from
+one.
+
+=======  ========  ============================================================
+bc_cmd   name      bc_addr and bc_data
+=======  ========  ============================================================
+0        sample    data 25:18 x, 17:10 n mod 256, 9:3 k, 2 bank, 1 metric valid,
+                   0 first metric of the bin
+1        write     address 0 to 3: lane frequency word in data 23:0;
+                   address 4: data 10:7 shift, 6:0 L
+2        open      the shadow registers take effect, phases and running sums
+                   start from zero
+3        close     data 0: 1 for a complete dwell, 0 for a short one
+=======  ========  ============================================================
+
+The top sends samples only in slot cycle 0 and the partition's own slot
+counter runs in step with the top's. A write lands in a shadow register,
+which the next open copies into the lanes. The open's values travel with each
+sample through the partition pipeline, so a sample of the previous dwell still
+in the pipeline keeps its own L, shift and bank. A complete close queues its
+bank for readout, and the partition streams it after ``ro_start`` once the
+bank's last grid write has landed. A readout gives 4L words, one a cycle, in
+the order k = 0 to L - 1 and, within each k, lanes 0 to 3. A sample reaches
+the grid write at most 13 cycles after it is captured at the partition's pins.
