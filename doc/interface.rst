@@ -40,7 +40,7 @@ out_ready               in     1      south, middle   egress word taken when bot
 out_type                out    2      south, middle   egress word type
 out_data                out    16     south, middle   egress word
 scan_en                 in     1      west            scan shift enable
-test_mode               in     1      west            test mode (reset and clock gate bypass)
+test_mode               in     1      west            test mode (the raw reset port drives the reset)
 scan_in                 in     4      west            scan chain inputs
 scan_out                out    4      east            scan chain outputs
 ======================  =====  =====  ==============  ================================================
@@ -358,8 +358,8 @@ scan_in                 in     4      scan chain inputs
 scan_out                out    4      scan chain outputs
 ======================  =====  =====  ==============================================
 
-Every input is captured in a flip-flop at its pin and every output comes from
-one.
+Every bus input (``bc_`` and ``ro_start``) is captured in a flip-flop at its
+pin and every output comes from one.
 
 =======  ========  ============================================================
 bc_cmd   name      bc_addr and bc_data

@@ -1,0 +1,168 @@
+Hackberry-ACQ design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each looked for one kind
+of failure (ordinary operation, limits and errors and mode changes, budgets).
+They worked concrete cases through the plan step by step, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+The plan was fixed for every finding, and the fixes are part of the
+`Hackberry-ACQ specification`. A second review of the fixed plan, done the same
+way, found one more fault (item 9), which the interface and the specification
+now settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - 1
+     - A dwell that ends mid-symbol gives the bins k < j one metric more than
+       the others. With L = 8 and 25 samples, bin 0 gets n = 16 and 24 and the
+       true bin 1 only n = 17, so at low SNR the peak lands one sample off.
+     - high
+     - A dwell takes exactly ``symbols`` whole symbols (2L ≤ n < (2 +
+       symbols)L). Samples after the last metric and before the marker are
+       dropped and counted, and an earlier marker makes the dwell short.
+     - dwell_edges: markers one sample after the last metric and mid-symbol
+       after it, and a short dwell, at L = 8 and 120, with every bin checked
+       against the model
+   * - 2
+     - The next dwell's L, shift and bank reach the last two or three samples
+       of the previous dwell still in the partition pipeline. With A at
+       shift 0 and B at shift 15, A's last metric shrinks 32,768 times and
+       lands in B's bank. A readout started at the close reads a bin before
+       its last write.
+     - high
+     - Each broadcast sample carries k, its bank and the metric flags. Dwell
+       parameters are latched at the open and travel with the bank tag. A
+       bank is streamed only after its last grid write, 13 cycles after the
+       close reaches the partition, with its own latched L.
+     - back_to_back: dwells at L = 8, 120 and 8 and shift 0, 15 and 0, the
+       marker right after the last sample and the next sample four cycles
+       later, bit-exact against the model
+   * - 3
+     - The 480-cycle readout of an L = 120 dwell outlasts the following
+       minimum L = 8 dwells (96 cycles each). The dwell after next overwrites
+       a bank before it is read, and two results are lost without notice. A
+       stray marker can also swap banks during a readout.
+     - high
+     - A dwell is armed only when the bank that it will write has been read
+       out. Readouts run one at a time in order, samples in the gap are
+       dropped and counted, and a marker with no open dwell changes no bank.
+     - readout_order: one L = 120 dwell, four minimum L = 8 dwells and a
+       stray marker, with each result and IDLE_DROPS checked. stray: stray
+       markers and idle drops.
+   * - 4
+     - A reset in the middle of a packet leaves the upstream's remaining
+       configuration words, which the decoder takes as a header, so every
+       later packet is misaligned. A result packet cut by the reset merges
+       with the next one at the receiver.
+     - high
+     - Configuration header and data words have their own type codes. After
+       a reset, or after a word it can't place, the decoder discards data
+       words until a header. After a reset the egress sends a status word
+       first.
+     - reset_mid: reset in a configuration packet, in a result packet and in
+       a dwell, each with an access in the first cycle after the reset. config:
+       reserved and unplaceable words.
+   * - 5
+     - With the egress held off for 10,000 cycles while L = 8 dwells close
+       every 100 cycles, about 100 results have no defined fate, and a
+       register read waiting behind them stalls the ingress for about 2,490
+       sample slots.
+     - medium
+     - One entry holds read data, which goes ahead of results at packet
+       boundaries. A result that finds the egress busy is dropped whole and
+       counted. Only a second read behind waiting read data stalls the
+       ingress, and `Hackberry-ACQ interface` states it.
+     - egress_hold: out_ready low for 10,000 cycles during short dwells and
+       register reads, with order, RESULT_DROPS and ingress stalls checked.
+       config: the read stall.
+   * - 6
+     - An early tap of 0.3 ns for memory clocks, inside a 0.6 ns skew window
+       counted over flip-flops and memory clock pins, leaves about 0.3 ns for
+       a tree whose far partition is about 3.5 mm from the port and whose
+       gated branches alone spread about 0.27 ns.
+     - high
+     - Memory clock pins are balanced with the flip-flops. Memory input hold
+       is met with delay cells (about 3% of cell area), and the read path
+       keeps about 1.2 ns of slack. Strong-buffer trunks hold insertion near
+       3 ns, and skew is shared as 0.3 ns in the partition, 0.15 ns between
+       levels and 0.15 ns of margin.
+     - clock report script on the first clock tree of each level and flat
+       (insertion and skew per instance and per memory), hold-buffer area
+       script per level, flat timing at the slow and fast corners
+   * - 7
+     - The partition outline of 1,060 by 1,130 um gave exactly 52.0% for the
+       synthesized cells, so scan, the clock tree, hold cells and repair
+       (15 to 20% growth) push the routed figure to 54 to 56%.
+     - medium
+     - The outline is sized on the routed area, about 1,103 by 1,173 um, and
+       the die becomes about 5,050 by 1,263 um with the same column and
+       channels.
+     - utilization check in CI (floorplan check) on the placed partition and
+       at every full run. The outline joins the limits at RTL freeze, from
+       the measured areas.
+   * - 8
+     - Clock gates on the ingress and egress register banks put port-path
+       registers about 0.45 ns ahead of the mean clock arrival, outside the
+       port-skew limit of 300 ps.
+     - medium
+     - Registers on port paths are not gated at either level. They hold their
+       value with a mux on D.
+     - sign-off clocks check (port skew) at both levels in every full run,
+       and the floorplan check in CI, which fails when a port register is
+       gated
+   * - 9
+     - A reported timing offset can't be tied to any sample of the stream.
+       Bin k counts from n = 0, the first sample after the sequencer arms,
+       and no port shows that moment.
+     - high
+     - The ingress counts every accepted sample (SAMPLE_COUNT, 32 bits,
+       wrapping from the first sample after reset). The count of each dwell's
+       n = 0 sample is its start count, sent in words 6 and 7 of the result
+       packet, and the winner's offset k places the symbol boundary at
+       start + n with n mod L = k.
+     - every bench run checks the start count in every result packet.
+       back_to_back and readout_order check it where the arming delay varies.
+
+.. list-table:: Checked and found sound
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - covered by
+   * - format table: \|Y\| ≤ 15,360, \|D\| ≤ 30,720, M < 2^31, no carry out
+       of rounding
+     - rounding, which also covers bin saturation
+   * - slot schedules of both memories in single-port memories, the same bin
+       touched at most once in 32 cycles
+     - workload, and the latency assertions in the RTL
+   * - readout bandwidth
+     - readout_order
+   * - latency of 12 to 13 cycles to the grid, equal in all instances
+     - latency assertions in the RTL, back_to_back
+   * - memory clock-to-output of 5.04 to 5.46 ns
+     - flat timing at the slow and fast corners
+   * - north channel tracks (about 165 signals at the worst cut against 333
+       tracks) and pin counts on every edge
+     - floorplan check in CI
+   * - setup on the 1.45 mm boundary wires, hold and hold-buffer area at the
+       partition boundary
+     - flat timing, hold-buffer area script
+   * - IR split of 2.0% and 1.0%, grid layer directions
+     - sign-off IR check at each level
+   * - scan shift at 40 ns with lockup latches
+     - scan shift simulation through every chain
+   * - port budgets of 2.9 and 3.3 ns on registered ports
+     - sign-off timing at the top
+   * - mirrored u_corr2 and u_corr3 with one abstract
+     - flat timing, clock report
+
+The alias and refinement rules are covered by the refine run, and the register
+map and packet framing by config.

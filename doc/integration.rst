@@ -1,0 +1,204 @@
+Hackberry-ACQ integration notes
+===============================
+
+Hackberry-ACQ is the subcarrier and symbol-rate acquisition engine of the
+ground receiver, one per chip. It is a hard block of about 5,050 by 1,263 um
+in IHP SG13G2, placed in the strip between the carrier loop to the north and
+the symbol synchronizer to the south, whose heights fix its own. It runs on one
+clock at 137.5 MHz and talks to its neighbors over two valid/ready links. The
+design is described in `Hackberry-ACQ specification` and its ports in
+`Hackberry-ACQ interface`. The design is at the trial netlist stage, and
+nothing in these notes is signed off yet (see Status).
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - contents
+   * - routed top
+     - ``hackberry_acq`` with its own logic, its two memories and the four
+       partition instances u_corr0 to u_corr3 (u_corr2 and u_corr3 mirrored)
+   * - partition abstract
+     - ``acq_corr`` as placed in all four instances, with its LEF, its timing
+       views at the slow and fast corners, and its port budgets
+   * - clock report
+     - insertion delay and skew per instance and per memory, and hold-buffer
+       area per level
+   * - hand-off views of the top
+     - GDS, LEF, Liberty (slow and fast), Verilog netlist, SPEF (slow and
+       fast), and SDC for the functional and scan shift modes
+
+Everything is built by make from a clean checkout of the repository and the
+installed tools. None of these files is committed, and the targets are listed
+at the head of the Makefile.
+
+Links
+-----
+
+Both links carry 18 bits under valid/ready: a 2-bit type and 16 bits of data.
+A word transfers on a rising edge where valid and ready are both high. The
+ingress (``in_*``) sits at the middle of the north edge and takes samples
+({I, Q}, 8 bits each), configuration headers, configuration data and
+end-of-dwell markers. It accepts at most one word every four cycles, and
+``in_ready`` does not depend on ``in_valid`` in the same cycle. The egress
+(``out_*``) sits at the middle of the south edge and sends register read data,
+result packets and a status word (0xAC01), which is always the first word after
+a reset. Its data holds steady until it is taken. The engine stalls the
+ingress beyond the slot rate only when a second register read arrives while a
+reply still waits. Words, packets, registers and results are specified in
+`Hackberry-ACQ interface`.
+
+The block was timed with these budgets at its ports, measured from the mean
+clock arrival at its port registers. The neighbors must meet them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - ports
+     - budget
+     - outside the block
+   * - in_valid, in_type, in_data
+     - input delay 2.9 ns
+     - the carrier loop launches and drives them
+   * - in_ready
+     - output delay 2.9 ns
+     - the carrier loop captures it
+   * - out_valid, out_type, out_data
+     - output delay 3.3 ns
+     - the symbol synchronizer captures them
+   * - out_ready
+     - input delay 3.3 ns
+     - the symbol synchronizer drives it
+   * - every input
+     - driven by sg13g2_buf_4
+     - minimum delays 0 ns
+   * - every output
+     - 10 fF load
+     - 20 fF at the egress
+
+Every port of the block is registered inside it, and no port register is
+behind a clock gate.
+
+Clock
+-----
+
+``clk`` enters at the middle of the north edge. It runs at 137.5 MHz
+(7.2727 ns) in function and at 25 MHz (40 ns) in scan shift. There is no other
+clock and no asynchronous domain. The block's own tree reaches every flip-flop
+and memory clock pin at both levels with an insertion delay planned near 3 ns
+and never above 5.1 ns, and with at most 0.6 ns of skew. The clock report gives
+the measured figures. The chip's tree should deliver the clock to the
+neighbors' port registers at the block's mean insertion delay, since the port
+budgets above are measured from it. The block was timed with 0.22 ns of setup
+and 0.05 ns of hold uncertainty and 5% OCV, which must also cover the clock's
+jitter at the pin.
+
+Reset
+-----
+
+``rst_n`` is active low and enters at the middle of the north edge. It may be
+asserted and released at any time, without regard to the clock. The block
+resets at once and leaves reset through its own two-stage synchronizer, on the
+second rising edge after ``rst_n`` rises, so the clock must run for the
+release to take effect. ``in_ready`` rises in the first slot cycle 0 after that, and
+the first egress word is the status word. While ``rst_n`` is low,
+``in_ready`` and ``out_valid`` are low. A reset abandons everything in
+progress, but the schedule and candidate memories keep their contents. With
+``test_mode`` high the raw pin drives the reset, for the tester.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 16 54
+
+   * - port
+     - dir
+     - edge
+     - use
+   * - scan_en
+     - in
+     - west
+     - shift enable, also opens every clock gate
+   * - test_mode
+     - in
+     - west
+     - high during scan test, the raw ``rst_n`` drives the reset
+   * - scan_in[3:0]
+     - in
+     - west
+     - chain inputs
+   * - scan_out[3:0]
+     - out
+     - east
+     - chain outputs
+
+The block has full scan in four chains, shifted at 25 MHz with 40% of the
+period as the budget at the scan ports. Chain i runs from ``scan_in[i]``
+through u_corr0, u_corr1, the top's own flip-flops, u_corr2 and u_corr3 to
+``scan_out[i]``, with a lockup latch wherever it passes from one clock tree to
+another. The memories are not in the chains, and their enables are held off
+while ``scan_en`` is high, so shifting never writes them. Capture runs on the
+functional clock and is timed as the functional mode. The chain lengths are
+filled in under Status once the chains are stitched.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, and VSS. The memories' array supply is
+joined to VDD inside the block. The block's supply pins are its TopMetal2
+stripes, which run over the whole die, and the chip's grid joins them there.
+Signals inside the block use Metal1 to Metal5, and the top grid uses TopMetal1
+and TopMetal2. The static IR drop inside the block is held to 3% per rail from
+its supply pins, shared as 2.0% in the partitions and 1.0% in the top. The
+chip's own drop up to the block's pins comes on top of that figure.
+
+Status
+------
+
+The design is at the trial netlist stage. This table is filled in as each item
+is run and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - status
+     - figure or note
+   * - testbench on the RTL, every run
+     -
+     -
+   * - synthesis of both levels, cell counts
+     -
+     -
+   * - placement and routing of the partition and the top
+     -
+     -
+   * - sign-off of ``acq_corr``
+     -
+     -
+   * - sign-off of ``hackberry_acq``
+     -
+     -
+   * - flat timing at the slow and fast corners
+     -
+     -
+   * - clock report, insertion and skew
+     -
+     -
+   * - hold-buffer area per level
+     -
+     -
+   * - scan chain lengths
+     -
+     -
+   * - hand-off views
+     -
+     -

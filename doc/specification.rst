@@ -1,0 +1,816 @@
+Hackberry-ACQ specification
+===========================
+
+Hackberry-ACQ finds the subcarrier frequency, the symbol rate and the symbol
+timing of a deep-space telemetry downlink once the ground receiver's carrier
+loop has locked. It takes one sample every four cycles of its 137.5 MHz clock
+(34.375 Msps) and tests every sample against 16 square-wave subcarrier
+hypotheses and every timing offset of one symbol rate at once. One such test
+over a fixed number of symbols is a dwell. A schedule held in the engine steps
+the dwells through symbol rates and frequency ranges, and a refinement
+controller narrows the search around each winner.
+
+The engine is built in IHP SG13G2 as one top level, ``hackberry_acq``, which
+holds its own control logic, two memories and four placed copies of one
+hardened correlator partition, ``acq_corr``. The words, packets and registers
+seen at the ports are specified in `Hackberry-ACQ interface`. This document
+describes the design behind them.
+
+Data flow
+---------
+
+::
+
+                carrier loop (north)
+                       |
+           ingress -> decode -> sequencer -> broadcast (four copies)
+                                                 |
+                 u_corr0    u_corr1    u_corr2    u_corr3
+                    |          |          |          |
+                       peak search -> refinement -> egress
+                                                       |
+                                      symbol synchronizer (south)
+
+A word enters on the ingress link at the middle of the north edge. The top
+registers it and decodes its type. For a sample of an open dwell it adds the
+sample's place in the dwell (its index n, its timing offset k, its grid bank
+and two metric flags), and the broadcast unit hands the sample to the four
+partitions three cycles after the ingress accepted it. Every lane of every
+partition wipes its subcarrier hypothesis off the sample, updates two running
+sums and fetches the sums of one and two symbols back from its delay-line
+memory. From these it forms the change between two adjacent symbol integrals,
+squares it, and adds the energy into the grid bin of the sample's offset.
+
+The upstream ends each dwell with an end-of-dwell word. The partitions then
+close the dwell's grid bank and stream it back when the top asks for it, one
+bank at a time. The peak search ranks the 16 hypotheses, the refinement
+controller tests the winner against the candidate list for harmonic and
+half-rate aliases and plans the next dwell, and the result packet leaves on the
+egress link at the middle of the south edge. Configuration arrives in band, as
+packets on the ingress link, and register reads are answered on the egress
+link.
+
+Signal processing
+-----------------
+
+After carrier lock the telemetry sits on one rail of the sample, Q for a
+residual-carrier PM downlink and I for a suppressed carrier. The rail bit of
+the schedule entry selects it as the sample x, and only x goes to the
+partitions.
+
+Each lane tests one subcarrier frequency word f. Its 24-bit phase accumulator
+starts at 0 when the dwell opens and adds f after every sample, so sample n has
+the phase n·f mod 2^24, and f counts in units of 2^-24 cycles per sample. A
+subcarrier of 16 samples per cycle, for example, has f = 2^20. The in-phase
+reference c is +1 while phase bit 23 is 0 and -1 while it is 1. The quadrature
+reference s makes the same test on the phase plus a quarter turn (2^22). The
+lane works on two arms, a = x·c and b = x·s, and for a symbol of L samples
+(8 to 120) it computes, per arm::
+
+    S[n] = S[n-1] + a[n]                          running sum, 0 before the dwell
+    Y[n] = S[n] - S[n-L]                          integral of the L samples ending at n
+    D[n] = Y[n] - Y[n-L] = S[n] - 2 S[n-L] + S[n-2L]
+    M[n] = Da[n]^2 + Db[n]^2
+    R[n] = M[n] / 2^shift, rounded half to even
+
+D compares the integrals of two adjacent symbol periods. When n is the last
+sample of a symbol and the data changes there, D has its full size. At any
+other offset each integral takes part of its samples from the wrong symbol, so
+the energy of the true offset grows fastest. Taking both arms makes M
+independent of the subcarrier's phase. This is a squaring transition detector,
+and the bin of offset k collects its energy over the dwell.
+
+Formats
+~~~~~~~
+
+The formats follow "Customizing number representation and precision", section
+Fixed-point arithmetic (subsections Format propagation, Quantisation process
+and rounding modes, and Overflow modes). Every quantity is an integer, so each
+format is Q\ :sub:`m.0` or uQ\ :sub:`m.0`, written below as s\ *m* or u\ *m*.
+For an addition the rules take a common integer word length from the operands
+and from the range of the result. For a product they add the operands' word
+lengths, and where the range of the product is known to be smaller we keep
+only the bits it needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - quantity
+     - format
+     - derivation
+   * - x
+     - s8
+     - input, -128 to 127
+   * - a, b
+     - s9
+     - The product rule gives s10 for s8 times the s2 value ±1. The products
+       only range from -128 to +128, and +128 (the negated -128) needs the
+       ninth bit.
+   * - S
+     - s16, wraps
+     - A sum over a whole dwell has no useful bound, so S uses wrap-around
+       overflow. Only differences over at most 2L samples are used, and a
+       difference taken modulo 2^16 is exact whenever its true value fits s16.
+       The width comes from the windows, since by the addition rule a sum of
+       up to 120 s9 terms grows by 7 bits to s16.
+   * - Y
+     - s16
+     - L ≤ 120 terms of magnitude at most 128 give \|Y\| ≤ 15,360, which needs
+       s15. The common word length with S is 16.
+   * - D
+     - s16
+     - \|D\| ≤ 2 × 15,360 = 30,720 < 2^15, so s16 holds it and the wrapped
+       computation from S is exact.
+   * - Da², Db²
+     - u30
+     - The product rule gives 32 bits, but a square is never negative and
+       30,720² = 943,718,400 < 2^30.
+   * - M
+     - u31
+     - The sum of two u30 values needs one more bit, and
+       1,887,436,800 < 2^31.
+   * - R
+     - u31
+     - ``shift`` LSBs (0 to 15) are dropped with convergent rounding. With
+       shift 0 nothing is dropped, and with shift 1 or more R ≤ 943,718,400,
+       so rounding never carries out of u31.
+   * - bin
+     - u32, saturates
+     - Up to 4,095 metrics would need 31 + 12 = 43 bits. Saturation arithmetic
+       at 2^32 - 1 keeps the bin in 32 bits.
+
+R is rounded as the reference describes for convergent rounding. The first
+dropped bit is added to the kept bits, and when the dropped bits are exactly
+one half, the LSB of the result is forced to 0. With shift 2, M = 6, 10 and 14
+(1.5, 2.5 and 3.5 units) give R = 2, 2 and 4, and M = 7 gives 2.
+
+A bin that wrapped would rank a strong hypothesis below the noise, so bins
+saturate at 2^32 - 1 and stay there for the rest of the dwell. The shift of a
+schedule entry should keep the expected winner below saturation. At full scale
+a bin saturates on its third metric at shift 0, while at shift 11 or more even
+the longest dwell can't saturate (921,600 × 4,095 = 3,773,952,000). Saturated
+bins are equal, and the tie rules of `Hackberry-ACQ interface`, section
+Results, pick among them.
+
+Dwells
+------
+
+A dwell opens at the first sample accepted after the sequencer has armed it,
+and that sample is n = 0. The offset of sample n is k = n mod L. Metrics are
+taken for 2L ≤ n < (2 + symbols)L, because the first metric needs S[n - 2L]
+from the dwell itself. Bin k takes R[n] for every n in that window with
+n mod L = k, so every bin receives exactly ``symbols`` metrics. The first
+metric of each bin (2L ≤ n < 3L) overwrites the bin, so nothing from an earlier
+dwell or from power-up reaches the peak search and the grid is never cleared.
+
+Take L = 8 and symbols = 3. Samples 0 to 15 only fill the running sums.
+Metrics are taken for n = 16 to 39, and bin 5, for example, gets n = 21
+(overwriting), 29 and 37. The dwell is complete once sample 39 has been
+accepted.
+
+Tail drops and short dwells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The upstream's end-of-dwell marker need not fall on a symbol boundary. Samples
+after the last metric and before the marker are dropped and counted in
+TAIL_DROPS, so every bin still has the same number of metrics. A marker that
+arrives before the last metric's sample makes the dwell short. A short dwell
+gives no result and starts no readout, it is counted in SHORT_DWELLS, and the
+same dwell is armed again on the same bank. In the example above, a marker
+after sample 30 ends a short dwell, and a marker after sample 44 ends a
+complete dwell with five tail drops.
+
+Banks and readout order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid holds two banks. Banks alternate between complete dwells, starting
+with bank 0 after a reset. A closed bank is read out once its last grid write
+has landed, and readouts run one at a time in the order of the dwells, each in
+4L cycles of its own L. The sequencer arms a dwell only when the bank that it
+will write has been read out. Samples that arrive in the gap are accepted at
+the slot rate, dropped and counted in IDLE_DROPS, so the ingress never stalls a
+stream that keeps to one sample every four cycles.
+
+For example, an L = 120 dwell reads out in 480 cycles. If minimum L = 8 dwells
+of one symbol follow it (24 samples, 96 cycles each), the first of them writes
+the other bank during that readout. The second must wait until the L = 120
+bank has been read, and its samples until then are dropped. A marker with no
+open dwell is counted in STRAY_MARKERS and changes no bank. The bounds on
+arming and readout times are in `Hackberry-ACQ interface`, section Dwells.
+
+Placing a result in the sample stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The moment a dwell opens depends on readouts and refinement, and no port shows
+it directly. So the ingress counts every accepted sample in SAMPLE_COUNT
+(32 bits, wrapping), from the first sample after a reset, whether the sample
+falls in a dwell or is dropped. The count of a dwell's n = 0 sample is its
+start count, and the dwell's result packet carries it in words 6 and 7. The
+winner's offset k then places the symbol boundaries in the stream. The samples
+with count start + n, where n mod L = k, are the last samples of symbols.
+
+For example, with start count 76,864, L = 24 and k = 5, symbols end at counts
+76,869, 76,893, 76,917 and so on. A receiver that counts the same accepted
+samples from the same reset can tie every result to its own stream. The
+arithmetic is modulo 2^32, and at the full sample rate the count wraps about
+every 125 s.
+
+Correlator partition
+--------------------
+
+The partition ``acq_corr`` holds LANES hypothesis lanes (4 as planned), one
+slot controller, the grid read-modify-write, the readout and four
+RM_IHPSG13_1P_256x64_c2_bm_bist memories behind the wrapper
+``acq_sram_256x64``. Hypothesis j of a dwell runs in partition j / 4, lane
+j mod 4, so a dwell tests four times LANES hypotheses. LANES is the sizing
+parameter. Trial synthesis may lower it to 3, which uses the same memories,
+but five or six lanes would need a third memory of each kind, so it is not
+raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - instance
+     - contents
+     - word
+     - address
+   * - u_dl0, u_dl1
+     - S of both arms of lanes 0 and 1 (u_dl0) and lanes 2 and 3 (u_dl1)
+     - 4 × s16
+     - n mod 256
+   * - u_gr0, u_gr1
+     - bins of lanes 0 and 1 (u_gr0) and lanes 2 and 3 (u_gr1)
+     - 2 × u32
+     - {bank, k}
+
+The delay line keeps the last 256 values of S, which is enough for S[n - 2L]
+with 2L ≤ 240. A grid bank holds 128 offsets, enough for L ≤ 120.
+
+Memory slots
+~~~~~~~~~~~~
+
+Samples arrive at most once in a slot of four cycles, and each sample owns one
+slot in every memory. We number clock edges from the edge at which the ingress
+accepts the sample (edge 0). The ingress accepts words only in slot cycle 0,
+so edge e of every sample closes slot cycle e mod 4 of the top and of every
+partition, whose slot counters run in step. An access at edge e means that the
+memory latches its address and controls at that edge, and read data is
+captured at the memory's pins at edge e + 1. The edges come from the stage
+table below and move with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - slot cycle
+     - u_dl0, u_dl1
+     - u_gr0, u_gr1
+   * - 0
+     - spare
+     - write the bins of the sample accepted four slots earlier (edge 16)
+   * - 1
+     - read S[n-L] of the sample accepted one slot earlier (edge 5)
+     - readout read of {bank, k}
+   * - 2
+     - read S[n-2L] of the same sample (edge 6)
+     - read the bins of the sample accepted three slots earlier (edge 14)
+   * - 3
+     - write S[n] of the same sample (edge 7)
+     - spare
+
+Each memory sees at most one access a cycle, so single-port memories serve.
+A delay-line write never meets a read of the same address, because S[n]
+overwrites S[n - 256] while the oldest value read is S[n - 240].
+
+The grid memory reads the bins of a sample at edge 14 and writes them back at
+edge 16, as bin + R saturated at 2^32 - 1, or as R alone for the first metric
+of the bin. Both lanes of a memory are updated in the same word. The next
+metric for the same bin comes L ≥ 8 samples (32 cycles) later, so the
+read-modify-write needs no forwarding. The next complete dwell writes the
+other bank, and the repeat of a short dwell writes its first metric at least
+2L samples (64 cycles) after it opens, long after the short dwell's last write.
+
+Readout
+~~~~~~~
+
+A readout gives 4L words of 32 bits, one a cycle, in the order k = 0 to L - 1
+and lanes 0 to 3 within each k. For each k the partition reads {bank, k} from
+both grid memories in slot cycle 1 and sends the four bins in the next four
+cycles, so the readout needs one of the two free grid cycles of each slot, and
+it runs while the next dwell writes the other bank. When ``ro_start`` arrives,
+the partition streams the oldest complete bank not yet read, once that bank's
+last grid write has landed. That is CORR_LATENCY cycles (at most 13) after
+the close reached the partition's pins. The readout length comes from the L
+latched with that bank, and a short close queues nothing.
+
+Bank tags and dwell parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample on the broadcast bus carries its own control: x, n mod 256, k,
+its bank, and the metric-valid and first-metric flags (`Hackberry-ACQ
+interface`, section Partition ports). Lane frequencies, L and shift are written
+ahead of the dwell into shadow registers, and the open command copies them
+into the lanes. From there they travel down the pipeline with each sample,
+together with its bank. A sample of the previous dwell still in the pipeline
+thus keeps its own L, shift and bank, which matters because the next dwell's
+first sample can follow the previous dwell's last sample by two slots. Without
+this, a dwell at shift 0 followed by one at shift 15 would have its last metric
+shrunk 32,768 times and written into the next dwell's bank.
+
+Memory read timing
+~~~~~~~~~~~~~~~~~~
+
+The memories' clock-to-output is 5.15 to 5.45 ns at the slow corner, against
+a 7.27 ns period. Every read data bus is therefore captured by flip-flops at
+the memory's pins with no logic in between. That leaves about 1.2 ns of slack
+with the memory clocked level with the flip-flops (7.27 - 5.45 - 0.22 of
+uncertainty, less about 0.4 ns for setup, a short wire and OCV).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The stage assignment below is to be confirmed against the RTL. The two totals
+are fixed at 3 cycles in the top and at most 13 in the partition (TOP_LATENCY
+and CORR_LATENCY in ``acq_pkg``), so a sample reaches the grid at most 16 cycles
+after the ingress accepts it. Every broadcast copy has the same number of
+stages, and every lane and partition has the same pipeline, so the bins of all
+four partitions stay aligned. Assertions in the RTL check both latencies.
+
+.. list-table:: Stages, to be confirmed against the RTL
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - edge
+     - level
+     - registered at this edge
+   * - 0
+     - top
+     - ingress register, SAMPLE_COUNT counts the sample
+   * - 1
+     - top
+     - decode, rail select, n, k, bank and metric flags
+   * - 2
+     - top
+     - broadcast register, one copy per partition
+   * - 3
+     - partition
+     - pin flip-flops
+   * - 4
+     - partition
+     - phase accumulator and wipe-off (a, b), delay-line addresses
+   * - 5
+     - partition
+     - running sums S[n], delay-line read of S[n-L]
+   * - 6
+     - partition
+     - delay-line read of S[n-2L], S[n-L] captured
+   * - 7
+     - partition
+     - delay-line write of S[n], S[n-2L] captured
+   * - 8
+     - partition
+     - D of both arms
+   * - 9
+     - partition
+     - squares, first stage
+   * - 10
+     - partition
+     - squares, second stage
+   * - 11
+     - partition
+     - M
+   * - 12
+     - partition
+     - shift, keeping the round and sticky bits
+   * - 13
+     - partition
+     - rounding half to even, R
+   * - 14
+     - partition
+     - grid read of {bank, k}
+   * - 15
+     - partition
+     - bins captured at the memory pins
+   * - 16
+     - partition
+     - grid write, bin + R saturated or R alone
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - acq_ingress
+     - valid/ready register slice that accepts one word per slot, counts
+       samples (SAMPLE_COUNT) and drops samples outside a dwell
+   * - acq_packet_decode
+     - configuration packets into register reads and writes, markers and
+       samples to the sequencer
+   * - acq_regs
+     - control, dwell parameters, status counters and windows onto both top
+       memories
+   * - acq_sequencer
+     - runs the schedule, computes the lane frequencies, opens and closes
+       dwells and alternates banks
+   * - acq_broadcast
+     - four equal-latency copies of the partition bus
+   * - acq_peak
+     - starts readouts, reads the four closed banks in parallel and keeps the
+       best bin of each hypothesis and the overall best
+   * - acq_refine
+     - alias tests against the candidate list, threshold, candidate writes,
+       the next dwell's plan and the result packet
+   * - acq_egress
+     - status word, read replies and result packets onto the egress link
+   * - acq_sram_256x32
+     - wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist, used for the schedule
+       (u_sched) and the candidate list (u_cand)
+   * - acq_clock_gate, acq_reset_sync
+     - wrappers of sg13g2_slgcp_1 and of the reset synchronizer
+
+Sequencer
+~~~~~~~~~
+
+The sequencer runs the schedule of `Hackberry-ACQ interface`, section
+Schedule. For each entry it reads the two schedule words, skips an entry whose
+L is outside 8 to 120 or whose symbols is 0, and computes the 16 lane
+frequencies base + j·step with one adder, one a cycle. It writes them, with L
+and shift, into the partitions' shadow registers over the broadcast bus in the
+slot cycles that carry no sample, so a dwell can be loaded while the previous
+one runs. It then arms the dwell and sends the open command ahead of the first
+sample.
+
+While a dwell is open the sequencer keeps n, k and the symbol count in
+counters, sets the metric flags of each sample and drops the tail. On the
+marker it sends a complete or short close, and it moves to the other bank
+after a complete one. With refinement off the next entry is loaded while the
+current dwell runs, so it is armed in the marker's slot whenever its bank is
+free. With refinement on the next dwell depends on the result and is armed
+after it.
+
+Peak search
+~~~~~~~~~~~
+
+The peak search raises ``ro_start`` at all four partitions and takes the four
+streams in parallel, four bins a cycle. For each hypothesis it keeps the
+largest bin with a strict comparison, so that among equal bins the lowest
+offset stays. After the last word it compares the 16 hypothesis bests in order
+0 to 15, again strictly, so ties go to the lowest hypothesis. The bests go to
+HYP_ENERGY and HYP_BIN, and the winner goes to the refinement controller.
+
+Refinement
+~~~~~~~~~~
+
+The refinement controller reads the candidate list, two words per candidate,
+and tests the winner for third-harmonic and half-rate aliases and against the
+threshold. It then writes or overwrites the winner's candidate entry, and
+decides whether the next dwell refines the winner (a quarter of the step, the
+winner at hypothesis 8) or goes on with the schedule. The rules are in
+`Hackberry-ACQ interface`, section Results. The scan takes about two cycles
+per candidate, which is why the result packet follows the readout within
+2 × CAND_COUNT + 40 cycles.
+
+Egress
+~~~~~~
+
+After every reset the egress sends the status word first, so the receiver can
+find the next packet boundary. It holds one read reply and one result packet.
+A waiting reply goes first at a packet boundary, a result that finds another
+result still being sent is dropped whole and counted, and only a second read
+behind a waiting reply stalls the ingress. The order is given in
+`Hackberry-ACQ interface`, section Egress order.
+
+Clocking, reset and test
+------------------------
+
+Clock tree
+~~~~~~~~~~
+
+There is one clock, ``clk``, at 137.5 MHz in function and 25 MHz in scan
+shift, with no asynchronous domain. The partition's clock pin is a sink of the
+top's tree. The top's trunk runs along the north channel with strong buffers
+at wide spacing and reaches the four partition clock pins at the same time, so
+the inner partitions are given the delay that the outer ones spend on their
+extra distance. Each partition's own tree reaches its flip-flops and memory
+clock pins, and the top's own flip-flops are balanced to the partitions'
+internal latency. Memory clock pins are balanced with the flip-flops and are
+not tapped early.
+
+Skew is counted over every flip-flop and memory clock pin of the flat design,
+from propagated arrivals at each corner. Its limit of 0.6 ns is shared out as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - share
+     - skew
+     - covers
+   * - inside a partition
+     - 0.30 ns
+     - gated and free branches, memory clock pins
+   * - between the top and the four instances
+     - 0.15 ns
+     - top flip-flops against partition sinks, near against far instances
+   * - margin
+     - 0.15 ns
+     - the abstract against flat extraction, corners
+
+Insertion is planned near 3 ns against its 5.1 ns limit, and the limit is not
+what sets it. With 5% OCV on the branches of the launch and capture trees that
+are not shared, a path between two partitions can lose about 10% of the
+insertion, 0.3 ns at 3 ns but 0.51 ns at 5.1 ns. The spread between near and
+far partitions also grows with insertion.
+
+Because memory clock pins are balanced with the flip-flops, memory input hold
+at the slow corner (up to 1.05 ns) is met with delay cells, and the read path
+keeps its 1.2 ns of slack. The hold-buffer budget below counts them.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register bank with an enable is behind ``acq_clock_gate``, a wrapper of
+sg13g2_slgcp_1, with ``scan_en`` on its test enable. Registers on port paths
+are never gated, at either level, and hold their value with a mux on D
+instead. Sign-off's port-skew check holds them within 300 ps of the mean clock
+arrival, and a gated branch arrives about 0.45 ns early. Port-path registers
+are the ingress and egress registers of the top, the broadcast copies' output
+flip-flops and readout capture flip-flops in the top, and the pin flip-flops
+of the partition.
+
+Reset
+~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in the top, so the engine leaves reset on the second rising edge
+after ``rst_n`` rises. The synchronizer's output resets the top and, through
+their ``rst_n`` pins, all four partitions, so the whole engine leaves reset on
+one edge and all slot counters start together. The release is a timed path
+(recovery and removal) across both levels. The partition's ``rst_n``,
+``scan_en`` and ``test_mode`` pins feed buffer trees directly and are the only
+inputs besides ``clk`` that have no pin flip-flop. In test mode the raw port
+drives the reset, so the tester controls it.
+
+There is one clock domain, so a reset always resets the whole engine. While
+the reset is asserted ``in_ready``, ``out_valid``, ``bc_valid`` and
+``ro_valid`` are low, so no port accepts or offers a transfer while the logic
+behind it is in reset. A reset abandons the open dwell, the readout, the
+refinement and the packets in progress, and the memories keep their contents
+(`Hackberry-ACQ interface`, section Reset in mid-traffic).
+
+Scan
+~~~~
+
+Full scan uses four chains at each level, shifted at 25 MHz. The chain ports
+are declared in the RTL and tied off there, and the chains are stitched by
+placement after the first global placement. Top chain i runs from
+``scan_in[i]`` on the west edge through u_corr0, u_corr1, the top's own
+segment, u_corr2 and u_corr3 to ``scan_out[i]`` on the east edge. Wherever a
+chain passes from one tree to another, a lockup latch (sg13g2_dllrq_1 with its
+reset tied off) is placed at the top, which makes four per chain and sixteen
+in all. The memories are not in the chains, and their wrappers hold the memory
+enable low while ``scan_en`` is high, so that shifting writes nothing.
+
+Floorplan
+---------
+
+Die and partition outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition outline is sized on its routed area. Synthesis is estimated at
+250,000 um² for 15,000 cells, and scan, the clock tree and repair add about
+20%, which gives 300,000 um². The four memories are 784.48 by 118.78 um, or
+372,720 um² together. At 52% utilization, counted as cells and macros over the
+core, the partition needs (300,000 + 372,720) / 0.52 = 1,293,700 um².
+
+The die is a 4:1 strip. Its height is the partition height h plus about 90 um
+for the north channel (at least 70 um) and the edge margin. Its width is four
+partitions of width w, the 540 um column, two 30 um channels and about 20 um at
+each short edge. So 4(h + 90) = 4w + 640, or h = w + 70, and
+w(w + 70) = 1,293,700 gives w = 1,103 um and h = 1,173 um. The die is then
+about 5,050 by 1,263 um. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - region
+     - width
+     - note
+   * - edge
+     - 20 um
+     - scan inputs
+   * - u_corr0
+     - 1,103 um
+     -
+   * - plain channel
+     - 30 um
+     -
+   * - u_corr1
+     - 1,103 um
+     -
+   * - top column
+     - 540 um
+     - ingress above, egress below
+   * - u_corr2
+     - 1,103 um
+     - mirrored
+   * - plain channel
+     - 30 um
+     -
+   * - u_corr3
+     - 1,103 um
+     - mirrored
+   * - edge
+     - 20 um
+     - scan outputs
+
+u_corr2 and u_corr3 are mirrored about the vertical axis, so that every
+partition's pin group faces the column and one abstract serves all four.
+
+The column is as wide as a top memory (416.64 um) with about 60 um on each
+side. At the partition's mean cell size (about 16.7 um²) the top's 13,000
+cells take about 260,000 um² after growth, and with the two memories
+(99,000 um²) they fill the column (540 by about 1,220 um) to about 54%. The
+broadcast copies and the lockup latches sit in the north channel by the
+partition pin groups, outside the column, and trial synthesis gives the real
+figure. In the column the ingress, decode, sequencer and peak search lie to
+the north, where the buses arrive, the two memories in the middle, and the
+refinement controller and the egress to the south.
+
+Channels
+~~~~~~~~
+
+A top-level channel of at least 70 um runs along the north edge above the
+partitions. It carries the broadcast and readout buses, the scan links and the
+clock trunk. At its busiest cut, beside the column, it carries the buses of two partitions
+(70 signals each), the scan links and the trunk, about 150 to 165 wires,
+against 333 horizontal tracks (Metal3 and Metal5 at 0.42 um over 70 um). The
+longest boundary wire runs about 1.45 mm from the column to an outer
+partition's pin group. With the kit's Metal3 values (about 1.5 ohm and 0.18 fF
+per um) its RC delay is about 0.3 ns, so a boundary path is short next to the
+period. The channels between u_corr0 and u_corr1 and between u_corr2 and
+u_corr3 are plain 30 um channels.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The four memories (pins on one long edge) stack against the edge away from the
+pin group, from the south: u_gr0, u_gr1, u_dl0, u_dl1. In each facing pair
+the lower memory is mirrored so that its pins face up, and the upper one is
+upright with its pins facing down, into an 80 um channel that holds the
+capture flip-flops and write muxes. A 20 um gap separates the backs of the two
+pairs, and every memory has an 8 um halo. The stack rises about
+4 × 118.78 + 2 × 80 + 20 = 655 um from the south edge. Above it the lanes
+fill the width between the north pin group and the delay-line pair, and a
+strip about 310 um wide beside the stack carries the grid pipeline and the
+readout up to the pins. The grid pair lies nearest the south edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - edge
+     - pins
+     - ports
+   * - top, north middle
+     - 22
+     - clk, rst_n, in_valid, in_ready, in_type, in_data
+   * - top, south middle
+     - 20
+     - out_valid, out_ready, out_type, out_data
+   * - top, west
+     - 6
+     - scan_en, test_mode, scan_in
+   * - top, east
+     - 4
+     - scan_out
+   * - partition, north edge
+     - 79
+     - every port, between 740 and 1,095 um from the west corner of the
+       unmirrored abstract
+
+Power grid
+~~~~~~~~~~
+
+The partition's grid has Metal5 stripes, which cross the memories' Metal4
+supply pins, and TopMetal1 stripes, and its supply pins are on TopMetal1. The
+top uses TopMetal1 and TopMetal2, and only TopMetal2 over the partitions,
+joined to their TopMetal1 pins. Signals stay on Metal1 to Metal5 at both
+levels. The static IR drop limit is 3% per rail, and a cell in a partition
+sees the top's drop and the partition's in series, so the limit is shared as
+2.0% in the partition and 1.0% in the top (24 mV and 12 mV of 1.2 V). The
+partition takes the larger share because its current crosses the thin lower
+layers to every cell, while the top's TopMetal2 carries it a short way to the
+partition pins.
+
+Budgets
+-------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - ports
+     - budget
+     - derivation
+   * - in_valid, in_type, in_data
+     - input delay 2.9 ns
+     - 40% of 7.27 ns, the carrier loop abuts
+   * - in_ready
+     - output delay 2.9 ns
+     - as above
+   * - out_valid, out_type, out_data
+     - output delay 3.3 ns
+     - 45% (3.27 ns), the synchronizer's inputs are farther in
+   * - out_ready
+     - input delay 3.3 ns
+     - as above
+   * - scan ports, and every port in shift
+     - 40% of the period
+     -
+   * - drive and load
+     - sg13g2_buf_4, 10 fF
+     - 20 fF at the egress, minimum delays 0 ns
+
+Port delays count from the mean clock arrival at the port registers, so the
+insertion delay cancels. Every top port is registered, which leaves
+7.27 - 0.22 - 2.9 = 4.15 ns at the ingress and 3.75 ns at the egress for the
+pin buffer, the wire to the middle of the edge and the register.
+
+Every partition input goes to a flip-flop at its pin and every output comes
+from one, so the partition's share of a boundary path is a pin buffer and a
+short wire. The top's share is the launching flip-flop, the channel wire (up
+to 1.45 mm) and the skew between levels. The partition's constraints give the
+top the larger share and are sized for an outer instance, so the one abstract
+holds in all four placed contexts. Flat timing across both levels with
+extracted parasitics confirms this at the slow and fast corners.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - budget
+   * - ingress acceptance to the partition pins
+     - 3 cycles in every copy
+   * - partition pins to the grid write
+     - at most 13 cycles, equal in all instances
+   * - ingress acceptance to the grid write
+     - at most 16 cycles
+   * - grid read-modify-write
+     - inside the four-cycle slot (read at edge 14, write at edge 16)
+   * - sample throughput
+     - one every 4 cycles, FIGURE sample_cycles at most 4.0 in the workload
+       run
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the standard-cell area at each level,
+memory input delay cells included. A memory input needs up to 1.05 ns of hold
+at the slow corner, and a flip-flop's clock-to-output with a short wire gives
+about 0.4 ns of it. One or two sg13g2_dlygate4sd3_1 (16.3 um², about 0.7 ns at
+the slow corner) on each of about 290 address, data and enable inputs per
+partition come to about 7,500 um², or 3% of the partition's 250,000 um². That
+leaves 7% for scan shift and the boundary paths.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - cells
+     - memories
+   * - acq_corr, each
+     - about 15,000
+     - 4 of 256x64
+   * - hackberry_acq, own logic
+     - about 13,000
+     - 2 of 256x32
+   * - whole engine
+     - about 73,000
+     - 18
+
+The locked sign-off limits plan 30,000 cells per partition and 26,000 in the
+top, twice these estimates. The outline joins the limits at RTL freeze, from the
+measured areas.
