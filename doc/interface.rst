@@ -108,8 +108,9 @@ until the next header. The following words are discarded:
 * a third data word after a write packet.
 
 A header that arrives while a write packet still waits for a data word ends
-the old packet without a write; the old header is counted as one bad word and
-the new header starts its own packet. Samples and end-of-dwell words may come
+the old packet without a write. The cut packet counts as one bad word however
+many of its data words had come, and the new header starts its own packet.
+After a discarded header every data word counts as one bad word. Samples and end-of-dwell words may come
 between the words of a packet and do not disturb it.
 
 Address map
@@ -123,7 +124,8 @@ address  name              mode  fields
 0x000    ID                RO    0x41430001
 0x001    CTRL              RW    0: run, 1: loop, 2: refine
 0x002    STATUS            RO    0: armed, 1: open, 2: readout, 3: refine busy,
-                                 15:8: entry, 19:16: depth, 20: bank of the next dwell
+                                 15:8: entry and 19:16: depth of the last armed dwell,
+                                 20: bank of the next dwell to open
 0x003    SCHED_LEN         RW    7:0: schedule entries used, 0 to 128
 0x004    REFINE_DEPTH      RW    3:0: most refinement dwells after a scheduled one
 0x005    REFINE_TOL        RW    23:0: frequency tolerance of the alias tests
@@ -136,7 +138,7 @@ address  name              mode  fields
 0x013    STRAY_MARKERS     CNT   end-of-dwell words with no dwell open
 0x014    RESULT_DROPS      CNT   result packets dropped at a busy egress
 0x015    BAD_WORDS         CNT   configuration words discarded
-0x016    DWELLS_DONE       CNT   dwells completed (scheduled and refinement)
+0x016    DWELLS_DONE       CNT   complete dwells, counted at their marker
 0x017    BAD_ENTRIES       CNT   schedule entries skipped as invalid
 0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15) in the last readout
 0x030+j  HYP_BIN[j]        RO    6:0: offset k of that bin
@@ -177,7 +179,11 @@ An entry with L outside 8 to 120, or with symbols 0, is skipped and counted in
 
 Writing CTRL with run set while run is clear starts the schedule at entry 0.
 After the last entry (SCHED_LEN - 1) the sequencer starts again at entry 0 if
-loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once.
+loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once. The sequencer moves to the next entry,
+skips and counts bad entries, and clears run at the end of the schedule when a
+dwell's marker arrives (refinement off) or when its result is formed
+(refinement on). The first dwell after run is set is armed within 64 cycles,
+plus 8 cycles for each skipped entry.
 Clearing run stops the arming of new dwells. An armed dwell that has not
 opened is disarmed, and an open dwell runs on to its marker and gives its
 result.
@@ -219,9 +225,13 @@ cycles of the bank's readout ending.
 A readout starts between 16 and 24 cycles after the marker is accepted, or
 within 8 cycles of the end of the readout before it, and takes exactly 4L
 cycles of that bank's L. The result packet is offered to the egress at most
-2 x CAND_COUNT + 40 cycles after the readout ends. When refinement is on,
-the next dwell is armed at most 64 cycles after the result packet is offered,
-and samples until then are dropped.
+2 x CAND_COUNT + 40 cycles after the readout ends. The delay from the end
+of a readout to its result depends only on CAND_COUNT, so results stay as far
+apart as their readouts. When refinement is on, the next dwell is armed at
+most 64 cycles after the result packet is offered, and samples until then are
+dropped. With out_ready high the egress offers a word at least every second
+cycle, and a read reply is offered within 16 cycles of its header's
+acceptance.
 
 Samples accepted between a close and the next arming are dropped and counted
 in ``IDLE_DROPS``; the ingress never stalls them. The start count in each
@@ -248,8 +258,9 @@ below THRESHOLD, or that matches either test, is rejected. An accepted
 winner of a scheduled dwell is written to the candidate list at CAND_COUNT,
 which then counts up, and that entry belongs to the refinement chain that
 follows. An accepted winner of a refinement dwell overwrites its chain's
-entry. With CAND_COUNT at 128 a scheduled winner is not written and the full
-flag is set. Candidate c takes candidate words 2c and 2c+1:
+entry. With CAND_COUNT at 128 a scheduled winner that passes the other tests is
+not written and the full flag is set. Such a winner counts as not accepted,
+so no refinement follows. Candidate c takes candidate words 2c and 2c+1:
 
 =========  =======  =================================================
 word       bits     field
