@@ -1,0 +1,3 @@
+# Correlator partition, scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] acq_corr.sdc]

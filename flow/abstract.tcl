@@ -1,0 +1,20 @@
+# Placed abstract and timing view of the partition, one corner per session
+# With several corners loaded, every view would take the slow corner's
+# clock-to-output and hide hold misses at the top.
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(VIEW_CORNER)
+read_views [string toupper $corner]
+read_db $::env(STAGE_IN)
+
+# The top drives the ports itself, so the views leave the SDC's driving
+# cell out; it would otherwise count once more in every arc.
+set ::views_without_drivers 1
+read_constraints
+estimate_parasitics -placement
+
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -library_name ${level}_$corner $::env(VIEWS_DIR)/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$level.lef
+}

@@ -1,0 +1,165 @@
+# Shared set-up for every stage script
+
+set level $::env(DESIGN_NAME)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/kit.tcl
+source $flow_dir/settings/$level.tcl
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_views {corner} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [env_or ADDITIONAL_LEFS {}] {
+    read_lef $lef
+  }
+  foreach lib [env_or ${corner}_LIB_FILES {}] {
+    read_liberty $lib
+  }
+}
+
+# A constraint that matches nothing stops the stage
+proc read_constraints {} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  set said [sta::redirect_string_end]
+  puts -nonewline $said
+  if {$failed} {
+    error $message
+  }
+  set unmatched [lsearch -all -inline -regexp [split $said \n] {not found|does nothing}]
+  if {[llength $unmatched] > 0} {
+    error "constraints that match nothing: [join $unmatched {; }]"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Open the previous stage's checkpoint
+proc open_stage {} {
+  read_views SLOW
+  read_db $::env(STAGE_IN)
+  read_constraints
+}
+
+# Checkpoint and DEF of this stage
+proc save_stage {} {
+  write_db $::env(STAGE_OUT).odb
+  write_def $::env(STAGE_OUT).def
+}
+
+proc box_um {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Instances of a kit macro whose hierarchical name matches a pattern
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# Pins by group, each held to a stretch of its edge
+proc place_port_groups {groups layers spacing} {
+  array set side {north top south bottom west left east right}
+  foreach group $groups {
+    lassign $group edge begin end patterns
+    set_io_pin_constraint -region $side($edge):$begin-$end -pin_names [get_ports $patterns]
+  }
+  place_pins -hor_layers [lindex $layers 0] -ver_layers [lindex $layers 1] -min_distance $spacing
+}
+
+# Whether a register is clocked through a clock gate
+proc behind_gate {inst} {
+  set net [[$inst findITerm $::flop_clock_pin] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[lsearch $::clock_gate_cells [[$cell getMaster] getName]] >= 0} {
+      return 1
+    }
+    set net "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
+# Faults that stop the flow: an unconstrained endpoint, a macro off the
+# core, off the grid or on another, and a supply pin on no net
+proc check_placed_design {} {
+  set block [ord::get_db_block]
+  set faults {}
+
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+  set said [string trim [sta::redirect_string_end]]
+  if {$said ne ""} {
+    lappend faults $said
+  }
+
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+          && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+
+  global_connect
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    lappend faults "$open supply pins on no net"
+  }
+
+  if {[llength $faults] > 0} {
+    error "placed design: [join $faults {; }]"
+  }
+}

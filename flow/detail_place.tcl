@@ -1,0 +1,15 @@
+# Detailed placement
+source [file join [file dirname [info script]] common.tcl]
+open_stage
+
+# The chain wires are new loads on the flops' outputs
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_placed_design
+
+save_stage
+write_verilog $::env(STAGE_OUT).v

@@ -1,0 +1,91 @@
+# Top level floorplan
+source [file join [file dirname [info script]] common.tcl]
+
+read_views SLOW
+read_verilog $::env(NETLIST)
+link_design $level
+
+# Die, rows and tracks
+initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
+source $flow_dir/tracks.tcl
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $core_area core_llx core_lly core_urx core_ury
+
+# Partition row
+# u_corr0 and u_corr1 sit west of the column with a plain channel between
+# them, u_corr2 and u_corr3 east of it, mirrored.
+set x $partition_row_x
+set index 0
+set partition_boxes {}
+foreach entry $partitions {
+  lassign $entry name orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "partition $name not found"
+  }
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  place_macro -macro_name $name -location [list $x $partition_row_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  lappend partition_boxes [box_um [$inst getBBox]]
+  if {$index == 1} {
+    set column_llx [expr {$x + $width}]
+    set x [expr {$x + $width + $column_width}]
+  } else {
+    set x [expr {$x + $width + $partition_channel}]
+  }
+  incr index
+}
+set column_urx [expr {$column_llx + $column_width}]
+
+# Memory pair in the column, pins facing into the shared channel
+set column_centre [expr {($column_llx + $column_urx) / 2}]
+set y [expr {$column_pair_centre - $pin_channel / 2}]
+set macro_boxes {}
+foreach entry $macro_pair {
+  lassign $entry pattern orient
+  set inst [find_macro $pattern]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  if {$orient eq "MX"} {
+    set y [expr {$y - $height}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$column_centre - $width / 2}] $y] \
+    -orientation $orient
+  $inst setPlacementStatus FIRM
+  lappend macro_boxes [box_um [$inst getBBox]]
+  set y [expr {$column_pair_centre + $pin_channel / 2}]
+}
+
+# Halos
+proc halo {box margin llx lly urx ury} {
+  lassign $box x0 y0 x1 y1
+  create_blockage -region [list [expr {max($x0 - $margin, $llx)}] [expr {max($y0 - $margin, $lly)}] \
+                                [expr {min($x1 + $margin, $urx)}] [expr {min($y1 + $margin, $ury)}]]
+}
+foreach box $partition_boxes {
+  halo $box $partition_halo $core_llx $core_lly $core_urx $core_ury
+}
+foreach box $macro_boxes {
+  halo $box $macro_halo $core_llx $core_lly $core_urx $core_ury
+}
+
+# Keep-outs
+# The plain channels between the outer and inner partitions carry only
+# supply straps, and the margins outside the outer partitions nothing.
+foreach {west east} {0 1 2 3} {
+  set top [lindex [lindex $partition_boxes $west] 3]
+  create_blockage -region [list [lindex [lindex $partition_boxes $west] 2] $core_lly \
+                                [lindex [lindex $partition_boxes $east] 0] $top]
+}
+set top [lindex [lindex $partition_boxes 0] 3]
+create_blockage -region [list $core_llx $core_lly [lindex [lindex $partition_boxes 0] 0] $top]
+create_blockage -region [list [lindex [lindex $partition_boxes 3] 2] $core_lly $core_urx $top]
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+place_port_groups $pin_groups $pin_layers $pin_spacing
+
+save_stage

@@ -1,0 +1,44 @@
+# Correlator partition settings
+
+# Floorplan
+set die_area {0 0 1103.04 1175.58}
+set core_area {0.96 3.78 1102.08 1171.8}
+
+# Memories, south to north: each facing pair shares the channel between
+# its two members, and both members' pins face into it
+set macro_halo 8.0
+set pin_channel 80.0
+set back_gap 20.0
+set macro_stack {
+  {*u_gr0*  MX}
+  {*u_gr1*  R0}
+  {*u_dl0*  MX}
+  {*u_dl1*  R0}
+}
+
+# Pins: one group on the north edge, at the end that faces the column
+set pin_layers {Metal3 Metal4}
+set pin_spacing 4.0
+set pin_groups {
+  {north 740 1095 {clk rst_n scan_en test_mode bc_* ro_* scan_in* scan_out*}}
+}
+
+# Power grid
+set core_strap_pitch 75.6
+set core_strap_width 2.2
+set macro_strap_pitch 10.0
+set macro_strap_width 2.0
+
+# Scan
+set scan_chains 4
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+set scan_split x
+
+# Placement and routing
+set signal_layers Metal1-Metal5
+set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.62
+set place_timing_driven 1
+set capture_masters RM_IHPSG13_*
+set port_path_prefixes {bc_ ro_}

@@ -1,0 +1,63 @@
+# Top level settings
+
+# Floorplan
+set die_area {0 0 5050.08 1262.52}
+set core_area {0.96 3.78 5049.12 1258.74}
+
+# Partitions in one row, west to east; the outer pair is mirrored so that
+# every pin group faces the column
+set partition_row_x 19.2
+set partition_row_y 3.78
+set partition_channel 30.0
+set column_width 540.0
+set partitions {
+  {u_corr0 R0}
+  {u_corr1 R0}
+  {u_corr2 MY}
+  {u_corr3 MY}
+}
+set partition_halo 5.0
+
+# Memories: one facing pair in the middle of the column
+set macro_halo 8.0
+set pin_channel 60.0
+set column_pair_centre 600.0
+set macro_pair {
+  {*u_sched*  MX}
+  {*u_cand*   R0}
+}
+
+# Pins
+set pin_layers {Metal3 Metal4}
+set pin_spacing 2.0
+set pin_groups {
+  {north 2425 2625 {clk rst_n in_valid in_ready in_type* in_data*}}
+  {south 2425 2625 {out_valid out_ready out_type* out_data*}}
+  {west 1185 1255 {scan_en test_mode scan_in*}}
+  {east 1185 1255 {scan_out*}}
+}
+
+# Power grid
+set core_strap_pitch 75.6
+set core_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_width 2.2
+set top_strap_offset 20.0
+set macro_strap_pitch 10.0
+set macro_strap_width 2.0
+
+# Scan
+set scan_chains 4
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+set scan_split y
+set chain_west {u_corr0 u_corr1}
+set chain_east {u_corr2 u_corr3}
+
+# Placement and routing
+set signal_layers Metal1-Metal5
+set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.55
+set place_timing_driven 1
+set capture_masters RM_IHPSG13_*
+set port_path_prefixes {in_ out_}

@@ -1,0 +1,68 @@
+# Correlator partition, hardened once and placed four times in the top
+include = "signoff/acq_corr.limits.toml"
+design = "designs/acq_corr.json"
+
+[files]
+synth = "build/acq_corr/synth/acq_corr.v"
+def = "build/acq_corr/layout/final.def"
+gds = "build/acq_corr/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_corr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's memory, needed only by the bench, which tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Port budgets. Every partition input is captured by a register at its pin
+# and every output leaves from one, so the partition's side of a boundary
+# path is a buffer and a short wire, about 0.4 ns at the slow corner with its
+# setup. The top's side is the worst in the outer copies (u_corr0, u_corr3),
+# whose pin groups lie about 1.45 mm from the top's column across the inner
+# copy and its channel: about 0.45 ns of clock to output, 0.7 ns of buffered
+# wire, 0.15 ns of skew between the top's tree and the partition's, and
+# 0.15 ns of derate on the clock trunk that only the far copies have, 1.45 ns
+# in all. The inner copies need about 0.8 ns. We give the top 60% of the
+# period (4.36 ns) and the partition 40% less the setup uncertainty
+# (2.69 ns), so both sides keep over 2 ns of margin in all four contexts and
+# one abstract serves them all. Minimum delays are 0: data from the top
+# changes no earlier than the partition's mean clock arrival, since the top
+# launches at most 0.15 ns early and its clock to output is longer.
+[[timing.port]]
+name = ["bc_*", "ro_*", "rst_n"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Scan and test ports keep the top's scan budget of 40%
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched during layout; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top already selects the partition's reset in test mode; the port stays on the boundary for the scan interface of every level"
