@@ -120,7 +120,7 @@ $(STAMPS)/bench.sha: FORCE
 	$(call digest,$(BENCH_FILES) tools/flow.mk,$(BENCH_FILES) $(THREADS))
 
 $(BENCH_PROGRAM): $(STAMPS)/bench.sha
-	$(call build_bench,$(BENCH_DIR))
+	$(call build_bench,$(BENCH_DIR),$(BENCH_TOP),$(BENCH_FILES))
 
 .SECONDARY: $(foreach case,$(BENCH_CASES),$(STAMPS)/case-$(case).sha)
 $(STAMPS)/case-%.sha: FORCE
@@ -137,6 +137,25 @@ $(BENCH_DIR)/runs/%.log: $(BENCH_PROGRAM) $(STAMPS)/case-%.sha
 
 .PHONY: bench
 bench: $(foreach case,$(BENCH_CASES),$(BENCH_DIR)/runs/$(case).log)
+
+# Partition unit bench: every readout word against a behavioral model in the
+# bench, for back-to-back, short and saturating dwells
+CORR_BENCH_DIR := $(BUILD)/bench-corr
+CORR_BENCH_FILES := $(RTL_acq_corr) $(sort $(wildcard tb/models/*.v)) \
+  $(call memory_model,$(MEMORIES_acq_corr)) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/unit/corr_tb.sv
+
+$(STAMPS)/bench-corr.sha: FORCE
+	$(call digest,$(CORR_BENCH_FILES) tools/flow.mk,$(CORR_BENCH_FILES) $(THREADS))
+
+$(CORR_BENCH_DIR)/obj/corr_tb: $(STAMPS)/bench-corr.sha
+	$(call build_bench,$(CORR_BENCH_DIR),corr_tb,$(CORR_BENCH_FILES))
+
+.PHONY: bench-corr
+bench-corr: $(CORR_BENCH_DIR)/obj/corr_tb
+	$(CORR_BENCH_DIR)/obj/corr_tb | tee $(CORR_BENCH_DIR)/run.log
+	@grep -q "0 failed" $(CORR_BENCH_DIR)/run.log
 
 # Synthesis
 define synth_rules

@@ -178,6 +178,8 @@ An entry with L outside 8 to 120, or with symbols 0, is skipped and counted in
 ``BAD_ENTRIES``.
 
 Writing CTRL with run set while run is clear starts the schedule at entry 0.
+The refine bit is sampled when each dwell opens, and that dwell's result
+decides on refinement by the sampled value.
 After the last entry (SCHED_LEN - 1) the sequencer starts again at entry 0 if
 loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once. The sequencer moves to the next entry,
 skips and counts bad entries, and clears run at the end of the schedule when a
@@ -202,7 +204,8 @@ The end-of-dwell word then closes the dwell:
   and before the marker are dropped and counted in ``TAIL_DROPS``;
 * if it arrives earlier, the dwell is short. It gives no result and starts no
   readout, ``SHORT_DWELLS`` counts it, and the same dwell (entry, depth and
-  lanes) is armed again on the same bank.
+  lanes) is armed again on the same bank within 32 cycles of the marker.
+  Samples until then are dropped.
 
 An end-of-dwell word with no open dwell (the engine stopped, or a dwell armed
 but not yet opened) is counted in ``STRAY_MARKERS`` and changes nothing else.
@@ -223,7 +226,8 @@ accepted after the marker is its n = 0. Otherwise the dwell is armed within 8
 cycles of the bank's readout ending.
 
 A readout starts between 16 and 24 cycles after the marker is accepted, or
-within 8 cycles of the end of the readout before it, and takes exactly 4L
+within 8 cycles of the end of the readout or result before it, whichever is
+later, and takes exactly 4L
 cycles of that bank's L. The result packet is offered to the egress at most
 2 x CAND_COUNT + 40 cycles after the readout ends. The delay from the end
 of a readout to its result depends only on CAND_COUNT, so results stay as far
@@ -338,8 +342,10 @@ Reset in mid-traffic
 
 A reset abandons the open dwell, the readout, the refinement, the packet being
 decoded and the packet being sent. After the reset the ingress takes words as
-in normal operation from its first slot: in_ready rises in the first slot
-cycle 0 after the synchronizer releases the reset. The first egress word is
+in normal operation. The slot counter is 0 in the
+first cycle after the synchronizer releases the reset, and in_ready, a
+flip-flop, first rises in slot cycle 0 of the second slot, four cycles after
+the release. The first egress word is
 the status word. Configuration data words that follow the reset are discarded
 until a header arrives.
 
@@ -384,8 +390,9 @@ bc_cmd   name      bc_addr and bc_data
 3        close     data 0: 1 for a complete dwell, 0 for a short one
 =======  ========  ============================================================
 
-The top sends samples only in slot cycle 0 and the partition's own slot
-counter runs in step with the top's. A write lands in a shadow register,
+The partition's own slot counter runs in step with the top's. The top
+accepts a sample in slot cycle 0, so the sample sits in the partition's pin
+registers in slot cycle 0 of the next slot. A write lands in a shadow register,
 which the next open copies into the lanes. The open's values travel with each
 sample through the partition pipeline, so a sample of the previous dwell still
 in the pipeline keeps its own L, shift and bank. A complete close queues its

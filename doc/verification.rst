@@ -1,0 +1,231 @@
+Hackberry-ACQ verification
+==========================
+
+The engine is verified at its ports by one self-checking testbench,
+``hackberry_acq_tb`` in ``tb/hackberry_acq_tb.sv``. It holds the design as
+``dut``, with ``scan_en``, ``test_mode`` and ``scan_in`` at 0, and knows
+nothing of its inside. Every run plays one case from ``tests/cases/``: a
+stimulus file that says what the upstream and the downstream do, and a
+reference file with every egress word that the reference model
+(``model/acq_model.py``) gives for that stimulus. Both are written by
+``model/gen_cases.py`` and are never edited by hand. What is right at the
+ports is taken from the Hackberry-ACQ interface, which is the contract for
+the bench, the model and the RTL alike.
+
+Bench structure
+---------------
+
+The clock period comes from ``+period_ns`` (7.2727 ns when it is absent,
+137.5 MHz). The bench samples the outputs and sets its inputs on the falling
+edge of ``clk``, half a period away from the rising edge where the design
+moves. At each falling edge it therefore knows which ingress word will be
+accepted and which egress word will be taken at the next rising edge, and
+the result does not depend on the order in which the simulator runs its
+processes. One process does all the driving, taking and checking.
+
+A run starts with a power-on reset. If the first directive of the case is a
+reset, its length is used for it, and otherwise the reset lasts 4 cycles.
+``out_ready`` is high from the start until a directive changes it.
+
+Stimulus directives are one a line, ``OP A B`` with A and B in hex:
+
+====  ==================================================================
+OP    action
+====  ==================================================================
+0     offer the word ``in_type`` = A, ``in_data`` = B and hold it until it
+      is accepted. The next word follows in the next cycle.
+1     hold ``in_valid`` low for A cycles
+2     hold ``in_valid`` low until A result packets have ended at the
+      egress since the start of the run
+3     ``out_ready`` low (A = 0), high (1) or pseudo-random (2)
+4     take exactly A more egress words, then hold ``out_ready`` low
+5     reset: ``rst_n`` low for A rising edges, ``in_valid`` low meanwhile
+6     hold ``in_valid`` low until A egress words have been taken since the
+      start of the run
+7     open (A = 1) or close (A = 0) the throughput window
+9     end of the stimulus
+====  ==================================================================
+
+A result packet counts as ended when an end-of-packet word is taken right
+after a result word, so read replies and packets cut by a reset are not
+counted. The pseudo-random ``out_ready`` is bit 0 of a 16-bit Galois LFSR
+(taps 0xB400, seed 0xACE1) that steps once a cycle from the start of the
+run, so it is high in about half the cycles and every run repeats exactly.
+``rst_n`` falls and rises a quarter period after a rising edge, clear of
+both clock edges, and the word that follows a reset is offered in the first
+cycle after ``rst_n`` rises.
+
+After the end directive, ``out_ready`` stays pseudo-random if the case left
+it so and is high otherwise. The bench then takes the remaining reference
+words and watches the egress for 2,000 more cycles, in which no word may be
+offered. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+Every failure prints one line before it, with the case, the cycle, the index
+of the egress word (from 0, across resets) and the expected and the seen
+word, or the rule that was broken. The copy of back_to_back with one changed
+reference word (see Checking the checks) ends with::
+
+   ERROR case real_wrong cycle 4354: word 12: expected 1 780d (reference line 14), seen 1 780c
+   BENCH FAIL
+
+Checks
+------
+
+===========================  ===========================================================
+check                        rule
+===========================  ===========================================================
+egress words                 every taken word equals the next reference word in type and
+                             data, in order and across resets
+missing word                 the reference is not used up within 100,000 cycles of the
+                             last taken word
+extra word                   a word is taken or offered after the last reference word
+reset                        ``in_ready`` and ``out_valid`` are low in every cycle while
+                             ``rst_n`` is low
+reset release                ``in_ready`` and ``out_valid`` stay low at the first two
+                             rising edges after ``rst_n`` rises, ``in_ready`` stays low
+                             up to the sixth and is high at the seventh, the first slot
+                             cycle 0
+slot rate                    ``in_ready`` is high only every fourth cycle from then on
+held word                    while ``out_valid`` is high and ``out_ready`` low,
+                             ``out_valid``, ``out_type`` and ``out_data`` do not change
+unknown values               after the first reset, no link output is X or Z
+time-outs                    one word waits for acceptance, and a wait directive for its
+                             count, at most 100,000 cycles
+watchdog                     a run ends after 2,000,000 cycles at most
+===========================  ===========================================================
+
+The reset release and slot rate checks follow the Hackberry-ACQ interface,
+sections Clock, reset and slots and Reset in mid-traffic. The engine leaves
+reset on the second rising edge after ``rst_n`` rises, the slot counter is 0
+in the cycle after that edge, and ``in_ready``, a flip-flop, rises four
+cycles later. A word offered in the first cycle after ``rst_n`` rises is
+therefore accepted at the seventh rising edge. The ingress stall of
+a second read behind a waiting reply is not checked by cycle. It is seen as
+a word that waits for ``in_ready``, and its effect on the order of the reply
+words is checked through the reference.
+
+Runs
+----
+
+Each run is one plusarg ``+case=NAME``. The sign-off command adds
+``+period_ns`` last. The review findings are those of the Hackberry-ACQ design
+review.
+
+=============  ==================================================================  =======
+run            what it covers                                                      finding
+=============  ==================================================================  =======
+workload       samples offered in every cycle over several back-to-back dwells
+               with refinement off, inside the throughput window. It gives the
+               figure and the switching activity for power.
+dwell_edges    markers one sample after the last metric and in mid-symbol after   1
+               it, and one short dwell, at L = 8 and L = 120. After each dwell
+               the best energy and offset of all 16 hypotheses are read.
+back_to_back   dwells at L = 8, 120 and 8 with shift 0, 15 and 0, the marker      2
+               right after the last sample and the next sample four cycles later,
+               bit-exact
+readout_order  one L = 120 dwell, then four L = 8 dwells of minimum length and    3
+               a stray marker. Every result and every counter are checked.
+reset_mid      resets in mid-configuration-packet, mid-result-packet and          4
+               mid-dwell, each followed by an access in the first cycle after
+               the reset ends
+egress_hold    ``out_ready`` low for 10,000 cycles while short L = 8 dwells       5
+               close and register reads arrive. Order, RESULT_DROPS and the
+               ingress stall are checked.
+config         every register, reserved bits and words that cannot be placed,
+               the counters, both memory windows and the read stall
+rounding       ties of the half-to-even metric rounding at the shifts where they
+               occur, and bin saturation at 2^32 - 1
+refine         refinement chains with third-harmonic and half-rate aliases in
+               the list, the threshold and a full list
+stray          stray markers, idle drops, run cleared in mid-schedule, loop and
+               schedule entries that are skipped as bad
+=============  ==================================================================  =======
+
+Findings 6 to 8 of the design review concern the clock tree, the partition
+outline and the port registers. They are covered by the clock report, the
+utilization script and the sign-off clocks check, not by the testbench.
+
+Throughput figure
+-----------------
+
+In the run that opens the window (directive 7), the bench prints
+``FIGURE sample_cycles N`` before its verdict. N is the number of cycles from
+the first to the last sample accepted in the window, divided by the number
+of words accepted after the first sample up to and including the last, with
+two decimals. The source offers a word in every cycle of the window, so an
+engine that keeps to one word per four-cycle slot gives 4.00, which is the
+goal.
+
+Build and run
+-------------
+
+The bench is built with Verilator 5 (``--binary --timing``) from the RTL, the
+clock-gate model in ``tb/models/`` and the behavioural models of the kit's
+SRAMs, and runs from the project root:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -Wno-fatal +define+FUNCTIONAL \
+     --top-module hackberry_acq_tb -Mdir build/bench/obj -o hackberry_acq_tb \
+     rtl/common/acq_pkg.sv $(ls rtl/common/*.sv | grep -v acq_pkg.sv) \
+     rtl/corr/*.sv rtl/top/*.sv tb/models/*.v \
+     $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     tb/hackberry_acq_tb.sv
+   build/bench/obj/hackberry_acq_tb +case=workload +period_ns=7.2727
+
+``+case_dir=DIR`` reads the case files from another folder.
+
+The ten runs take under 1 s together on the RTL, well inside the 40 s that
+the sign-off bench check allows, so gate-level runs and mutants can repeat
+them many times:
+
+=============  ======  ============  ===========  ========
+run            cycles  ingress       egress       time (s)
+=============  ======  ============  ===========  ========
+workload       13,867  2,864         55           0.08
+dwell_edges    9,925   1,436         305          0.06
+back_to_back   6,937   1,133         93           0.06
+readout_order  4,815   599           59           0.03
+reset_mid      4,548   396           43           0.03
+egress_hold    12,587  2,531         31           0.07
+config         3,499   271           203          0.02
+rounding       7,297   1,113         193          0.04
+refine         13,531  2,226         105          0.08
+stray          4,777   492           107          0.03
+=============  ======  ============  ===========  ========
+
+The ingress and egress columns count the words accepted and taken. The
+workload run prints ``FIGURE sample_cycles 4.00``.
+
+Checking the checks
+-------------------
+
+Each check was seen to fail once, on hand-made cases kept outside
+``tests/cases/`` and a small stand-in for the design: a wrong reference word,
+a reference one word too long (missing word) and one word too short (extra
+word), a wait for more result packets than come (time-out), and stand-ins
+that change ``out_data`` while a word is held, drop ``out_valid`` before the
+word is taken, keep ``in_ready`` high in reset, raise it one cycle early
+after the reset, or raise it once outside slot cycle 0. On the RTL, a
+copy of back_to_back with one result word changed fails at that word, and a
+copy of reset_mid with its last reference word removed fails on the extra
+word. All runs also pass from random initial states of the RTL (three seeds).
+
+What is not checked
+-------------------
+
+* ``scan_out`` and scan shift, which have their own simulation.
+* Unknown values in Verilator, which has two states. The check only acts
+  in a four-state simulator.
+* The contents of every grid bin. Bins are seen only through the peak
+  search, as the winner of each result and as HYP_ENERGY and HYP_BIN.
+* The cycle timing of results, readouts and arming. Only the order and the
+  contents of the words are compared, and the reference model is not
+  cycle-accurate. The cases keep every sample clear of the arming-time
+  bounds of the Hackberry-ACQ interface (section Dwells, Arming time).
+* Requests whose order the interface leaves free (a read of HYP_ENERGY or
+  HYP_BIN during a readout, a write to the candidate memory during a
+  refinement scan). The bench compares against one reference word, so the
+  cases must keep such requests apart.
+* Counter saturation at 0xFFFF, which would take about 260,000 cycles.

@@ -1,0 +1,203 @@
+// Grid readout and peak search.
+// A readout streams one closed bank from all four partitions at once, one
+// bin per partition and cycle, in the order k and then lane. Each hypothesis
+// keeps its largest bin, the lowest k winning a tie, and a search over the
+// 16 hypotheses after the last word picks the winner, lowest j first.
+module acq_peak
+  import acq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        close_complete,
+  input  logic        refine_idle,
+
+  output logic [PARTITIONS-1:0] ro_start,
+  input  logic [PARTITIONS-1:0] ro_valid,
+  input  logic [BIN_BITS-1:0]   ro_data [PARTITIONS],
+  input  logic [PARTITIONS-1:0] ro_last,
+
+  output logic        bank_release,
+  output logic        readout_bank,
+  output logic        status_readout,
+
+  output logic        winner_valid,
+  output logic [3:0]  winner_hyp,
+  output logic [6:0]  winner_offset,
+  output logic [31:0] winner_energy,
+
+  input  logic        host_read,
+  input  logic [3:0]  host_hyp,
+  output logic [31:0] hyp_energy_read,
+  output logic [6:0]  hyp_bin_read
+);
+
+  typedef enum logic [1:0] {
+    R_IDLE,
+    R_WAIT,
+    R_SEARCH
+  } readout_t;
+
+  readout_t    state;
+  logic [1:0]  pending;
+  logic        start;
+  logic [3:0]  search_index;
+  logic        search_step;
+  logic        search_last;
+
+  // readout capture at the partition pins
+  logic [PARTITIONS-1:0] capture_valid;
+  logic [PARTITIONS-1:0] capture_last;
+  logic [BIN_BITS-1:0]   capture_data [PARTITIONS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= '0;
+      capture_last <= '0;
+    end else begin
+      capture_valid <= ro_valid;
+      capture_last <= ro_last;
+    end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_capture
+    always_ff @(posedge clk) begin
+      capture_data[p] <= ro_valid[p] ? ro_data[p] : capture_data[p];
+    end
+  end
+
+  // The partitions stream in lockstep, so copy 0 paces the count.
+  logic        stream;
+  logic        stream_end;
+  logic [1:0]  lane;
+  logic [6:0]  offset;
+
+  assign stream = capture_valid[0] && (state == R_WAIT);
+  assign stream_end = stream && capture_last[0];
+  assign start = (state == R_IDLE) && (pending != 2'd0) && refine_idle;
+  assign search_step = (state == R_SEARCH) && !host_read;
+  assign search_last = search_step && (search_index == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= R_IDLE;
+      pending <= 2'd0;
+      ro_start <= '0;
+      lane <= 2'd0;
+      offset <= 7'd0;
+      search_index <= 4'd0;
+      readout_bank <= 1'b0;
+      winner_valid <= 1'b0;
+    end else begin
+      pending <= pending + 2'(close_complete) - 2'(start);
+      ro_start <= {PARTITIONS{start}};
+      winner_valid <= search_last;
+
+      case (state)
+        R_IDLE: begin
+          lane <= 2'd0;
+          offset <= 7'd0;
+          if (start) begin
+            state <= R_WAIT;
+          end
+        end
+        R_WAIT: begin
+          if (stream) begin
+            lane <= lane + 2'd1;
+            if (lane == 2'd3) begin
+              offset <= offset + 7'd1;
+            end
+          end
+          if (stream_end) begin
+            state <= R_SEARCH;
+            search_index <= 4'd0;
+          end
+        end
+        default: begin
+          if (search_step) begin
+            search_index <= search_index + 4'd1;
+          end
+          if (search_last) begin
+            state <= R_IDLE;
+            readout_bank <= !readout_bank;
+          end
+        end
+      endcase
+    end
+  end
+
+  // the bank is free once its last word is in
+  assign bank_release = stream_end;
+  assign status_readout = (state != R_IDLE);
+
+  // best bin per hypothesis
+  logic [BIN_BITS-1:0] hyp_energy [HYPOTHESES];
+  logic [6:0]          hyp_bin [HYPOTHESES];
+  logic [HYPOTHESES-1:0] hyp_update;
+  logic [HYPOTHESES-1:0] hyp_clk;
+  logic [BIN_BITS-1:0] current_best [PARTITIONS];
+  logic [PARTITIONS-1:0] better;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_compare
+    assign current_best[p] = hyp_energy[LANES * p + int'(lane)];
+    assign better[p] = (offset == 7'd0) || (capture_data[p] > current_best[p]);
+  end
+
+  for (genvar j = 0; j < HYPOTHESES; j++) begin : g_hyp
+    assign hyp_update[j] = stream && (lane == 2'(j % LANES)) && better[j / LANES];
+
+    acq_clock_gate u_hyp_gate (
+      .clk(clk),
+      .enable(hyp_update[j]),
+      .test_enable(scan_en),
+      .gated_clk(hyp_clk[j])
+    );
+
+    always_ff @(posedge hyp_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        hyp_energy[j] <= '0;
+        hyp_bin[j] <= 7'd0;
+      end else begin
+        hyp_energy[j] <= capture_data[j / LANES];
+        hyp_bin[j] <= offset;
+      end
+    end
+  end
+
+  // One read port serves both the host and the search, the host first.
+  logic [3:0] read_index;
+
+  assign read_index = host_read ? host_hyp : search_index;
+  assign hyp_energy_read = hyp_energy[read_index];
+  assign hyp_bin_read = hyp_bin[read_index];
+
+  // overall winner
+  logic winner_enable;
+  logic winner_clk;
+
+  assign winner_enable = search_step && ((search_index == 4'd0) || (hyp_energy_read > winner_energy));
+
+  acq_clock_gate u_winner_gate (
+    .clk(clk),
+    .enable(winner_enable),
+    .test_enable(scan_en),
+    .gated_clk(winner_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
+    winner_hyp <= search_index;
+    winner_offset <= hyp_bin_read;
+    winner_energy <= hyp_energy_read;
+  end
+
+  // the four streams run in lockstep
+  property streams_in_lockstep;
+    @(posedge clk) disable iff (!rst_n)
+      (capture_valid == '0 || capture_valid == '1) && (capture_last == '0 || capture_last == '1);
+  endproperty
+
+  assert_streams_in_lockstep: assert property (streams_in_lockstep)
+    else $error("partition readout streams out of step");
+
+endmodule

@@ -1,0 +1,17 @@
+// Behavioral clock gate for simulation in place of the kit's primitive-based model.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
