@@ -22,14 +22,15 @@ define synthesize
 	@grep -h "FLOW-040" $(2)/synth.log
 endef
 
-# Testbench build, with the kit's memory models read in place
+# Testbench build, with the kit's memory models read in place and the
+# RTL's assertions on: $(call build_bench,DIR,TOP,FILES)
 define build_bench
 	@mkdir -p $(1)
-	$(SIMULATOR) --binary --timing -j $(THREADS) --timescale 1ns/1ps \
+	$(SIMULATOR) --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT +define+FUNCTIONAL \
-	  --top-module $(BENCH_TOP) --Mdir $(1)/obj -o $(BENCH_TOP) \
-	  $(BENCH_FILES) > $(1)/build.log 2>&1 || { grep -m 10 "%Error" $(1)/build.log; exit 1; }
+	  --top-module $(2) --Mdir $(1)/obj -o $(2) \
+	  $(3) > $(1)/build.log 2>&1 || { grep -m 10 "%Error" $(1)/build.log; exit 1; }
 endef
 
 EQUIVALENCE_SCRIPTS := tools/flow.mk tools/eqcheck_prepare.py
