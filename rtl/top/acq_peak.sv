@@ -49,7 +49,7 @@ module acq_peak
   // readout capture at the partition pins
   logic [PARTITIONS-1:0] capture_valid;
   logic [PARTITIONS-1:0] capture_last;
-  logic [BIN_BITS-1:0]   capture_data [PARTITIONS];
+  logic [PARTITIONS-1:0][BIN_BITS-1:0] capture_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,11 +132,11 @@ module acq_peak
   assign status_readout = (state != R_IDLE);
 
   // best bin per hypothesis
-  logic [BIN_BITS-1:0] hyp_energy [HYPOTHESES];
-  logic [6:0]          hyp_bin [HYPOTHESES];
+  logic [HYPOTHESES-1:0][BIN_BITS-1:0] hyp_energy;
+  logic [HYPOTHESES-1:0][6:0] hyp_bin;
   logic [HYPOTHESES-1:0] hyp_update;
   logic [HYPOTHESES-1:0] hyp_clk;
-  logic [BIN_BITS-1:0] current_best [PARTITIONS];
+  logic [PARTITIONS-1:0][BIN_BITS-1:0] current_best;
   logic [PARTITIONS-1:0] better;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_compare

@@ -159,7 +159,7 @@ module acq_refine
   logic        reads_done;
   logic [1:0]  inflight_valid;
   logic [1:0]  inflight_high;
-  logic [6:0]  inflight_cand [2];
+  logic [1:0][6:0] inflight_cand;
   logic        chain_valid;
   logic [6:0]  chain_index;
   logic        word_low;

@@ -235,8 +235,8 @@ module acq_regs
   end
 
   // counters, 16 bits, saturating, cleared by any write
-  logic [15:0] counter [COUNTERS];
-  logic [1:0]  counter_step [COUNTERS];
+  logic [COUNTERS-1:0][15:0] counter;
+  logic [COUNTERS-1:0][1:0] counter_step;
   logic [COUNTERS-1:0] counter_clear;
   logic [COUNTERS-1:0] counter_clk;
 

@@ -538,13 +538,13 @@ module acq_sequencer
   end
 
   // dwell records, kept per bank until the refinement takes them
-  logic [6:0]  saved_entry [2];
-  logic [3:0]  saved_depth [2];
-  logic [6:0]  saved_length [2];
-  logic [23:0] saved_base [2];
-  logic [15:0] saved_step [2];
-  logic [31:0] saved_start [2];
-  logic        saved_refine [2];
+  logic [1:0][6:0] saved_entry;
+  logic [1:0][3:0] saved_depth;
+  logic [1:0][6:0] saved_length;
+  logic [1:0][23:0] saved_base;
+  logic [1:0][15:0] saved_step;
+  logic [1:0][31:0] saved_start;
+  logic [1:0] saved_refine;
   logic [1:0]  record_clk;
 
   for (genvar b = 0; b < 2; b++) begin : g_record
