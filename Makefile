@@ -191,7 +191,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: $(foreach level,$(LEVELS),check-design-$(level) early-$(level) signoff-$(level))
 $(foreach level,$(LEVELS),check-design-$(level)):
-	$(SIGNOFF) signoff/$(@:check-design-%=%).toml --only lock,design,bench \
+	$(SIGNOFF) signoff/$(@:check-design-%=%).toml --only lock,design,bench,mutants \
 	  --out $(SIGNOFF_OUT)/$(@:check-design-%=%)-design -j $(THREADS)
 
 # The partition is judged on its placed layout, the top on its netlist with

@@ -146,6 +146,8 @@ address  name              mode  fields
 0x200+i  CANDIDATE[i]      RW    word i of the candidate memory, 0 to 255
 =======  ================  ====  ============================================================
 
+A CAND_COUNT written above 128 reads back as written, and the refinement
+takes it as 128: the scan covers all 128 candidates and the list is full.
 Every other address is outside the map. Registers marked CNT are 16-bit
 counters in bits 15:0 that stop at 0xFFFF. A write of any value to a counter
 clears it. A counter that is written and incremented in the same cycle reads 0
