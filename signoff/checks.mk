@@ -1,0 +1,158 @@
+# The project's own checks beside sign-off, included by the Makefile
+
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_SCRIPTS := signoff/checks
+
+# Each level's routed netlist once it exists, else its placed one
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.v) $(BUILD)/$(1)/layout/6_detail_place.v)
+
+# A simulation passes on a zero exit and its pass line in the log; anything
+# else, a crash or a time-out included, fails: $(call judge,STATUS,LOG,PASS_LINE)
+define judge
+	status=$(1); \
+	  grep -E "^(chain|xcheck)|SCAN|XCHECK|FATAL|rror" $(2) | tail -n 16; \
+	  if [ $$status -ne 0 ] || ! grep -qx "$(3)" $(2); then echo "$(3:PASS=FAIL): see $(2)"; exit 1; fi
+endef
+
+# Scan shift through every chain
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SCAN_MEMORY_MODELS := $(call memory_model,$(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq)) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_BLOCKS_hackberry_acq := acq_corr
+SCAN_DEFINES_hackberry_acq := SCAN_TOP
+
+define scan_rules
+.PHONY: scan-shift-$(1)
+scan-shift-$(1):
+	@mkdir -p $(CHECKS_DIR)/scan/$(1)
+	python3 $(CHECK_SCRIPTS)/scan_chains.py --netlist $$(call level_netlist,$(1)) \
+	  $$(foreach block,$$(SCAN_BLOCKS_$(1)),--partition $$(call level_netlist,$$(block))) \
+	  --lib $(CELL_LIB_slow) --plusargs $(CHECKS_DIR)/scan/$(1)/chains.f
+	@$$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv $$(call level_netlist,$(1)) \
+	  $$(foreach block,$$(SCAN_BLOCKS_$(1)),$$(call level_netlist,$$(block))) $(CELL_MODELS) $(SCAN_MEMORY_MODELS),\
+	  $(CHECKS_DIR)/scan/$(1)/chains.f,$(CHECKS_DIR)/scan/$(1)/shift.log,$(SCAN_DEFINES_$(1))); \
+	  $$(call judge,$$$$?,$(CHECKS_DIR)/scan/$(1)/shift.log,SCAN PASS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+.PHONY: scan-shift
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+# No control output unknown after reset, on the RTL
+XCHECK_FILES := $(RTL_hackberry_acq) $(sort $(wildcard tb/models/*.v)) \
+  $(call memory_model,$(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq)) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@$(call simulate_rtl,xcheck_tb,$(XCHECK_FILES),$(CHECKS_DIR)/xcheck/run.log); \
+	  $(call judge,$$?,$(CHECKS_DIR)/xcheck/run.log,XCHECK PASS)
+
+# Views by corner for the layout checks
+CHECK_CORNERS := slow fast
+CHECK_STDCELL_CORNER_slow := slow_1p08V_125C
+CHECK_STDCELL_CORNER_fast := fast_1p32V_m40C
+CHECK_MEMORY_CORNER_slow := slow_1p08V_125C
+CHECK_MEMORY_CORNER_fast := fast_1p32V_m55C
+check_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_STDCELL_CORNER_$(2)).lib \
+  $(call memory_lib,$(1),$(CHECK_MEMORY_CORNER_$(2)))
+CHECK_LEFS_acq_corr := $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(MEMORIES_acq_corr))
+CHECK_LEFS_hackberry_acq := $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(MEMORIES_hackberry_acq)) $(PARTITION_LEF)
+CHECK_VIEW_LIBS_hackberry_acq = $(PARTITION_VIEWS)/acq_corr_$(1).lib
+
+# Each level's database: the routed one, else the latest with a clock tree.
+# Parasitics are sign-off's extraction of the routed layout, else estimates.
+level_layout = $(or $(CLOCK_LAYOUT_$(1)),$(wildcard $(BUILD)/$(1)/layout/final.odb),$(wildcard $(BUILD)/$(1)/layout/final.def),\
+  $(lastword $(sort $(wildcard $(BUILD)/$(1)/layout/*cts*.odb $(BUILD)/$(1)/layout/*clock*.odb))),$(BUILD)/$(1)/layout/final.odb)
+level_spef = $(if $(filter %/final.odb %/final.def,$(call level_layout,$(1))),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef))
+
+level_settings = CHECK_LAYOUT=$(call level_layout,$(1)) CHECK_LEFS="$(CHECK_LEFS_$(1))" \
+  CHECK_SETRC=$(PLATFORM_DIR)/setRC.tcl CHECK_CORNERS="$(CHECK_CORNERS)" \
+  $(foreach corner,$(CHECK_CORNERS),CHECK_LIBS_$(corner)="$(call check_libs,$(MEMORIES_$(1)),$(corner)) $(call CHECK_VIEW_LIBS_$(1),$(corner))" \
+    CHECK_SPEF_$(corner)=$(call level_spef,$(1),$(corner)))
+
+# The flat design: each level's routed netlist and extracted parasitics as
+# sign-off writes them, the partition's read once for every instance
+FLAT_NETLIST_hackberry_acq ?= $(SIGNOFF_OUT)/hackberry_acq/layout/final.v
+FLAT_NETLIST_acq_corr ?= $(SIGNOFF_OUT)/acq_corr/layout/final.v
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
+FLAT_INSTANCES := u_corr0 u_corr1 u_corr2 u_corr3
+
+flat_settings = CHECK_TOP=hackberry_acq CHECK_NETLISTS="$(FLAT_NETLIST_hackberry_acq) $(FLAT_NETLIST_acq_corr)" \
+  CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
+  $(foreach corner,$(CHECK_CORNERS),CHECK_LIBS_$(corner)="$(call check_libs,$(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq),$(corner))" \
+    CHECK_SPEF_$(corner)=$(call flat_spef,hackberry_acq,$(corner)) CHECK_BLOCK_SPEF_$(corner)=$(call flat_spef,acq_corr,$(corner)))
+
+# Clock report: insertion and skew for each level and flat, hold cell area
+# for each level
+CLOCK_MAX_INSERTION_NS := 5.1
+CLOCK_MAX_SKEW_NS := 0.6
+HOLD_MAX_SHARE_PCT := 10.0
+
+CLOCK_NAMES := $(LEVELS) flat
+clock_settings_acq_corr = $(call level_settings,acq_corr) CHECK_SDC=constraints/acq_corr_func.sdc \
+  CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
+clock_settings_hackberry_acq = $(call level_settings,hackberry_acq) CHECK_SDC=constraints/hackberry_acq_func.sdc \
+  CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
+clock_settings_flat = $(flat_settings) CHECK_SDC=constraints/hackberry_acq_func.sdc CHECK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS)
+
+# Every level and the flat design run, whatever the others give, and their
+# reports are joined into one: $(call clock_run,NAME) sets failed=1 on a miss
+define clock_run
+	rm -f $(CHECKS_DIR)/clock/$(1).rpt; \
+	  $(call run_layout_check,$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clock/$(1).log,$(clock_settings_$(1)) \
+	  CHECK_NAME=$(1) CHECK_REPORT=$(CHECKS_DIR)/clock/$(1).rpt CHECK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS)); \
+	  status=$$?; grep -E "FAIL|rror" $(CHECKS_DIR)/clock/$(1).log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "CLOCK REPORT PASS" $(CHECKS_DIR)/clock/$(1).log; then failed=1; fi; \
+	  cat $(CHECKS_DIR)/clock/$(1).rpt >> $(CHECKS_DIR)/clock/report.txt 2>/dev/null; echo >> $(CHECKS_DIR)/clock/report.txt;
+endef
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock && rm -f $(CHECKS_DIR)/clock/report.txt
+	@failed=0; $(foreach name,$(CLOCK_NAMES),$(call clock_run,$(name))) \
+	  cat $(CHECKS_DIR)/clock/report.txt; \
+	  if [ $$failed -ne 0 ]; then echo "CLOCK REPORT FAIL: see $(CHECKS_DIR)/clock"; exit 1; fi; echo "CLOCK REPORT PASS"
+
+# Partition port budgets against the four placed instances, from the top's
+# side of the flat design, in every mode
+CHECK_MODES := func shift
+
+define budget_rules
+$(CHECKS_DIR)/budgets/$(1).tsv: FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	@$$(call run_layout_check,$(CHECK_SCRIPTS)/port_times.tcl,$(CHECKS_DIR)/budgets/$(1).log,$$(flat_settings) \
+	  CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq_$(1).sdc CHECK_TIMES=$$@); \
+	  status=$$$$?; grep -E "FAIL|mean clock" $(CHECKS_DIR)/budgets/$(1).log; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "PORT TIMES DONE" $(CHECKS_DIR)/budgets/$(1).log; then rm -f $$@; exit 1; fi
+endef
+$(foreach mode,$(CHECK_MODES),$(eval $(call budget_rules,$(mode))))
+
+.PHONY: port-budgets
+port-budgets: $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv)
+	python3 $(CHECK_SCRIPTS)/port_budgets.py --config signoff/acq_corr.toml --times $^ \
+	  --report $(CHECKS_DIR)/budgets/report.txt
+
+# Flat timing across both levels, one session a mode and corner, with the
+# committed constraints of the top. Every mode and corner runs, whatever the
+# others give: $(call flat_run,MODE,CORNER) sets failed=1 on a miss.
+define flat_run
+	$(call run_layout_check,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS_DIR)/flat/$(1)_$(2).log,$(flat_settings) \
+	  CHECK_CORNERS=$(2) CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq_$(1).sdc \
+	  CHECK_REPORT=$(CHECKS_DIR)/flat/$(1)_$(2).rpt); \
+	  status=$$?; grep -E "^flat |FAIL|rror" $(CHECKS_DIR)/flat/$(1)_$(2).log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "FLAT TIMING PASS" $(CHECKS_DIR)/flat/$(1)_$(2).log; then failed=1; fi;
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_run,$(mode),$(corner)))) \
+	  if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; echo "FLAT TIMING PASS"
+
+# All of the project's own checks; with make -k each runs whatever the others give
+.PHONY: own-checks
+own-checks: scan-shift xcheck clock-report port-budgets flat-timing

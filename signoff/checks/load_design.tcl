@@ -1,0 +1,165 @@
+# Design loading shared by the clock, port budget and flat timing checks
+#
+# A level is read from its layout (CHECK_LAYOUT, .odb or .def, with
+# CHECK_LEFS), and the flat design from netlists (CHECK_NETLISTS, linked with
+# hierarchy under CHECK_TOP) with the top's SPEF and each block instance's
+# SPEF by -path. Libraries come by corner (CHECK_LIBS_slow, CHECK_LIBS_fast).
+
+proc env_value {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {$path eq "" || ![file readable $path]} {
+    error "cannot read '$path'"
+  }
+  return $path
+}
+
+set check_corners [env_value CHECK_CORNERS "slow fast"]
+
+proc read_corner_libraries {} {
+  define_corners {*}$::check_corners
+  foreach corner $::check_corners {
+    set libraries [env_value CHECK_LIBS_$corner]
+    if {$libraries eq ""} {
+      error "no libraries for corner $corner"
+    }
+    foreach library $libraries {
+      read_liberty -corner $corner [need_file $library]
+    }
+  }
+}
+
+# Parasitics from a SPEF file a corner, or estimated from the placement
+proc read_parasitics {} {
+  set estimated 0
+  foreach corner $::check_corners {
+    set spef [env_value CHECK_SPEF_$corner]
+    if {$spef eq ""} {
+      set estimated 1
+      continue
+    }
+    read_spef -corner $corner [need_file $spef]
+    foreach instance [env_value CHECK_BLOCK_INSTANCES] {
+      read_spef -corner $corner -path $instance [need_file [env_value CHECK_BLOCK_SPEF_$corner]]
+    }
+  }
+  if {$estimated} {
+    if {[env_value CHECK_NETLISTS] ne ""} {
+      error "a netlist without SPEF has no placement to estimate parasitics from"
+    }
+    source [need_file [env_value CHECK_SETRC]]
+    estimate_parasitics -placement
+    puts "parasitics: estimated from the placement"
+  } else {
+    puts "parasitics: [join [lmap corner $::check_corners {env_value CHECK_SPEF_$corner}] {, }]"
+  }
+}
+
+proc load_design {} {
+  read_corner_libraries
+  set netlists [env_value CHECK_NETLISTS]
+  if {$netlists ne ""} {
+    foreach netlist $netlists {
+      read_verilog [need_file $netlist]
+    }
+    link_design -hier [env_value CHECK_TOP]
+    puts "design: [env_value CHECK_TOP] linked flat from $netlists"
+  } else {
+    foreach lef [env_value CHECK_LEFS] {
+      read_lef [need_file $lef]
+    }
+    set layout [need_file [env_value CHECK_LAYOUT]]
+    if {[file extension $layout] eq ".def"} {
+      read_def $layout
+    } else {
+      read_db $layout
+    }
+    puts "design: $layout"
+  }
+  read_parasitics
+}
+
+# Constraints of one mode, timed on the built tree. Nets that no SPEF
+# annotates, tie cells aside, mean that the parasitics belong to another
+# layout, so the check stops there.
+proc read_mode_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc [need_file $sdc]
+  set_propagated_clock [all_clocks]
+  if {[env_value CHECK_SPEF_[lindex $::check_corners 0]] eq ""} {
+    return
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set said [sta::redirect_string_end]
+  set missing 0
+  foreach line [split $said \n] {
+    set line [string trim $line]
+    if {[string match */* $line] && ![string match */L_HI $line] && ![string match */L_LO $line]} {
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "$missing driven nets have no parasitics, so the SPEF does not fit this netlist"
+  }
+}
+
+# Early and late arrival of the rising clock edge at a pin, in ns
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 5 $pin
+  set said [sta::redirect_string_end]
+  foreach line [split $said \n] {
+    if {[regexp {^\s*\(\S+ \^\)\s+r\s+(-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
+# Earliest and latest arrival, and the binding hold and setup required
+# times, of a data pin over both edges, in ns. A pin that nothing reads
+# inside its block (an unread input) has no times.
+proc data_times {pin corner} {
+  set result {}
+  foreach command {report_arrival report_required} {
+    sta::redirect_string_begin
+    set failed [catch {$command -scene $corner -digits 5 $pin}]
+    set said [sta::redirect_string_end]
+    if {$failed} {
+      return {}
+    }
+    set early {}
+    set late {}
+    foreach {- first second} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $said] {
+      lappend early $first
+      lappend late $second
+    }
+    if {[llength $early] == 0} {
+      return {}
+    }
+    if {$command eq "report_arrival"} {
+      lappend result [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+    } else {
+      lappend result [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]
+    }
+  }
+  return $result
+}
+
+# Clock pins of the edge-triggered sinks: flops and memories, not clock gates
+proc clock_sinks {} {
+  set gates [env_value CHECK_CLOCK_GATES "sg13g2_slgcp_1 sg13g2_lgcp_1"]
+  set sinks {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] ref_name] ni $gates} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
