@@ -107,7 +107,7 @@ cases:
 BENCH_TOP := hackberry_acq_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_CASES := workload dwell_edges back_to_back readout_order reset_mid \
-  egress_hold config rounding refine stray
+  egress_hold config rounding refine stray sequence
 BENCH_MEMORIES := $(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq)
 BENCH_FILES := $(RTL_hackberry_acq) $(sort $(wildcard tb/models/*.v)) \
   $(call memory_model,$(BENCH_MEMORIES)) \
@@ -229,3 +229,6 @@ check:
 	$(MAKE) acq_corr-views
 	$(MAKE) early
 	$(MAKE) acq_corr-check-floorplan
+
+# Own checks beside the sign-off command
+include signoff/checks.mk

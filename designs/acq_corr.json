@@ -32,7 +32,8 @@
       "+case=config",
       "+case=rounding",
       "+case=refine",
-      "+case=stray"
+      "+case=stray",
+      "+case=sequence"
     ]
   },
   "spec": "doc/specification.rst",

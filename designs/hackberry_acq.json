@@ -28,7 +28,8 @@
       "+case=config",
       "+case=rounding",
       "+case=refine",
-      "+case=stray"
+      "+case=stray",
+      "+case=sequence"
     ]
   },
   "spec": "doc/specification.rst",

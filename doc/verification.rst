@@ -133,11 +133,19 @@ egress_hold    ``out_ready`` low for 10,000 cycles while short L = 8 dwells     
 config         every register, reserved bits and words that cannot be placed,
                the counters, both memory windows and the read stall
 rounding       ties of the half-to-even metric rounding at the shifts where they
-               occur, and bin saturation at 2^32 - 1
-refine         refinement chains with third-harmonic and half-rate aliases in
-               the list, the threshold and a full list
+               occur, bin saturation at 2^32 - 1, and dwells of random samples
+               at every shift from 0 to 15 with all 16 HYP_ENERGY and HYP_BIN
+               registers read after each
+refine         refinement chains with third-harmonic aliases at 3fc and fc/3
+               and half-rate aliases in the list, the threshold, CAND_COUNT at
+               128 and above it, and a full list with a winner below the
+               threshold, which carries only the threshold flag
 stray          stray markers, idle drops, run cleared in mid-schedule, loop and
                schedule entries that are skipped as bad
+sequence       looping schedules with refinement on that wrap after a scheduled
+               and after a refined result, the refine bit changed while a dwell
+               is open, and a schedule whose bad entries delay the next dwell's
+               parameters past the current dwell's last metric
 =============  ==================================================================  =======
 
 Findings 6 to 8 of the design review concern the clock tree, the partition
@@ -176,7 +184,7 @@ SRAMs, and runs from the project root:
 
 ``+case_dir=DIR`` reads the case files from another folder.
 
-The ten runs take under 1 s together on the RTL, well inside the 40 s that
+The eleven runs take about 1 s together on the RTL, well inside the 40 s that
 the sign-off bench check allows, so gate-level runs and mutants can repeat
 them many times:
 
@@ -190,9 +198,10 @@ readout_order  4,815   599           59           0.03
 reset_mid      4,548   396           43           0.03
 egress_hold    12,587  2,531         31           0.07
 config         3,499   271           203          0.02
-rounding       7,297   1,113         193          0.04
-refine         13,531  2,226         105          0.08
+rounding       18,113  2,761         1,345        0.15
+refine         20,385  3,243         165          0.15
 stray          4,777   492           107          0.03
+sequence       9,792   1,044         240          0.10
 =============  ======  ============  ===========  ========
 
 The ingress and egress columns count the words accepted and taken. The

@@ -604,6 +604,7 @@ class Engine:
         if self.open is None and self.armed is not None:
             self.open = Dwell(self.armed, count)
             self.open.bank = self.next_bank
+            self.open.refine = bool(self.ctrl & 4)
             self.armed = None
         if self.open is None:
             self._counter(REG_IDLE_DROPS)
@@ -635,7 +636,7 @@ class Engine:
         self.dwell_log.append({"params": dict(dwell.params), "start": dwell.start,
                                "bank": dwell.bank, "grid": [list(b) for b in dwell.grid],
                                "ties": dwell.ties, "extremes": dict(dwell.extremes)})
-        if self.ctrl & 4 or not self.ctrl & 1:
+        if dwell.refine or not self.ctrl & 1:
             return
         params, _ = self._select(dwell.params["entry"] + 1)
         if params is None:
@@ -858,7 +859,7 @@ class Engine:
                       flags=flags, hyp=best)
         packet = Packet("result", words, event.node)
         record["dropped"] = not self._egress_arrive(packet)
-        if not self.ctrl & 4 or not self.ctrl & 1:
+        if not dwell.refine or not self.ctrl & 1:
             return
         step = params["step"] // 4
         if accepted and depth < self.refine_depth and step:

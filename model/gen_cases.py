@@ -191,6 +191,18 @@ def check_winner(record, hypothesis, k, what):
                              f"theory {hypothesis} k {k}")
 
 
+def dwell_winner(entry, signal):
+    """Winner frequency and energy of one complete dwell, straight from the model."""
+    rail, length, base, shift, symbols, step = entry
+    params = {"rail": rail, "L": length, "base": base & MASK24, "shift": shift,
+              "symbols": symbols, "step": step}
+    dwell = acq.Dwell(params, 0)
+    for n in range(length_of(entry)):
+        dwell.sample(*signal(n))
+    best, winner = acq.peak_search(dwell.grid)
+    return dwell.freqs[winner], best[winner][0]
+
+
 def length_of(entry):
     return (2 + entry[4]) * entry[1]
 
@@ -581,6 +593,13 @@ def rounding_dwell(shift):
     return base, [0] * 16 + samples + [0] * (8 - len(samples))
 
 
+def sweep_entry(shift):
+    """Random-sample dwell of the rounding sweep, every lane on its own frequency."""
+    base = mix(shift, 7) & MASK24
+    step = 0x0400 + (mix(shift, 8) & 0x3FFF)
+    return (1, 8, base, shift, 6, step)
+
+
 def case_rounding():
     case = Case("rounding")
     shifts = list(range(1, 16))
@@ -591,6 +610,8 @@ def case_rounding():
         entries.append((1, 8, base, shift, 1, 1))
         inputs.append(samples)
     entries.append((1, 120, 0, 0, 3, 1))
+    sweep = [sweep_entry(shift) for shift in range(16)]
+    entries += sweep
     case.schedule(entries)
     case.write(acq.REG_SCHED_LEN, len(entries))
     case.note("every winner but the saturated one stays out of the candidate list")
@@ -603,13 +624,26 @@ def case_rounding():
         case.marker()
     case.note("bins that saturate at 2^32 - 1")
     saturate = Signal(71, 0, 120, amplitude=128, noise=0, timing=59, pattern=[1, -1])
-    for n in range(length_of(entries[-1])):
+    for n in range(length_of(entries[len(shifts)])):
         _, value = saturate(n)
         case.sample(0, value)
     case.marker()
-    case.settle(len(entries))
+    case.settle(len(shifts) + 1)
     case.hyp_dump()
+
+    # Random samples make roughly half of all metrics round on a guard or
+    # sticky bit, so every rounding path shows in the bins of every lane.
+    case.note("random samples at every shift, all hypotheses read after each dwell")
+    for index, entry in enumerate(sweep):
+        case.note(f"sweep shift {entry[3]}")
+        for n in range(length_of(entry)):
+            noise = mix(0x5EED, entry[3], n)
+            case.sample(noise >> 8, noise)
+        case.marker()
+        case.settle(len(shifts) + 2 + index)
+        case.hyp_dump()
     case.finish()
+
     results = case.engine.results()
     for shift, record in zip(shifts, results):
         if record["winner"] != 0:
@@ -617,8 +651,12 @@ def case_rounding():
         grid = next(r for r in case.engine.dwell_log if r["start"] == record["start"])
         if shift >= 2 and grid["ties"] == 0:
             raise acq.ModelError(f"rounding shift {shift}: no tie")
-    if results[-1]["energy"] != MASK32:
+    if results[len(shifts)]["energy"] != MASK32:
         raise acq.ModelError("rounding: bins did not saturate")
+    for record in results[len(shifts) + 1:]:
+        shift = record["params"]["shift"]
+        if min(energy for energy, _ in record["hyp"]) < 1 << (16 - shift):
+            raise acq.ModelError(f"rounding sweep shift {shift}: a lane's metrics are too small")
     return case
 
 
@@ -674,11 +712,56 @@ def case_refine():
         case.read(acq.REG_CANDIDATE + 2 * c + 1)
     case.read(acq.REG_CTRL)
     case.read_counters()
+
+    # The refinement dwell scans with CAND_COUNT at 128 (its scheduled winner
+    # took the last entry) and then above it. Candidate 126 sits at three
+    # times the refined winner, stronger than it but not than the scheduled
+    # one, so only the refinement dwell is flagged.
+    case.note("refinement scans with CAND_COUNT at 128 and above")
+    refined_signal = Signal(87, f1, 16, amplitude=35, noise=3, timing=7)
+    frequency, energy = dwell_winner(entries[5], signals[5])
+    step = entries[5][5] // 4
+    refined = (1, 16, frequency - 8 * step, 3, 10, step)
+    refined_frequency, refined_energy = dwell_winner(refined, refined_signal)
+    if refined_energy >= energy:
+        raise acq.ModelError("refine: the refinement dwell is not the weaker one")
+    case.schedule([entries[5]])
+    case.write(acq.REG_SCHED_LEN, 1)
+    case.write(acq.REG_REFINE_DEPTH, 1)
+    case.write(acq.REG_CANDIDATE + 252, 16 << 24 | 3 * refined_frequency)
+    case.write(acq.REG_CANDIDATE + 253, energy)
+    for count in (acq.CANDIDATES, 200):
+        case.write(acq.REG_CAND_COUNT, acq.CANDIDATES - 1)
+        case.start(5)
+        case.dwell(signals[5], length_of(entries[5]))
+        results += 1
+        case.settle(results)
+        if count != acq.CANDIDATES:
+            case.write(acq.REG_CAND_COUNT, count)
+        case.read(acq.REG_CAND_COUNT)
+        case.dwell(refined_signal, length_of(refined))
+        results += 1
+        case.settle(results)
+        case.read(acq.REG_CAND_COUNT)
+        case.read(acq.REG_CANDIDATE + 254)
+        case.read(acq.REG_CANDIDATE + 255)
+
+    # With the list full, a winner below the threshold carries only the
+    # threshold flag: the full flag marks a winner that passed every test.
+    case.note("list full and winner below the threshold")
+    case.write(acq.REG_CAND_COUNT, acq.CANDIDATES)
+    case.write(acq.REG_THRESHOLD, MASK32)
+    case.start(5)
+    case.dwell(signals[5], length_of(entries[5]))
+    results += 1
+    case.settle(results)
+    case.read(acq.REG_CAND_COUNT)
+    case.read(acq.REG_CTRL)
     case.finish()
     flags = [r["flags"] for r in case.engine.results()]
     depths = [r["params"]["depth"] for r in case.engine.results()]
-    wanted_flags = [0, 0, 0, 1, 2, 4, 0, 0, 8]
-    wanted_depths = [0, 1, 2, 0, 0, 0, 0, 1, 0]
+    wanted_flags = [0, 0, 0, 1, 2, 4, 0, 0, 8, 0, 1, 0, 1, 4]
+    wanted_depths = [0, 1, 2, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1, 0]
     if flags != wanted_flags or depths != wanted_depths:
         raise acq.ModelError(f"refine: flags {flags} depths {depths}")
     return case
@@ -742,9 +825,96 @@ def case_stray():
     return case
 
 
+def case_sequence():
+    case = Case("sequence")
+    signals = [Signal(101, 0x2D0000, 8, amplitude=50, noise=3, timing=5),
+               Signal(102, 0x168000, 16, amplitude=50, noise=3, timing=9)]
+    entries = [(1, 8, 0x2D0000 - 6 * 3, 2, 2, 3),
+               (1, 16, 0x168000 - 4 * 0x4000, 3, 1, 0x4000)]
+    case.schedule(entries)
+    case.write(acq.REG_SCHED_LEN, len(entries))
+    case.write(acq.REG_REFINE_DEPTH, 1)
+    case.write(acq.REG_REFINE_TOL, 0x100)
+
+    # Entry 0 has a step too small to refine and entry 1 refines once, so
+    # the schedule wraps after a scheduled result and after a refined one.
+    case.note("loop with refinement on: the schedule wraps after each result")
+    case.start(7)
+    plan = [0, 1, 1, 0, 1, 1, 0]
+    for results, index in enumerate(plan, start=1):
+        case.dwell(signals[index], length_of(entries[index]))
+        case.settle(results)
+        case.read(acq.REG_STATUS)
+    case.read(acq.REG_CTRL)
+    case.write(acq.REG_CTRL, 0)
+    case.read(acq.REG_CTRL)
+    case.read(acq.REG_CAND_COUNT)
+    case.read_counters()
+
+    # The first dwell samples refine set and the third refine clear, and
+    # CTRL changes while each is open. The first still refines, and the
+    # third ends the schedule at its marker.
+    case.note("refine bit changed while a dwell is open")
+    entries[0] = (1, 8, 0x2D0000 - 6 * 0x4000, 2, 2, 0x4000)
+    case.schedule(entries[:1])
+    case.start(5)
+    results = len(plan)
+    for index, ctrl in [(0, 1), (0, None), (1, 5)]:
+        if ctrl is None:
+            case.dwell(signals[index], length_of(entries[index]))
+        else:
+            case.dwell(signals[index], 10, marker=False)
+            case.write(acq.REG_CTRL, ctrl)
+            case.dwell(signals[index], length_of(entries[index]) - 10, first=10)
+        results += 1
+        case.settle(results)
+        case.read(acq.REG_STATUS)
+    case.read(acq.REG_CTRL)
+
+    # Every dwell of this part waits in a long tail while the sequencer skips
+    # the bad entries behind it, so the next dwell's lanes and parameters
+    # reach the partitions after its last metric. The banks start again at 0
+    # after the reset, and the next L differs from the bank in bit 2 at every
+    # close (8 after bank 1, 12 after bank 0).
+    case.note("loop with bad entries at its end, the next dwell loaded in the tail")
+    case.idle(64)
+    case.reset(6)
+    bad = [(1, 7 + 114 * (i % 2), 0x100000, 0, 1 + i, 0x1000) for i in range(16)]
+    late = [(1, 8, 0x1A0000 - 2 * 0x3000, 2, 1, 0x3000)] + bad
+    late += [(1, 12, 0x240000 - 3 * 0x2800, 3, 1, 0x2800)] + bad
+    tail_signals = [Signal(103, 0x1A0000, 8, amplitude=50, noise=4, timing=2),
+                    Signal(104, 0x240000, 12, amplitude=50, noise=4, timing=7)]
+    case.schedule(late)
+    case.write(acq.REG_SCHED_LEN, len(late))
+    case.start(3)
+    tail = 48
+    for results, index in enumerate([0, 1, 0, 1], start=results + 1):
+        entry = late[17 * index]
+        case.dwell(tail_signals[index], length_of(entry) + tail)
+        case.settle(results)
+        for j in range(4):
+            case.read(acq.REG_HYP_ENERGY + j)
+            case.read(acq.REG_HYP_BIN + j)
+    case.write(acq.REG_CTRL, 0)
+    case.read(acq.REG_STATUS)
+    case.read_counters()
+    case.finish()
+
+    seen = [(r["params"]["entry"], r["params"]["depth"]) for r in case.engine.results()]
+    wanted = [(0, 0), (1, 0), (1, 1), (0, 0), (1, 0), (1, 1), (0, 0),
+              (0, 0), (0, 1), (1, 0),
+              (0, 0), (17, 0), (0, 0), (17, 0)]
+    if seen != wanted:
+        raise acq.ModelError(f"sequence: entries and depths {seen}")
+    for record in case.engine.results()[len(plan) + 3:]:
+        if min(energy for energy, _ in record["hyp"][:4]) == 0:
+            raise acq.ModelError("sequence: an empty lane in the first partition")
+    return case
+
+
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,
-         case_refine, case_stray]
+         case_refine, case_stray, case_sequence]
 
 
 def main(names):
