@@ -279,7 +279,7 @@ module acq_refine
   logic [3:0]  flags;
 
   assign below = (energy < threshold);
-  assign full = (depth == 4'd0) && (cand_count >= 8'(CANDIDATES));
+  assign full = (depth == 4'd0) && (cand_count >= 8'(CANDIDATES)) && !below && !flag_alias && !flag_harmonic;
   assign flags = {full, below, flag_alias, flag_harmonic};
   assign accepted = (flags == 4'd0) && (depth == 4'd0 || chain_valid);
   assign refine_next = refine_mode && accepted && (depth < refine_depth) && (step[15:2] != 14'd0);
