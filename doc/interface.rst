@@ -298,7 +298,8 @@ word   out_type        data
 =====  ==============  ==============================================================
 
 Flags: bit 0 third harmonic, bit 1 half-rate alias, bit 2 below threshold, bit
-3 list full. A winner with no flag set was accepted and written to the list.
+3 list full. The full flag is set only for a winner that passed the other
+three tests. A winner with no flag set was accepted and written to the list.
 
 The winner's offset k marks the symbol boundary: the samples with start count
 + n, where n mod L = k, are the last samples of symbols. The count wraps at

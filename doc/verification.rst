@@ -110,43 +110,66 @@ Each run is one plusarg ``+case=NAME``. The sign-off command adds
 ``+period_ns`` last. The review findings are those of the Hackberry-ACQ design
 review.
 
-=============  ==================================================================  =======
-run            what it covers                                                      finding
-=============  ==================================================================  =======
-workload       samples offered in every cycle over several back-to-back dwells
-               with refinement off, inside the throughput window. It gives the
-               figure and the switching activity for power.
-dwell_edges    markers one sample after the last metric and in mid-symbol after   1
-               it, and one short dwell, at L = 8 and L = 120. After each dwell
-               the best energy and offset of all 16 hypotheses are read.
-back_to_back   dwells at L = 8, 120 and 8 with shift 0, 15 and 0, the marker      2
-               right after the last sample and the next sample four cycles later,
-               bit-exact
-readout_order  one L = 120 dwell, then four L = 8 dwells of minimum length and    3
-               a stray marker. Every result and every counter are checked.
-reset_mid      resets in mid-configuration-packet, mid-result-packet and          4
-               mid-dwell, each followed by an access in the first cycle after
-               the reset ends
-egress_hold    ``out_ready`` low for 10,000 cycles while short L = 8 dwells       5
-               close and register reads arrive. Order, RESULT_DROPS and the
-               ingress stall are checked.
-config         every register, reserved bits and words that cannot be placed,
-               the counters, both memory windows and the read stall
-rounding       ties of the half-to-even metric rounding at the shifts where they
-               occur, bin saturation at 2^32 - 1, and dwells of random samples
-               at every shift from 0 to 15 with all 16 HYP_ENERGY and HYP_BIN
-               registers read after each
-refine         refinement chains with third-harmonic aliases at 3fc and fc/3
-               and half-rate aliases in the list, the threshold, CAND_COUNT at
-               128 and above it, and a full list with a winner below the
-               threshold, which carries only the threshold flag
-stray          stray markers, idle drops, run cleared in mid-schedule, loop and
-               schedule entries that are skipped as bad
-sequence       looping schedules with refinement on that wrap after a scheduled
-               and after a refined result, the refine bit changed while a dwell
-               is open, and a schedule whose bad entries delay the next dwell's
-               parameters past the current dwell's last metric
-=============  ==================================================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 16 74 10
+
+   * - run
+     - what it covers
+     - finding
+   * - workload
+     - samples offered in every cycle over several back-to-back dwells with
+       refinement off, inside the throughput window. It gives the figure and
+       the switching activity for power.
+     -
+   * - dwell_edges
+     - markers one sample after the last metric and in mid-symbol after it,
+       and one short dwell, at L = 8 and L = 120. After each dwell the best
+       energy and offset of all 16 hypotheses are read.
+     - 1
+   * - back_to_back
+     - dwells at L = 8, 120 and 8 with shift 0, 15 and 0, the marker right
+       after the last sample and the next sample four cycles later, bit-exact
+     - 2
+   * - readout_order
+     - one L = 120 dwell, then four L = 8 dwells of minimum length and a
+       stray marker. Every result and every counter are checked.
+     - 3
+   * - reset_mid
+     - resets in mid-configuration-packet, mid-result-packet and mid-dwell,
+       each followed by an access in the first cycle after the reset ends
+     - 4
+   * - egress_hold
+     - ``out_ready`` low for 10,000 cycles while short L = 8 dwells close and
+       register reads arrive. Order, RESULT_DROPS and the ingress stall are
+       checked.
+     - 5
+   * - config
+     - every register, reserved bits and words that cannot be placed, the
+       counters, both memory windows and the read stall
+     -
+   * - rounding
+     - ties of the half-to-even metric rounding at the shifts where they
+       occur, bin saturation at 2^32 - 1, and dwells of random samples at
+       every shift from 0 to 15 with all 16 HYP_ENERGY and HYP_BIN registers
+       read after each
+     -
+   * - refine
+     - refinement chains with third-harmonic aliases at 3fc and fc/3 and
+       half-rate aliases in the list, the threshold, CAND_COUNT at 128 and
+       above it, and a full list with a winner below the threshold, which
+       carries only the threshold flag
+     -
+   * - stray
+     - stray markers, idle drops, run cleared in mid-schedule, loop and
+       schedule entries that are skipped as bad
+     -
+   * - sequence
+     - looping schedules with refinement on that wrap after a scheduled and
+       after a refined result, the refine bit changed while a dwell is open,
+       and a schedule whose bad entries delay the next dwell's parameters
+       past the current dwell's last metric
+     -
 
 Findings 6 to 8 of the design review concern the clock tree, the partition
 outline and the port registers. They are covered by the clock report, the
