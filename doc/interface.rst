@@ -402,4 +402,5 @@ in the pipeline keeps its own L, shift and bank. A complete close queues its
 bank for readout, and the partition streams it after ``ro_start`` once the
 bank's last grid write has landed. A readout gives 4L words, one a cycle, in
 the order k = 0 to L - 1 and, within each k, lanes 0 to 3. A sample reaches
-the grid write at most 13 cycles after it is captured at the partition's pins.
+the grid write exactly 10 cycles after it is captured at the partition's pins
+(at most 13 are allowed).

@@ -269,23 +269,23 @@ table below and move with it.
      - u_gr0, u_gr1
    * - 0
      - spare
-     - write the bins of the sample accepted four slots earlier (edge 16)
+     - spare
    * - 1
      - read S[n-L] of the sample accepted one slot earlier (edge 5)
-     - readout read of {bank, k}
+     - write the bins of the sample accepted three slots earlier (edge 13)
    * - 2
      - read S[n-2L] of the same sample (edge 6)
-     - read the bins of the sample accepted three slots earlier (edge 14)
+     - read the bins of the sample accepted two slots earlier (edge 10)
    * - 3
      - write S[n] of the same sample (edge 7)
-     - spare
+     - readout read of {bank, k}
 
 Each memory sees at most one access a cycle, so single-port memories serve.
 A delay-line write never meets a read of the same address, because S[n]
 overwrites S[n - 256] while the oldest value read is S[n - 240].
 
-The grid memory reads the bins of a sample at edge 14 and writes them back at
-edge 16, as bin + R saturated at 2^32 - 1, or as R alone for the first metric
+The grid memory reads the bins of a sample at edge 10 and writes them back at
+edge 13, as bin + R saturated at 2^32 - 1, or as R alone for the first metric
 of the bin. Both lanes of a memory are updated in the same word. The next
 metric for the same bin comes L ≥ 8 samples (32 cycles) later, so the
 read-modify-write needs no forwarding. The next complete dwell writes the
@@ -297,12 +297,12 @@ Readout
 
 A readout gives 4L words of 32 bits, one a cycle, in the order k = 0 to L - 1
 and lanes 0 to 3 within each k. For each k the partition reads {bank, k} from
-both grid memories in slot cycle 1 and sends the four bins in the next four
+both grid memories in slot cycle 3 and sends the four bins in the next four
 cycles, so the readout needs one of the two free grid cycles of each slot, and
 it runs while the next dwell writes the other bank. When ``ro_start`` arrives,
 the partition streams the oldest complete bank not yet read, once that bank's
-last grid write has landed. That is CORR_LATENCY cycles (at most 13) after
-the close reached the partition's pins. The readout length comes from the L
+last grid write has landed. That is CORR_LATENCY cycles (10) after the close
+reached the partition's pins. The readout length comes from the L
 latched with that bank, and a short close queues nothing.
 
 Bank tags and dwell parameters
@@ -331,14 +331,16 @@ uncertainty, less about 0.4 ns for setup, a short wire and OCV).
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The stage assignment below is to be confirmed against the RTL. The two totals
-are fixed at 3 cycles in the top and at most 13 in the partition (TOP_LATENCY
-and CORR_LATENCY in ``acq_pkg``), so a sample reaches the grid at most 16 cycles
-after the ingress accepts it. Every broadcast copy has the same number of
-stages, and every lane and partition has the same pipeline, so the bins of all
-four partitions stay aligned. Assertions in the RTL check both latencies.
+The top takes 3 cycles (TOP_LATENCY in ``acq_pkg``) and the partition 10
+(CORR_LATENCY), so a sample's grid write lands 13 cycles after the ingress
+accepts it, within the 16 that the plan allows. Every broadcast copy has the
+same number of stages, and every lane and partition has the same pipeline, so
+the bins of all four partitions stay aligned. Assertions in the RTL check both
+latencies: every accepted sample is on all four broadcast copies exactly 3
+cycles later, and every metric sample at a partition's pins is written to both
+grid memories exactly 10 cycles later, with no other grid write.
 
-.. list-table:: Stages, to be confirmed against the RTL
+.. list-table:: Stages (from acq_ingress, acq_packet_decode, acq_broadcast, acq_lane, acq_slot_ctrl and acq_grid)
    :header-rows: 1
    :widths: 8 12 80
 
@@ -347,55 +349,48 @@ four partitions stay aligned. Assertions in the RTL check both latencies.
      - registered at this edge
    * - 0
      - top
-     - ingress register, SAMPLE_COUNT counts the sample
+     - ingress register
    * - 1
      - top
-     - decode, rail select, n, k, bank and metric flags
+     - decode, rail select, n, k, bank and metric flags; SAMPLE_COUNT counts
+       the sample
    * - 2
      - top
      - broadcast register, one copy per partition
    * - 3
      - partition
-     - pin flip-flops
+     - pin flip-flops (partition slot cycle 0)
    * - 4
      - partition
-     - phase accumulator and wipe-off (a, b), delay-line addresses
+     - phase accumulator and running sums S[n], delay-line addresses
    * - 5
      - partition
-     - running sums S[n], delay-line read of S[n-L]
+     - delay-line read of S[n-L]
    * - 6
      - partition
-     - delay-line read of S[n-2L], S[n-L] captured
+     - S[n-L] captured at the memory pins, delay-line read of S[n-2L]
    * - 7
      - partition
-     - delay-line write of S[n], S[n-2L] captured
+     - S[n] - 2 S[n-L], S[n-2L] captured, delay-line write of S[n]
    * - 8
      - partition
-     - D of both arms
+     - \|D\| of both arms (D = S[n] - 2 S[n-L] + S[n-2L])
    * - 9
      - partition
-     - squares, first stage
+     - partial products of both squares (\|D\| = 256 H + Lo)
    * - 10
      - partition
-     - squares, second stage
+     - M = Da² + Db², grid read of {bank, k}
    * - 11
      - partition
-     - M
+     - R (the truncated value and the round-up bit), bins captured at the
+       memory pins
    * - 12
      - partition
-     - shift, keeping the round and sticky bits
+     - bin + R saturated at 2^32 - 1, or R alone for the first metric
    * - 13
      - partition
-     - rounding half to even, R
-   * - 14
-     - partition
-     - grid read of {bank, k}
-   * - 15
-     - partition
-     - bins captured at the memory pins
-   * - 16
-     - partition
-     - grid write, bin + R saturated or R alone
+     - grid write
 
 Top level
 ---------
@@ -771,11 +766,12 @@ Latency and throughput
    * - ingress acceptance to the partition pins
      - 3 cycles in every copy
    * - partition pins to the grid write
-     - at most 13 cycles, equal in all instances
+     - at most 13 cycles, equal in all instances (10 in the RTL)
    * - ingress acceptance to the grid write
-     - at most 16 cycles
+     - at most 16 cycles (13 in the RTL)
    * - grid read-modify-write
-     - inside the four-cycle slot (read at edge 14, write at edge 16)
+     - inside one four-cycle window: read at edge 10, write at edge 13, and
+       the next sample's read at edge 14
    * - sample throughput
      - one every 4 cycles, FIGURE sample_cycles at most 4.0 in the workload
        run
