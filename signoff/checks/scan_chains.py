@@ -75,7 +75,8 @@ class Tracer:
                 net = pins.get(LATCH_DATA_PIN)
             else:
                 inputs = [p for p, (direction, _) in self.cells.get(cell, {}).items() if direction == "input"]
-                function = self.cells.get(cell, {}).get(pin, ("", ""))[1].strip("()")
+                function = self.cells.get(cell, {}).get(pin, ("", ""))[1]
+                function = function.replace("(", "").replace(")", "").replace(" ", "")
                 if len(inputs) != 1 or function not in (inputs[0], "!" + inputs[0]):
                     raise ChainError("chain %d reaches %s (%s) pin %s, which is not on a scan path"
                                      % (chain, name, cell, pin))
