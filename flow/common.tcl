@@ -37,6 +37,7 @@ proc read_constraints {} {
     error "constraints that match nothing: [join $unmatched {; }]"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set_routing_layers -signal $::signal_layers
   foreach {layer adjustment} $::routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -44,9 +45,29 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Open the previous stage's checkpoint
-proc open_stage {} {
-  read_views SLOW
+# Timing corners in one session, each with its own libraries
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [env_or ADDITIONAL_LEFS {}] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [env_or [string toupper $corner]_LIB_FILES {}] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Open the previous stage's checkpoint, at the slow corner or at the
+# corners given
+proc open_stage {{corners {}}} {
+  if {[llength $corners] > 0} {
+    read_corner_views $corners
+  } else {
+    read_views SLOW
+  }
   read_db $::env(STAGE_IN)
   read_constraints
 }
@@ -162,4 +183,92 @@ proc check_placed_design {} {
   if {[llength $faults] > 0} {
     error "placed design: [join $faults {; }]"
   }
+}
+
+# Clock arrivals at the slow corner by kind of sink: memory clock pins,
+# flops behind a clock gate, free flops, and hardened blocks' clock pins,
+# whose internal latency comes on top
+proc report_clock_sinks {} {
+  set groups {memories gated free blocks}
+  foreach group $groups {
+    set arrivals($group) {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin [$inst findITerm [expr {[$master findMTerm A_CLK] ne "NULL" ? "A_CLK" : "clk"}]]
+      set group [expr {[$master findMTerm A_CLK] ne "NULL" ? "memories" : "blocks"}]
+    } elseif {[$master findMTerm $::flop_clock_pin] ne "NULL" && [$master findMTerm $::flop_output_pin] ne "NULL"
+              && [lsearch $::clock_gate_cells [$master getName]] < 0} {
+      set pin [$inst findITerm $::flop_clock_pin]
+      set group [expr {[behind_gate $inst] ? "gated" : "free"}]
+    } else {
+      continue
+    }
+    set sta_pin [get_pins -quiet "[$inst getName]/[[$pin getMTerm] getName]"]
+    if {$sta_pin eq ""} {
+      continue
+    }
+    set arrival [get_property $sta_pin arrival_max_rise]
+    if {$arrival ne "" && [string is double $arrival]} {
+      lappend arrivals($group) $arrival
+    }
+  }
+  set all {}
+  foreach group $groups {
+    if {[llength $arrivals($group)] == 0} {
+      continue
+    }
+    set sorted [lsort -real $arrivals($group)]
+    lappend all {*}$sorted
+    puts [format "clock sinks %-8s %5d  arrival %.3f to %.3f ns" $group [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  set sorted [lsort -real $all]
+  puts [format "clock sinks all      %5d  arrival %.3f to %.3f ns, spread %.3f ns" [llength $sorted] \
+    [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# Larger hold margin at the memories' inputs
+# The memories' input hold is long and moves with the clock wires, so their
+# pins get more margin than the flops. It is held as extra hold uncertainty
+# on the memory clock pins while a repair runs, so the SDC keeps the plan's
+# 50 ps.
+proc memory_hold_margin {on} {
+  set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ $::capture_masters"] -filter "name == A_CLK"]
+  if {[llength $pins] == 0} {
+    return
+  }
+  if {$on} {
+    set_clock_uncertainty -hold [expr {0.05 + $::memory_hold_margin - $::hold_margin}] $pins
+  } else {
+    set_clock_uncertainty -hold 0.05 $pins
+  }
+}
+
+proc repair_hold {} {
+  memory_hold_margin 1
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
+  memory_hold_margin 0
+}
+
+proc timing_line {label} {
+  puts "$label: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+}
+
+# Global route, with its overflow returned from the final congestion table
+proc global_route_counted {args} {
+  sta::redirect_string_begin
+  set failed [catch {global_route -allow_congestion -verbose -congestion_iterations 100 {*}$args} message]
+  set said [sta::redirect_string_end]
+  puts -nonewline $said
+  if {$failed} {
+    error $message
+  }
+  set overflow 0
+  foreach line [split $said \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
 }

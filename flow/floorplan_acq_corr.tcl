@@ -52,6 +52,18 @@ foreach {below above} {1 2} {
   lassign [lindex $macro_boxes $below] llx lly urx ury
   create_blockage -region [list $llx $ury $urx [lindex [lindex $macro_boxes $above] 1]]
 }
+
+# Channel mouths
+# Every wire to a memory's pins leaves its pair's channel at an end, since
+# only Metal5 crosses a memory. The ends are kept clear of cells so that
+# their Metal1 and pin access do not narrow that exit.
+foreach {below above} {0 1 2 3} {
+  lassign [lindex $macro_boxes $below] llx lly urx ury
+  set top [lindex [lindex $macro_boxes $above] 1]
+  create_blockage -region [list $llx $ury [expr {$llx + $channel_mouth}] $top]
+  create_blockage -region [list [expr {$urx - $channel_mouth}] $ury $urx $top]
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins

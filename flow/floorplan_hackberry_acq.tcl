@@ -83,6 +83,16 @@ foreach {west east} {0 1 2 3} {
 set top [lindex [lindex $partition_boxes 0] 3]
 create_blockage -region [list $core_llx $core_lly [lindex [lindex $partition_boxes 0] 0] $top]
 create_blockage -region [list [lindex [lindex $partition_boxes 3] 2] $core_lly $core_urx $top]
+
+# Pin bands
+# Each partition's pins come up out of its north edge and turn toward the
+# column, about 80 wires, which need some 30 um of horizontal tracks. The
+# band of channel right above the edge is kept clear of cells for them.
+foreach box $partition_boxes {
+  lassign $box x0 y0 x1 y1
+  create_blockage -region [list $x0 $y1 $x1 [expr {min($y1 + $pin_band, $core_ury)}]]
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins

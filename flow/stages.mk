@@ -1,4 +1,4 @@
-# Layout stages of both levels, from the synthesized netlist to placement
+# Layout stages of both levels, from the synthesized netlist to routed GDS
 #
 # The including Makefile (or the command line) sets LAYOUT_TOOL and may
 # override the netlist and constraint paths below. A stage runs again only
@@ -37,11 +37,20 @@ memory_lef = $(foreach memory,$(1),$(KIT_REF)/sg13g2_sram/lef/$(memory).lef)
 acq_corr_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist
 hackberry_acq_MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# The partition's placed abstract and timing views, which the top reads
+# The partition's abstract and timing views, which the top reads, from the
+# partition's routed database
 acq_corr_VIEWS := $(LAYOUT_BUILD)/acq_corr/layout/views
+acq_corr_VIEW_DB ?= $(LAYOUT_BUILD)/acq_corr/layout/final.odb
 acq_corr_CORNERS := slow typ fast
 hackberry_acq_BLOCK_LEF := $(acq_corr_VIEWS)/acq_corr.lef
 hackberry_acq_BLOCK_LIB = $(acq_corr_VIEWS)/acq_corr_$(1).lib
+hackberry_acq_BLOCK_GDS := $(LAYOUT_BUILD)/acq_corr/layout/final.gds
+
+# Cell layouts for the GDS merge
+PYTHON_EXE ?= python3
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+STDCELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+memory_gds = $(foreach memory,$(1),$(KIT_REF)/sg13g2_sram/gds/$(memory).gds)
 
 stdcell_corner_slow := slow_1p08V_125C
 stdcell_corner_typ := typ_1p20V_25C
@@ -71,7 +80,8 @@ endef
 FORCE:
 
 # Stages of one level: name, script, previous stage
-LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
+LAYOUT_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place \
+  8_clock_tree 9_global_route 10_detail_route final
 
 stage_script_1_floorplan = flow/floorplan_$(1).tcl
 stage_script_2_scan_swap = flow/scan_swap.tcl
@@ -79,6 +89,10 @@ stage_script_3_pdn = flow/pdn_$(1).tcl
 stage_script_4_global_place = flow/global_place.tcl
 stage_script_5_scan_stitch = flow/scan_stitch.tcl
 stage_script_6_detail_place = flow/detail_place.tcl
+stage_script_8_clock_tree = flow/clock_tree.tcl
+stage_script_9_global_route = flow/global_route.tcl
+stage_script_10_detail_route = flow/detail_route.tcl
+stage_script_final = flow/final.tcl
 
 stage_extra_5_scan_stitch = flow/scan_stitch_$(level).tcl
 
@@ -87,9 +101,13 @@ stage_prev_3_pdn := 2_scan_swap
 stage_prev_4_global_place := 3_pdn
 stage_prev_5_scan_stitch := 4_global_place
 stage_prev_6_detail_place := 5_scan_stitch
+stage_prev_8_clock_tree := 6_detail_place
+stage_prev_9_global_route := 8_clock_tree
+stage_prev_10_detail_route := 9_global_route
+stage_prev_final := 10_detail_route
 
 FLOW_COMMON := flow/stages.mk flow/common.tcl flow/tracks.tcl flow/settings/kit.tcl
-level_inputs = flow/settings/$(1).tcl $($(1)_SDC) $($(1)_BLOCK_LEF) $(call $(1)_BLOCK_LIB,slow)
+level_inputs = flow/settings/$(1).tcl $($(1)_SDC) $($(1)_BLOCK_LEF) $(call $(1)_BLOCK_LIB,slow) $(call $(1)_BLOCK_LIB,fast)
 
 define level_rules
 $(1)_LAYOUT := $(LAYOUT_BUILD)/$(1)/layout
@@ -110,11 +128,35 @@ $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/6_detail_place.odb flow/picture.tcl
 	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/6_detail_place.def PICTURE_FILE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $$@.log 2>&1
 
+$$($(1)_LAYOUT)/final.def $$($(1)_LAYOUT)/final.v: $$($(1)_LAYOUT)/final.odb ;
+
+# GDS of the routed level, merged from the cells', memories' and blocks'
+# layouts
+$$($(1)_LAYOUT)/final.gds.inputs: $$($(1)_LAYOUT)/final.odb $$($(1)_BLOCK_GDS) FORCE
+	$$(call write_inputs,$$@,flow/stages.mk flow/gds_merge.py $$($(1)_LAYOUT)/final.def $$(filter-out FORCE,$$^),$(PYTHON_EXE))
+
+$$($(1)_LAYOUT)/final.gds: $$($(1)_LAYOUT)/final.gds.inputs
+	$(PYTHON_EXE) flow/gds_merge.py --def $$($(1)_LAYOUT)/final.def --top $(1) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call memory_lef,$($(1)_MEMORIES)) $($(1)_BLOCK_LEF) \
+	  --gds $(STDCELL_GDS) $(call memory_gds,$($(1)_MEMORIES)) $($(1)_BLOCK_GDS) \
+	  --allow-empty 'RM_IHPSG13_.*_BITKIT_.*' --out $$@.part > $$@.log 2>&1 || { tail -n 5 $$@.log; exit 1; }
+	mv $$@.part $$@
+
+$$($(1)_LAYOUT)/$(1)_routed.png: $$($(1)_LAYOUT)/final.odb flow/picture.tcl
+	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/final.def PICTURE_FILE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $$@.log 2>&1
+
 .PHONY: $(1)-floorplan $(1)-place $(1)-report $(1)-picture $(1)-check-floorplan
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-routed-picture
 $(1)-floorplan: $$($(1)_LAYOUT)/3_pdn.odb
 $(1)-place: $$($(1)_LAYOUT)/6_detail_place.odb
 $(1)-report: $$($(1)_LAYOUT)/7_report.rpt
 $(1)-picture: $$($(1)_LAYOUT)/$(1).png
+$(1)-cts: $$($(1)_LAYOUT)/8_clock_tree.odb
+$(1)-route: $$($(1)_LAYOUT)/10_detail_route.odb
+$(1)-final: $$($(1)_LAYOUT)/final.odb $$($(1)_LAYOUT)/final.gds
+$(1)-gds: $$($(1)_LAYOUT)/final.gds
+$(1)-routed-picture: $$($(1)_LAYOUT)/$(1)_routed.png
 $(1)-check-floorplan: $$($(1)_LAYOUT)/6_detail_place.odb
 	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/6_detail_place.def LIMITS_FILE=signoff/$(1).limits.toml \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/check_floorplan.tcl
@@ -130,13 +172,13 @@ $$($(1)_LAYOUT)/$(2).odb: $$($(1)_LAYOUT)/$(2).inputs
 
 endef
 
-# Partition views from its placed checkpoint
+# Partition views, one corner a session
 define view_rules
-$$(acq_corr_VIEWS)/$(1).inputs: $$(acq_corr_LAYOUT)/6_detail_place.odb $(call level_inputs,acq_corr) FORCE
+$$(acq_corr_VIEWS)/$(1).inputs: $$(acq_corr_VIEW_DB) $(call level_inputs,acq_corr) FORCE
 	$$(call write_inputs,$$@,$(FLOW_COMMON) flow/abstract.tcl $$(filter-out FORCE,$$^),$(FLOW_THREADS))
 
 $$(acq_corr_VIEWS)/acq_corr_$(1).lib: $$(acq_corr_VIEWS)/$(1).inputs
-	$$(call run_stage,acq_corr,$$(acq_corr_LAYOUT)/6_detail_place.odb,$$(acq_corr_VIEWS)/$(1),flow/abstract.tcl,VIEW_CORNER=$(1) VIEWS_DIR=$$(acq_corr_VIEWS))
+	$$(call run_stage,acq_corr,$$(acq_corr_VIEW_DB),$$(acq_corr_VIEWS)/$(1),flow/abstract.tcl,VIEW_CORNER=$(1) VIEWS_DIR=$$(acq_corr_VIEWS))
 
 endef
 

@@ -67,7 +67,7 @@ CHECK_VIEW_LIBS_hackberry_acq = $(PARTITION_VIEWS)/acq_corr_$(1).lib
 # Parasitics are sign-off's extraction of the routed layout, else estimates.
 level_layout = $(or $(CLOCK_LAYOUT_$(1)),$(wildcard $(BUILD)/$(1)/layout/final.odb),$(wildcard $(BUILD)/$(1)/layout/final.def),\
   $(lastword $(sort $(wildcard $(BUILD)/$(1)/layout/*cts*.odb $(BUILD)/$(1)/layout/*clock*.odb))),$(BUILD)/$(1)/layout/final.odb)
-level_spef = $(if $(filter %/final.odb %/final.def,$(call level_layout,$(1))),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef))
+level_spef = $(if $(filter %/final.odb %/final.def,$(call level_layout,$(1))),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef))
 
 level_settings = CHECK_LAYOUT=$(call level_layout,$(1)) CHECK_LEFS="$(CHECK_LEFS_$(1))" \
   CHECK_SETRC=$(PLATFORM_DIR)/setRC.tcl CHECK_CORNERS="$(CHECK_CORNERS)" \
@@ -78,7 +78,7 @@ level_settings = CHECK_LAYOUT=$(call level_layout,$(1)) CHECK_LEFS="$(CHECK_LEFS
 # sign-off writes them, the partition's read once for every instance
 FLAT_NETLIST_hackberry_acq ?= $(SIGNOFF_OUT)/hackberry_acq/layout/final.v
 FLAT_NETLIST_acq_corr ?= $(SIGNOFF_OUT)/acq_corr/layout/final.v
-flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef)
 FLAT_INSTANCES := u_corr0 u_corr1 u_corr2 u_corr3
 
 flat_settings = CHECK_TOP=hackberry_acq CHECK_NETLISTS="$(FLAT_NETLIST_hackberry_acq) $(FLAT_NETLIST_acq_corr)" \

@@ -9,6 +9,7 @@ set core_area {0.96 3.78 1102.08 1171.8}
 set macro_halo 8.0
 set pin_channel 80.0
 set back_gap 20.0
+set channel_mouth 16.0
 set macro_stack {
   {*u_gr0*  MX}
   {*u_gr1*  R0}
@@ -37,8 +38,31 @@ set scan_split x
 
 # Placement and routing
 set signal_layers Metal1-Metal5
-set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set place_density 0.62
+set routing_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set place_density 0.50
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
 set port_path_prefixes {bc_ ro_}
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {}
+set setup_margin 0.05
+set hold_margin 0.05
+set memory_hold_margin 0.1
+set design_margin 15
+set memory_clock_buffer sg13g2_buf_4
+
+# Routing
+set pin_diodes 1
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 10
+set route_slack_floor -0.1
+# No Metal1 clearance round the memories here: the pin channels' ends
+# are at the global route's limit without it, and the partition's DRC has
+# shown no wire near a memory's wide Metal1
+set memory_metal1_clearance 0.0
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

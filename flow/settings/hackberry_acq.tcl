@@ -17,11 +17,15 @@ set partitions {
   {u_corr3 MY}
 }
 set partition_halo 5.0
+set pin_band 30.0
 
-# Memories: one facing pair in the middle of the column
+# Memories: one facing pair low in the column
+# The top's logic then lies in one piece north of the pair, under the
+# ingress, and only the egress wires pass the pair's sides, which are
+# about 50 um wide.
 set macro_halo 8.0
 set pin_channel 60.0
-set column_pair_centre 600.0
+set column_pair_centre 250.0
 set macro_pair {
   {*u_sched*  MX}
   {*u_cand*   R0}
@@ -56,8 +60,30 @@ set chain_east {u_corr2 u_corr3}
 
 # Placement and routing
 set signal_layers Metal1-Metal5
-set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set place_density 0.55
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
 set port_path_prefixes {in_ out_}
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_root_buffer sg13g2_buf_16
+# Only strong buffers, so the trunk along the north channel drives its
+# 1.5 mm runs to the outer partitions with sharp edges
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin 0.05
+set hold_margin 0.05
+set memory_hold_margin 0.1
+set design_margin 15
+set memory_clock_buffer {}
+
+# Routing
+set pin_diodes 0
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 10
+set route_slack_floor -0.1
+set memory_metal1_clearance 0.3
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
