@@ -49,6 +49,12 @@ set outside [at_mean_arrival clk]
 # for the four placed copies is in the sign-off configuration.
 set boundary_budget [expr {0.6 * $period}]
 set scan_budget [expr {0.4 * $period}]
+# The top hands a chain into the partition from a lockup latch that is open
+# while the clock is low, so scan_in arrives half a period after the edge plus
+# the latch and its wire, about 58% of the functional period and 52% of the
+# shift period. The partition's side is a buffer to the first scan flop at the
+# pin, so the top takes 75% there.
+set scan_in_budget [expr {0.75 * $period}]
 
 # Broadcast bus and reset, from the top
 set boundary_inputs [get_ports {rst_n bc_valid bc_cmd* bc_addr* bc_data* ro_start}]
@@ -61,9 +67,11 @@ set_output_delay {*}$outside -max $boundary_budget $boundary_outputs
 set_output_delay {*}$outside -min 0.0 $boundary_outputs
 
 # Scan and test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 

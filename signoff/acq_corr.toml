@@ -43,7 +43,18 @@ output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Scan and test ports keep the top's scan budget of 40%
+# A chain enters the partition from the top's lockup latch, which is open
+# while the clock is low: scan_in arrives half a period after the edge plus
+# the latch and its wire (about 58% of the functional period, 52% of the
+# shift period), and the partition's side is one buffer to the first scan
+# flop at the pin. The top takes 75% there.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 75.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# The other scan and test ports keep the top's scan budget of 40%
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 input_pct = [0.0, 40.0]
