@@ -38,7 +38,10 @@ set scan_split x
 
 # Placement and routing
 set signal_layers Metal1-Metal5
-set routing_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Metal2 keeps 70% of its tracks: the wires of a memory pair's channel turn
+# north and south in the gcell columns at the channel's ends, which the
+# memories' edges already cut short
+set routing_adjustments {Metal1 0.4 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set place_density 0.50
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
