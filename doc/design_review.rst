@@ -8,8 +8,8 @@ They worked concrete cases through the plan step by step, recomputed its
 budgets, and reported only faults that they could show with a failing case.
 The plan was fixed for every finding, and the fixes are part of the
 `Hackberry-ACQ specification`. A second review of the fixed plan, done the same
-way, found one more fault (item 9), which the interface and the specification
-now settle.
+way, found three more faults (items 9 to 11), which the interface and the
+specification now settle.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,10 @@ now settle.
      - medium
      - One entry holds read data, which goes ahead of results at packet
        boundaries. A result that finds the egress busy is dropped whole and
-       counted. Only a second read behind waiting read data stalls the
-       ingress, and `Hackberry-ACQ interface` states it.
+       counted. A second read behind waiting read data is dropped and
+       counted (item 11).
      - egress_hold: out_ready low for 10,000 cycles during short dwells and
-       register reads, with order, RESULT_DROPS and ingress stalls checked.
-       config: the read stall.
+       register reads, with order and RESULT_DROPS checked.
    * - 6
      - An early tap of 0.3 ns for memory clocks, inside a 0.6 ns skew window
        counted over flip-flops and memory clock pins, leaves about 0.3 ns for
@@ -130,6 +129,34 @@ now settle.
        start + n with n mod L = k.
      - every bench run checks the start count in every result packet.
        back_to_back and readout_order check it where the arming delay varies.
+   * - 10
+     - The half-rate alias test compares dwells of different L, shift and
+       symbols with no energy scale. With a true symbol of 20 samples, the
+       aligned mean square is 800 A² at L = 20 and 1,600 A² at L = 40, so
+       raw bins favour the alias, and a one-way test on L alone rejects the
+       true rate when the alias ran first.
+     - high
+     - Both alias tests compare normalized energies: the grid's mean bin is
+       removed and the rest is scaled by 2^shift / (symbols L²). The
+       half-rate test looks both ways (L = 2Lc or Lc = 2L), and a candidate
+       with an equal or larger normalized energy rejects the winner. The
+       candidate list holds the normalized energy.
+     - alias_scale: the true rate and its half-rate alias in both orders,
+       with different shift and symbols, bit-exact against the model with
+       the candidate words read back. refine: third-harmonic and half-rate
+       aliases during refinement.
+   * - 11
+     - A second register read behind a waiting reply stalls the ingress.
+       With out_ready low for 40 cycles, about ten samples are held up, and
+       a stream at one sample every four cycles can never catch up, so the
+       upstream buffer overflows and the dwell's later bins shift.
+     - high
+     - The ingress never stalls for a read. A read that finds a reply
+       waiting is dropped and counted in READ_DROPS, and STATUS bit 21 is
+       set while the counter is not 0.
+     - egress_hold: two and three reads behind a held reply while samples
+       arrive every fourth cycle, with in_ready, READ_DROPS and STATUS
+       checked.
 
 .. list-table:: Checked and found sound
    :header-rows: 1

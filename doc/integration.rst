@@ -47,9 +47,9 @@ end-of-dwell markers. It accepts at most one word every four cycles, and
 ``in_ready`` does not depend on ``in_valid`` in the same cycle. The egress
 (``out_*``) sits at the middle of the south edge and sends register read data,
 result packets and a status word (0xAC01), which is always the first word after
-a reset. Its data holds steady until it is taken. The engine stalls the
-ingress beyond the slot rate only when a second register read arrives while a
-reply still waits. Words, packets, registers and results are specified in
+a reset. Its data holds steady until it is taken. The ingress never stalls beyond the slot
+rate. A register read that arrives while a reply still waits is dropped and
+counted. Words, packets, registers and results are specified in
 `Hackberry-ACQ interface`.
 
 The block was timed with these budgets at its ports, measured from the mean

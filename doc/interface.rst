@@ -125,7 +125,8 @@ address  name              mode  fields
 0x001    CTRL              RW    0: run, 1: loop, 2: refine
 0x002    STATUS            RO    0: armed, 1: open, 2: readout, 3: refine busy,
                                  15:8: entry and 19:16: depth of the last armed dwell,
-                                 20: bank of the next dwell to open
+                                 20: bank of the next dwell to open,
+                                 21: a read was dropped (READ_DROPS is not 0)
 0x003    SCHED_LEN         RW    7:0: schedule entries used, 0 to 128
 0x004    REFINE_DEPTH      RW    3:0: most refinement dwells after a scheduled one
 0x005    REFINE_TOL        RW    23:0: frequency tolerance of the alias tests
@@ -140,6 +141,7 @@ address  name              mode  fields
 0x015    BAD_WORDS         CNT   configuration words discarded
 0x016    DWELLS_DONE       CNT   complete dwells, counted at their marker
 0x017    BAD_ENTRIES       CNT   schedule entries skipped as invalid
+0x018    READ_DROPS        CNT   read headers dropped while a reply waited
 0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15) in the last readout
 0x030+j  HYP_BIN[j]        RO    6:0: offset k of that bin
 0x100+i  SCHEDULE[i]       RW    word i of the schedule memory, 0 to 255
@@ -231,13 +233,14 @@ A readout starts between 16 and 24 cycles after the marker is accepted, or
 within 8 cycles of the end of the readout or result before it, whichever is
 later, and takes exactly 4L
 cycles of that bank's L. The result packet is offered to the egress at most
-2 x CAND_COUNT + 40 cycles after the readout ends. The delay from the end
+2 x CAND_COUNT + 140 cycles after the readout ends. The delay from the end
 of a readout to its result depends only on CAND_COUNT, so results stay as far
 apart as their readouts. When refinement is on, the next dwell is armed at
 most 64 cycles after the result packet is offered, and samples until then are
 dropped. With out_ready high the egress offers a word at least every second
 cycle, and a read reply is offered within 16 cycles of its header's
-acceptance.
+acceptance. ``in_ready`` follows the slot rate alone and never waits for the
+egress.
 
 Samples accepted between a close and the next arming are dropped and counted
 in ``IDLE_DROPS``; the ingress never stalls them. The start count in each
@@ -251,15 +254,37 @@ bin with the largest energy over all 16 hypotheses and L offsets. Ties go to
 the lowest hypothesis, then to the lowest offset. The best energy and its
 offset for each hypothesis are kept in ``HYP_ENERGY`` and ``HYP_BIN``.
 
-The refinement controller then tests the winner (frequency f, L, energy E)
-against each candidate c < CAND_COUNT in the list (fc, Lc, Ec), leaving out
-the candidate that the current refinement chain owns:
+Dwells of different L, shift and symbols give bins of different scale, so the
+alias tests compare normalized energies. The grid's mean bin is taken as the
+dwell's noise floor and removed, and the rest is scaled to one symbol and to
+L squared, the growth of an aligned integral's square with L. With T the sum
+of all 16L bins of the dwell's grid and E the winner's bin, the normalized
+energy is::
+
+    N = (16 L E - T) 2^shift / (16 symbols L^3)
+
+and it is held as a 32-bit word with a 7-bit exponent in bits 31:25 and a
+25-bit mantissa in bits 24:0. For N > 0, the exponent is floor(log2 N) + 64
+and the mantissa is floor(N 2^(24 - floor(log2 N))), which has bit 24 set. For
+N = 0 the word is 0. The mantissa is truncated, and words of this form order
+as unsigned integers in the same way as the values they hold.
+
+For example, with a true symbol of 20 samples and amplitude A, a dwell at
+L = 20 gives an aligned mean square of 800 A^2 per symbol and N about 2 A^2,
+while a dwell at L = 40 gives 1,600 A^2 per symbol but N about A^2. The raw
+bins favour the alias, the normalized energies the true rate.
+
+The refinement controller then tests the winner (frequency f, L, normalized
+energy N) against each candidate c < CAND_COUNT in the list (fc, Lc, Nc),
+leaving out the candidate that the current refinement chain owns:
 
 * third harmonic: \|f - 3fc\| <= REFINE_TOL or \|3f - fc\| <= REFINE_TOL,
-  with L = Lc and Ec > E;
-* half-rate alias: \|f - fc\| <= REFINE_TOL and L = 2Lc.
+  with L = Lc and Nc > N;
+* half-rate alias: \|f - fc\| <= REFINE_TOL, L = 2Lc or Lc = 2L, and
+  Nc >= N. On equal words the candidate already in the list stands.
 
-Frequencies here are unsigned integers, without wrap. A winner with energy
+Frequencies here are unsigned integers, without wrap. The threshold applies to
+the raw energy E. A winner with energy
 below THRESHOLD, or that matches either test, is rejected. An accepted
 winner of a scheduled dwell is written to the candidate list at CAND_COUNT,
 which then counts up, and that entry belongs to the refinement chain that
@@ -273,7 +298,7 @@ word       bits     field
 =========  =======  =================================================
 2c         30:24    L
 2c         23:0     frequency word
-2c+1       31:0     energy
+2c+1       31:0     normalized energy N, in the form above
 =========  =======  =================================================
 
 If refine is set and the winner was accepted, and depth < REFINE_DEPTH and
@@ -315,9 +340,10 @@ interleave. At a packet boundary a waiting read reply goes first.
 * A result packet that is formed while another result packet has not been
   fully sent is dropped whole and counted in ``RESULT_DROPS``. The search
   goes on.
-* A read header that is decoded while a read reply still waits is held, and
-  the ingress stalls (``in_ready`` low) until the waiting reply has left. This
-  is the only stall beyond the slot rate.
+* A read header that is decoded while a read reply still waits is dropped,
+  with no reply, and counted in ``READ_DROPS``, and ``STATUS`` bit 21 is set
+  until the counter is cleared. The ingress never stalls for a read, because
+  a sample stream at the slot rate has no spare slots in which to catch up.
 
 Requests that meet
 ------------------
@@ -336,7 +362,7 @@ write to a counter in the cycle it counts                  the counter reads 0 a
 end-of-dwell word with no open dwell                       counted in STRAY_MARKERS, no bank changes
 readout of one bank while the next dwell writes the other  both run; each grid memory gives its spare cycles to the readout
 result formed while a result is still being sent           dropped and counted in RESULT_DROPS
-second read while a reply waits                            ingress stalls until the reply leaves
+second read while a reply waits                            the second read is dropped and counted in READ_DROPS
 reset in the middle of a packet or dwell                   everything is abandoned; the egress starts again with a status word
 =========================================================  =====================================================================
 

@@ -462,23 +462,42 @@ HYP_ENERGY and HYP_BIN, and the winner goes to the refinement controller.
 Refinement
 ~~~~~~~~~~
 
-The refinement controller reads the candidate list, two words per candidate,
-and tests the winner for third-harmonic and half-rate aliases and against the
-threshold. It then writes or overwrites the winner's candidate entry, and
-decides whether the next dwell refines the winner (a quarter of the step, the
-winner at hypothesis 8) or goes on with the schedule. The rules are in
-`Hackberry-ACQ interface`, section Results. The scan takes about two cycles
-per candidate, which is why the result packet follows the readout within
-2 × CAND_COUNT + 40 cycles.
+The refinement controller first normalizes the winner's energy, so that
+dwells of different L, shift and symbols can be compared. The peak search
+sums every bin of the grid as it streams past (T, 43 bits), and the controller
+forms 16 L E - T and symbols L^3 with shift-and-add multiplies, brings both
+to a leading one, and divides them bit by bit into a 25-bit mantissa. The
+exponent is the difference of the two shifts plus shift - 4. Every step runs
+for a fixed number of cycles, whatever the data, so the time from readout to
+result still depends on CAND_COUNT alone.
+
+It then reads the candidate list, two words per candidate, and tests the
+winner for third-harmonic and half-rate aliases on normalized energies and
+against the threshold on the raw energy. It writes or overwrites the winner's
+candidate entry with the normalized energy, and decides whether the next dwell
+refines the winner (a quarter of the step, the winner at hypothesis 8) or goes
+on with the schedule. The rules are in `Hackberry-ACQ interface`, section
+Results. The normalization takes at most 100 cycles and the scan about two
+cycles per candidate, which is why the result packet follows the readout
+within 2 × CAND_COUNT + 140 cycles.
+
+The half-rate test looks both ways, because the schedule may run the alias's
+L before the true one. With a true symbol of 20 samples, a dwell at L = 40
+normalizes to about half of the L = 20 dwell's value, so whichever of the two
+comes second is rejected if it is the alias and accepted if it is the true
+rate. The noise floor is removed first because noise alone normalizes to
+about 2σ²/L, which favours the shorter L at low SNR.
 
 Egress
 ~~~~~~
 
 After every reset the egress sends the status word first, so the receiver can
 find the next packet boundary. It holds one read reply and one result packet.
-A waiting reply goes first at a packet boundary, a result that finds another
-result still being sent is dropped whole and counted, and only a second read
-behind a waiting reply stalls the ingress. The order is given in
+A waiting reply goes first at a packet boundary, and a result that finds
+another result still being sent is dropped whole and counted. A second read
+behind a waiting reply is dropped and counted in READ_DROPS, and STATUS bit 21
+shows it. The ingress never stalls for the egress, since samples come at the
+slot rate and a stall of even a few slots could never be caught up. The order is given in
 `Hackberry-ACQ interface`, section Egress order.
 
 Clocking, reset and test

@@ -98,10 +98,9 @@ sections Clock, reset and slots and Reset in mid-traffic. The engine leaves
 reset on the second rising edge after ``rst_n`` rises, the slot counter is 0
 in the cycle after that edge, and ``in_ready``, a flip-flop, rises four
 cycles later. A word offered in the first cycle after ``rst_n`` rises is
-therefore accepted at the seventh rising edge. The ingress stall of
-a second read behind a waiting reply is not checked by cycle. It is seen as
-a word that waits for ``in_ready``, and its effect on the order of the reply
-words is checked through the reference.
+therefore accepted at the seventh rising edge. A second read behind a waiting reply is dropped, and the bench checks that
+``in_ready`` keeps the slot rate while it happens and that READ_DROPS and
+STATUS bit 21 show it.
 
 Runs
 ----
