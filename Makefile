@@ -218,16 +218,19 @@ signoff: signoff-acq_corr signoff-hackberry_acq
 
 # CI: the designs and benches, the partition through placement, equivalence,
 # the early checks and the floorplan check, one after the other. The
-# partition's views are built before the early checks, so that the top is
-# synthesized and judged with them.
+# partition's views are taken from its placed database and built before the
+# early checks, so that the top is synthesized and judged with them without
+# routing the partition.
+CHECK_VIEWS := acq_corr_VIEW_DB=$(acq_corr_PLACED_DB)
+
 .PHONY: check
 check:
 	$(MAKE) check-design-hackberry_acq
 	$(MAKE) check-design-acq_corr
 	$(MAKE) acq_corr-place
 	$(MAKE) equivalence-corr
-	$(MAKE) acq_corr-views
-	$(MAKE) early
+	$(MAKE) acq_corr-views $(CHECK_VIEWS)
+	$(MAKE) early $(CHECK_VIEWS)
 	$(MAKE) acq_corr-check-floorplan
 
 # Own checks beside the sign-off command
