@@ -51,6 +51,14 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_FILES),$(CHECKS_DIR)/xcheck/run.log); \
 	  $(call judge,$$?,$(CHECKS_DIR)/xcheck/run.log,XCHECK PASS)
 
+# The same on the routed netlists of both levels, with the kit's cell models
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	@mkdir -p $(CHECKS_DIR)/xcheck-netlist && : > $(CHECKS_DIR)/xcheck-netlist/none.f
+	@$(call simulate_netlist,xcheck_tb,tb/xcheck_tb.sv $(call level_netlist,hackberry_acq) $(call level_netlist,acq_corr) \
+	  $(CELL_MODELS) $(SCAN_MEMORY_MODELS),$(CHECKS_DIR)/xcheck-netlist/none.f,$(CHECKS_DIR)/xcheck-netlist/run.log,); \
+	  $(call judge,$$?,$(CHECKS_DIR)/xcheck-netlist/run.log,XCHECK PASS)
+
 # Views by corner for the layout checks
 CHECK_CORNERS := slow fast
 CHECK_STDCELL_CORNER_slow := slow_1p08V_125C
@@ -155,4 +163,4 @@ flat-timing:
 
 # All of the project's own checks; with make -k each runs whatever the others give
 .PHONY: own-checks
-own-checks: scan-shift xcheck clock-report port-budgets flat-timing
+own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets flat-timing
