@@ -55,6 +55,13 @@ set scan_budget [expr {0.4 * $period}]
 # shift period. The partition's side is a buffer to the first scan flop at the
 # pin, so the top takes 75% there.
 set scan_in_budget [expr {0.75 * $period}]
+# scan_out goes to such a latch too, which opens half a period after the
+# edge, so the top also takes 75% there. The latch closes on the top's tree,
+# up to 0.13 ns after the partition's mean arrival, so scan_out must hold
+# 0.2 ns past the mean (3% of the functional period, 0.5% of the shift
+# period).
+set scan_out_budget [expr {0.75 * $period}]
+set scan_out_hold [expr {$scan_shift ? -0.005 * $period : -0.03 * $period}]
 
 # Broadcast bus and reset, from the top
 set boundary_inputs [get_ports {rst_n bc_valid bc_cmd* bc_addr* bc_data* ro_start}]
@@ -72,8 +79,8 @@ set_input_delay {*}$outside -max $scan_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min $scan_out_hold [get_ports scan_out*]
 
 # In the flow, scan_en and test_mode are timed rather than held. They change
 # only between scan operations, which run on the 40 ns shift clock, so their

@@ -54,11 +54,29 @@ input_pct = [0.0, 75.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# The other scan and test ports keep the top's scan budget of 40%
+# scan_out goes to such a latch too, which opens half a period after the
+# edge (the top's side measured 56% of the functional and 51% of the shift
+# period), so the top takes 75% there as well. The latch closes on the top's
+# tree, measured up to 0.13 ns after the partition's mean arrival, so the
+# partition holds scan_out 0.2 ns past the mean.
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [-3.0, 75.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [-0.5, 75.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# scan_en and test_mode keep the top's scan budget of 40%
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
