@@ -60,7 +60,12 @@ set chain_east {u_corr2 u_corr3}
 
 # Placement and routing
 set signal_layers Metal1-Metal5
-set routing_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Metal2 keeps 80% of its tracks. The wires of the memory pair's channel
+# turn north in the 60 um strips beside the pair, where the via stacks of a
+# TopMetal1 strap also take a third of the vertical tracks. With the grown
+# refinement logic those strips overflowed by 41 at 60% and by 13 at 70%,
+# while Metal2 carries 18% of its tracks overall.
+set routing_adjustments {Metal1 0.4 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set place_density 0.55
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
