@@ -11,8 +11,6 @@ module acq_ingress
   input  logic [1:0]  in_type,
   input  logic [15:0] in_data,
 
-  input  logic        stall,
-
   output logic        word_valid,
   output logic [1:0]  word_type,
   output logic [15:0] word_data,
@@ -31,7 +29,7 @@ module acq_ingress
       in_ready <= 1'b0;
     end else begin
       slot <= slot + 2'd1;
-      in_ready <= (slot == 2'd3) && !stall;
+      in_ready <= (slot == 2'd3);
     end
   end
 

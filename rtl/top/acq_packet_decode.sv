@@ -2,7 +2,7 @@
 // Header words open a register read or write, and a write takes its two data
 // words low half first. Words that cannot be placed are counted, and data
 // words are then dropped until the next header. A read that finds the
-// previous reply still waiting is held here while the ingress stalls.
+// previous reply still waiting is dropped and counted.
 module acq_packet_decode
   import acq_pkg::*;
 (
@@ -15,7 +15,6 @@ module acq_packet_decode
   input  logic [15:0] word_data,
 
   input  logic        read_busy,
-  output logic        stall,
 
   output logic        sample_valid,
   output logic        marker_valid,
@@ -26,7 +25,8 @@ module acq_packet_decode
   output logic [9:0]  reg_addr,
   output logic [31:0] reg_wdata,
 
-  output logic [1:0]  bad_words
+  output logic [1:0]  bad_words,
+  output logic        read_drop
 );
 
   typedef enum logic [1:0] {
@@ -39,8 +39,6 @@ module acq_packet_decode
   expect_t     expect_next;
   logic [9:0]  write_addr;
   logic [15:0] low_half;
-  logic        hold_valid;
-  logic [9:0]  hold_addr;
 
   logic        is_header;
   logic        is_data;
@@ -53,8 +51,7 @@ module acq_packet_decode
 
   logic        issue_read;
   logic        issue_write;
-  logic        start_hold;
-  logic        release_hold;
+  logic        drop_read;
   logic [1:0]  bad_next;
 
   assign is_header = word_valid && (word_type == IN_HEADER);
@@ -69,7 +66,7 @@ module acq_packet_decode
     if (header_addr <= REG_SAMPLE_COUNT) begin
       addr_in_map = 1'b1;
     end
-    if (header_addr[9:3] == 7'h02) begin
+    if (header_addr[9:3] == 7'h02 || header_addr == 10'h018) begin
       addr_in_map = 1'b1;
     end
     if (header_addr[9:5] == 5'h01) begin
@@ -93,7 +90,7 @@ module acq_packet_decode
     expect_next = expect_state;
     issue_read = 1'b0;
     issue_write = 1'b0;
-    start_hold = 1'b0;
+    drop_read = 1'b0;
     bad_next = 2'd0;
 
     if (is_header) begin
@@ -105,7 +102,7 @@ module acq_packet_decode
         bad_next = bad_next + 2'd1;
       end else if (header_read) begin
         issue_read = !busy;
-        start_hold = busy;
+        drop_read = busy;
       end else if (addr_read_only) begin
         bad_next = bad_next + 2'd1;
       end else begin
@@ -129,25 +126,23 @@ module acq_packet_decode
     end
   end
 
-  assign release_hold = hold_valid && !busy;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_state <= WAIT_HEADER;
-      hold_valid <= 1'b0;
       sample_valid <= 1'b0;
       marker_valid <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
       bad_words <= 2'd0;
+      read_drop <= 1'b0;
     end else begin
       expect_state <= expect_next;
-      hold_valid <= start_hold || (hold_valid && !release_hold);
       sample_valid <= word_valid && (word_type == IN_SAMPLE);
       marker_valid <= word_valid && (word_type == IN_MARKER);
       reg_write <= issue_write;
-      reg_read <= issue_read || release_hold;
+      reg_read <= issue_read;
       bad_words <= bad_next;
+      read_drop <= drop_read;
     end
   end
 
@@ -156,7 +151,6 @@ module acq_packet_decode
   logic low_half_enable;
   logic write_addr_clk;
   logic low_half_clk;
-  logic hold_addr_clk;
 
   assign write_addr_enable = is_header && (expect_next == WAIT_LOW);
   assign low_half_enable = is_data && (expect_state == WAIT_LOW);
@@ -175,13 +169,6 @@ module acq_packet_decode
     .gated_clk(low_half_clk)
   );
 
-  acq_clock_gate u_hold_addr_gate (
-    .clk(clk),
-    .enable(start_hold),
-    .test_enable(scan_en),
-    .gated_clk(hold_addr_clk)
-  );
-
   always_ff @(posedge write_addr_clk) begin
     write_addr <= header_addr;
   end
@@ -190,23 +177,15 @@ module acq_packet_decode
     low_half <= word_data;
   end
 
-  always_ff @(posedge hold_addr_clk) begin
-    hold_addr <= header_addr;
-  end
-
   // decoded word
   always_ff @(posedge clk) begin
     sample_data <= word_data;
     reg_wdata <= {word_data, low_half};
-    if (release_hold) begin
-      reg_addr <= hold_addr;
-    end else if (issue_read) begin
+    if (issue_read) begin
       reg_addr <= header_addr;
     end else begin
       reg_addr <= write_addr;
     end
   end
-
-  assign stall = hold_valid;
 
 endmodule

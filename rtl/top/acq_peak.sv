@@ -2,7 +2,8 @@
 // A readout streams one closed bank from all four partitions at once, one
 // bin per partition and cycle, in the order k and then lane. Each hypothesis
 // keeps its largest bin, the lowest k winning a tie, and a search over the
-// 16 hypotheses after the last word picks the winner, lowest j first.
+// 16 hypotheses after the last word picks the winner, lowest j first. The
+// sum of all bins of the grid is taken on the way and held with the winner.
 module acq_peak
   import acq_pkg::*;
 (
@@ -26,6 +27,7 @@ module acq_peak
   output logic [3:0]  winner_hyp,
   output logic [6:0]  winner_offset,
   output logic [31:0] winner_energy,
+  output logic [42:0] grid_total,
 
   input  logic        host_read,
   input  logic [3:0]  host_hyp,
@@ -61,9 +63,13 @@ module acq_peak
     end
   end
 
+  // These are the port registers of the partition boundary, so they take
+  // every cycle. A hold on ro_valid would become a clock gate whose enable
+  // comes straight from the partition's pin, and every use below waits for
+  // capture_valid anyway.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_capture
     always_ff @(posedge clk) begin
-      capture_data[p] <= ro_valid[p] ? ro_data[p] : capture_data[p];
+      capture_data[p] <= ro_data[p];
     end
   end
 
@@ -130,6 +136,65 @@ module acq_peak
   // the bank is free once its last word is in
   assign bank_release = stream_end;
   assign status_readout = (state != R_IDLE);
+
+  // Grid total, four bins a cycle through two adder stages into the
+  // accumulator. It holds until the next readout starts, which waits for the
+  // refinement to go idle.
+  logic [1:0][32:0] pair_sum;
+  logic [33:0] quad_sum;
+  logic        pair_valid;
+  logic        quad_valid;
+  logic        pair_clk;
+  logic        quad_clk;
+  logic        total_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      quad_valid <= 1'b0;
+    end else begin
+      pair_valid <= stream;
+      quad_valid <= pair_valid;
+    end
+  end
+
+  acq_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(stream),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  acq_clock_gate u_quad_gate (
+    .clk(clk),
+    .enable(pair_valid),
+    .test_enable(scan_en),
+    .gated_clk(quad_clk)
+  );
+
+  acq_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(start || quad_valid),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_sum[0] <= {1'b0, capture_data[0]} + {1'b0, capture_data[1]};
+    pair_sum[1] <= {1'b0, capture_data[2]} + {1'b0, capture_data[3]};
+  end
+
+  always_ff @(posedge quad_clk) begin
+    quad_sum <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+  end
+
+  always_ff @(posedge total_clk) begin
+    if (start) begin
+      grid_total <= '0;
+    end else begin
+      grid_total <= grid_total + {9'd0, quad_sum};
+    end
+  end
 
   // best bin per hypothesis
   logic [HYPOTHESES-1:0][BIN_BITS-1:0] hyp_energy;

@@ -1,9 +1,10 @@
 // Refinement controller.
-// It takes the winner of each readout with its dwell record, scans the
-// candidate list for third-harmonic and half-rate aliases, applies the
-// threshold and appends or overwrites its chain's candidate. It then decides
-// whether the next dwell refines the winner and hands the result packet to
-// the egress.
+// It takes the winner of each readout with its dwell record and grid total,
+// normalizes the winner's energy, scans the candidate list for
+// third-harmonic and half-rate aliases on normalized energies, applies the
+// threshold to the raw energy and appends or overwrites its chain's
+// candidate. It then decides whether the next dwell refines the winner and
+// hands the result packet to the egress.
 module acq_refine
   import acq_pkg::*;
 (
@@ -16,6 +17,8 @@ module acq_refine
   input  logic [6:0]  record_entry,
   input  logic [3:0]  record_depth,
   input  logic [6:0]  record_length,
+  input  logic [3:0]  record_shift,
+  input  logic [11:0] record_symbols,
   input  logic [23:0] record_base,
   input  logic [15:0] record_step,
   input  logic [31:0] record_start,
@@ -25,6 +28,7 @@ module acq_refine
   input  logic [3:0]  winner_hyp,
   input  logic [6:0]  winner_offset,
   input  logic [31:0] winner_energy,
+  input  logic [42:0] grid_total,
 
   input  logic [23:0] refine_tol,
   input  logic [31:0] threshold,
@@ -57,6 +61,7 @@ module acq_refine
     F_PRODUCT,
     F_FREQ,
     F_TRIPLE,
+    F_NORMALIZE,
     F_SCAN,
     F_DECIDE,
     F_WRITE_LOW,
@@ -70,6 +75,8 @@ module acq_refine
   logic [6:0]  entry;
   logic [3:0]  depth;
   logic [6:0]  length;
+  logic [3:0]  shift;
+  logic [11:0] symbols;
   logic [23:0] base;
   logic [15:0] step;
   logic [31:0] start_count;
@@ -97,6 +104,8 @@ module acq_refine
     entry <= record_entry;
     depth <= record_depth;
     length <= record_length;
+    shift <= record_shift;
+    symbols <= record_symbols;
     base <= record_base;
     step <= record_step;
     start_count <= record_start;
@@ -115,6 +124,27 @@ module acq_refine
     offset <= winner_offset;
     energy <= winner_energy;
   end
+
+  // normalized energy, ready before the scan
+  logic        normalize_start;
+  logic        normalize_done;
+  logic [31:0] normalized;
+
+  assign normalize_start = (state == F_WINNER) && winner_valid;
+
+  acq_normalize u_normalize (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(normalize_start),
+    .length(length),
+    .shift(shift),
+    .symbols(symbols),
+    .energy(energy),
+    .total(grid_total),
+    .done(normalize_done),
+    .normalized(normalized)
+  );
 
   // winner frequency f = base + hyp * step, then 3f for the harmonic test
   acq_clock_gate u_product_gate (
@@ -207,13 +237,14 @@ module acq_refine
     cand_freq3 <= {2'b00, cand_rdata[23:0]} + {1'b0, cand_rdata[23:0], 1'b0};
   end
 
-  // stage B: energy word, differences and length matches
+  // stage B: normalized energy word, differences and length matches
   logic signed [26:0] diff_harmonic_low;
   logic signed [26:0] diff_harmonic_high;
   logic signed [26:0] diff_alias;
   logic        same_length;
-  logic        double_length;
+  logic        octave_length;
   logic        stronger;
+  logic        not_weaker;
   logic        skip;
   logic        stage_b_valid;
   logic        stage_b_clk;
@@ -230,8 +261,9 @@ module acq_refine
     diff_harmonic_high <= $signed({1'b0, freq3}) - $signed({3'b000, cand_freq});
     diff_alias <= $signed({3'b000, freq}) - $signed({3'b000, cand_freq});
     same_length <= (length == cand_length);
-    double_length <= ({1'b0, length} == {cand_length, 1'b0});
-    stronger <= (cand_rdata > energy);
+    octave_length <= ({1'b0, length} == {cand_length, 1'b0}) || ({1'b0, cand_length} == {length, 1'b0});
+    stronger <= (cand_rdata > normalized);
+    not_weaker <= (cand_rdata >= normalized);
     skip <= chain_valid && (depth != 4'd0) && (word_cand == chain_index);
   end
 
@@ -312,10 +344,15 @@ module acq_refine
           state <= F_TRIPLE;
         end
         F_TRIPLE: begin
-          state <= F_SCAN;
-          read_addr <= 9'd0;
-          flag_harmonic <= 1'b0;
-          flag_alias <= 1'b0;
+          state <= F_NORMALIZE;
+        end
+        F_NORMALIZE: begin
+          if (normalize_done) begin
+            state <= F_SCAN;
+            read_addr <= 9'd0;
+            flag_harmonic <= 1'b0;
+            flag_alias <= 1'b0;
+          end
         end
         F_SCAN: begin
           if (read_issue) begin
@@ -325,7 +362,7 @@ module acq_refine
             if ((near_harmonic_low || near_harmonic_high) && same_length && stronger) begin
               flag_harmonic <= 1'b1;
             end
-            if (near_alias && double_length) begin
+            if (near_alias && octave_length && not_weaker) begin
               flag_alias <= 1'b1;
             end
           end
@@ -384,7 +421,7 @@ module acq_refine
       cand_request = 1'b1;
       cand_write = 1'b1;
       cand_addr = {write_index, 1'b1};
-      cand_wdata = energy;
+      cand_wdata = normalized;
     end
   end
 

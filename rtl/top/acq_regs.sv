@@ -53,6 +53,7 @@ module acq_regs
   input  logic [1:0]  count_bad_words,
   input  logic        count_done,
   input  logic        count_bad_entry,
+  input  logic        count_read_drop,
 
   // hypothesis results
   output logic        hyp_read,
@@ -234,11 +235,15 @@ module acq_regs
     end
   end
 
-  // counters, 16 bits, saturating, cleared by any write
-  logic [COUNTERS-1:0][15:0] counter;
-  logic [COUNTERS-1:0][1:0] counter_step;
-  logic [COUNTERS-1:0] counter_clear;
-  logic [COUNTERS-1:0] counter_clk;
+  // Counters, 16 bits, saturating, cleared by any write. READ_DROPS follows
+  // the package's counters at 0x018.
+  localparam int CNT_READ_DROPS = COUNTERS;
+  localparam int ALL_COUNTERS = COUNTERS + 1;
+
+  logic [ALL_COUNTERS-1:0][15:0] counter;
+  logic [ALL_COUNTERS-1:0][1:0] counter_step;
+  logic [ALL_COUNTERS-1:0] counter_clear;
+  logic [ALL_COUNTERS-1:0] counter_clk;
 
   assign counter_step[CNT_IDLE_DROPS] = {1'b0, count_idle_drop};
   assign counter_step[CNT_TAIL_DROPS] = {1'b0, count_tail_drop};
@@ -248,8 +253,9 @@ module acq_regs
   assign counter_step[CNT_BAD_WORDS] = count_bad_words;
   assign counter_step[CNT_DWELLS_DONE] = {1'b0, count_done};
   assign counter_step[CNT_BAD_ENTRIES] = {1'b0, count_bad_entry};
+  assign counter_step[CNT_READ_DROPS] = {1'b0, count_read_drop};
 
-  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+  for (genvar c = 0; c < ALL_COUNTERS; c++) begin : g_counter
     logic [16:0] sum;
 
     assign counter_clear[c] = reg_write && (reg_addr == 10'h010 + 10'(c));
@@ -278,8 +284,10 @@ module acq_regs
   // read mux
   logic [31:0] read_value;
   logic [31:0] status_word;
+  logic        read_dropped;
 
-  assign status_word = {11'd0, status_bank, status_depth, 1'b0, status_entry,
+  assign read_dropped = (counter[CNT_READ_DROPS] != 16'd0);
+  assign status_word = {10'd0, read_dropped, status_bank, status_depth, 1'b0, status_entry,
                         4'd0, status_refine, status_readout, status_open, status_armed};
   assign hyp_read = reg_read && (reg_addr[9:5] == 5'h01);
   assign hyp_index = reg_addr[3:0];
@@ -299,6 +307,9 @@ module acq_regs
       default: begin
         if (reg_addr[9:3] == 7'h02) begin
           read_value = {16'd0, counter[reg_addr[2:0]]};
+        end
+        if (reg_addr == 10'h018) begin
+          read_value = {16'd0, counter[CNT_READ_DROPS]};
         end
         if (reg_addr[9:4] == 6'h02) begin
           read_value = hyp_energy;

@@ -53,6 +53,8 @@ module acq_sequencer
   output logic [6:0]  record_entry,
   output logic [3:0]  record_depth,
   output logic [6:0]  record_length,
+  output logic [3:0]  record_shift,
+  output logic [11:0] record_symbols,
   output logic [23:0] record_base,
   output logic [15:0] record_step,
   output logic [31:0] record_start,
@@ -541,6 +543,8 @@ module acq_sequencer
   logic [1:0][6:0] saved_entry;
   logic [1:0][3:0] saved_depth;
   logic [1:0][6:0] saved_length;
+  logic [1:0][3:0] saved_shift;
+  logic [1:0][11:0] saved_symbols;
   logic [1:0][23:0] saved_base;
   logic [1:0][15:0] saved_step;
   logic [1:0][31:0] saved_start;
@@ -559,6 +563,8 @@ module acq_sequencer
       saved_entry[b] <= entry;
       saved_depth[b] <= next_depth;
       saved_length[b] <= next_length;
+      saved_shift[b] <= next_shift;
+      saved_symbols[b] <= next_symbols;
       saved_base[b] <= next_base;
       saved_step[b] <= next_step;
       saved_start[b] <= sample_count;
@@ -569,6 +575,8 @@ module acq_sequencer
   assign record_entry = saved_entry[record_bank];
   assign record_depth = saved_depth[record_bank];
   assign record_length = saved_length[record_bank];
+  assign record_shift = saved_shift[record_bank];
+  assign record_symbols = saved_symbols[record_bank];
   assign record_base = saved_base[record_bank];
   assign record_step = saved_step[record_bank];
   assign record_start = saved_start[record_bank];

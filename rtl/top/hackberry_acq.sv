@@ -39,7 +39,6 @@ module hackberry_acq
   logic [1:0]  word_type;
   logic [15:0] word_data;
   logic [31:0] sample_count;
-  logic        stall;
 
   acq_ingress u_ingress (
     .clk(clk),
@@ -49,7 +48,6 @@ module hackberry_acq
     .in_ready(in_ready),
     .in_type(in_type),
     .in_data(in_data),
-    .stall(stall),
     .word_valid(word_valid),
     .word_type(word_type),
     .word_data(word_data),
@@ -65,6 +63,7 @@ module hackberry_acq
   logic [9:0]  reg_addr;
   logic [31:0] reg_wdata;
   logic [1:0]  count_bad_words;
+  logic        count_read_drop;
   logic        reply_pending;
   logic        reply_waiting;
 
@@ -76,7 +75,6 @@ module hackberry_acq
     .word_type(word_type),
     .word_data(word_data),
     .read_busy(reply_pending || reply_waiting),
-    .stall(stall),
     .sample_valid(sample_valid),
     .marker_valid(marker_valid),
     .sample_data(sample_data),
@@ -84,7 +82,8 @@ module hackberry_acq
     .reg_read(reg_read),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .bad_words(count_bad_words)
+    .bad_words(count_bad_words),
+    .read_drop(count_read_drop)
   );
 
   // registers and memory windows
@@ -181,6 +180,7 @@ module hackberry_acq
     .count_bad_words(count_bad_words),
     .count_done(count_done),
     .count_bad_entry(count_bad_entry),
+    .count_read_drop(count_read_drop),
     .hyp_read(hyp_read),
     .hyp_index(hyp_index),
     .hyp_energy(hyp_energy),
@@ -241,6 +241,8 @@ module hackberry_acq
   logic [6:0]  record_entry;
   logic [3:0]  record_depth;
   logic [6:0]  record_length;
+  logic [3:0]  record_shift;
+  logic [11:0] record_symbols;
   logic [23:0] record_base;
   logic [15:0] record_step;
   logic [31:0] record_start;
@@ -283,6 +285,8 @@ module hackberry_acq
     .record_entry(record_entry),
     .record_depth(record_depth),
     .record_length(record_length),
+    .record_shift(record_shift),
+    .record_symbols(record_symbols),
     .record_base(record_base),
     .record_step(record_step),
     .record_start(record_start),
@@ -404,6 +408,7 @@ module hackberry_acq
   logic [3:0]  winner_hyp;
   logic [6:0]  winner_offset;
   logic [31:0] winner_energy;
+  logic [42:0] grid_total;
 
   acq_peak u_peak (
     .clk(clk),
@@ -422,6 +427,7 @@ module hackberry_acq
     .winner_hyp(winner_hyp),
     .winner_offset(winner_offset),
     .winner_energy(winner_energy),
+    .grid_total(grid_total),
     .host_read(hyp_read),
     .host_hyp(hyp_index),
     .hyp_energy_read(hyp_energy),
@@ -440,6 +446,8 @@ module hackberry_acq
     .record_entry(record_entry),
     .record_depth(record_depth),
     .record_length(record_length),
+    .record_shift(record_shift),
+    .record_symbols(record_symbols),
     .record_base(record_base),
     .record_step(record_step),
     .record_start(record_start),
@@ -448,6 +456,7 @@ module hackberry_acq
     .winner_hyp(winner_hyp),
     .winner_offset(winner_offset),
     .winner_energy(winner_energy),
+    .grid_total(grid_total),
     .refine_tol(refine_tol),
     .threshold(threshold),
     .cand_count(cand_count),
