@@ -1,6 +1,7 @@
 """Transaction-level reference model of the Hackberry-ACQ acquisition engine."""
 
-from collections import deque
+from collections import OrderedDict, deque
+from fractions import Fraction
 
 MASK16 = 0xFFFF
 MASK24 = 0xFFFFFF
@@ -21,6 +22,7 @@ OUT_READ, OUT_RESULT, OUT_END, OUT_STATUS = 0, 1, 2, 3
 # engine that is faster than a bound still gives the same words.
 EGRESS_WORD_CYCLES = {1: 2, 2: 48}
 READ_REPLY_CYCLES = 16
+RESULT_CYCLES = 90
 RUN_START_CYCLES = 64
 MARGIN = 12
 
@@ -42,6 +44,7 @@ REG_RESULT_DROPS = 0x014
 REG_BAD_WORDS = 0x015
 REG_DWELLS_DONE = 0x016
 REG_BAD_ENTRIES = 0x017
+REG_READ_DROPS = 0x018
 REG_HYP_ENERGY = 0x020
 REG_HYP_BIN = 0x030
 REG_SCHEDULE = 0x100
@@ -56,6 +59,7 @@ COUNTERS = {
     REG_BAD_WORDS: "BAD_WORDS",
     REG_DWELLS_DONE: "DWELLS_DONE",
     REG_BAD_ENTRIES: "BAD_ENTRIES",
+    REG_READ_DROPS: "READ_DROPS",
 }
 WRITABLE = {REG_CTRL, REG_SCHED_LEN, REG_REFINE_DEPTH, REG_REFINE_TOL,
             REG_THRESHOLD, REG_CAND_COUNT}
@@ -102,6 +106,35 @@ def saturating_add32(bin_value, metric):
     return min(bin_value + metric, MASK32)
 
 
+def normalized_value(energy, total, length, shift, symbols):
+    """N = (16 L E - T) 2^shift / (16 symbols L^3), exactly."""
+    return Fraction((HYPOTHESES * length * energy - total) << shift,
+                    HYPOTHESES * symbols * length ** 3)
+
+
+def normalized_word(value):
+    """Exponent floor(log2 N) + 64 in bits 31:25, truncated mantissa in 24:0."""
+    if value < 0:
+        raise ModelError(f"negative normalized energy {value}")
+    if value == 0:
+        return 0
+    exponent = value.numerator.bit_length() - value.denominator.bit_length()
+    if Fraction(2) ** exponent > value:
+        exponent -= 1
+    if not -64 <= exponent <= 63:
+        raise ModelError(f"normalized energy {float(value)} is outside the word's range")
+    scale = 24 - exponent
+    if scale >= 0:
+        mantissa = (value.numerator << scale) // value.denominator
+    else:
+        mantissa = value.numerator // (value.denominator << -scale)
+    return (exponent + 64) << 25 | mantissa
+
+
+def normalized_energy(energy, total, length, shift, symbols):
+    return normalized_word(normalized_value(energy, total, length, shift, symbols))
+
+
 def nco_signs(n, frequency):
     phase = (n * frequency) & MASK24
     c = -1 if phase & 0x800000 else 1
@@ -144,11 +177,12 @@ def hypothesis_frequency(base, step, j):
 # simple temporal network: every constraint is lo <= t[v] - t[u] <= hi
 
 class Timeline:
+    CACHED_SOURCES = 48
+
     def __init__(self):
         self.forward = []
         self.backward = []
-        self.version = 0
-        self.cache = {}
+        self.cache = OrderedDict()
 
     def node(self):
         self.forward.append([])
@@ -157,21 +191,30 @@ class Timeline:
 
     def constrain(self, u, v, lo=None, hi=None):
         if hi is not None:
-            self.forward[u].append((v, hi))
-            self.backward[v].append((u, hi))
+            self._edge(u, v, hi)
         if lo is not None:
-            self.forward[v].append((u, -lo))
-            self.backward[u].append((v, -lo))
-        self.version += 1
+            self._edge(v, u, -lo)
 
-    def _shortest(self, source, edges):
-        key = (source, edges is self.forward)
-        cached = self.cache.get(key)
-        if cached is not None and cached[0] == self.version:
-            return cached[1]
-        dist = {source: 0}
-        queue = deque([source])
-        queued = {source}
+    def _edge(self, a, b, weight):
+        self.forward[a].append((b, weight))
+        self.backward[b].append((a, weight))
+
+        # Edges are only ever added, so cached distances can only shrink and
+        # are brought up to date in place.
+        for (source, ahead), dist in self.cache.items():
+            if ahead and a in dist:
+                self._relax(dist, [(b, dist[a] + weight)], self.forward)
+            elif not ahead and b in dist:
+                self._relax(dist, [(a, dist[b] + weight)], self.backward)
+
+    def _relax(self, dist, seeds, edges):
+        queue = deque()
+        queued = set()
+        for v, d in seeds:
+            if v not in dist or d < dist[v]:
+                dist[v] = d
+                queue.append(v)
+                queued.add(v)
         relaxations = 0
         limit = 50 * (len(self.forward) + 10) ** 2
         while queue:
@@ -188,7 +231,18 @@ class Timeline:
             relaxations += 1
             if relaxations > limit:
                 raise ModelError("timing constraints are inconsistent")
-        self.cache[key] = (self.version, dist)
+
+    def _shortest(self, source, edges):
+        key = (source, edges is self.forward)
+        dist = self.cache.get(key)
+        if dist is not None:
+            self.cache.move_to_end(key)
+            return dist
+        dist = {}
+        self._relax(dist, [(source, 0)], edges)
+        self.cache[key] = dist
+        if len(self.cache) > self.CACHED_SOURCES:
+            self.cache.popitem(last=False)
         return dist
 
     def bounds(self, u, v):
@@ -200,27 +254,25 @@ class Timeline:
         lo = None if back is None else -back
         return lo, hi
 
-    def after(self, sources, extra=0):
-        """New node at max(source + lo) + [0, extra], sources as (node, lo, hi)."""
+    def after(self, sources, extra=0, node=None):
+        """Node at max(source + lo) + [0, extra], sources as (node, lo, hi);
+        a new one unless an existing node is given."""
         sources = [s for s in sources if s[0] is not None]
-        x = self.node()
+        x = self.node() if node is None else node
         if not sources:
             raise ModelError("event with no cause")
-        reference = sources[0][0]
-        upper = 0
         for node, lo, hi in sources:
             self.constrain(node, x, lo=lo)
-        for node, lo, hi in sources:
-            if hi is None:
-                upper = None
+        if any(hi is None for _, _, hi in sources):
+            return x
+
+        # The first source that bounds all the others sets the upper limit.
+        for reference, _, _ in sources:
+            reaches = [self.bounds(reference, node)[1] for node, _, _ in sources]
+            if None not in reaches:
+                upper = max(reach + hi for reach, (_, _, hi) in zip(reaches, sources))
+                self.constrain(reference, x, hi=upper + extra)
                 break
-            _, reach = self.bounds(reference, node)
-            if reach is None:
-                upper = None
-                break
-            upper = max(upper, reach + hi)
-        if upper is not None:
-            self.constrain(reference, x, hi=upper + extra)
         return x
 
 
@@ -337,7 +389,7 @@ class Engine:
         self.dwell_log = []
         self.ready_mode = 0
         self.allowance = 0
-        self.stalled_read = None
+        self.read_log = []
         self.timeline = None
         self._reset_state()
 
@@ -370,8 +422,10 @@ class Engine:
         self.bank_release = [None, None]
         self.last_readout_end = None
         self.last_result_node = None
+        self.next_result_node = None
         self.last_scan = None
         self.last_reply_node = None
+        self.last_reply = None
         self.chain_owner = None
         self.scan_open = False
         self.egress_current = None
@@ -534,8 +588,6 @@ class Engine:
 
     def word(self, in_type, data):
         """One accepted ingress word (directive 0)."""
-        if self.stalled_read is not None:
-            self._resolve_stall(0, 0)
         offset = self._accept_offset()
         category, action = self._decode(in_type, data & MASK16)
         self._sync(category, offset)
@@ -544,9 +596,6 @@ class Engine:
         self.cursor = offset + 1
 
     def idle(self, cycles):
-        if self.stalled_read is not None:
-            self._resolve_stall(cycles, cycles + 1)
-            return
         self.cursor += cycles
 
     def _decode(self, in_type, data):
@@ -626,13 +675,18 @@ class Engine:
             return
         self._counter(REG_DWELLS_DONE)
         self.next_bank = 1 - dwell.bank
+        # A readout waits for the readout and the result before it.
         start = self.timeline.after([(marker, 16, 24),
-                                     (self.last_readout_end, 0, 8)])
+                                     (self.last_readout_end, 0, 8),
+                                     (self.next_result_node, 0, 8)])
         end = self.timeline.node()
         self.timeline.constrain(start, end, lo=4 * dwell.length, hi=4 * dwell.length)
         self.bank_release[dwell.bank] = end
         self.last_readout_end = end
-        self._schedule("ro_end", end, dwell=dwell)
+        result = self.timeline.node()
+        self.timeline.constrain(end, result, lo=0)
+        self.next_result_node = result
+        self._schedule("ro_end", end, dwell=dwell, result=result)
         self.dwell_log.append({"params": dict(dwell.params), "start": dwell.start,
                                "bank": dwell.bank, "grid": [list(b) for b in dwell.grid],
                                "ties": dwell.ties, "extremes": dict(dwell.extremes)})
@@ -662,7 +716,8 @@ class Engine:
                 raise ModelError("STATUS read while a readout or refinement runs")
             return ((self.armed is not None) | (self.open is not None) << 1
                     | self.status_entry << 8 | self.status_depth << 16
-                    | self.next_bank << 20)
+                    | self.next_bank << 20
+                    | (self.counters[REG_READ_DROPS] != 0) << 21)
         if address == REG_SCHED_LEN:
             return self.sched_len
         if address == REG_REFINE_DEPTH:
@@ -722,12 +777,15 @@ class Engine:
             memory[index] = value & MASK32
 
     def _read(self, address, offset):
-        self._egress_advance(self._node_at(offset))
-        if self._reply_waiting():
-            self.stalled_read = (address, offset)
+        state = self._reply_state(offset)
+        if state is None:
+            raise ModelError(f"read at {offset} meets the end of a reply")
+        dropped = state == "waiting"
+        self.read_log.append((address, dropped))
+        if dropped:
+            self._counter(REG_READ_DROPS)
             return
-        node = self._node_at(offset)
-        self._send_reply(address, node)
+        self._send_reply(address, self._node_at(offset))
 
     def _send_reply(self, address, node):
         value = self._register(address)
@@ -735,37 +793,58 @@ class Engine:
                                        (self.last_reply_node, 1, READ_REPLY_CYCLES)])
         self.last_reply_node = arrival
         words = [(OUT_READ, value & MASK16), (OUT_END, value >> 16)]
-        self._schedule("reply", arrival, packet=Packet("reply", words, arrival))
+        packet = Packet("reply", words, arrival)
+        self.last_reply = packet
+        self._schedule("reply", arrival, packet=packet)
 
-    def _reply_waiting(self):
-        if any(e.kind == "reply" for e in self.pending):
-            return True
-        packets = [self.egress_current] + self.egress_queue
-        return any(p is not None and p.kind == "reply" for p in packets)
+    def _reply_state(self, offset):
+        """Whether the last reply has surely left ("gone") or surely still waits
+        ("waiting") when a header accepted at offset is decoded, else None."""
+        packet = self.last_reply
+        if packet is None:
+            return "gone"
+        current = self.egress_current
+        if not packet.nodes and packet in self.egress_queue and current.scheduled:
+            _, hi = self._relative(current.nodes[-1])
+            if hi is not None and hi < offset:
+                self._egress_advance(self._node_at(offset))
 
-    def _resolve_stall(self, idle_lo, idle_hi):
-        """The held read runs once the waiting reply has left the egress."""
-        address, offset = self.stalled_read
-        self.stalled_read = None
-        self._run_pending(lambda: all(e.kind != "reply" for e in self.pending))
-        reply = None
-        for packet in [self.egress_current] + self.egress_queue:
-            if packet is not None and packet.kind == "reply":
-                reply = packet
-        header = self._node_at(offset)
-        sources = [(header, 1, 4)]
-        if reply is not None:
-            while self.egress_current is not reply:
-                if self.egress_current is None or not self.egress_current.scheduled:
-                    raise ModelError("read stalls behind words that are never taken")
-                self._egress_pop(forced=True)
-            if not reply.scheduled:
-                raise ModelError("read stalls behind a reply that is never taken")
-            sources.append((reply.nodes[-1], 1, 4))
-        decode = self.timeline.after(sources)
-        self._new_anchor([(decode, 1, 8), (header, 4 + idle_lo, 4 + idle_hi)])
-        self._sync("read", 0)
-        self._send_reply(address, decode)
+        if packet.nodes:
+            lo, _ = self._relative(packet.nodes[0])
+            if lo is not None and lo >= offset + MARGIN:
+                return "waiting"
+            _, hi = self._relative(packet.nodes[-1])
+            if packet.scheduled and hi is not None and hi <= offset - MARGIN:
+                return "gone"
+            return None
+
+        # No take times yet: held by out_ready low or behind another packet
+        current = self.egress_current
+        if packet is current:
+            return "waiting"
+        if packet in self.egress_queue:
+            if not current.scheduled:
+                return "waiting"
+            lo, _ = self._relative(current.nodes[-1])
+            return "waiting" if lo is not None and lo >= offset + MARGIN else None
+        if self.ready_mode == 0 and self.allowance == 0:
+            return "waiting"
+        lo, _ = self._relative(packet.arrival)
+        return "waiting" if lo is not None and lo >= offset + MARGIN else None
+
+    def quiet_gap(self, category, ahead=0, limit=20000, reply_gone=False):
+        """Least idle cycles before a word of category, sent after ahead other
+        words, that meets no internal event (and, for a read, finds no reply
+        waiting)."""
+        start = self._accept_offset()
+        for offset in range(start, start + limit, 4):
+            try:
+                self._sync(category, offset + 4 * ahead)
+            except ModelError:
+                continue
+            if not reply_gone or self._reply_state(offset) == "gone":
+                return offset - start
+        raise ModelError(f"no quiet time for a {category} word")
 
     # internal events
 
@@ -775,9 +854,10 @@ class Engine:
         for j, (energy, k) in enumerate(best):
             self.hyp_energy[j] = energy
             self.hyp_bin[j] = k
-        extra = 2 * self.cand_count + 40
+        extra = 2 * self.cand_count + RESULT_CYCLES
         offered = self.timeline.after([(event.node, 0, extra),
-                                       (self.last_result_node, 1, extra)])
+                                       (self.last_result_node, 1, extra)],
+                                      node=event.payload["result"])
         # The scan time depends only on CAND_COUNT, so results keep the spacing
         # of their readouts to within two cycles per candidate of difference.
         if self.last_scan is not None:
@@ -798,7 +878,7 @@ class Engine:
         word1 = self.candidates[2 * index + 1]
         return word0, word1
 
-    def _alias_flags(self, frequency, length, energy, skip):
+    def _alias_flags(self, frequency, length, normalized, skip):
         flags = 0
         tol = self.refine_tol
         for c in range(min(self.cand_count, CANDIDATES)):
@@ -809,13 +889,14 @@ class Engine:
                 raise ModelError(f"candidate {c} was never written")
             fc = word0 & MASK24
             lc = word0 >> 24 & 0x7F
-            if length == lc and (abs(frequency - 3 * fc) <= tol
-                                 or abs(3 * frequency - fc) <= tol):
-                if word1 is None:
-                    raise ModelError(f"candidate {c} energy was never written")
-                if word1 > energy:
-                    flags |= 1
-            if length == 2 * lc and abs(frequency - fc) <= tol:
+            harmonic = length == lc and (abs(frequency - 3 * fc) <= tol
+                                         or abs(3 * frequency - fc) <= tol)
+            half_rate = (length == 2 * lc or lc == 2 * length) and abs(frequency - fc) <= tol
+            if (harmonic or half_rate) and word1 is None:
+                raise ModelError(f"candidate {c} energy was never written")
+            if harmonic and word1 > normalized:
+                flags |= 1
+            if half_rate and word1 >= normalized:
                 flags |= 2
         return flags
 
@@ -827,9 +908,11 @@ class Engine:
         params = dwell.params
         energy, k = best[winner]
         frequency = dwell.freqs[winner]
+        total = sum(sum(bins) for bins in dwell.grid)
+        normalized = normalized_energy(energy, total, dwell.length, dwell.shift, dwell.symbols)
         depth = params["depth"]
         skip = self.chain_owner if depth > 0 else None
-        flags = self._alias_flags(frequency, dwell.length, energy, skip)
+        flags = self._alias_flags(frequency, dwell.length, normalized, skip)
         if energy < self.threshold:
             flags |= 4
         accepted = flags == 0
@@ -843,7 +926,7 @@ class Engine:
         if accepted:
             owner = self.chain_owner
             self.candidates[2 * owner] = dwell.length << 24 | frequency
-            self.candidates[2 * owner + 1] = energy
+            self.candidates[2 * owner + 1] = normalized
         words = [
             (OUT_RESULT, params["entry"] << 8 | depth << 4 | flags),
             (OUT_RESULT, winner << 12 | k),
@@ -856,7 +939,7 @@ class Engine:
         ]
         record = next(r for r in reversed(self.dwell_log) if r["start"] == dwell.start)
         record.update(winner=winner, k=k, energy=energy, frequency=frequency,
-                      flags=flags, hyp=best)
+                      total=total, normalized=normalized, flags=flags, hyp=best)
         packet = Packet("result", words, event.node)
         record["dropped"] = not self._egress_arrive(packet)
         if not dwell.refine or not self.ctrl & 1:
@@ -1003,8 +1086,6 @@ class Engine:
                    lambda: self.words_taken[count - 1])
 
     def _wait(self, reached, node_of):
-        if self.stalled_read is not None:
-            self._resolve_stall(0, 0)
 
         def done():
             while (not reached() and self.egress_queue and self.egress_current is not None
@@ -1027,8 +1108,6 @@ class Engine:
 
     def reset(self, cycles):
         """Directive 5: every state but the memories and the bench's own is lost."""
-        if self.stalled_read is not None:
-            self._resolve_stall(0, 0)
         offset = self.cursor
         self._sync("reset", offset)
         node = self._node_at(offset)
@@ -1054,8 +1133,6 @@ class Engine:
 
     def finish(self):
         """Directive 9: let everything that is pending happen."""
-        if self.stalled_read is not None:
-            self._resolve_stall(0, 0)
         self._run_pending()
         if self.egress_current is not None and not self.egress_current.scheduled:
             raise ModelError("words are left in the egress at the end")

@@ -77,10 +77,23 @@ class Case:
         self.data(value & 0xFFFF)
         self.data(value >> 16 & 0xFFFF)
 
-    def read(self, address):
+    def read(self, address, dropped=False):
+        """A read header, sent once the last reply has surely left unless it
+        is meant to be dropped."""
+        valid = acq.address_kind(address) is not None
+        if valid and not dropped:
+            self.quiet("read", reply_gone=True)
         self.header(address, read=True)
+        if valid and self.engine.read_log[-1] != (address, dropped):
+            raise acq.ModelError(f"{self.name}: read of {address:#x} "
+                                 f"{'kept' if dropped else 'dropped'}")
 
     # helpers
+
+    def quiet(self, category, ahead=0, reply_gone=False):
+        gap = self.engine.quiet_gap(category, ahead=ahead, reply_gone=reply_gone)
+        if gap:
+            self.idle(gap)
 
     def words_taken(self):
         return len(self.engine.words_taken)
@@ -111,9 +124,11 @@ class Case:
             self.read(acq.REG_HYP_ENERGY + j)
             self.read(acq.REG_HYP_BIN + j)
 
-    def read_counters(self):
+    def read_counters(self, read_drops=False):
+        # Runs that do not drop reads leave READ_DROPS out of their dumps.
         for address in sorted(acq.COUNTERS):
-            self.read(address)
+            if read_drops or address != acq.REG_READ_DROPS:
+                self.read(address)
 
     def finish(self):
         if self.engine.ready_mode != 1:
@@ -192,7 +207,8 @@ def check_winner(record, hypothesis, k, what):
 
 
 def dwell_winner(entry, signal):
-    """Winner frequency and energy of one complete dwell, straight from the model."""
+    """Winner frequency, energy and normalized word of one complete dwell,
+    straight from the model."""
     rail, length, base, shift, symbols, step = entry
     params = {"rail": rail, "L": length, "base": base & MASK24, "shift": shift,
               "symbols": symbols, "step": step}
@@ -200,7 +216,10 @@ def dwell_winner(entry, signal):
     for n in range(length_of(entry)):
         dwell.sample(*signal(n))
     best, winner = acq.peak_search(dwell.grid)
-    return dwell.freqs[winner], best[winner][0]
+    energy = best[winner][0]
+    total = sum(sum(bins) for bins in dwell.grid)
+    return (dwell.freqs[winner], energy,
+            acq.normalized_energy(energy, total, length, shift, symbols))
 
 
 def length_of(entry):
@@ -280,7 +299,7 @@ def case_config():
     case.note("reset values")
     for address in registers:
         case.read(address)
-    case.read_counters()
+    case.read_counters(read_drops=True)
     for j in range(acq.HYPOTHESES):
         case.read(acq.REG_HYP_ENERGY + j)
         case.read(acq.REG_HYP_BIN + j)
@@ -328,7 +347,7 @@ def case_config():
     case.data(0x1111)
     case.data(0x2222)
     case.header(acq.REG_ID, read=True, reserved=0x10)
-    for address in [0x009, 0x00F, 0x018, 0x01F, 0x040, 0x0FF, 0x300, 0x3FF]:
+    for address in [0x009, 0x00F, 0x019, 0x01F, 0x040, 0x0FF, 0x300, 0x3FF]:
         case.write(address, 0x0BAD0BAD)
         case.read(address)
     case.read(acq.REG_THRESHOLD)
@@ -368,14 +387,19 @@ def case_config():
         case.write(address, 0xFFFF)
         case.read(address)
 
-    case.note("read stall: a second read while the first reply waits")
+    case.note("a second read while the first reply waits is dropped")
     case.idle(64)
     case.ready(0)
     case.read(acq.REG_ID)
-    case.read(acq.REG_THRESHOLD)
+    case.read(acq.REG_THRESHOLD, dropped=True)
+    case.read(acq.REG_READ_DROPS, dropped=True)
     case.ready(1)
     case.read(acq.REG_REFINE_TOL)
-    case.read(acq.REG_CTRL)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
+    case.write(acq.REG_READ_DROPS, 0)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
     case.read(acq.REG_SAMPLE_COUNT)
 
     case.note("STATUS while a dwell is armed and while it is open")
@@ -462,9 +486,14 @@ def case_readout_order():
             case.marker()
         case.sample(3 * dropped & 0x3F, -dropped & 0x3F)
         dropped += 1
-    lo, hi = case.engine.pending_arm_window()
-    case.idle(hi + 2 * acq.MARGIN)
     for index in range(2, 5):
+        # Each readout waits for the result before it, which takes longer
+        # than a short dwell, so each of these waits for the results so far.
+        case.wait_results(index - 1)
+        case.idle(2 * acq.MARGIN)
+        window = case.engine.pending_arm_window()
+        if window is not None:
+            case.idle(window[1] + 2 * acq.MARGIN)
         case.dwell(signals[index], length_of(entries[index]))
     case.settle(5)
     case.read_counters()
@@ -554,20 +583,75 @@ def case_egress_hold():
         if index == 5:
             case.note("first read: its reply waits behind the held result")
             case.read(acq.REG_SAMPLE_COUNT)
+    case.quiet("write", ahead=2)
     case.write(acq.REG_CTRL, 0)
     case.idle(200)
-    case.note("second read while the first reply waits: the ingress stalls")
-    case.read(acq.REG_RESULT_DROPS)
+    case.note("second read while the first reply waits: dropped")
+    case.read(acq.REG_RESULT_DROPS, dropped=True)
     case.ready(1)
     case.sample(1, 1)
     case.idle(100)
-    case.read_counters()
+    case.read_counters(read_drops=True)
     case.read(acq.REG_SAMPLE_COUNT)
+    case.write(acq.REG_READ_DROPS, 0)
+
+    # Dwell a's result leaves three words and is then held for eleven slots.
+    # Dwell b takes a sample in every slot meanwhile, so a stall of the
+    # ingress would show as a slot with in_ready low.
+    case.note("result held for eleven slots while reads and samples arrive in every slot")
+    held = [(1, 8, 0x1C0000 - 4 * 0x4000, 1, 3, 0x4000),
+            (1, 16, 0x2A0000 - 9 * 0x3000, 2, 20, 0x3000)]
+    held_signals = [Signal(62, 0x1C0000, 8, amplitude=50, noise=3, timing=2,
+                           pattern=[1, -1]),
+                    Signal(63, 0x2A0000, 16, amplitude=45, noise=3, timing=5)]
+    case.schedule(held)
+    case.write(acq.REG_SCHED_LEN, len(held))
+    case.write(acq.REG_THRESHOLD, 0)
+    case.start(1)
+    ended = len(case.engine.result_ends)
+    taken = case.words_taken()
+    case.take(3)
+    case.dwell(held_signals[0], length_of(held[0]))
+    later = held_signals[1]
+    n = 0
+    for _ in range(10):
+        case.sample(*later(n))
+        n += 1
+    case.wait_words(taken + 3)
+    hold = len(case.lines)
+    reads = {3: (acq.REG_SAMPLE_COUNT, False), 5: (acq.REG_CTRL, True),
+             7: (acq.REG_THRESHOLD, True)}
+    for slot in range(11):
+        if slot in reads:
+            address, dropped = reads[slot]
+            case.read(address, dropped=dropped)
+        else:
+            case.sample(*later(n))
+            n += 1
+    if any(not line.startswith("0 ") for line in case.lines[hold:]):
+        raise acq.ModelError("egress_hold: a gap in the words while the result is held")
+    case.ready(1)
+    case.dwell(later, length_of(held[1]) - n, first=n)
+    case.settle(ended + 2)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
+    case.note("a write clears READ_DROPS and STATUS bit 21")
+    case.write(acq.REG_READ_DROPS, 0x5555)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
+    case.read_counters(read_drops=True)
     case.finish()
-    kept = [r for r in case.engine.results() if not r["dropped"]]
+
+    results = case.engine.results()
+    kept = [r for r in results[:-2] if not r["dropped"]]
     if len(kept) != 1:
         raise acq.ModelError("egress_hold: expected one result to survive")
     check_winner(kept[0], 11, signal.symbol_end(8), "egress_hold")
+    check_winner(results[-2], 4, held_signals[0].symbol_end(8), "egress_hold dwell a")
+    check_winner(results[-1], 9, held_signals[1].symbol_end(16), "egress_hold dwell b")
+    drops = [dropped for _, dropped in case.engine.read_log]
+    if drops.count(True) != 3:
+        raise acq.ModelError(f"egress_hold: {drops.count(True)} reads dropped")
     return case
 
 
@@ -617,8 +701,16 @@ def case_rounding():
     case.note("every winner but the saturated one stays out of the candidate list")
     case.write(acq.REG_THRESHOLD, MASK32)
     case.start(1)
-    for shift, samples in zip(shifts, inputs):
+    for index, (shift, samples) in enumerate(zip(shifts, inputs)):
         case.note(f"shift {shift}")
+        # A readout and its result take longer than a one-symbol dwell, so
+        # each dwell waits for the results before it.
+        if index >= 1:
+            case.wait_results(index)
+            case.idle(2 * acq.MARGIN)
+            window = case.engine.pending_arm_window()
+            if window is not None:
+                case.idle(window[1] + 2 * acq.MARGIN)
         for value in samples:
             case.sample(0, value)
         case.marker()
@@ -686,11 +778,14 @@ def case_refine():
     case.write(acq.REG_REFINE_DEPTH, 2)
     case.write(acq.REG_REFINE_TOL, 0x20000)
     case.write(acq.REG_THRESHOLD, 0x40000)
+    # Candidate 1 holds what a dwell at the true rate on f1 gives, so the
+    # L = 32 dwell of entry 2 is its half-rate alias.
     case.note("candidates: a strong one at 0x0A0000 and one at L = 16 on f1")
+    _, _, true_rate = dwell_winner(entries[5], signals[5])
     case.write(acq.REG_CANDIDATE + 0, 16 << 24 | 0x0A0000)
     case.write(acq.REG_CANDIDATE + 1, 0xF0000000)
     case.write(acq.REG_CANDIDATE + 2, 16 << 24 | f1)
-    case.write(acq.REG_CANDIDATE + 3, 0x00100000)
+    case.write(acq.REG_CANDIDATE + 3, true_rate)
     case.write(acq.REG_CAND_COUNT, 2)
     case.start(5)
     plan = [(0, 3), (1, 1), (2, 1), (3, 1), (4, 2), (5, 1)]
@@ -719,17 +814,17 @@ def case_refine():
     # one, so only the refinement dwell is flagged.
     case.note("refinement scans with CAND_COUNT at 128 and above")
     refined_signal = Signal(87, f1, 16, amplitude=35, noise=3, timing=7)
-    frequency, energy = dwell_winner(entries[5], signals[5])
+    frequency, energy, normalized = dwell_winner(entries[5], signals[5])
     step = entries[5][5] // 4
     refined = (1, 16, frequency - 8 * step, 3, 10, step)
-    refined_frequency, refined_energy = dwell_winner(refined, refined_signal)
-    if refined_energy >= energy:
+    refined_frequency, _, refined_normalized = dwell_winner(refined, refined_signal)
+    if refined_normalized >= normalized:
         raise acq.ModelError("refine: the refinement dwell is not the weaker one")
     case.schedule([entries[5]])
     case.write(acq.REG_SCHED_LEN, 1)
     case.write(acq.REG_REFINE_DEPTH, 1)
     case.write(acq.REG_CANDIDATE + 252, 16 << 24 | 3 * refined_frequency)
-    case.write(acq.REG_CANDIDATE + 253, energy)
+    case.write(acq.REG_CANDIDATE + 253, normalized)
     for count in (acq.CANDIDATES, 200):
         case.write(acq.REG_CAND_COUNT, acq.CANDIDATES - 1)
         case.start(5)
@@ -767,6 +862,57 @@ def case_refine():
     return case
 
 
+def case_alias_scale():
+    case = Case("alias_scale")
+    frequency = 0x1A0000
+    step = 0xC000
+    tolerance = 0x8000
+    base = frequency - 6 * step
+    source = Signal(116, frequency, 20, amplitude=40, noise=3, timing=7)
+    alias = [(1, 40, base, 1, 24, step), (1, 40, base, 2, 20, step)]
+    true_rate = [(1, 20, base, 2, 30, step), (1, 20, base, 3, 40, step)]
+    pairs = [("alias first", [alias[0], true_rate[0]]),
+             ("true rate first", [true_rate[1], alias[1]])]
+    case.write(acq.REG_REFINE_TOL, tolerance)
+    case.write(acq.REG_THRESHOLD, 0x10000)
+
+    # Every dwell sees the same transmission from its first sample on.
+    for results, (title, entries) in enumerate(pairs):
+        case.note(f"{title}: L = {entries[0][1]}, then L = {entries[1][1]}")
+        case.write(acq.REG_CAND_COUNT, 0)
+        case.schedule(entries)
+        case.write(acq.REG_SCHED_LEN, len(entries))
+        case.start(1)
+        for entry in entries:
+            case.dwell(source, length_of(entry))
+        case.settle(2 * results + 2)
+        case.read(acq.REG_CAND_COUNT)
+        for word in range(4):
+            case.read(acq.REG_CANDIDATE + word)
+    case.read_counters()
+    case.finish()
+
+    records = case.engine.results()
+    for record in records:
+        if record["k"] % 20 != source.symbol_end(20) or record["frequency"] != frequency:
+            raise acq.ModelError(f"alias_scale: L = {record['params']['L']} winner at "
+                                 f"{record['frequency']:#x} k {record['k']}")
+    flags = [r["flags"] for r in records]
+    if flags != [0, 0, 0, 2]:
+        raise acq.ModelError(f"alias_scale: flags {flags}")
+
+    # Raw energies would have decided both pairs the other way: the L = 40
+    # candidate outweighs the true rate in the first pair, and the true-rate
+    # candidate is weaker than the alias in the second.
+    energy = [r["energy"] for r in records]
+    normalized = [r["normalized"] for r in records]
+    if energy[0] < energy[1] or energy[2] >= energy[3]:
+        raise acq.ModelError(f"alias_scale: raw energies {energy} decide as the words do")
+    if normalized[0] >= normalized[1] or normalized[2] < normalized[3]:
+        raise acq.ModelError(f"alias_scale: normalized words {normalized}")
+    return case
+
+
 def case_stray():
     case = Case("stray")
     good = [(1, 8, 0x220000 + 0x30000 * i, 1, 4, 0x4000) for i in range(3)]
@@ -787,6 +933,7 @@ def case_stray():
         if index == 5:
             case.dwell(signal, 36, marker=False)
             case.note("run cleared while the dwell is open")
+            case.quiet("write", ahead=2)
             case.write(acq.REG_CTRL, 0)
             case.dwell(signal, length_of(entries[entry]) - 36 + 3, first=36)
         else:
@@ -914,7 +1061,7 @@ def case_sequence():
 
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,
-         case_refine, case_stray, case_sequence]
+         case_refine, case_alias_scale, case_stray, case_sequence]
 
 
 def main(names):

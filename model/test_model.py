@@ -3,6 +3,7 @@
 import os
 import sys
 import unittest
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -84,12 +85,110 @@ class TieRules(unittest.TestCase):
         self.assertEqual(best[7], (9, 1))
 
 
+def word_value(word):
+    if word == 0:
+        return Fraction(0)
+    return Fraction(word & 0x1FFFFFF) * Fraction(2) ** ((word >> 25) - 64 - 24)
+
+
+def subcarrier(length, frequency, count, amplitude=40):
+    """Square-wave subcarrier with pseudo-random symbols of length samples."""
+    state = 0x2545F491
+    symbols = []
+    for _ in range(count // length + 1):
+        state = (state * 1103515245 + 12345) & acq.MASK32
+        symbols.append(1 if state >> 16 & 1 else -1)
+    values = []
+    for n in range(count):
+        carrier = 1 if n * frequency & 0x800000 == 0 else -1
+        values.append(amplitude * symbols[n // length] * carrier)
+    return values
+
+
+class NormalizedEnergy(unittest.TestCase):
+    def test_worked_example_order(self):
+        # A true symbol of 20 samples: the L = 40 dwell has the larger raw
+        # bin and about half the normalized energy of the L = 20 dwell.
+        frequency = 0x1A0000
+        step = 0xC000
+        words = {}
+        energies = {}
+        for length, symbols, shift in [(20, 48, 2), (40, 48, 2)]:
+            inputs = subcarrier(20, frequency, (2 + symbols) * length)
+            dwell = run_dwell(length, symbols, shift, frequency - 6 * step, step, inputs)
+            best, winner = acq.peak_search(dwell.grid)
+            self.assertEqual(winner, 6)
+            energies[length] = best[winner][0]
+            total = sum(sum(bins) for bins in dwell.grid)
+            words[length] = acq.normalized_energy(best[winner][0], total, length, shift,
+                                                  symbols)
+        self.assertGreater(energies[40], energies[20])
+        self.assertGreater(words[20], words[40])
+        ratio = word_value(words[20]) / word_value(words[40])
+        self.assertTrue(1.5 < ratio < 2.5, float(ratio))
+
+    def test_flat_grid_is_zero(self):
+        self.assertEqual(acq.normalized_energy(77, 16 * 8 * 77, 8, 3, 5), 0)
+        self.assertEqual(acq.normalized_energy(0, 0, 120, 0, 1), 0)
+        self.assertEqual(acq.normalized_word(Fraction(0)), 0)
+
+    def test_mantissa_is_truncated(self):
+        # 16 L E - T = 3 with L = 8, shift 13 and 7 symbols gives N = 3/7,
+        # whose mantissa 28760941.71 rounds up but must be cut.
+        word = acq.normalized_energy(1, 125, 8, 13, 7)
+        self.assertEqual(word >> 25, 62)
+        self.assertEqual(word & 0x1FFFFFF, 28760941)
+        self.assertEqual(word, 0x7DB6DB6D)
+
+    def test_exponent_ends(self):
+        # Least N > 0: 16 L E - T = 1 at L = 120, shift 0 and 4095 symbols.
+        least = Fraction(1, 16 * 4095 * 120 ** 3)
+        word = acq.normalized_energy(1, 16 * 120 - 1, 120, 0, 4095)
+        self.assertEqual(word >> 25, 64 - 37)
+        self.assertEqual(word & 0x1FFFFFF, least * 2 ** (24 + 37) // 1)
+
+        # Greatest N: one saturated bin in an empty grid at L = 8, shift 15, one symbol.
+        greatest = Fraction(127 * acq.MASK32 * 2 ** 15, 16 * 8 ** 3)
+        word = acq.normalized_energy(acq.MASK32, acq.MASK32, 8, 15, 1)
+        self.assertEqual(word >> 25, 64 + 40)
+        self.assertEqual(word & 0x1FFFFFF, greatest * 2 ** (24 - 40) // 1)
+
+        # Ends of the 7-bit field
+        self.assertEqual(acq.normalized_word(Fraction(1, 2 ** 64)), 0x01000000)
+        self.assertEqual(acq.normalized_word(Fraction(2 ** 64 - 1)), 0xFFFFFFFF)
+        with self.assertRaises(acq.ModelError):
+            acq.normalized_word(Fraction(1, 2 ** 65))
+        with self.assertRaises(acq.ModelError):
+            acq.normalized_word(Fraction(2 ** 64))
+
+    def test_words_order_like_values(self):
+        state = 12345
+        values = [Fraction(0), Fraction(1), Fraction(3, 7), Fraction(1, 3)]
+        for _ in range(400):
+            state = (state * 6364136223846793005 + 1442695040888963407) & (2 ** 64 - 1)
+            numerator = state >> 20 & 0xFFFFFFFFFF
+            denominator = (state & 0xFFFFF) + 1
+            values.append(Fraction(numerator, denominator) / 2 ** (state >> 60))
+        words = [acq.normalized_word(v) for v in values]
+        for value, word in zip(values, words):
+            self.assertLessEqual(word_value(word), value)
+            if value:
+                self.assertTrue(word & 1 << 24)
+                self.assertLess(value, word_value(word + 1))
+        for value_a, word_a in zip(values, words):
+            for value_b, word_b in zip(values[:60], words[:60]):
+                if value_a < value_b:
+                    self.assertLessEqual(word_a, word_b)
+                if word_a < word_b:
+                    self.assertLess(value_a, value_b)
+
+
 class Aliases(unittest.TestCase):
     def engine_with(self, candidates, tolerance):
         engine = acq.Engine()
-        for index, (length, frequency, energy) in enumerate(candidates):
+        for index, (length, frequency, normalized) in enumerate(candidates):
             engine.candidates[2 * index] = length << 24 | frequency
-            engine.candidates[2 * index + 1] = energy
+            engine.candidates[2 * index + 1] = normalized
         engine.cand_count = len(candidates)
         engine.refine_tol = tolerance
         return engine
@@ -107,11 +206,14 @@ class Aliases(unittest.TestCase):
         self.assertEqual(engine._alias_flags(0x0A0100, 16, 10, 1), 1)
         self.assertEqual(engine._alias_flags(0x0A0100, 16, 10, 0), 0)
 
-    def test_half_rate(self):
+    def test_half_rate_both_ways(self):
         engine = self.engine_with([(16, 0x0A0000, 5000)], 0x100)
-        self.assertEqual(engine._alias_flags(0x09FF00, 32, 1 << 30, None), 2)
-        self.assertEqual(engine._alias_flags(0x09FEFF, 32, 1 << 30, None), 0)
-        self.assertEqual(engine._alias_flags(0x0A0000, 16, 1 << 30, None), 0)
+        self.assertEqual(engine._alias_flags(0x09FF00, 32, 5000, None), 2)
+        self.assertEqual(engine._alias_flags(0x09FF00, 32, 5001, None), 0)
+        self.assertEqual(engine._alias_flags(0x09FEFF, 32, 10, None), 0)
+        self.assertEqual(engine._alias_flags(0x0A0100, 8, 4999, None), 2)
+        self.assertEqual(engine._alias_flags(0x0A0100, 8, 5001, None), 0)
+        self.assertEqual(engine._alias_flags(0x0A0000, 16, 10, None), 0)
 
 
 class Link(unittest.TestCase):
@@ -122,6 +224,64 @@ class Link(unittest.TestCase):
         engine.finish()
         self.assertEqual(engine.expected, [(acq.OUT_STATUS, 0xAC01),
                                            (acq.OUT_READ, 0x0001), (acq.OUT_END, 0x4143)])
+
+
+class ReadDrops(unittest.TestCase):
+    def read(self, engine, address):
+        engine.word(acq.IN_HEADER, 0x8000 | address)
+
+    def quiet_read(self, engine, address):
+        engine.idle(engine.quiet_gap("read", reply_gone=True))
+        self.read(engine, address)
+
+    def held_engine(self):
+        """A reply that waits behind out_ready low, and a second read."""
+        engine = acq.Engine()
+        engine.ready(1)
+        engine.idle(64)
+        engine.ready(0)
+        self.read(engine, acq.REG_ID)
+        engine.idle(20)
+        self.read(engine, acq.REG_THRESHOLD)
+        return engine
+
+    def test_second_read_is_dropped(self):
+        engine = self.held_engine()
+        engine.ready(1)
+        engine.finish()
+        self.assertEqual(engine.read_log, [(acq.REG_ID, False), (acq.REG_THRESHOLD, True)])
+        self.assertEqual(engine.expected, [(acq.OUT_STATUS, 0xAC01),
+                                           (acq.OUT_READ, 0x0001), (acq.OUT_END, 0x4143)])
+
+    def test_counter_and_status_bit(self):
+        engine = self.held_engine()
+        engine.ready(1)
+        self.quiet_read(engine, acq.REG_READ_DROPS)
+        self.quiet_read(engine, acq.REG_STATUS)
+        engine.word(acq.IN_HEADER, acq.REG_READ_DROPS)
+        engine.word(acq.IN_DATA, 0x1234)
+        engine.word(acq.IN_DATA, 0)
+        self.quiet_read(engine, acq.REG_STATUS)
+        engine.finish()
+        self.assertEqual(engine.expected[3:], [(acq.OUT_READ, 1), (acq.OUT_END, 0),
+                                               (acq.OUT_READ, 0), (acq.OUT_END, 0x20),
+                                               (acq.OUT_READ, 0), (acq.OUT_END, 0)])
+
+    def test_read_after_the_reply_left_is_kept(self):
+        engine = acq.Engine()
+        engine.ready(1)
+        self.quiet_read(engine, acq.REG_ID)
+        self.quiet_read(engine, acq.REG_CTRL)
+        engine.finish()
+        self.assertEqual([dropped for _, dropped in engine.read_log], [False, False])
+        self.assertEqual(len(engine.expected), 5)
+
+    def test_read_that_may_meet_the_reply_is_refused(self):
+        engine = acq.Engine()
+        engine.ready(1)
+        self.quiet_read(engine, acq.REG_ID)
+        with self.assertRaises(acq.ModelError):
+            self.read(engine, acq.REG_CTRL)
 
 
 if __name__ == "__main__":

@@ -227,6 +227,8 @@ module hackberry_acq_tb;
       first_slot_edge = cycle;
     end else if (seen_in_ready === 1'b1 && (cycle - first_slot_edge) % 4 != 0) begin
       fail($sformatf("in_ready high outside slot cycle 0 (%0d cycles after the first slot)", cycle - first_slot_edge));
+    end else if (seen_in_ready !== 1'b1 && (cycle - first_slot_edge) % 4 == 0) begin
+      fail($sformatf("in_ready low in slot cycle 0 (%0d cycles after the first slot): the ingress stalled", cycle - first_slot_edge));
     end
 
     // held word
