@@ -477,9 +477,9 @@ against the threshold on the raw energy. It writes or overwrites the winner's
 candidate entry with the normalized energy, and decides whether the next dwell
 refines the winner (a quarter of the step, the winner at hypothesis 8) or goes
 on with the schedule. The rules are in `Hackberry-ACQ interface`, section
-Results. The normalization takes at most 100 cycles and the scan about two
+Results. The normalization takes 66 cycles and the scan about two
 cycles per candidate, which is why the result packet follows the readout
-within 2 × CAND_COUNT + 140 cycles.
+within 2 × CAND_COUNT + 90 cycles.
 
 The half-rate test looks both ways, because the schedule may run the alias's
 L before the true one. With a true symbol of 20 samples, a dwell at L = 40

@@ -84,7 +84,7 @@ reset release                ``in_ready`` and ``out_valid`` stay low at the firs
                              rising edges after ``rst_n`` rises, ``in_ready`` stays low
                              up to the sixth and is high at the seventh, the first slot
                              cycle 0
-slot rate                    ``in_ready`` is high only every fourth cycle from then on
+slot rate                    ``in_ready`` is high exactly every fourth cycle from then on
 held word                    while ``out_valid`` is high and ``out_ready`` low,
                              ``out_valid``, ``out_type`` and ``out_data`` do not change
 unknown values               after the first reset, no link output is X or Z
@@ -140,12 +140,15 @@ review.
      - 4
    * - egress_hold
      - ``out_ready`` low for 10,000 cycles while short L = 8 dwells close and
-       register reads arrive. Order, RESULT_DROPS and the ingress stall are
-       checked.
-     - 5
+       register reads arrive, then a result packet held for eleven slots
+       after its third word while samples and three read headers arrive, one
+       word in every slot. Order, RESULT_DROPS, READ_DROPS and STATUS bit 21
+       are checked, and ``in_ready`` keeps the slot rate throughout.
+     - 5, 11
    * - config
      - every register, reserved bits and words that cannot be placed, the
-       counters, both memory windows and the read stall
+       counters, both memory windows, and reads dropped behind a waiting
+       reply, with READ_DROPS cleared by a write
      -
    * - rounding
      - ties of the half-to-even metric rounding at the shifts where they
@@ -157,8 +160,15 @@ review.
      - refinement chains with third-harmonic aliases at 3fc and fc/3 and
        half-rate aliases in the list, the threshold, CAND_COUNT at 128 and
        above it, and a full list with a winner below the threshold, which
-       carries only the threshold flag
-     -
+       carries only the threshold flag. The list holds normalized energies.
+     - 10
+   * - alias_scale
+     - a symbol of 20 samples seen by dwells at L = 40 and L = 20 in both
+       orders, with a different shift and symbol count in each dwell of a
+       pair. Only the L = 40 dwell is flagged as the half-rate alias, while
+       the raw energies would decide both pairs the other way. The candidate
+       words are read back.
+     - 10
    * - stray
      - stray markers, idle drops, run cleared in mid-schedule, loop and
        schedule entries that are skipped as bad
@@ -206,24 +216,25 @@ SRAMs, and runs from the project root:
 
 ``+case_dir=DIR`` reads the case files from another folder.
 
-The eleven runs take about 1 s together on the RTL, well inside the 40 s that
+The twelve runs take about 2 s together on the RTL, well inside the 40 s that
 the sign-off bench check allows, so gate-level runs and mutants can repeat
 them many times:
 
 =============  ======  ============  ===========  ========
 run            cycles  ingress       egress       time (s)
 =============  ======  ============  ===========  ========
-workload       13,867  2,864         55           0.08
-dwell_edges    9,925   1,436         305          0.06
-back_to_back   6,937   1,133         93           0.06
-readout_order  4,815   599           59           0.03
-reset_mid      4,548   396           43           0.03
-egress_hold    12,587  2,531         31           0.07
-config         3,499   271           203          0.02
-rounding       18,113  2,761         1,345        0.15
-refine         20,385  3,243         165          0.15
-stray          4,777   492           107          0.03
-sequence       9,792   1,044         240          0.10
+workload       14,191  2,864         55           0.15
+dwell_edges    13,603  1,436         305          0.21
+back_to_back   7,859   1,133         93           0.10
+readout_order  5,023   599           59           0.05
+reset_mid      4,903   396           43           0.07
+egress_hold    15,891  2,969         75           0.16
+config         5,763   279           209          0.09
+rounding       31,783  2,761         1,345        0.30
+refine         21,795  3,243         165          0.25
+alias_scale    17,283  3,470         69           0.27
+stray          5,431   492           107          0.08
+sequence       11,924  1,044         240          0.18
 =============  ======  ============  ===========  ========
 
 The ingress and egress columns count the words accepted and taken. The
@@ -238,7 +249,9 @@ a reference one word too long (missing word) and one word too short (extra
 word), a wait for more result packets than come (time-out), and stand-ins
 that change ``out_data`` while a word is held, drop ``out_valid`` before the
 word is taken, keep ``in_ready`` high in reset, raise it one cycle early
-after the reset, or raise it once outside slot cycle 0. On the RTL, a
+after the reset, or raise it once outside slot cycle 0. The check that
+``in_ready`` is high in every slot cycle 0 failed egress_hold on the RTL from
+before reads were dropped, which stalled the ingress behind a waiting reply. On the RTL, a
 copy of back_to_back with one result word changed fails at that word, and a
 copy of reset_mid with its last reference word removed fails on the extra
 word. All runs also pass from random initial states of the RTL (three seeds).
