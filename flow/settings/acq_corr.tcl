@@ -52,7 +52,9 @@ set cts_cluster_size 8
 set cts_max_skew 0.2
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {}
-set setup_margin 0.05
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules, which took 0.26 ns off a partition path
+set setup_margin 0.3
 set hold_margin 0.05
 set memory_hold_margin 0.1
 set design_margin 15

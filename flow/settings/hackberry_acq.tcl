@@ -78,7 +78,9 @@ set cts_root_buffer sg13g2_buf_16
 # Only strong buffers, so the trunk along the north channel drives its
 # 1.5 mm runs to the outer partitions with sharp edges
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set setup_margin 0.05
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules, which took 0.26 ns off a partition path
+set setup_margin 0.3
 set hold_margin 0.05
 set memory_hold_margin 0.1
 set design_margin 15
