@@ -17,5 +17,17 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 memory_hold_margin 0
 timing_line "detailed route"
 
+# Antennas on the routed wires
+# Sign-off counts a memory pin's own Metal2 shape into the net's ratio, about
+# 90 of the 200 allowed, which the router's check leaves out. So nets are
+# repaired once more on their routed wires, to the lower ratio set here.
+if {[info exists routed_antenna_margin]} {
+  repair_antennas $antenna_cell -ratio_margin $routed_antenna_margin
+  global_connect
+  detailed_placement
+  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
+  timing_line "antenna repair"
+}
+
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 save_stage

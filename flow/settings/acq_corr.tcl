@@ -65,6 +65,7 @@ set pin_diodes 1
 set antenna_cell sg13g2_antennanp
 set antenna_pin A
 set antenna_margin 10
+set routed_antenna_margin 45
 set route_slack_floor -0.1
 # No Metal1 clearance round the memories here: the pin channels' ends
 # are at the global route's limit without it, and the partition's DRC has
