@@ -265,7 +265,11 @@ proc global_route_counted {args} {
     error $message
   }
   set overflow 0
+  set ::overflow_with_free_tracks 0
   foreach line [split $said \n] {
+    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $line -> edges tracks]} {
+      set ::overflow_with_free_tracks $tracks
+    }
     if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
       set overflow $total
     }

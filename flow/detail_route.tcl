@@ -30,4 +30,13 @@ if {[info exists routed_antenna_margin]} {
 }
 
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
+
+# Routing must end clean
+set report [open $::env(STAGE_OUT).drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "detailed route: $violations DRC violations"
+if {$violations > 0} {
+  error "detailed routing left $violations DRC violations"
+}
 save_stage

@@ -93,6 +93,28 @@ foreach box $partition_boxes {
   create_blockage -region [list $x0 $y1 $x1 [expr {min($y1 + $pin_band, $core_ury)}]]
 }
 
+# Side strips of the memory pair
+# Every wire from the pair's channel leaves it at an end and turns in these
+# strips, and the candidate scan logic crowded their vertical tracks at the
+# west mouth, so the strips take cells only at a low density.
+lassign [lindex $macro_boxes 0] pair_llx pair_lly pair_urx
+set pair_ury [lindex [lindex $macro_boxes end] 3]
+foreach {x0 x1} [list $column_llx [expr {$pair_llx - $macro_halo}] [expr {$pair_urx + $macro_halo}] $column_urx] {
+  create_blockage -region [list $x0 $core_lly $x1 [expr {$pair_ury + $macro_halo}]] -max_density $channel_density
+}
+
+# North channel
+# The channel over the partitions also carries the clock trunk and every pin
+# wire on its way to the column. The top's cells spill into it from the
+# column and crowded its horizontal tracks over u_corr2's pin group, so the
+# channel takes cells only at a low density.
+foreach box $partition_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$y1 + $pin_band < $core_ury} {
+    create_blockage -region [list $x0 [expr {$y1 + $pin_band}] $x1 $core_ury] -max_density $channel_density
+  }
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins

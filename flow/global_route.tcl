@@ -77,7 +77,12 @@ check_antennas
 timing_line "final global route"
 set worst [sta::worst_slack_cmd max]
 puts "global route: overflow $overflow, setup WNS [sta::format_time $worst 3] ns"
-if {$overflow > 0} {
+# An edge over its derated capacity that still has free tracks is only into
+# the share kept for pin access, which the detailed router may use, and the
+# router's DRC count is checked after it. Any other overflow stops the flow.
+if {$overflow > 0 && $overflow == $::overflow_with_free_tracks} {
+  puts "global route: the overflow of $overflow is over the derated capacity only, on edges with free tracks"
+} elseif {$overflow > 0} {
   error "global route overflows by $overflow"
 }
 if {$worst < $route_slack_floor * 1e-9} {

@@ -18,6 +18,7 @@ set partitions {
 }
 set partition_halo 5.0
 set pin_band 30.0
+set channel_density 25
 
 # Memories: one facing pair low in the column
 # The top's logic then lies in one piece north of the pair, under the
@@ -65,7 +66,12 @@ set signal_layers Metal1-Metal5
 # TopMetal1 strap also take a third of the vertical tracks. With the grown
 # refinement logic those strips overflowed by 41 at 60% and by 13 at 70%,
 # while Metal2 carries 18% of its tracks overall.
-set routing_adjustments {Metal1 0.4 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Metal3 keeps 90%: the north channel over u_corr2's pin group carries
+# every wire from the east pair to the column, and it overflowed by 44
+# horizontal tracks there at 80% once repair added buffers
+# Metal4 keeps 95% for the wires that pass the memory pair in its side
+# strips on their way to the south pins
+set routing_adjustments {Metal1 0.4 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.1}
 set place_density 0.55
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
@@ -78,9 +84,11 @@ set cts_root_buffer sg13g2_buf_16
 # Only strong buffers, so the trunk along the north channel drives its
 # 1.5 mm runs to the outer partitions with sharp edges
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-# Sign-off extracts the slow corner with 12% more capacitance than the
-# flow's nominal rules, which took 0.26 ns off a partition path
-set setup_margin 0.3
+# The top's worst paths run into the partitions, which the flow times by
+# their views and sign-off flat; the first full pass read +0.27 ns here and
+# +0.83 ns at sign-off. A margin of 0.3 ns crowded the north channel (global
+# route overflow 8 to 44) for nothing.
+set setup_margin 0.05
 set hold_margin 0.05
 set memory_hold_margin 0.1
 set design_margin 15
