@@ -191,7 +191,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: $(foreach level,$(LEVELS),check-design-$(level) early-$(level) signoff-$(level))
 $(foreach level,$(LEVELS),check-design-$(level)):
-	$(SIGNOFF) signoff/$(@:check-design-%=%).toml --only lock,design,bench,mutants \
+	$(SIGNOFF) signoff/$(@:check-design-%=%).toml --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/$(@:check-design-%=%)-design -j $(THREADS)
 
 # The partition is judged on its placed layout, the top on its netlist with
@@ -205,16 +205,47 @@ early-hackberry_acq: $(hackberry_acq_NETLIST) acq_corr-views
 .PHONY: early
 early: early-acq_corr early-hackberry_acq
 
-# A whole run of each level, the partition first, since the top reads its
-# report. Its output stays in the default folder, where the top looks for it.
+# A whole run of each level. The top reads the partition's report, so the
+# partition runs first; its output stays in the default folder, where the
+# top looks for it.
 signoff-acq_corr: $(acq_corr_NETLIST) $(acq_corr_FINAL_DEF) $(acq_corr_FINAL_GDS)
 	$(SIGNOFF) signoff/acq_corr.toml -j $(THREADS)
 
-signoff-hackberry_acq: signoff-acq_corr $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hackberry_acq_FINAL_GDS)
+signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hackberry_acq_FINAL_GDS)
 	$(SIGNOFF) signoff/hackberry_acq.toml -j $(THREADS)
 
+# Every level to GDS, the sign-off command on each, the own checks and the
+# hand-off views. Each step runs whatever the one before gave, and the
+# target fails at the end if any did.
 .PHONY: signoff
-signoff: signoff-acq_corr signoff-hackberry_acq
+signoff:
+	@failed=""; \
+	  $(MAKE) signoff-acq_corr || failed="$$failed signoff-acq_corr"; \
+	  $(MAKE) signoff-hackberry_acq || failed="$$failed signoff-hackberry_acq"; \
+	  $(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	  $(MAKE) handoff || failed="$$failed handoff"; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Hand-off views of the top for chip integration, from its routed database
+# and sign-off's extraction: GDS, LEF, Liberty and SPEF at the slow and fast
+# corners, the Verilog netlist and the sign-off constraints of both modes
+TOP_VIEWS := $(BUILD)/hackberry_acq/layout/views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+
+$(TOP_VIEWS)/hackberry_acq_%.lib: $(BUILD)/hackberry_acq/layout/final.odb
+	$(call run_stage,hackberry_acq,$<,$(TOP_VIEWS)/$*,flow/abstract.tcl,VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS))
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(hackberry_acq_FINAL_GDS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(hackberry_acq_FINAL_GDS) $(TOP_VIEWS)/hackberry_acq.lef $(BUILD)/hackberry_acq/layout/final.v $(HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(HANDOFF)/
+	cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_slow).spef $(HANDOFF)/hackberry_acq_slow.spef
+	cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_fast).spef $(HANDOFF)/hackberry_acq_fast.spef
+	cp constraints/hackberry_acq.sdc constraints/hackberry_acq_func.sdc constraints/hackberry_acq_shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && mv final.gds hackberry_acq.gds && mv final.v hackberry_acq.v && sha256sum * > SHA256SUMS
+	@ls $(HANDOFF)
 
 # CI: the designs and benches, the partition through placement, equivalence,
 # the early checks and the floorplan check, one after the other. The
