@@ -226,11 +226,11 @@ run            cycles  ingress       egress       time (s)
 workload       14,191  2,864         55           0.15
 dwell_edges    13,603  1,436         305          0.21
 back_to_back   7,859   1,133         93           0.10
-readout_order  5,023   599           59           0.05
+readout_order  5,255   599           59           0.05
 reset_mid      4,903   396           43           0.07
 egress_hold    15,891  2,969         75           0.16
 config         5,763   279           209          0.09
-rounding       31,783  2,761         1,345        0.30
+rounding       35,275  2,761         1,345        0.46
 refine         21,795  3,243         165          0.25
 alias_scale    17,283  3,470         69           0.27
 stray          5,431   492           107          0.08
@@ -239,6 +239,23 @@ sequence       11,924  1,044         240          0.18
 
 The ingress and egress columns count the words accepted and taken. The
 workload run prints ``FIGURE sample_cycles 4.00``.
+
+Mutants
+-------
+
+The sign-off mutants check runs the bench on mutants of the RTL. On the top
+at commit bb7d751 every mutant was killed and 85% of the control mutants
+(three survivors), against a bar of 80%. The three survivors are equivalent
+to the design, so no test can kill them:
+
+* A counter's clock-gate enable stuck at 1 (``acq_regs``). With no step and
+  no clear the counter loads its own value.
+* The search index not cleared at the end of a readout stream
+  (``acq_peak``). The search always ends at 15 and the 4-bit index wraps
+  to 0, and a reset clears it too.
+* The partition's ``start`` register without its reset (``acq_corr``). The
+  clock keeps running in reset and loads it from the top's ``ro_start``,
+  which the reset holds low.
 
 Checking the checks
 -------------------
