@@ -85,8 +85,8 @@ proc load_design {} {
 }
 
 # Constraints of one mode, timed on the built tree. Nets that no SPEF
-# annotates, tie cells aside, mean that the parasitics belong to another
-# layout, so the check stops there.
+# annotates, tie cells and outputs that drive nothing aside, mean that the
+# parasitics belong to another layout, so the check stops there.
 proc read_mode_constraints {sdc} {
   set ::clock_tree_built 1
   read_sdc [need_file $sdc]
@@ -100,13 +100,29 @@ proc read_mode_constraints {sdc} {
   set missing 0
   foreach line [split $said \n] {
     set line [string trim $line]
-    if {[string match */* $line] && ![string match */L_HI $line] && ![string match */L_LO $line]} {
+    if {[string match */* $line] && ![string match */L_HI $line] && ![string match */L_LO $line]
+        && [loads_of $line] > 0} {
       incr missing
     }
   }
   if {$missing > 0} {
     error "$missing driven nets have no parasitics, so the SPEF does not fit this netlist"
   }
+}
+
+# Pins and ports that a driver's net reaches besides the driver
+proc loads_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net]]
+  return $loads
 }
 
 # Early and late arrival of the rising clock edge at a pin, in ns
