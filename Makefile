@@ -234,6 +234,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
 
 $(TOP_VIEWS)/hackberry_acq_%.lib: $(BUILD)/hackberry_acq/layout/final.odb
+	@mkdir -p $(TOP_VIEWS)
 	$(call run_stage,hackberry_acq,$<,$(TOP_VIEWS)/$*,flow/abstract.tcl,VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS))
 
 .PHONY: handoff

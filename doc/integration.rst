@@ -162,8 +162,8 @@ chip's own drop up to the block's pins comes on top of that figure.
 Status
 ------
 
-The design is at the trial netlist stage. This table is filled in as each item
-is run and signed off.
+The RTL is frozen at commit bb7d751. The figures below come from the second
+full pass (see the run records), on the layout of commit c06b843.
 
 .. list-table::
    :header-rows: 1
@@ -173,32 +173,38 @@ is run and signed off.
      - status
      - figure or note
    * - testbench on the RTL, every run
-     -
-     -
+     - passes
+     - twelve runs, ``sample_cycles`` 4.00, coverage 99.6% of lines and
+       97.5% of branches
    * - synthesis of both levels, cell counts
-     -
-     -
+     - done
+     - 11,708 in the partition and 11,835 in the top
    * - placement and routing of the partition and the top
-     -
-     -
+     - done
+     - 0 routing violations at both levels
    * - sign-off of ``acq_corr``
-     -
-     -
+     - SIGNOFF PASS
+     - setup +0.262 ns, hold +0.078 ns
    * - sign-off of ``hackberry_acq``
-     -
-     -
+     - open
+     - every check but DRC passed (setup +0.445 ns, hold +0.094 ns); the
+       whole run had not finished its DRC
    * - flat timing at the slow and fast corners
-     -
-     -
+     - passes
+     - setup +0.147 ns, hold +0.051 ns
    * - clock report, insertion and skew
-     -
-     -
+     - passes
+     - insertion 2.270 ns, skew 0.346 ns, flat, slow corner
    * - hold-buffer area per level
-     -
-     -
+     - passes
+     - 3.68% in the partition, 0.82% in the top
+   * - partition port budgets in the four copies
+     - open
+     - hold of u_corr3's ``ro_data`` missed by up to 0.026 ns at the fast
+       corner; flat hold is met
    * - scan chain lengths
-     -
-     -
+     - passes
+     - 4 chains of 2,727 flip-flops, four lockup latches each
    * - hand-off views
-     -
-     -
+     - built by ``make handoff``
+     - from the routed top and sign-off's extraction

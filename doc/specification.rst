@@ -829,3 +829,29 @@ Cells
 The locked sign-off limits plan 30,000 cells per partition and 26,000 in the
 top, twice these estimates. The outline joins the limits at RTL freeze, from the
 measured areas.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit bb7d751, once both levels had been routed and
+signed off on it and the bench had reached the coverage and mutant bars. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit. The areas measured on the routed levels of the
+second full pass, for the outline to join the limits, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - die
+     - standard cells
+     - memories
+   * - acq_corr
+     - 1,103.04 x 1,175.58 um
+     - 265,621 um², 16,452 cells
+     - 4 x 93,180 um² (784.48 x 118.78 um)
+   * - hackberry_acq, own logic
+     - 5,050.08 x 1,262.52 um
+     - 330,350 um², 17,359 cells
+     - 2 x 49,488 um² (416.64 x 118.78 um)

@@ -3,8 +3,8 @@ Runs
 
 One row per run that reached a stage worth recording. Setup figures are at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns uncertainty. Hold is the
-worst hold slack at the slow corner before hold repair unless the row says
-otherwise. Overflow is the global router's total overflow, and DRC the
+worst hold slack at the slow corner before hold repair for placement runs,
+and sign-off's worst hold slack at the fast corner for routed runs. Overflow is the global router's total overflow, and DRC the
 detailed router's violation count. Area is standard-cell area without macros.
 
 .. list-table::
@@ -40,3 +40,43 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 4,136 (estimate)
      - not routed
      - 246,811
+   * - `first full pass <002_first_full_pass.rst>`_
+     - 948ec92
+     - acq_corr
+     - sign-off, PASS
+     - +0.697
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 266,713
+   * - `first full pass <002_first_full_pass.rst>`_
+     - 948ec92
+     - hackberry_acq
+     - sign-off, PASS
+     - +0.833
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 264,253
+   * - `second full pass <003_second_full_pass.rst>`_
+     - c06b843
+     - acq_corr
+     - sign-off, PASS
+     - +0.262
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 265,621
+   * - `second full pass <003_second_full_pass.rst>`_
+     - c06b843
+     - hackberry_acq
+     - sign-off without DRC, all passed
+     - +0.445
+     - 0
+     - +0.094
+     - 1 (free tracks)
+     - 0 (router)
+     - 330,350

@@ -2,6 +2,10 @@
 include = "signoff/hackberry_acq.limits.toml"
 design = "designs/hackberry_acq.json"
 
+# The DRC decks read the top flat with all 18 memories, and the partition's
+# four alone took 65 minutes, most of it in the latch-up rules
+patience = 4
+
 [vars]
 partition = "build/acq_corr/layout"
 
