@@ -186,9 +186,8 @@ full pass (see the run records), on the layout of commit c06b843.
      - SIGNOFF PASS
      - setup +0.262 ns, hold +0.078 ns
    * - sign-off of ``hackberry_acq``
-     - open
-     - every check but DRC passed (setup +0.445 ns, hold +0.094 ns); the
-       whole run had not finished its DRC
+     - SIGNOFF PASS
+     - setup +0.445 ns, hold +0.094 ns
    * - flat timing at the slow and fast corners
      - passes
      - setup +0.147 ns, hold +0.051 ns

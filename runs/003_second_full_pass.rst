@@ -66,14 +66,14 @@ Results
 -------
 
 The partition's whole run gave SIGNOFF PASS (28 checks, 65 minutes, most
-of it DRC). The top's whole run was started on the same commit; the table
-gives the top's figures from a run of every check but DRC, LVS, the gate-level
-bench, the RTL comparison, mutants and levels, which the whole run repeats.
+of it DRC), and then the top's whole run gave SIGNOFF PASS (30 checks, DRC
+in 20 minutes). A first whole run of the top, started before the partition's
+run had written its report, failed only the levels check for that reason.
 
 =============================  =================  =================
 figure                         acq_corr           hackberry_acq
 =============================  =================  =================
-sign-off                       PASS (28 checks)   see the status
+sign-off                       PASS (28 checks)   PASS (30 checks)
 setup WNS (slow, func)         +0.262 ns          +0.445 ns
 hold WNS (fast)                +0.078 ns          +0.094 ns
 clock latency (mean)           1.455 ns           2.028 ns
@@ -111,5 +111,6 @@ From the partition's whole run::
     PASS  drc          3 of 3 items passed, 3906 s
     SIGNOFF PASS acq_corr: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Not checked in this pass: the top's DRC, whose whole run had not ended at
-hand-in, and the stricter antenna deck of the sign-off notes.
+The kit's antenna deck, made stricter as the sign-off notes describe (a
+driver joined only by a higher metal no longer counts), found no marker on
+the top's GDS.

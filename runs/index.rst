@@ -73,7 +73,7 @@ detailed router's violation count. Area is standard-cell area without macros.
    * - `second full pass <003_second_full_pass.rst>`_
      - c06b843
      - hackberry_acq
-     - sign-off without DRC, all passed
+     - sign-off, PASS
      - +0.445
      - 0
      - +0.094

@@ -16,19 +16,20 @@ u_corr0 to u_corr3 west to east, u_corr2 and u_corr3 mirrored, and the top's
 column between the inner pair, with its two memories low in the column. The
 routed partition alone is in [doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
 
-**Status: `acq_corr` is signed off (SIGNOFF PASS, commit ebdc387). `hackberry_acq` is routed and has passed every check in a run without DRC, but its whole sign-off run had not finished its DRC when this state was handed in, so the top and the block as a whole are not signed off. One own check misses: the partition's port budgets, by 0.026 ns of hold at u_corr3. The RTL is frozen at commit bb7d751. Open items are in [signoff/pending](signoff/pending).**
+**Status: both levels give SIGNOFF PASS (`acq_corr` 28 checks, `hackberry_acq` 30 checks) on the layout of commit c06b843, figures recorded at 391f42b. One own check misses, so the block is not yet signed off as a whole: the partition's port budgets, by 0.026 ns of hold at u_corr3, with flat hold met. The RTL is frozen at commit bb7d751. Open items are in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
 Figures from the whole sign-off runs of both levels and the own checks of
-`make signoff` on commit c06b843 (figures recorded at ebdc387) (RTL frozen at bb7d751), recorded in
+`make signoff` on the layout of commit c06b843 (sign-off figures recorded at
+ebdc387 and 391f42b, RTL frozen at bb7d751), recorded in
 [runs/003_second_full_pass.rst](runs/003_second_full_pass.rst). Timing is at
 the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
 sign-off's extraction, 5% OCV and 0.22 ns setup uncertainty.
 
 | target | specification | acq_corr | hackberry_acq | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks | every check but DRC passes; whole run unfinished | top open |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | met |
 | clock | 137.5 MHz (7.2727 ns) | setup +0.262 ns | setup +0.445 ns | met |
 | hold | slow and fast corners | +0.078 ns | +0.094 ns | met |
 | flat timing | both levels with parasitics | func: setup +0.147 ns (slow), hold +0.051 ns (fast); shift: +17.1 ns, +0.051 ns | | met |
@@ -44,19 +45,20 @@ sign-off's extraction, 5% OCV and 0.22 ns setup uncertainty.
 | scan | four chains per level, every flop | 4 x 500 flops | 4 x 2,727 flops, 4 lockup latches each | met (shift simulation) |
 | coverage | 90% lines and branches | 100% and 100% | 99.6% and 97.5% | met |
 | mutants | sign-off's bars | 96.7%, control 80% | 100%, control 85% | met |
-| DRC, LVS | clean | 0, LVS pass | LVS pass, DRC not finished | top open |
+| DRC, LVS | clean | 0, LVS pass | 0, LVS pass | met |
 
 Clock figures are the own clock report's at the slow corner (insertion is the
 latest arrival at a flip-flop or memory clock pin, skew is over every such
 pin). Cell counts are within the estimates of 15,000 and 13,000 without any
 padding; the partition uses the planned four lanes (`LANES = 4`). Placed
 counts include a tie cell for each flip-flop without a reset, since every IHP
-scan flip-flop has a reset pin. The power of the partition's workload run is
-20.7 mW.
+scan flip-flop has a reset pin. Power in the workload run is 20.7 mW for one
+partition and 90.5 mW for the whole block, partitions included (typical
+corner, sign-off's estimate from the bench's activity).
 
 ## Use
 
-The test command, which CI runs from a clean checkout (about 8 minutes):
+The test command, which CI runs from a clean checkout (about 9 minutes):
 
     make check
 
