@@ -21,3 +21,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0                   # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]                           # outline at 52% utilization, from the areas measured at RTL freeze:
+figure = "die_area_um2"            # 265,621 um2 of cells and 372,720 um2 of memory over the core, plus the core ring
+max = 1240000.0

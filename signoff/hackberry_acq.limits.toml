@@ -59,3 +59,7 @@ load_ff = 10.0
 [[goal]]                           # one sample every four cycles, sustained
 figure = "bench_sample_cycles"
 max = 4.0
+
+[[goal]]                           # 4:1 strip round four partitions at 52% utilization, two plain
+figure = "die_area_um2"            # channels of 30 um and a column of the top's logic up to about 560 um wide
+max = 6150000.0
