@@ -138,34 +138,127 @@ proc clock_arrival {pin corner} {
   return {}
 }
 
-# Earliest and latest arrival, and the binding hold and setup required
-# times, of a data pin over both edges, in ns. A pin that nothing reads
-# inside its block (an unread input) has no times.
-proc data_times {pin corner} {
-  set result {}
-  foreach command {report_arrival report_required} {
+# Earliest and latest arrival (report_arrival) or the binding hold and
+# setup required times (report_required) over both edges of leaf pins, in
+# ns, or nothing if none of them is timed
+proc leaf_times {command pins corner} {
+  set early {}
+  set late {}
+  foreach pin $pins {
     sta::redirect_string_begin
     set failed [catch {$command -scene $corner -digits 5 $pin}]
     set said [sta::redirect_string_end]
     if {$failed} {
-      return {}
+      error "$command failed on [get_full_name $pin]: [string trim $said]"
     }
-    set early {}
-    set late {}
     foreach {- first second} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $said] {
       lappend early $first
       lappend late $second
     }
-    if {[llength $early] == 0} {
-      return {}
-    }
-    if {$command eq "report_arrival"} {
-      lappend result [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
-    } else {
-      lappend result [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]
+  }
+  if {[llength $early] == 0} {
+    return {}
+  }
+  if {$command eq "report_arrival"} {
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+  return [list [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]]
+}
+
+# Leaf pins of a net, by direction, hierarchical pins left out
+proc leaf_pins {net direction} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend pins $pin
     }
   }
-  return $result
+  return $pins
+}
+
+# Times at a block instance's pin, taken at the leaf pins inside the
+# instance that its port net reaches, since the hierarchical pin itself
+# carries no timing in a flat design: for an input, the earliest and latest
+# arrival at the first cells inside; for an output, the hold and setup
+# required times at the cell inside that drives it. Returns {} when nothing
+# inside reads the input or drives the output.
+proc data_times {instance port corner} {
+  set net [get_nets -quiet "$instance/$port"]
+  if {$net eq ""} {
+    return {}
+  }
+  set loads [leaf_pins $net input]
+  set drivers [leaf_pins $net output]
+  set arrival [leaf_times report_arrival [concat $loads $drivers] $corner]
+  if {[llength $drivers] > 0} {
+    set required [leaf_times report_required $drivers $corner]
+  } else {
+    set required [leaf_times report_required $loads $corner]
+  }
+  if {$arrival eq "" || $required eq ""} {
+    return {}
+  }
+  return [concat $arrival $required]
+}
+
+# The registers on the top's side of a block pin: for an input, the one that
+# launches it, found back through single-input cells; for an output, those
+# that capture it, found forward through them. Returns their clock pins.
+proc single_input {instance} {
+  set inputs {}
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  return $inputs
+}
+proc register_clock_pin {instance} {
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return {}
+}
+proc top_registers {pin direction} {
+  set net [get_nets -quiet -of_objects $pin]
+  set found {}
+  for {set depth 0} {$depth < 12 && $net ne ""} {incr depth} {
+    if {$direction eq "input"} {
+      set drivers [leaf_pins $net output]
+      if {[llength $drivers] != 1} {
+        return {}
+      }
+      set cell [[lindex $drivers 0] instance]
+      set clock [register_clock_pin $cell]
+      if {$clock ne ""} {
+        return [list $clock]
+      }
+      set inputs [single_input $cell]
+      if {[llength $inputs] != 1} {
+        return {}
+      }
+      set net [get_nets -quiet -of_objects [lindex $inputs 0]]
+    } else {
+      set next ""
+      foreach load [leaf_pins $net input] {
+        set cell [$load instance]
+        set clock [register_clock_pin $cell]
+        if {$clock ne ""} {
+          lappend found $clock
+        } elseif {[llength [single_input $cell]] == 1} {
+          foreach out [get_pins -quiet -of_objects $cell] {
+            if {[get_property $out direction] eq "output"} {
+              set next [get_nets -quiet -of_objects $out]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+  }
+  return $found
 }
 
 # Clock pins of the edge-triggered sinks: flops and memories, not clock gates

@@ -90,7 +90,7 @@ def main():
         if limits is None:
             continue
         if row["early"] == "-":
-            untimed.add((mode, port))
+            untimed.add((mode, port, row.get("note", "-")))
             continue
         mean = float(row["mean"])
         early = float(row["early"]) - mean
@@ -118,8 +118,8 @@ def main():
     for instance in sorted({row["instance"] for row in rows}):
         count = sum(1 for miss in misses if miss.split()[2].startswith(instance + "/"))
         lines.append("%s: %d misses" % (instance, count))
-    for mode, port in sorted(untimed):
-        lines.append("%s: %s is not timed in this mode" % (mode, port))
+    for mode, port, note in sorted(untimed):
+        lines.append("%s: %s is not timed in this mode (%s)" % (mode, port, note))
     timed = sum(1 for row in rows if row["early"] != "-")
     lines.append("%d pin times over modes and corners, %d misses" % (timed, len(misses)))
     print("\n".join(lines))

@@ -16,7 +16,7 @@ if {[catch {
 }
 
 set period [get_property [lindex [all_clocks] 0] period]
-puts $output "mode\tcorner\tinstance\tpin\tdirection\tearly\tlate\tmean\tperiod"
+puts $output "mode\tcorner\tinstance\tpin\tdirection\tearly\tlate\tmean\tperiod\ttop_clock_early\ttop_clock_late\tnote"
 
 foreach instance [env_value CHECK_BLOCK_INSTANCES] {
   set flops {}
@@ -40,7 +40,9 @@ foreach instance [env_value CHECK_BLOCK_INSTANCES] {
     set mean [expr {$sum / [llength $flops]}]
 
     # Inputs: earliest and latest arrival. Outputs: the hold and setup
-    # required times that the top's paths set at the pin.
+    # required times that the top's paths set at the pin. Both are read at
+    # the leaf pins inside the instance. Beside them, the clock arrivals of
+    # the top's registers that launch an input or capture an output.
     set timed 0
     foreach pin [get_pins $instance/*] {
       set name [get_property $pin lib_pin_name]
@@ -48,9 +50,30 @@ foreach instance [env_value CHECK_BLOCK_INSTANCES] {
       if {$name eq "clk"} {
         continue
       }
-      set times [data_times $pin $corner]
+      set clocks {}
+      foreach clock_pin [top_registers $pin $direction] {
+        set arrival [clock_arrival $clock_pin $corner]
+        if {$arrival ne ""} {
+          lappend clocks {*}$arrival
+        }
+      }
+      if {$clocks eq ""} {
+        set clock_times [list - -]
+      } else {
+        set clock_times [list [tcl::mathfunc::min {*}$clocks] [tcl::mathfunc::max {*}$clocks]]
+      }
+      set times [data_times $instance $name $corner]
       if {$times eq ""} {
-        puts $output "$mode\t$corner\t$instance\t$name\t$direction\t-\t-\t$mean\t$period"
+        if {$direction eq "output" && [llength [leaf_pins [get_nets -quiet -of_objects $pin] input]] == 0} {
+          set note "drives nothing in the top"
+        } elseif {$direction eq "input" && [llength [leaf_pins [get_nets -quiet "$instance/$name"] input]] > 0} {
+          set note "held constant in this mode"
+        } elseif {$direction eq "input"} {
+          set note "read by nothing inside"
+        } else {
+          set note "no timed path"
+        }
+        puts $output "$mode\t$corner\t$instance\t$name\t$direction\t-\t-\t$mean\t$period\t-\t-\t$note"
         continue
       }
       lassign $times early late hold setup
@@ -58,7 +81,7 @@ foreach instance [env_value CHECK_BLOCK_INSTANCES] {
         set early $hold
         set late $setup
       }
-      puts $output "$mode\t$corner\t$instance\t$name\t$direction\t$early\t$late\t$mean\t$period"
+      puts $output "$mode\t$corner\t$instance\t$name\t$direction\t$early\t$late\t$mean\t$period\t[join $clock_times \t]\t-"
       incr timed
     }
     puts [format "%s %s %s: mean clock arrival %.3f ns, %d pins timed" $mode $corner $instance $mean $timed]
