@@ -63,15 +63,22 @@ set scan_in_budget [expr {0.75 * $period}]
 set scan_out_budget [expr {0.75 * $period}]
 set scan_out_hold [expr {$scan_shift ? -0.005 * $period : -0.03 * $period}]
 
+# Minimum budgets of the broadcast and readout buses, from the clock
+# arrivals measured in the four placed contexts; the derivation is in the
+# partition's sign-off configuration. Inputs may change 0.1 ns before the
+# mean clock arrival, and outputs must hold 0.25 ns past it, in every mode.
+set boundary_input_min -0.1
+set boundary_output_min -0.25
+
 # Broadcast bus and reset, from the top
 set boundary_inputs [get_ports {rst_n bc_valid bc_cmd* bc_addr* bc_data* ro_start}]
 set_input_delay {*}$outside -max $boundary_budget $boundary_inputs
-set_input_delay {*}$outside -min 0.0 $boundary_inputs
+set_input_delay {*}$outside -min $boundary_input_min $boundary_inputs
 
 # Readout, to the peak search
 set boundary_outputs [get_ports {ro_valid ro_data* ro_last}]
 set_output_delay {*}$outside -max $boundary_budget $boundary_outputs
-set_output_delay {*}$outside -min 0.0 $boundary_outputs
+set_output_delay {*}$outside -min $boundary_output_min $boundary_outputs
 
 # Scan and test
 set test_inputs [get_ports {scan_en test_mode}]

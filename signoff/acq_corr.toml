@@ -33,13 +33,52 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # in all. The inner copies need about 0.8 ns. We give the top 60% of the
 # period (4.36 ns) and the partition 40% less the setup uncertainty
 # (2.69 ns), so both sides keep over 2 ns of margin in all four contexts and
-# one abstract serves them all. Minimum delays are 0: data from the top
-# changes no earlier than the partition's mean clock arrival, since the top
-# launches at most 0.15 ns early and its clock to output is longer.
+# one abstract serves them all.
+#
+# Minimum budgets, from the port-budget check on the flat design of the
+# second full pass (layout of commit c06b843, sign-off's parasitics), times
+# after each copy's mean clock arrival, worst of the four copies:
+#
+#   registers of the top                      slow               fast
+#   launching bc_*, ro_start, rst_n    -0.132 to +0.295   -0.112 to +0.150 ns
+#   capturing ro_*                     -0.132 to +0.318   -0.111 to +0.154 ns
+#   earliest input at a partition pin     +0.350             +0.096 ns
+#   latest hold requirement at ro_*       +0.042             +0.076 ns
+#
+# The top's launch clocks run up to 0.13 ns early, and its clock to output
+# and wire bring the earliest input 0.10 ns after the mean; the capture
+# clocks run up to 0.32 ns late, and the latest hold requirement at a ro_*
+# pin is 0.08 ns after the mean. The top is re-floorplanned and its tree
+# rebuilt in this pass, so the budgets keep a margin of 0.2 ns over these:
+# inputs may change from 0.1 ns before the mean (0.096 - 0.2), and outputs
+# hold to 0.25 ns after the mean plus the hold uncertainty (a minimum output
+# delay of -0.25 ns against a requirement of 0.076 - 0.05 + 0.2 = 0.226 ns).
+# The same times hold in scan shift, where the clock is the same tree.
 [[timing.port]]
-name = ["bc_*", "ro_*", "rst_n"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+name = ["bc_*", "ro_start", "rst_n"]
+modes = ["func"]
+input_ns = [-0.1, 4.3636]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["bc_*", "ro_start", "rst_n"]
+modes = ["shift"]
+input_ns = [-0.1, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ro_valid", "ro_data*", "ro_last"]
+modes = ["func"]
+output_ns = [-0.25, 4.3636]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ro_valid", "ro_data*", "ro_last"]
+modes = ["shift"]
+output_ns = [-0.25, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
