@@ -4,14 +4,21 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Targets of the plan
-set utilization_target 52.0
+# The partition's routed utilization lands at 52%, within one point either
+# way; before the clock tree and hold repair, only the ceiling applies
+set utilization_low 51.0
+set utilization_high 53.0
+set aspect_target 4.0
+set aspect_tolerance 0.02
+set channel_max 30.0
+set centre_tolerance 0.01
 set chain_target 4
 set edge_plan(acq_corr) {
   {north * {clk rst_n scan_en test_mode bc_* ro_* scan_in* scan_out*}}
 }
 set edge_plan(hackberry_acq) {
-  {north column {clk rst_n in_*}}
-  {south column {out_*}}
+  {north centre {clk rst_n in_*}}
+  {south centre {out_*}}
   {west * {scan_en test_mode scan_in*}}
   {east * {scan_out*}}
 }
@@ -59,21 +66,55 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization, cells and macros over the core
+# Utilization, cells and macros over the core, fill left out
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set routed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master isBlock] || [$master isCore]} {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set utilization [expr {100.0 * $used / $core_area}]
 if {$level eq "acq_corr"} {
-  item [expr {$utilization <= $utilization_target}] utilization \
-    [format "%.1f %% of %.0f um2 (at most %.1f %%)" $utilization $core_area $utilization_target]
+  if {$routed} {
+    item [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] utilization \
+      [format "%.2f %% of %.0f um2, routed (%.1f to %.1f %%)" $utilization $core_area $utilization_low $utilization_high]
+  } else {
+    item [expr {$utilization <= $utilization_high}] utilization \
+      [format "%.2f %% of %.0f um2, not routed (at most %.1f %%; the band %.1f to %.1f %% applies once routed)" \
+        $utilization $core_area $utilization_high $utilization_low $utilization_high]
+  }
 } else {
   puts [format "INFO  %-22s %.1f %% of %.0f um2, partitions included (no target)" utilization $utilization $core_area]
+}
+
+# The top's strip: 4:1, and plain channels of at most 30 um between the
+# outer and inner partitions
+if {$level eq "hackberry_acq"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  item [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect-ratio \
+    [format "%.2f x %.2f um, %.3f:1 (%.1f:1 within %.2f)" [um [$die dx]] [um [$die dy]] $aspect $aspect_target $aspect_tolerance]
+  set widths {}
+  set wide {}
+  foreach {west east} {u_corr0 u_corr1 u_corr2 u_corr3} {
+    set width [um [expr {[[[$block findInst $east] getBBox] xMin] - [[[$block findInst $west] getBBox] xMax]}]]
+    lappend widths [format %.2f $width]
+    if {$width > $channel_max || $width <= 0} {
+      lappend wide $west/$east
+    }
+  }
+  item [expr {[llength $wide] == 0}] channels "$widths um (at most $channel_max) [join $wide]"
 }
 
 # Keep-outs: a halo round every macro, the level's own keep-outs, and no
@@ -191,8 +232,21 @@ foreach bterm $bterms {
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$actual ne $edge} {
     lappend misplaced "$name ($actual, not $edge)"
-  } elseif {$where eq "column" && ($middle < [lindex $column 0] || $middle > [lindex $column 1])} {
+  } elseif {$where eq "centre" && ($middle < [lindex $column 0] || $middle > [lindex $column 1])} {
     lappend misplaced "$name (outside the column)"
+  }
+  if {$where eq "centre"} {
+    lappend centred($edge) $middle
+  }
+}
+# Groups that the plan centres: the middle of each group's span at the
+# middle of its edge
+foreach edge [array names centred] {
+  set low [tcl::mathfunc::min {*}$centred($edge)]
+  set high [tcl::mathfunc::max {*}$centred($edge)]
+  set offset [expr {($low + $high) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0}]
+  if {abs($offset) > $centre_tolerance * [$die dx]} {
+    lappend misplaced [format "%s group %.1f um off centre" $edge [um $offset]]
   }
 }
 if {$level eq "acq_corr"} {

@@ -44,7 +44,7 @@ estimate_parasitics -placement
 # Slew and load, then setup
 # Sign-off reads the slow corner with maximum RC, about a tenth above the
 # flow's extraction, so slew and load keep a margin.
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 
 repair_hold

@@ -98,17 +98,50 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
-# Pins by group, each held to a stretch of its edge
+# Pins by group, each held to a stretch of its edge. A stretch is given by
+# an anchor on the edge (low: the west or south end, centre, high: the east
+# or north end) and two offsets from it in um, so that it follows the
+# outline: {north centre -100 100 {patterns}}
+proc edge_span {edge anchor begin end} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$edge in {north south}} {
+    set length [expr {[$die dx] / double($dbu)}]
+  } else {
+    set length [expr {[$die dy] / double($dbu)}]
+  }
+  switch $anchor {
+    low { set origin 0.0 }
+    centre { set origin [expr {$length / 2.0}] }
+    high { set origin $length }
+    default { error "unknown anchor $anchor" }
+  }
+  set from [expr {$origin + $begin}]
+  set to [expr {$origin + $end}]
+  if {$from < 0 || $to > $length || $from >= $to} {
+    error "pin stretch $edge $anchor $begin $end lies off the edge (0 to $length)"
+  }
+  return [list $from $to]
+}
+
 proc place_port_groups {groups layers spacing} {
   array set side {north top south bottom west left east right}
   foreach group $groups {
-    lassign $group edge begin end patterns
-    set_io_pin_constraint -region $side($edge):$begin-$end -pin_names [get_ports $patterns]
+    lassign $group edge anchor begin end patterns
+    lassign [edge_span $edge $anchor $begin $end] from to
+    puts [format "pins %-5s %.2f to %.2f: %s" $edge $from $to $patterns]
+    set_io_pin_constraint -region $side($edge):$from-$to -pin_names [get_ports $patterns]
   }
   place_pins -hor_layers [lindex $layers 0] -ver_layers [lindex $layers 1] -min_distance $spacing
 }
 
-# Whether a register is clocked through a clock gate
+# Die and core from a core size and the margins between them, in um
+proc outline_areas {core_width core_height margin_x margin_y} {
+  set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  return [list $die $core]
+}
+
 proc behind_gate {inst} {
   set net [[$inst findITerm $::flop_clock_pin] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {

@@ -4,7 +4,7 @@ open_stage
 
 # The chain wires are new loads on the flops' outputs
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 detailed_placement
 optimize_mirroring

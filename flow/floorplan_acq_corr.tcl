@@ -6,6 +6,8 @@ read_verilog $::env(NETLIST)
 link_design $level
 
 # Die, rows and tracks
+lassign [outline_areas $core_width $core_height $core_margin_x $core_margin_y] die_area core_area
+puts "outline: die $die_area, core $core_area"
 initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
 source $flow_dir/tracks.tcl
 read_constraints

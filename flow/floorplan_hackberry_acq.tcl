@@ -5,13 +5,47 @@ read_views SLOW
 read_verilog $::env(NETLIST)
 link_design $level
 
+# Outline from the partition's abstract
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster acq_corr]
+if {$master eq "NULL"} {
+  error "no abstract of the partition"
+}
+set part_width [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set site $found
+  }
+}
+if {$site eq "NULL"} {
+  error "no site $::env(PLACE_SITE)"
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set die_height [expr {$partition_row_y + $part_height + $north_channel + $core_margin_y}]
+set rows [expr {($die_height - 2 * $core_margin_y) / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+  error "core height [expr {$die_height - 2 * $core_margin_y}] is not a whole number of rows"
+}
+set die_width [expr {floor($aspect_ratio * $die_height / $site_width + 1e-6) * $site_width}]
+set column_width [expr {$die_width - 2 * $partition_row_x - 4 * $part_width - 2 * $partition_channel}]
+puts [format "outline: partition %.2f x %.2f, die %.2f x %.2f (%.0f um2, %.3f:1), column %.2f" \
+  $part_width $part_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {$die_width / $die_height}] $column_width]
+if {$column_width < $column_min || $column_width > $column_max} {
+  error "column of $column_width um is outside $column_min to $column_max"
+}
+lassign [outline_areas [expr {$die_width - 2 * $core_margin_x}] [expr {$die_height - 2 * $core_margin_y}] \
+  $core_margin_x $core_margin_y] die_area core_area
+
 # Die, rows and tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
 source $flow_dir/tracks.tcl
 read_constraints
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 lassign $core_area core_llx core_lly core_urx core_ury
 
 # Partition row
@@ -107,10 +141,13 @@ foreach {x0 x1} [list $column_llx [expr {$pair_llx - $macro_halo}] [expr {$pair_
 # The channel over the partitions also carries the clock trunk and every pin
 # wire on its way to the column. The top's cells spill into it from the
 # column and crowded its horizontal tracks over u_corr2's pin group, so the
-# channel takes cells only at a low density.
-foreach box $partition_boxes {
+# channel over the inner partitions takes cells only at a low density. The
+# legalizer holds such an area as a keep-out, which moved the outer
+# partitions' port registers up to 2.5 mm away from their pins, so the
+# channel over the outer partitions has no such limit.
+foreach box $partition_boxes name [lmap entry $partitions {lindex $entry 0}] {
   lassign $box x0 y0 x1 y1
-  if {$y1 + $pin_band < $core_ury} {
+  if {$name in $dense_channel_partitions && $y1 + $pin_band < $core_ury} {
     create_blockage -region [list $x0 [expr {$y1 + $pin_band}] $x1 $core_ury] -max_density $channel_density
   }
 }

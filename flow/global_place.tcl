@@ -95,6 +95,6 @@ if {[llength $chain] > 0} {
 puts "test net buffers removed: [llength $chain]"
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 save_stage

@@ -58,8 +58,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold
 
 # Setup repair leaves new buffers on long wires, so load and slew are held
-# to the margin once more
+# to the margin once more. Where that repair also rebuffers the reset tree
+# (against switching neighbours), setup is repaired again after it.
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+for {set round 1} {$round < $route_repair_rounds} {incr round} {
+  timing_line "design repair, round $round"
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -75,6 +81,8 @@ set overflow [global_route_counted]
 estimate_parasitics -global_routing
 check_antennas
 timing_line "final global route"
+# The worst ends of each group, for the run record
+report_checks -path_delay max -group_path_count 5 -format end
 set worst [sta::worst_slack_cmd max]
 puts "global route: overflow $overflow, setup WNS [sta::format_time $worst 3] ns"
 # An edge over its derated capacity that still has free tracks is only into

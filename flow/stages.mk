@@ -160,6 +160,13 @@ $(1)-routed-picture: $$($(1)_LAYOUT)/$(1)_routed.png
 $(1)-check-floorplan: $$($(1)_LAYOUT)/6_detail_place.odb
 	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/6_detail_place.def LIMITS_FILE=signoff/$(1).limits.toml \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+
+# The same check on the routed level, where the partition's utilization
+# band applies
+.PHONY: $(1)-check-routed
+$(1)-check-routed: $$($(1)_LAYOUT)/final.odb
+	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/final.def LIMITS_FILE=signoff/$(1).limits.toml \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/check_floorplan.tcl
 endef
 
 # One stage that opens the previous stage's checkpoint

@@ -1,8 +1,16 @@
 # Correlator partition settings
 
 # Floorplan
-set die_area {0 0 1103.04 1175.58}
-set core_area {0.96 3.78 1102.08 1171.8}
+# The core holds the cells and memories at 52% utilization once routed:
+# 265,621 um2 of cells (routed at RTL freeze) and four memories of
+# 93,180 um2 over 1,227,621 um2. Its height fits 303 rows of 3.78 um and
+# sets the top's 4:1 strip (see the top's settings); its width is 2,233
+# sites of 0.48 um. The die adds the core ring of 0.96 um at the sides and
+# one row at the bottom and the top.
+set core_width 1071.84
+set core_height 1145.34
+set core_margin_x 0.96
+set core_margin_y 3.78
 
 # Memories, south to north: each facing pair shares the channel between
 # its two members, and both members' pins face into it
@@ -17,11 +25,14 @@ set macro_stack {
   {*u_dl1*  R0}
 }
 
-# Pins: one group on the north edge, at the end that faces the column
+# Pins: one group on the north edge, at the east end, which faces the
+# column in the upright copies (the mirrored copies face it with their
+# west end turned east): 355 um of edge for 82 pins at 4 um, ending 8 um
+# short of the corner
 set pin_layers {Metal3 Metal4}
 set pin_spacing 4.0
 set pin_groups {
-  {north 740 1095 {clk rst_n scan_en test_mode bc_* ro_* scan_in* scan_out*}}
+  {north high -363 -8 {clk rst_n scan_en test_mode bc_* ro_* scan_in* scan_out*}}
 }
 
 # Power grid
@@ -46,6 +57,13 @@ set place_density 0.50
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
 set port_path_prefixes {bc_ ro_}
+
+# Longest wire that repair leaves unbuffered before global routing: no
+# limit in the partition, whose nets are short
+set max_wire_length 0
+
+# Rounds of setup repair at global route: one, before the last design repair
+set route_repair_rounds 1
 
 # Clock tree and repair
 set cts_cluster_size 8

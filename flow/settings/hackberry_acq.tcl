@@ -1,15 +1,22 @@
 # Top level settings
 
 # Floorplan
-set die_area {0 0 5050.08 1262.52}
-set core_area {0.96 3.78 5049.12 1258.74}
-
-# Partitions in one row, west to east; the outer pair is mirrored so that
-# every pin group faces the column
+# The outline follows from the partition's abstract: the four copies in one
+# row, 19.2 um of margin at the west and east ends, two plain channels of
+# 30 um between the outer and inner copies, and the top's column between
+# the inner copies; one row under the partitions and a channel of 79.38 um
+# over them for the pin wires and the clock trunk. The strip is 4:1, so the
+# column takes the width that is left; the floorplan stops if that is not
+# between column_min and column_max.
+set aspect_ratio 4.0
+set core_margin_x 0.96
+set core_margin_y 3.78
 set partition_row_x 19.2
 set partition_row_y 3.78
 set partition_channel 30.0
-set column_width 540.0
+set north_channel 79.38
+set column_min 500.0
+set column_max 600.0
 set partitions {
   {u_corr0 R0}
   {u_corr1 R0}
@@ -19,6 +26,8 @@ set partitions {
 set partition_halo 5.0
 set pin_band 30.0
 set channel_density 25
+# Partitions over which the north channel takes cells at that density
+set dense_channel_partitions {u_corr1 u_corr2}
 
 # Memories: one facing pair low in the column
 # The top's logic then lies in one piece north of the pair, under the
@@ -35,11 +44,14 @@ set macro_pair {
 # Pins
 set pin_layers {Metal3 Metal4}
 set pin_spacing 2.0
+# Ingress, reset and clock centred on the north edge, egress centred on the
+# south edge, both over the column; scan on the short edges, level with the
+# north channel, 7.5 to 77.5 um below the north edge
 set pin_groups {
-  {north 2425 2625 {clk rst_n in_valid in_ready in_type* in_data*}}
-  {south 2425 2625 {out_valid out_ready out_type* out_data*}}
-  {west 1185 1255 {scan_en test_mode scan_in*}}
-  {east 1185 1255 {scan_out*}}
+  {north centre -100 100 {clk rst_n in_valid in_ready in_type* in_data*}}
+  {south centre -100 100 {out_valid out_ready out_type* out_data*}}
+  {west high -77.5 -7.5 {scan_en test_mode scan_in*}}
+  {east high -77.5 -7.5 {scan_out*}}
 }
 
 # Power grid
@@ -76,6 +88,20 @@ set place_density 0.55
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
 set port_path_prefixes {in_ out_}
+
+# Longest wire that repair leaves unbuffered before global routing. The
+# reset and broadcast nets run 1 to 2 mm along the north channel to the
+# outer partitions, over the inner ones where no cell stands; repair
+# otherwise piled up to nine repeaters in series at the column's corner,
+# where the channel begins (-1.05 ns at global route), instead of spacing
+# them along the wire
+set max_wire_length 0
+
+# Rounds of setup repair at global route. The last design repair rebuffers
+# the reset tree against switching neighbours with single-drive buffers and
+# took the recovery paths to an outer partition from +0.30 ns, as setup
+# repair had left them, to -0.24 ns; a second round of setup repair follows it
+set route_repair_rounds 2
 
 # Clock tree and repair
 set cts_cluster_size 8
