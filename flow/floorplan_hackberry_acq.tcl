@@ -130,27 +130,21 @@ foreach box $partition_boxes {
 # Side strips of the memory pair
 # Every wire from the pair's channel leaves it at an end and turns in these
 # strips, and the candidate scan logic crowded their vertical tracks at the
-# west mouth, so the strips take cells only at a low density.
+# west mouth, so the strips are kept free of cells. (A density limit here
+# came to the same, since the legalizer holds such an area empty.)
 lassign [lindex $macro_boxes 0] pair_llx pair_lly pair_urx
 set pair_ury [lindex [lindex $macro_boxes end] 3]
 foreach {x0 x1} [list $column_llx [expr {$pair_llx - $macro_halo}] [expr {$pair_urx + $macro_halo}] $column_urx] {
-  create_blockage -region [list $x0 $core_lly $x1 [expr {$pair_ury + $macro_halo}]] -max_density $channel_density
+  create_blockage -region [list $x0 $core_lly $x1 [expr {$pair_ury + $macro_halo}]]
 }
 
-# North channel
-# The channel over the partitions also carries the clock trunk and every pin
-# wire on its way to the column. The top's cells spill into it from the
-# column and crowded its horizontal tracks over u_corr2's pin group, so the
-# channel over the inner partitions takes cells only at a low density. The
-# legalizer holds such an area as a keep-out, which moved the outer
-# partitions' port registers up to 2.5 mm away from their pins, so the
-# channel over the outer partitions has no such limit.
-foreach box $partition_boxes name [lmap entry $partitions {lindex $entry 0}] {
-  lassign $box x0 y0 x1 y1
-  if {$name in $dense_channel_partitions && $y1 + $pin_band < $core_ury} {
-    create_blockage -region [list $x0 [expr {$y1 + $pin_band}] $x1 $core_ury] -max_density $channel_density
-  }
-}
+# The north channel over the partitions carries the clock trunk and every
+# pin wire on its way to the column, and takes the port registers and
+# repeaters of the partitions beside their pin groups. It has no density
+# limit: the legalizer holds a density area as a keep-out, which moved port
+# registers up to 2.5 mm from their pins and crowded the column's corners
+# (global route overflow 44 with the limit over the inner partitions, 0
+# without).
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -25,9 +25,6 @@ set partitions {
 }
 set partition_halo 5.0
 set pin_band 30.0
-set channel_density 25
-# Partitions over which the north channel takes cells at that density
-set dense_channel_partitions {u_corr1 u_corr2}
 
 # Memories: one facing pair low in the column
 # The top's logic then lies in one piece north of the pair, under the
