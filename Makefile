@@ -107,7 +107,7 @@ cases:
 BENCH_TOP := hackberry_acq_tb
 BENCH_DIR := $(BUILD)/bench
 BENCH_CASES := workload dwell_edges back_to_back readout_order reset_mid \
-  egress_hold config rounding refine alias_scale stray sequence
+  egress_hold config rounding refine alias_scale stray sequence read_spacing
 BENCH_MEMORIES := $(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq)
 BENCH_FILES := $(RTL_hackberry_acq) $(sort $(wildcard tb/models/*.v)) \
   $(call memory_model,$(BENCH_MEMORIES)) \

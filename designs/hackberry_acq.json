@@ -29,7 +29,9 @@
       "+case=rounding",
       "+case=refine",
       "+case=stray",
-      "+case=sequence"
+      "+case=sequence",
+      "+case=read_spacing",
+      "+case=alias_scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -331,6 +331,36 @@ The winner's offset k marks the symbol boundary: the samples with start count
 2^32, like ``SAMPLE_COUNT``, and counts from the first sample accepted after
 the reset.
 
+Shortest dwell
+~~~~~~~~~~~~~~
+
+Over a short dwell the random data can give the half-rate alias a larger
+normalized energy than the true rate. We measured how often the true rate
+wins with the reference model. A symbol of 20 samples with amplitude A, on
+hypothesis 6 and with noise uniform in -3 to 3, is seen by one dwell at
+L = 20 (shift 2) and one at L = 40 (shift 3). Both dwells take the same
+number of symbols, and each sees its own data, symbol timing and noise. A
+decision counts as correct when the true rate's word is strictly larger,
+because only then is the alias rejected in both orders. Each cell holds 500
+seeds.
+
+=======  ======  ======  ======
+symbols  A = 35  A = 45  A = 60
+=======  ======  ======  ======
+10       76.4%   77.2%   76.2%
+20       85.0%   86.4%   85.6%
+30       92.4%   93.0%   91.8%
+50       97.2%   96.8%   96.6%
+100      99.6%   99.4%   99.6%
+200      100%    100%    100%
+=======  ======  ======  ======
+
+The rate depends on the number of symbols and hardly on the level, since at
+these levels the data pattern and not the noise sets the spread. The block is
+specified for dwells of at least 100 symbols, the shortest dwell in the table
+with at least 99% correct decisions at A = 35. Shorter dwells run, but their
+half-rate test may keep the alias and reject the true rate.
+
 Egress order
 ------------
 
@@ -344,6 +374,38 @@ interleave. At a packet boundary a waiting read reply goes first.
   with no reply, and counted in ``READ_DROPS``, and ``STATUS`` bit 21 is set
   until the counter is cleared. The ingress never stalls for a read, because
   a sample stream at the slot rate has no spare slots in which to catch up.
+
+Register reads
+~~~~~~~~~~~~~~
+
+A read reply is busy from the cycle after its header is accepted until the
+rising edge at which its last word is taken. In the worst case it meets a
+result packet that the egress started in the cycle the reply arrived, and
+waits for all of it:
+
+==================================================  ======
+step                                                cycles
+==================================================  ======
+header accepted to read issued by the decoder       1
+register value captured                             1
+memory word captured (schedule and candidate only)  1
+reply held by the egress                            1
+result packet ahead of it, one word a cycle         8
+the reply's two words                               2
+total with out_ready high                           14
+==================================================  ======
+
+Every cycle with ``out_ready`` low delays the reply by at most one cycle. With
+H such cycles after the header, the reply's last word is therefore taken at
+most 14 + H cycles after its header was accepted. This is the bound on the
+reply time.
+
+A read header accepted at or after the edge at which the previous reply's
+last word is taken is never dropped. Headers are accepted only in slot cycle
+0, so the safe spacing of reads is 14 + H cycles rounded up to whole slots.
+That is 16 cycles (a read in every fourth slot) while ``out_ready`` is low
+for at most 2 cycles between two reads, and every further 4 cycles of hold,
+or part of them, add one slot.
 
 Requests that meet
 ------------------

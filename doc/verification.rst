@@ -105,9 +105,9 @@ STATUS bit 21 show it.
 Runs
 ----
 
-Each run is one plusarg ``+case=NAME``. The sign-off command adds
-``+period_ns`` last. The review findings are those of the Hackberry-ACQ design
-review.
+Each bench run is one plusarg ``+case=NAME``. The sign-off command adds
+``+period_ns`` last. The last row is a run of the reference model alone. The
+review findings are those of the Hackberry-ACQ design review.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,24 @@ review.
        and a schedule whose bad entries delay the next dwell's parameters
        past the current dwell's last metric
      -
+   * - read_spacing
+     - reads at the safe spacing of the Hackberry-ACQ interface (section
+       Egress order, Register reads), 64 in each of three runs of reads: one
+       every 16 cycles with ``out_ready`` low for 2 of them, every 24 with 10
+       and every 40 with 26. The hold starts as each reply is first offered,
+       and samples fill the slots between reads. The reads go to SAMPLE_COUNT,
+       IDLE_DROPS and the schedule and candidate memories in turn, so a
+       dropped read shows as a wrong word. READ_DROPS and STATUS are read
+       after each run of reads.
+     -
+   * - alias sweep
+     - ``python3 model/alias_sweep.py``, on the reference model: the rate at
+       which the true rate (L = 20) wins the half-rate test against its alias
+       (L = 40), for 10 to 200 symbols per dwell at three signal levels,
+       500 seeds each, in about 5 minutes on 8 processes. It writes
+       ``model/alias_sweep.txt`` and gives the shortest dwell of the
+       Hackberry-ACQ interface, section Results, Shortest dwell.
+     -
 
 Findings 6 to 8 of the design review concern the clock tree, the partition
 outline and the port registers. They are covered by the clock report, the
@@ -216,7 +234,7 @@ SRAMs, and runs from the project root:
 
 ``+case_dir=DIR`` reads the case files from another folder.
 
-The twelve runs take about 2 s together on the RTL, well inside the 40 s that
+The thirteen runs take about 2 s together on the RTL, well inside the 40 s that
 the sign-off bench check allows, so gate-level runs and mutants can repeat
 them many times:
 
@@ -235,6 +253,7 @@ refine         21,795  3,243         165          0.25
 alias_scale    17,283  3,470         69           0.27
 stray          5,431   492           107          0.08
 sequence       11,924  1,044         240          0.18
+read_spacing   8,395   1,488         417          0.09
 =============  ======  ============  ===========  ========
 
 The ingress and egress columns count the words accepted and taken. The
@@ -273,6 +292,21 @@ copy of back_to_back with one result word changed fails at that word, and a
 copy of reset_mid with its last reference word removed fails on the extra
 word. All runs also pass from random initial states of the RTL (three seeds).
 
+The read_spacing run was seen to fail on a copy with the egress held longer
+than its spacing allows. We generated it with the case's own builder, its
+spacing check turned off, as one run of reads every 16 cycles with
+``out_ready`` low for 10 of them, and kept it outside ``tests/cases/``. The
+RTL dropped the third read behind the second one's held reply, and the run
+ended with::
+
+   ERROR case spacing_16_hold_10 cycle 853: word 5: expected 0 0006 (reference line 7), seen 0 b94b
+   BENCH FAIL
+
+The same copy with a hold of 9 cycles passes, and so does one with reads
+every 12 cycles and a hold of 2. No result packet is ahead of these replies,
+so each leaves within 7 + H cycles of its header and the bench cannot reach
+the 8 cycles that such a packet adds to the bound.
+
 What is not checked
 -------------------
 
@@ -290,3 +324,10 @@ What is not checked
   refinement scan). The bench compares against one reference word, so the
   cases must keep such requests apart.
 * Counter saturation at 0xFFFF, which would take about 260,000 cycles.
+* A result packet ahead of a read at the safe spacing. The reference model
+  cannot place a result to the cycle, so read_spacing keeps the engine
+  stopped. We measured that part of the bound once on the RTL with a
+  testbench of our own that is not kept. Over 1,920 schedule-memory reads,
+  with the first read of each trial in every slot up to 160 cycles after a
+  dwell's marker, CAND_COUNT 0 to 3 and ``out_ready`` high, the longest
+  reply took 14 cycles.
