@@ -226,26 +226,84 @@ signoff:
 	  $(MAKE) handoff || failed="$$failed handoff"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Hand-off views of the top for chip integration, from its routed database
-# and sign-off's extraction: GDS, LEF, Liberty and SPEF at the slow and fast
-# corners, the Verilog netlist and the sign-off constraints of both modes
-TOP_VIEWS := $(BUILD)/hackberry_acq/layout/views
+# Hand-off for chip integration: the routed top with sign-off's extraction,
+# the partition's abstract with its budgets, the clock report and the notes,
+# in one folder with a digest of every file. The top's views come from its
+# routed database, one corner a session, as the partition's do.
+TOP_LAYOUT := $(BUILD)/hackberry_acq/layout
+TOP_VIEWS := $(TOP_LAYOUT)/views
+TOP_VIEW_CORNERS := slow typ fast
+PARTITION_LAYOUT := $(BUILD)/acq_corr/layout
+PARTITION_VIEW_CORNERS := slow typ fast
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_SPEF_CORNERS := slow fast
+HANDOFF_NOTES := doc/handoff.rst
+HANDOFF_CLOCK_REPORT = $(CHECKS_DIR)/clock/report.txt
+HANDOFF_BUDGET_TIMES = $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv)
+HANDOFF_BUDGET_TABLE = $(CHECKS_DIR)/budgets/table.txt
+HANDOFF_EXTRACTION = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
+  $(SIGNOFF_OUT)/$(level)/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef))
 
-$(TOP_VIEWS)/hackberry_acq_%.lib: $(BUILD)/hackberry_acq/layout/final.odb
-	@mkdir -p $(TOP_VIEWS)
-	$(call run_stage,hackberry_acq,$<,$(TOP_VIEWS)/$*,flow/abstract.tcl,VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS))
+define top_view_rules
+$(TOP_VIEWS)/$(1).inputs: $(TOP_LAYOUT)/final.odb $(sort $(call level_inputs,hackberry_acq) $(call hackberry_acq_BLOCK_LIB,$(1))) FORCE
+	$$(call write_inputs,$$@,$(FLOW_COMMON) flow/abstract.tcl $$(filter-out FORCE,$$^),$(FLOW_THREADS))
 
+$(TOP_VIEWS)/hackberry_acq_$(1).lib: $(TOP_VIEWS)/$(1).inputs
+	$$(call run_stage,hackberry_acq,$(TOP_LAYOUT)/final.odb,$(TOP_VIEWS)/$(1),flow/abstract.tcl,VIEW_CORNER=$(1) VIEWS_DIR=$(TOP_VIEWS))
+endef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))
+$(TOP_VIEWS)/hackberry_acq.lef: $(TOP_VIEWS)/hackberry_acq_slow.lib ;
+
+.PHONY: top-views
+top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(TOP_VIEWS)/hackberry_acq.lef
+
+HANDOFF_INPUTS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) \
+  $(TOP_VIEWS)/hackberry_acq.lef $(hackberry_acq_FINAL_GDS) $(TOP_LAYOUT)/final.v \
+  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/acq_corr_$(corner).lib) \
+  $(PARTITION_LEF) $(acq_corr_FINAL_GDS) $(PARTITION_LAYOUT)/final.v $(HANDOFF_NOTES)
+
+# Stops unless FILE is newer than every one of INPUTS: $(call newer_than,FILE,INPUTS)
+define newer_than
+	for input in $(2); do [ $(1) -nt $$input ] || { echo "HANDOFF FAIL: $(1) is older than $$input"; exit 1; }; done
+endef
+
+# The hand-off takes the reports as the own checks left them and runs none
+# of them again, so it first makes sure that they are whole and that they
+# read this layout and its extraction.
 .PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(hackberry_acq_FINAL_GDS)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(hackberry_acq_FINAL_GDS) $(TOP_VIEWS)/hackberry_acq.lef $(BUILD)/hackberry_acq/layout/final.v $(HANDOFF)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(HANDOFF)/
-	cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_slow).spef $(HANDOFF)/hackberry_acq_slow.spef
-	cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_fast).spef $(HANDOFF)/hackberry_acq_fast.spef
-	cp constraints/hackberry_acq.sdc constraints/hackberry_acq_func.sdc constraints/hackberry_acq_shift.sdc $(HANDOFF)/
-	cd $(HANDOFF) && mv final.gds hackberry_acq.gds && mv final.v hackberry_acq.v && sha256sum * > SHA256SUMS
+handoff: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF) $(HANDOFF).part
+	@$(foreach level,$(LEVELS),cmp -s $(SIGNOFF_OUT)/$(level)/layout/final.def $($(level)_FINAL_DEF) \
+	  || { echo "HANDOFF FAIL: sign-off's extraction of $(level) is not of $($(level)_FINAL_DEF)"; exit 1; };)
+	@$(call newer_than,$(HANDOFF_CLOCK_REPORT),$(HANDOFF_EXTRACTION) $(foreach level,$(LEVELS),$($(level)_FINAL_DEF)))
+	@$(call newer_than,$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_TIMES) signoff/acq_corr.toml)
+	@$(foreach times,$(HANDOFF_BUDGET_TIMES),$(call newer_than,$(times),$(HANDOFF_EXTRACTION));)
+	@for name in $(CLOCK_NAMES); do \
+	  grep -q "^clock report of $$name: [0-9]" $(HANDOFF_CLOCK_REPORT) \
+	    || { echo "HANDOFF FAIL: the clock report has no section for $$name"; exit 1; }; \
+	done
+	@tail -n 1 $(HANDOFF_CLOCK_REPORT) | grep -qxE "CLOCK REPORT (PASS|FAIL)" \
+	  || { echo "HANDOFF FAIL: the clock report has no verdict"; exit 1; }
+	@tail -n 1 $(HANDOFF_BUDGET_TABLE) | grep -qx "[0-9]* rows miss their budget" \
+	  || { echo "HANDOFF FAIL: the budget table is not whole"; exit 1; }
+	mkdir -p $(HANDOFF).part
+	cp $(hackberry_acq_FINAL_GDS) $(HANDOFF).part/hackberry_acq.gds
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF).part/hackberry_acq.v
+	cp $(TOP_VIEWS)/hackberry_acq.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(HANDOFF).part/
+	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef \
+	  $(HANDOFF).part/hackberry_acq_$(corner).spef;)
+	cp constraints/hackberry_acq.sdc constraints/hackberry_acq_func.sdc constraints/hackberry_acq_shift.sdc $(HANDOFF).part/
+	cp $(acq_corr_FINAL_GDS) $(HANDOFF).part/acq_corr.gds
+	cp $(PARTITION_LAYOUT)/final.v $(HANDOFF).part/acq_corr.v
+	cp $(PARTITION_LEF) $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/acq_corr_$(corner).lib) $(HANDOFF).part/
+	cp constraints/acq_corr.sdc constraints/acq_corr_func.sdc constraints/acq_corr_shift.sdc $(HANDOFF).part/
+	cp $(HANDOFF_BUDGET_TABLE) $(HANDOFF).part/acq_corr_budgets.txt
+	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF).part/clock_report.txt
+	cp $(HANDOFF_NOTES) $(HANDOFF).part/
+	cd $(HANDOFF).part && sha256sum * > SHA256SUMS
+	mv $(HANDOFF).part $(HANDOFF)
+	@tail -n 1 $(HANDOFF)/clock_report.txt
+	@tail -n 1 $(HANDOFF)/acq_corr_budgets.txt
 	@ls $(HANDOFF)
 
 # CI: the designs and benches, the partition through placement, equivalence,

@@ -23,35 +23,63 @@ if {[catch {
   exit 1
 }
 
-# Sink groups: each memory and each block clock pin alone, and the flops of
-# each partition instance and of the top
+# Sink groups
+# Each memory and each block clock pin stands alone. The flops of the level
+# and of each partition instance form one group, and with their memories a
+# second one, whose insertion and skew are the instance's.
 set sinks [clock_sinks]
 if {[llength $sinks] == 0} {
   puts "CLOCK REPORT FAIL: no clock sinks"
   exit 1
 }
 set own [[ord::get_db_block] getName]
-set group_of {}
+set clock_ports [get_property [lindex [all_clocks] 0] sources]
+set groups_of {}
 set parent_of {}
+set order {}
 foreach pin $sinks {
   set instance [$pin instance]
   set full [get_full_name $instance]
   set cell [get_property $instance ref_name]
   set parent [expr {[string first / $full] > 0 ? [lindex [split $full /] 0] : $own}]
+  set rank [expr {$parent eq $own ? 0 : 1}]
   if {$cell eq $blocks} {
-    dict set group_of $pin "$full clock pin"
+    set group "$full clock pin"
+    dict set groups_of $pin [list $group]
+    dict set order $group [list 1 $full 3 $group]
   } elseif {[string match $memories $cell]} {
-    dict set group_of $pin $full
+    dict set groups_of $pin [list $full "$parent flops and memories"]
     dict set parent_of $full $parent
+    dict set order $full [list $rank $parent 2 $full]
+    dict set order "$parent flops and memories" [list $rank $parent 0 ""]
   } else {
-    dict set group_of $pin "$parent flops"
+    dict set groups_of $pin [list "$parent flops" "$parent flops and memories"]
+    dict set order "$parent flops" [list $rank $parent 1 ""]
+    dict set order "$parent flops and memories" [list $rank $parent 0 ""]
   }
 }
 
-say "clock report of $name: [llength $sinks] flop and memory clock pins, rising edge, propagated"
-say "arrival = midway between early and late; insertion = latest late arrival; memory offset = arrival - its level's flop mean"
+# Groups of a level without memories would only repeat its flops
+foreach group [dict keys $order] {
+  if {[string match "* flops and memories" $group]} {
+    set parent [lindex [dict get $order $group] 1]
+    if {$parent ni [dict values $parent_of]} {
+      dict unset order $group
+    }
+  }
+}
+set listed {}
+foreach entry [lsort -index 1 [lmap {group key} $order {list $group [join $key \t]}]] {
+  lappend listed [lindex $entry 0]
+}
+
+say "clock report of $name: [llength $sinks] clock sinks (flops, memories, partition clock pins), rising edge, propagated,\
+  from the clock port [join [lmap port $clock_ports {get_full_name $port}] {, }]"
+say "arrival = midway between early and late; first, last, mean and skew are of arrivals;\
+  insertion = latest late arrival; memory offset = arrival - its level's flop mean"
 foreach corner $check_corners {
   set arrivals {}
+  set latest {}
   set late_all {}
   foreach pin $sinks {
     set times [clock_arrival $pin $corner]
@@ -60,7 +88,12 @@ foreach corner $check_corners {
       exit 1
     }
     lassign $times early late
-    dict lappend arrivals [dict get $group_of $pin] [expr {($early + $late) / 2.0}]
+    foreach group [dict get $groups_of $pin] {
+      dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+      if {![dict exists $latest $group] || $late > [dict get $latest $group]} {
+        dict set latest $group $late
+      }
+    }
     lappend late_all $late
   }
 
@@ -71,22 +104,35 @@ foreach corner $check_corners {
 
   say ""
   say "corner $corner"
-  say [format "%-34s %6s %8s %8s %8s %8s %8s" group sinks first last mean skew offset]
-  foreach group [lsort [dict keys $arrivals]] {
+  say [format "%-36s %6s %8s %8s %8s %8s %9s %8s" group sinks first last mean skew insertion offset]
+  set offsets {}
+  foreach group $listed {
     set values [dict get $arrivals $group]
     set first [tcl::mathfunc::min {*}$values]
     set last [tcl::mathfunc::max {*}$values]
+    set skew ""
+    if {[llength $values] > 1} {
+      set skew [format %8.3f [expr {$last - $first}]]
+    }
     set offset ""
     if {[dict exists $parent_of $group] && [dict exists $means "[dict get $parent_of $group] flops"]} {
-      set offset [format %8.3f [expr {[dict get $means $group] - [dict get $means "[dict get $parent_of $group] flops"]}]]
+      set value [expr {[dict get $means $group] - [dict get $means "[dict get $parent_of $group] flops"]}]
+      set offset [format %8.3f $value]
+      lappend offsets $value
     }
-    say [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f %8s" $group [llength $values] $first $last \
-      [dict get $means $group] [expr {$last - $first}] $offset]
+    say [format "%-36s %6d %8.3f %8.3f %8.3f %8s %9.3f %8s" $group [llength $values] $first $last \
+      [dict get $means $group] $skew [dict get $latest $group] $offset]
   }
 
-  set everything [concat {*}[dict values $arrivals]]
+  set everything [concat {*}[lmap group $listed {
+    expr {[string match "* flops and memories" $group] ? [continue] : [dict get $arrivals $group]}
+  }]]
   set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
   set insertion [tcl::mathfunc::max {*}$late_all]
+  if {[llength $offsets] > 0} {
+    say [format "%d memories, offset from their level's flop mean %.3f to %.3f ns" [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
   set verdict [expr {$insertion <= $max_insertion ? "met" : "MISSED"}]
   say [format "insertion %.3f ns, limit %.3f: %s" $insertion $max_insertion $verdict]
   if {$verdict ne "met"} {
@@ -128,8 +174,8 @@ if {$max_hold_share ne ""} {
   set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
   set verdict [expr {$share < $max_hold_share ? "met" : "MISSED"}]
   say ""
-  say [format "hold cells %d, %.0f um2 of %.0f um2 standard-cell area, %.2f %%, limit under %.1f %%: %s" \
-    $hold_cells $hold_area $cell_area $share $max_hold_share $verdict]
+  say [format "hold cells of %s: %d, %.0f um2 of %.0f um2 standard-cell area, %.2f %%, limit under %.1f %%: %s" \
+    $own $hold_cells $hold_area $cell_area $share $max_hold_share $verdict]
   if {$verdict ne "met"} {
     lappend misses [format "hold cells %.2f%%" $share]
   }
