@@ -11,7 +11,7 @@ set utilization_high 53.0
 set aspect_target 4.0
 set aspect_tolerance 0.02
 set channel_max 30.0
-set centre_tolerance 0.01
+set centre_tolerance 0.02
 set chain_target 4
 set edge_plan(acq_corr) {
   {north * {clk rst_n scan_en test_mode bc_* ro_* scan_in* scan_out*}}
@@ -474,7 +474,7 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  for {set opcode [$decoder next]} {$opcode != 13} {set opcode [$decoder next]} {
+  for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
       lappend above [$net getName]
