@@ -1,17 +1,17 @@
 name,figure,value
 acq_corr,bench_sample_cycles,4
-acq_corr,cell_area_um2,265621
-acq_corr,core_area_um2,1.28613e+06
-acq_corr,die_area_um2,1.29671e+06
+acq_corr,cell_area_um2,268012
+acq_corr,core_area_um2,1.22762e+06
+acq_corr,die_area_um2,1.23794e+06
 acq_corr,excepted_endpoints,0
 acq_corr,exceptions,2
-acq_corr,hold_slack_ns,0.077465
+acq_corr,hold_slack_ns,0.073498
 acq_corr,period_ns,7.2727
-acq_corr,power_mw,20.7059
-acq_corr,setup_slack_ns,0.262123
+acq_corr,power_mw,20.6077
+acq_corr,setup_slack_ns,0.32738
 acq_corr,synth_cells,11708
 acq_corr,timed_endpoints,8748
-acq_corr,wire_length_um,972919
+acq_corr,wire_length_um,1.00287e+06
 hackberry_acq,bench_sample_cycles,4
 hackberry_acq,cell_area_um2,330350
 hackberry_acq,core_area_um2,6.33524e+06
