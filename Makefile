@@ -188,6 +188,7 @@ equivalence-corr: $(EQUIVALENCE_DIR)/passed
 # Sign-off
 SIGNOFF := signoff run
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS := $(THREADS)
 
 .PHONY: $(foreach level,$(LEVELS),check-design-$(level) early-$(level) signoff-$(level))
 $(foreach level,$(LEVELS),check-design-$(level)):
@@ -209,17 +210,19 @@ early: early-acq_corr early-hackberry_acq
 # partition runs first; its output stays in the default folder, where the
 # top looks for it.
 signoff-acq_corr: $(acq_corr_NETLIST) $(acq_corr_FINAL_DEF) $(acq_corr_FINAL_GDS)
-	$(SIGNOFF) signoff/acq_corr.toml -j $(THREADS)
+	$(SIGNOFF) signoff/acq_corr.toml -j $(SIGNOFF_JOBS)
 
-signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hackberry_acq_FINAL_GDS)
-	$(SIGNOFF) signoff/hackberry_acq.toml -j $(THREADS)
+signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hackberry_acq_FINAL_GDS) acq_corr-views
+	$(SIGNOFF) signoff/hackberry_acq.toml -j $(SIGNOFF_JOBS)
 
 # Every level to GDS, the sign-off command on each, the own checks and the
-# hand-off views. Each step runs whatever the one before gave, and the
-# target fails at the end if any did.
+# hand-off views. The partition's views are built first, in a make of their
+# own, so that the top is synthesized with them. Each step runs whatever the
+# one before gave, and the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	@failed=""; \
+	  $(MAKE) acq_corr-final acq_corr-views || failed="$$failed acq_corr-views"; \
 	  $(MAKE) signoff-acq_corr || failed="$$failed signoff-acq_corr"; \
 	  $(MAKE) signoff-hackberry_acq || failed="$$failed signoff-hackberry_acq"; \
 	  $(MAKE) -k own-checks || failed="$$failed own-checks"; \

@@ -598,18 +598,22 @@ Floorplan
 Die and partition outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition outline is sized on its routed area. Synthesis is estimated at
-250,000 um² for 15,000 cells, and scan, the clock tree and repair add about
-20%, which gives 300,000 um². The four memories are 784.48 by 118.78 um, or
-372,720 um² together. At 52% utilization, counted as cells and macros over the
-core, the partition needs (300,000 + 372,720) / 0.52 = 1,293,700 um².
+The partition outline is sized on its routed area at RTL freeze (see RTL
+freeze below): 265,621 um² of standard cells and four memories of 784.48 by
+118.78 um, 372,720 um² together. At 52% utilization, counted as cells and
+macros over the core, the core needs (265,621 + 372,720) / 0.52 =
+1,227,579 um². We take a core of 1,071.84 by 1,145.34 um (2,233 sites and 303
+rows, 1,227,621 um²) and add a ring of 0.96 um at the sides and one row at
+the bottom and the top, which gives a die of 1,073.76 by 1,152.90 um
+(1,237,938 um²). Once routed, the partition's cells take 268,012 um², or
+52.2%.
 
-The die is a 4:1 strip. Its height is the partition height h plus about 90 um
-for the north channel (at least 70 um) and the edge margin. Its width is four
-partitions of width w, the 540 um column, two 30 um channels and about 20 um at
-each short edge. So 4(h + 90) = 4w + 640, or h = w + 70, and
-w(w + 70) = 1,293,700 gives w = 1,103 um and h = 1,173 um. The die is then
-about 5,050 by 1,263 um. From west to east:
+The die is a 4:1 strip, derived from the partition's abstract in the
+floorplan script. Its height is one row, the partition, a north channel of
+79.38 um and one row, 1,239.84 um, so its width is 4,959.36 um. Across it lie
+19.2 um of edge at each end, the four partitions, two plain channels of
+30 um, and the top's column, which takes what is left, 565.92 um. The die is
+6,148,813 um². From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -619,40 +623,40 @@ about 5,050 by 1,263 um. From west to east:
      - width
      - note
    * - edge
-     - 20 um
+     - 19.2 um
      - scan inputs
    * - u_corr0
-     - 1,103 um
+     - 1,073.76 um
      -
    * - plain channel
      - 30 um
      -
    * - u_corr1
-     - 1,103 um
+     - 1,073.76 um
      -
    * - top column
-     - 540 um
+     - 565.92 um
      - ingress above, egress below
    * - u_corr2
-     - 1,103 um
+     - 1,073.76 um
      - mirrored
    * - plain channel
      - 30 um
      -
    * - u_corr3
-     - 1,103 um
+     - 1,073.76 um
      - mirrored
    * - edge
-     - 20 um
+     - 19.2 um
      - scan outputs
 
 u_corr2 and u_corr3 are mirrored about the vertical axis, so that every
 partition's pin group faces the column and one abstract serves all four.
 
-The column is as wide as a top memory (416.64 um) with about 60 um on each
+The column is as wide as a top memory (416.64 um) with about 75 um on each
 side. At the partition's mean cell size (about 16.7 um²) the top's 13,000
 cells take about 260,000 um² after growth, and with the two memories
-(99,000 um²) they fill the column (540 by about 1,220 um) to about 54%. The
+(99,000 um²) they fill the column (566 by about 1,200 um) to about 53%. The
 broadcast copies and the lockup latches sit in the north channel by the
 partition pin groups, outside the column, and trial synthesis gives the real
 figure. In the column the ingress, decode, sequencer and peak search lie to
