@@ -30,8 +30,7 @@
       "+case=refine",
       "+case=stray",
       "+case=sequence",
-      "+case=read_spacing",
-      "+case=alias_scale"
+      "+case=read_spacing"
     ]
   },
   "spec": "doc/specification.rst",
