@@ -2,13 +2,13 @@ Hackberry-ACQ integration notes
 ===============================
 
 Hackberry-ACQ is the subcarrier and symbol-rate acquisition engine of the
-ground receiver, one per chip. It is a hard block of about 5,050 by 1,263 um
+ground receiver, one per chip. It is a hard block of 4,959.36 by 1,239.84 um
 in IHP SG13G2, placed in the strip between the carrier loop to the north and
 the symbol synchronizer to the south, whose heights fix its own. It runs on one
 clock at 137.5 MHz and talks to its neighbors over two valid/ready links. The
 design is described in `Hackberry-ACQ specification` and its ports in
-`Hackberry-ACQ interface`. The design is at the trial netlist stage, and
-nothing in these notes is signed off yet (see Status).
+`Hackberry-ACQ interface`. The views themselves are described in
+`Hackberry-ACQ hand-off notes`.
 
 Deliverables
 ------------
@@ -24,13 +24,13 @@ Deliverables
        partition instances u_corr0 to u_corr3 (u_corr2 and u_corr3 mirrored)
    * - partition abstract
      - ``acq_corr`` as placed in all four instances, with its LEF, its timing
-       views at the slow and fast corners, and its port budgets
+       views at the slow, typical and fast corners, and its port budgets
    * - clock report
      - insertion delay and skew per instance and per memory, and hold-buffer
        area per level
    * - hand-off views of the top
-     - GDS, LEF, Liberty (slow and fast), Verilog netlist, SPEF (slow and
-       fast), and SDC for the functional and scan shift modes
+     - GDS, LEF, Liberty (slow, typical and fast), Verilog netlist, SPEF
+       (slow and fast), and SDC for the functional and scan shift modes
 
 Everything is built by make from a clean checkout of the repository and the
 installed tools. None of these files is committed, and the targets are listed
@@ -145,8 +145,9 @@ through u_corr0, u_corr1, the top's own flip-flops, u_corr2 and u_corr3 to
 ``scan_out[i]``, with a lockup latch wherever it passes from one clock tree to
 another. The memories are not in the chains, and their enables are held off
 while ``scan_en`` is high, so shifting never writes them. Capture runs on the
-functional clock and is timed as the functional mode. The chain lengths are
-filled in under Status once the chains are stitched.
+functional clock and is timed as the functional mode. Each chain holds 2,727
+flip-flops, 500 in each partition and 727 in the top, and four lockup
+latches.
 
 Power
 -----
@@ -162,48 +163,6 @@ chip's own drop up to the block's pins comes on top of that figure.
 Status
 ------
 
-The RTL is frozen at commit bb7d751. The figures below come from the second
-full pass (see the run records), on the layout of commit c06b843.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - item
-     - status
-     - figure or note
-   * - testbench on the RTL, every run
-     - passes
-     - twelve runs, ``sample_cycles`` 4.00, coverage 99.6% of lines and
-       97.5% of branches
-   * - synthesis of both levels, cell counts
-     - done
-     - 11,708 in the partition and 11,835 in the top
-   * - placement and routing of the partition and the top
-     - done
-     - 0 routing violations at both levels
-   * - sign-off of ``acq_corr``
-     - SIGNOFF PASS
-     - setup +0.262 ns, hold +0.078 ns
-   * - sign-off of ``hackberry_acq``
-     - SIGNOFF PASS
-     - setup +0.445 ns, hold +0.094 ns
-   * - flat timing at the slow and fast corners
-     - passes
-     - setup +0.147 ns, hold +0.051 ns
-   * - clock report, insertion and skew
-     - passes
-     - insertion 2.270 ns, skew 0.346 ns, flat, slow corner
-   * - hold-buffer area per level
-     - passes
-     - 3.68% in the partition, 0.82% in the top
-   * - partition port budgets in the four copies
-     - open
-     - hold of u_corr3's ``ro_data`` missed by up to 0.026 ns at the fast
-       corner; flat hold is met
-   * - scan chain lengths
-     - passes
-     - 4 chains of 2,727 flip-flops, four lockup latches each
-   * - hand-off views
-     - built by ``make handoff``
-     - from the routed top and sign-off's extraction
+The RTL is frozen at commit bb7d751. The status of each check, with its
+figure and the run that made it, is given in the README and in
+`Hackberry-ACQ hand-off notes`, section Checks and results.
