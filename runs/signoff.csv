@@ -13,16 +13,16 @@ acq_corr,synth_cells,11708
 acq_corr,timed_endpoints,8748
 acq_corr,wire_length_um,1.00287e+06
 hackberry_acq,bench_sample_cycles,4
-hackberry_acq,cell_area_um2,330350
-hackberry_acq,core_area_um2,6.33524e+06
-hackberry_acq,die_area_um2,6.37583e+06
+hackberry_acq,cell_area_um2,323825
+hackberry_acq,core_area_um2,6.10895e+06
+hackberry_acq,die_area_um2,6.14881e+06
 hackberry_acq,excepted_endpoints,2378
 hackberry_acq,exceptions,4
-hackberry_acq,hold_slack_ns,0.093535
+hackberry_acq,hold_slack_ns,0.076574
 hackberry_acq,max_delays_ns,47.2727
 hackberry_acq,period_ns,7.2727
-hackberry_acq,power_mw,90.5093
-hackberry_acq,setup_slack_ns,0.444605
-hackberry_acq,synth_cells,11835
+hackberry_acq,power_mw,89.8497
+hackberry_acq,setup_slack_ns,0.487193
+hackberry_acq,synth_cells,11830
 hackberry_acq,timed_endpoints,14583
-hackberry_acq,wire_length_um,1.90647e+06
+hackberry_acq,wire_length_um,1.35587e+06
