@@ -80,3 +80,33 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 1 (free tracks)
      - 0 (router)
      - 330,350
+   * - `outline closure <004_outline_closure.rst>`_
+     - ed3388f
+     - acq_corr
+     - sign-off, PASS
+     - +0.327
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 268,012
+   * - `outline closure <004_outline_closure.rst>`_
+     - ed3388f
+     - hackberry_acq
+     - sign-off, PASS
+     - +0.487
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 323,825
+   * - `release 1.0 run <005_release_1_0.rst>`_
+     - 35f6fd5
+     - both
+     - ``make signoff`` from a clean clone, FAIL (top's record check only)
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
