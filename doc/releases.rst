@@ -4,7 +4,7 @@ Hackberry-ACQ releases
 1.0 (candidate)
 ---------------
 
-Release candidate commit: RELEASE_COMMIT.
+Release candidate commit: 33fea70.
 
 The first release of the block for chip integration. It contains the frozen
 RTL of commit bb7d751, the floorplans of the 52% outline (partition
