@@ -238,8 +238,9 @@ of a readout to its result depends only on CAND_COUNT, so results stay as far
 apart as their readouts. When refinement is on, the next dwell is armed at
 most 64 cycles after the result packet is offered, and samples until then are
 dropped. With out_ready high the egress offers a word at least every second
-cycle, and a read reply is offered within 16 cycles of its header's
-acceptance. ``in_ready`` follows the slot rate alone and never waits for the
+cycle, and a read reply's last word is taken at most 14 + H cycles after
+its header's acceptance, where H counts the cycles with ``out_ready`` low
+(`Register reads`_). ``in_ready`` follows the slot rate alone and never waits for the
 egress.
 
 Samples accepted between a close and the next arming are dropped and counted

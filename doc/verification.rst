@@ -246,17 +246,18 @@ dwell_edges    13,603  1,436         305          0.21
 back_to_back   7,859   1,133         93           0.10
 readout_order  5,255   599           59           0.05
 reset_mid      4,903   396           43           0.07
-egress_hold    15,891  2,969         75           0.16
+egress_hold    15,443  2,969         75           0.16
 config         5,763   279           209          0.09
 rounding       35,275  2,761         1,345        0.46
 refine         21,795  3,243         165          0.25
 alias_scale    17,283  3,470         69           0.27
-stray          5,431   492           107          0.08
+stray          5,383   492           107          0.07
 sequence       11,924  1,044         240          0.18
 read_spacing   8,395   1,488         417          0.09
 =============  ======  ============  ===========  ========
 
-The ingress and egress columns count the words accepted and taken. The
+The ingress and egress columns count the words accepted and taken, as
+``make bench`` printed them at commit c999b95. The
 workload run prints ``FIGURE sample_cycles 4.00``.
 
 Mutants
