@@ -11,11 +11,11 @@ the ports is given in `Hackberry-ACQ interface` and its design in
 `Hackberry-ACQ specification`.
 
 These notes go with the folder that ``make handoff`` builds. The views of
-release candidate 1.0 were made by one ``make signoff`` from a clean clone of
-commit 35f6fd5, which is described in the release record (runs, Release 1.0
-run). In that run the top's sign-off failed its ``record`` check alone, since
-the top's figures were recorded at a later commit. The layouts are identical
-to those that gave SIGNOFF PASS at both levels in the closure runs.
+release 1.0 were made by one ``make signoff`` from a clean clone of commit
+c999b95, which is described in the release record (runs, Release 1.0 run).
+That run gave SIGNOFF PASS at both levels, passed every own check and built
+the folder; its layouts are identical to those of the closure runs. The
+release commit adds only documents and run records to c999b95.
 
 Views
 -----
@@ -36,72 +36,72 @@ column "made by" gives the make target that writes the file.
      - routed top, merged with the cells', memories' and partition's layouts
      - ``hackberry_acq-gds``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - hackberry_acq.lef
      - abstract of the top
      - ``top-views``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - hackberry_acq_slow.lib, _typ.lib, _fast.lib
      - timing models of the top, one a corner
      - ``top-views``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - hackberry_acq_slow.spef, _fast.spef
      - sign-off's extraction of the routed top
      - ``signoff-hackberry_acq``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - hackberry_acq.v
      - routed netlist of the top, partitions as ``acq_corr`` instances
      - ``hackberry_acq-final``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - hackberry_acq.sdc, _func.sdc, _shift.sdc
      - constraints of the top
      - committed
      - none
-     - 35f6fd5
+     - c999b95
    * - acq_corr.gds
      - routed partition, merged with the cells' and memories' layouts
      - ``acq_corr-gds``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - acq_corr.lef
      - abstract of the partition
      - ``acq_corr-views``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - acq_corr_slow.lib, _typ.lib, _fast.lib
      - timing models of the partition, one a corner
      - ``acq_corr-views``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - acq_corr.v
      - routed netlist of the partition
      - ``acq_corr-final``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - acq_corr.sdc, _func.sdc, _shift.sdc
      - the partition's budget constraints
      - committed
      - none
-     - 35f6fd5
+     - c999b95
    * - acq_corr_budgets.txt
      - budget table by port group, measured in the four placed copies
      - ``port-budgets``, ``budget-table``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - clock_report.txt
      - insertion, skew and memory offsets, hold-buffer area
      - ``clock-report``
      - release 1.0
-     - 35f6fd5
+     - c999b95
    * - handoff.rst
      - these notes
      - committed
      - none
-     - 35f6fd5
+     - c999b95
 
 The timing models come from each level's routed database with its propagated
 clock tree and extracted wires, so they carry the tree's latency to every
@@ -531,7 +531,7 @@ Checks and results
 Open items
 ----------
 
-No item is open at release candidate 1.0. The sign-off configuration's list of open
+No item is open at release 1.0. The sign-off configuration's list of open
 items is empty. These points are known and stated for the integrator.
 
 .. list-table::
@@ -557,3 +557,11 @@ items is empty. These points are known and stated for the integrator.
    * - register reads
      - Reads closer than the safe spacing of `Hackberry-ACQ interface`,
        section Register reads, may be dropped and are counted.
+   * - top clock report
+     - The top's level line of the clock report ("skew 1.539 ns, not judged
+       at this level") counts the partitions' clock pins together with the
+       top's own flip-flops, so it is no register-to-register skew. Only the
+       flat skew (0.409 ns at slow) is judged.
+   * - stricter antenna deck
+     - The stricter antenna deck of the sign-off notes is run by hand, not by
+       ``make signoff``. Its last run on this top GDS gave 0 markers.

@@ -1,10 +1,11 @@
 Hackberry-ACQ releases
 ======================
 
-1.0 (candidate)
----------------
+1.0
+---
 
-Release candidate commit: 33fea70.
+Release commit: the commit that adds this entry, on top of c999b95 (the
+commit of the release run) and 3b878a4.
 
 The first release of the block for chip integration. It contains the frozen
 RTL of commit bb7d751, the floorplans of the 52% outline (partition
@@ -13,24 +14,27 @@ budgets of both levels, the bench and its cases, the reference model, the
 sign-off configurations and the own checks. Everything in the hand-off folder
 is built from these files by ``make signoff``.
 
-One ``make signoff`` from a clean clone of commit 35f6fd5, with an empty
-build folder, built both levels to GDS, passed every own check and built the
-hand-off folder. The partition's whole run gave SIGNOFF PASS. The top's whole
-run failed its ``record`` check alone, because the top's figures of the new
-outline were recorded only after that commit, so ``make signoff`` exited 2.
-Its summary and the folder's checksums are in the release record (runs,
-Release 1.0 run). The layouts it built are identical to those of the closure
-runs (runs, Closure at the 52% outline), whose whole runs gave SIGNOFF PASS
-at both levels with ``--record``. The release is declared once a repeat of
-``make signoff`` from this commit or a later one passes end to end.
+One ``make signoff`` from a clean clone of commit c999b95, with an empty
+build folder, ran end to end in 8,922 s and exited 0: SIGNOFF PASS for
+``acq_corr`` (29 checks) and ``hackberry_acq`` (30 checks, goals and levels
+included), every own check passed (scan, X-propagation, clock report, port
+budgets, flat timing), and the hand-off folder was built. Its summary, figures
+and the folder's checksums are in the release record (runs, Release 1.0 run).
+The layouts it built are identical to those of the closure runs (runs,
+Closure at the 52% outline), whose figures are recorded. A first attempt from
+commit 35f6fd5 failed only the top's ``record`` check, since that commit did
+not yet hold the top's recorded figures; the record describes it too.
 
-The later commits up to the release commit change only documents and run
-records.
+The commits after c999b95 up to the release commit change only documents and
+run records: the interface's reply-time line and two bench cycle counts of
+the verification plan (3b878a4), then the release record, the runs index, the
+README, this entry and the hand-off notes. ``make handoff`` at the release
+commit therefore gives the same folder but for ``handoff.rst`` and the SPEF
+files' date line.
 
 Open items
 ~~~~~~~~~~
 
-None in the sign-off configuration's list. The one-command release run
-above is owed. The points
+None: the sign-off configuration's list of open items is empty. The points
 that an integrator should know are listed in `Hackberry-ACQ hand-off notes`,
 section Open items.

@@ -2,71 +2,107 @@ Release 1.0 run
 ===============
 
 We ran ``make signoff`` once as one command, from a clean clone of commit
-35f6fd5 with an empty build folder, an empty ``HOME`` and ``env -i``::
+c999b95 with an empty build folder, an empty ``HOME`` and ``env -i``::
 
     make signoff SIGNOFF_JOBS=8
 
 The flows ran on four threads (``THREADS``, fixed so that runs repeat), the
 sign-off command on eight cores and the own checks on four. The run took
-10,211 s (2 h 50 min) of wall time, from 22:04 to 00:54 UTC, while another
-top-level sign-off run shared the machine for its first two hours. It built
+8,922 s (2 h 29 min) of wall time, from 01:14 to 03:43 UTC on 2026-12-23,
+and exited 0. From 02:46 to 02:54, during the top's sign-off, a ``make
+check`` of commit 3b878a4 (four threads) shared the machine; nothing else ran
+beside it. It built
 both levels from synthesis to GDS, ran the whole sign-off of each, the own
-checks and the hand-off folder.
+checks and the hand-off folder. Commit c999b95 holds the figures recorded
+by the closure runs in ``runs/signoff.csv``, which the ``record`` check
+compares.
+
+The release commit adds to c999b95 only documents and run records: the
+interface's reply-time line and two bench cycle counts of the verification
+plan (3b878a4), this record, the runs index, the README, the release entry
+and the hand-off notes.
 
 Result
 ------
 
-``make signoff`` failed, with exit code 2, on one check. The top's whole run
-failed ``record``, which compares a run's figures with those recorded in
-``runs/signoff.csv`` at the run's commit. At commit 35f6fd5 that file still
-held the top's figures of the second full pass, since the top's figures of
-the new outline were recorded later, at commit 8adbc6d, by the closure run in
-the working checkout::
-
-    FAIL  record       13 of 16 items passed, 0 s
-            fail core_area_um2: 6.109e+06, recorded as 6.3352e+06 (within 1.27e+05)
-            fail die_area_um2: 6.1488e+06, recorded as 6.3758e+06 (within 1.28e+05)
-            fail wire_length_um: 1.3559e+06, recorded as 1.9065e+06 (within 3.81e+04)
-    SIGNOFF FAIL hackberry_acq (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
-
-Every other check of both levels passed. The clone has no lock folder beside
-it, so ``lock`` was not applicable there. The layouts that the run built are
-identical to those of the closure runs: the routed DEF of each level and the
-top's GDS have the same SHA-256 digests, and the top's figures equal those
-recorded at 8adbc6d (setup +0.48719 ns, hold +0.076574 ns). A repeat of
-``make signoff`` from a commit that holds the recorded figures has not been
-run, so the one-command release run is still owed.
+Both whole sign-off runs gave SIGNOFF PASS, every own check passed, and
+``make handoff`` built the folder. The clone has no lock folder beside it,
+so ``lock`` was not applicable there; the working checkout's ``signoff
+lock`` passes (2 locked files, none changed).
 
 ::
 
     SIGNOFF PASS acq_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    PASS  drc          3 of 3 items passed, 2765 s
-    SIGNOFF FAIL hackberry_acq (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 2742 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS hackberry_acq: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 5993 s
+    PASS  levels
+    PASS  goals
+    PASS  record       16 of 16 items passed, 0 s
+
+The partition's sign-off ended at 02:01 and the top's at 03:42; the top's
+DRC, with the kit's extra rules on one core, took 1 h 40 min of that.
+
+Figures of both runs (``build/signoff/LEVEL/report.json``): they equal the
+figures recorded at d5f593e and 8adbc6d.
+
+=========================  ================  ================
+figure                     acq_corr          hackberry_acq
+=========================  ================  ================
+setup slack (slow)         +0.32738 ns       +0.48719 ns
+hold slack (fast)          +0.073498 ns      +0.076574 ns
+die area                   1,237,938 um2     6,148,813 um2
+utilization                52.19%            87.98%
+cell area                  268,012 um2       323,825 um2
+cells, synthesized/placed  11,708 / 16,672   11,830 / 16,875
+clock latency, mean        1.394 ns          2.051 ns
+clock skew                 0.249 ns          0.181 ns
+port skew                  0.106 ns          0.102 ns
+static IR drop             0.051%            0.090%
+power (typical)            20.6 mW           89.8 mW
+coverage, lines/branches   100% / 100%       99.6% / 97.5%
+mutants, all/control       96.7% / 80%       100% / 85%
+DRC, router violations     0, 0              0, 0
+=========================  ================  ================
+
+The layouts are identical to those of the closure runs (runs, Closure at the
+52% outline) and of the first release attempt below: the routed DEF of each
+level and the top's GDS have the same SHA-256 digests.
 
 Own checks
 ----------
 
 ::
 
-    SCAN PASS        (acq_corr, 4 chains of 500)
-    SCAN PASS        (hackberry_acq, 4 chains of 2,727)
+    SCAN PASS        (acq_corr, 4 chains of 500, 516 bits compared each, 0 wrong)
+    SCAN PASS        (hackberry_acq, 4 chains of 2,727 with 4 lockup latches, 2,743 bits each, 0 wrong)
     XCHECK PASS      (RTL)
     XCHECK PASS      (routed netlists)
     CLOCK REPORT PASS
+      insertion 1.638 ns (acq_corr), 2.279 ns (flat); hold cells 3.90% / 0.63%
     PORT BUDGETS PASS: 4 instances
-    0 rows miss their budget
+      1184 pin times over modes and corners, 0 misses
     flat func slow: setup WNS 0.346 ns, TNS 0.000 ns; hold WNS 0.091 ns, TNS 0.000 ns
     flat func fast: setup WNS 2.527 ns, TNS 0.000 ns; hold WNS 0.048 ns, TNS 0.000 ns
     flat shift slow: setup WNS 17.601 ns, TNS 0.000 ns; hold WNS 0.091 ns, TNS 0.000 ns
     flat shift fast: setup WNS 18.891 ns, TNS 0.000 ns; hold WNS 0.048 ns, TNS 0.000 ns
     FLAT TIMING PASS
 
+The stricter antenna deck of the sign-off notes is not part of ``make
+own-checks`` and did not run here; its last run, on the same top GDS
+(digest 7aa76d0277dd4a4a), gave 0 markers (runs, Closure at the 52% outline).
+
 Hand-off folder
 ---------------
 
 ``make handoff`` built ``build/handoff/`` with these digests (``SHA256SUMS``,
-first 16 hex digits shown). Its ``handoff.rst`` is the version of commit
-35f6fd5, whose result fields were filled in afterwards.
+first 16 hex digits shown). They equal those of the first attempt below but
+for the two SPEF files, whose ``*DATE`` line alone differs, and
+``handoff.rst``. The folder's ``handoff.rst`` is the version of commit
+c999b95; the release commit's notes, whose release lines were filled in after
+this run, have the digest e86f1232b49690c3, and ``make handoff`` at the
+release commit copies those.
 
 ::
 
@@ -86,10 +122,28 @@ first 16 hex digits shown). Its ``handoff.rst`` is the version of commit
     e8ddabfd1ae454dd  hackberry_acq.sdc
     b48b9047d77b7011  hackberry_acq.v
     ebe0abc925ac285b  hackberry_acq_fast.lib
-    9cd2a19417c7534d  hackberry_acq_fast.spef
+    247b76415db47654  hackberry_acq_fast.spef
     30ba9175ba0316a0  hackberry_acq_func.sdc
     64a7f702fa9db85b  hackberry_acq_shift.sdc
     84b789b85c2e57dd  hackberry_acq_slow.lib
-    74027ec1395b49f3  hackberry_acq_slow.spef
+    23ff3774171aa085  hackberry_acq_slow.spef
     a801eb3a58fb2195  hackberry_acq_typ.lib
-    18115be2006ff37d  handoff.rst
+    e4fad7c6c35b4f21  handoff.rst
+
+First attempt, from commit 35f6fd5
+----------------------------------
+
+An earlier ``make signoff`` from a clean clone of commit 35f6fd5 (same
+command and threads, wall 10,211 s while another top-level sign-off run
+shared the machine for two hours) exited 2. Every check passed but the top's
+``record``: at that commit ``runs/signoff.csv`` still held the top's figures
+of the second full pass, since the figures of the new outline were recorded
+later, at 8adbc6d::
+
+    FAIL  record       13 of 16 items passed, 0 s
+            fail core_area_um2: 6.109e+06, recorded as 6.3352e+06 (within 1.27e+05)
+            fail die_area_um2: 6.1488e+06, recorded as 6.3758e+06 (within 1.28e+05)
+            fail wire_length_um: 1.3559e+06, recorded as 1.9065e+06 (within 3.81e+04)
+    SIGNOFF FAIL hackberry_acq (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+Its top DRC took 7,861 s; the run above, alone on the machine, took 5,993 s.

@@ -100,7 +100,7 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 323,825
-   * - `release 1.0 run <005_release_1_0.rst>`_
+   * - `release 1.0 run <005_release_1_0.rst>`_ (first attempt)
      - 35f6fd5
      - both
      - ``make signoff`` from a clean clone, FAIL (top's record check only)
@@ -110,3 +110,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - as above
+   * - `release 1.0 run <005_release_1_0.rst>`_
+     - c999b95
+     - acq_corr
+     - ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +0.327
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 268,012
+   * - `release 1.0 run <005_release_1_0.rst>`_
+     - c999b95
+     - hackberry_acq
+     - ``make signoff`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.487
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 323,825

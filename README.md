@@ -17,13 +17,15 @@ mirrored, and the top's column between the inner pair, with its two memories
 low in the column. The routed partition alone is in
 [doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
 
-**Status: release candidate 1.0. Both levels give SIGNOFF PASS on the 52% outline, goals included (`acq_corr` 29 checks, `hackberry_acq` 30 checks, whole runs with `--record`), and every own check passes, flat timing and the partition's port budgets in all four copies included. Layout of commit ed3388f (the last flow change that moves it), sign-off figures recorded at d5f593e and 8adbc6d. One `make signoff` from a clean clone of 35f6fd5 rebuilt identical layouts and passed everything but the top's `record` check, because that commit did not yet hold the top's recorded figures; a repeat from a later commit is owed before 1.0 is declared (see [runs/005_release_1_0.rst](runs/005_release_1_0.rst)). The RTL is frozen at commit bb7d751. No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.0. One `make signoff` from a clean clone of commit c999b95 ran end to end and exited 0 (8,922 s, [Release 1.0 run](runs/005_release_1_0.rst)): SIGNOFF PASS at both levels on the 52% outline, goals included (`acq_corr` 29 checks, `hackberry_acq` 30 checks), every own check passed, flat timing and the partition's port budgets in all four copies included, and the hand-off folder was built. Layout of commit ed3388f (the last flow change that moves it), sign-off figures recorded at d5f593e and 8adbc6d and met again by the release run. The RTL is frozen at commit bb7d751. No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
 Figures from the whole sign-off runs of both levels (with `--record`) and the
 own checks of `make own-checks` on the layout of commit ed3388f, recorded in
-[runs/004_outline_closure.rst](runs/004_outline_closure.rst). Timing is at the
+[Closure at the 52% outline](runs/004_outline_closure.rst). The release run
+of `make signoff` from commit c999b95 rebuilt the same layouts and gave the
+same figures ([Release 1.0 run](runs/005_release_1_0.rst)). Timing is at the
 slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
 sign-off's extraction, 5% OCV and 0.22 ns setup uncertainty.
 
@@ -67,9 +69,9 @@ corner, sign-off's estimate from the bench's activity).
 Liberty at three corners, sign-off's SPEF at slow and fast, netlist and SDC;
 the partition's abstract with its LEF, Liberty, GDS, netlist, budget SDC and
 budget table; and the clock report. The notes for the integrator are in
-[doc/handoff.rst](doc/handoff.rst), the release in
-[doc/releases.rst](doc/releases.rst), and the block's interface in
-[doc/interface.rst](doc/interface.rst).
+[Hackberry-ACQ hand-off notes](doc/handoff.rst), the release in
+[Hackberry-ACQ releases](doc/releases.rst), and the block's interface in
+[Hackberry-ACQ interface](doc/interface.rst).
 
 ## Closed and open
 
@@ -78,8 +80,8 @@ Closed for this release: the outline at 52% in the partition and the 4:1 strip
 minimum port budgets derived from measured clock arrivals (port budgets met
 in all four copies), the global route of the top without overflow, the
 hand-off views and notes, and the interface limits from measured runs (safe
-read spacing, shortest dwell). Nothing is open in [signoff/pending](signoff/pending). Owed: one
-`make signoff` from a clean clone that passes end to end. Known points that are not open items (the equivalence note, unloaded
+read spacing, shortest dwell), and one `make signoff` from a clean clone that
+passes end to end. Nothing is open in [signoff/pending](signoff/pending). Known points that are not open items (the equivalence note, unloaded
 readout pins of three copies, the shortest dwell and the read spacing) are
 listed in the hand-off notes.
 
@@ -99,7 +101,7 @@ to its floorplan and scan targets. Other targets:
 | --- | --- |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off folder (add `SIGNOFF_JOBS=8` for more sign-off cores) |
 | `make own-checks` | scan shift through every chain, four-state reset checks on RTL and netlists, clock report, port budgets in the four placed contexts, flat timing |
-| `make handoff` | hand-off folder `build/handoff/`: the routed top and the partition's abstract with their views, the budget table, the clock report and the notes, with `SHA256SUMS` (see [doc/handoff.rst](doc/handoff.rst)) |
+| `make handoff` | hand-off folder `build/handoff/`: the routed top and the partition's abstract with their views, the budget table, the clock report and the notes, with `SHA256SUMS` (see [Hackberry-ACQ hand-off notes](doc/handoff.rst)) |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench` | builds the top-level bench and runs its thirteen runs (sign-off's bench takes twelve of them, all but `alias_scale`) |
 | `make synth-corr`, `make synth-top` | synthesis of each level |
@@ -110,7 +112,7 @@ to its floorplan and scan targets. Other targets:
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. Synthesis, placement and routing,
 simulation and equivalence run on the tools listed, with versions, in
-[tools/README.rst](tools/README.rst). OpenROAD draws the placement pictures
+[Tools](tools/README.rst). OpenROAD draws the placement pictures
 and KLayout the GDS pictures, Python 3 runs the reference model, and the IHP
 SG13G2 kit is read in place from `$PDK_ROOT`.
 
