@@ -4,8 +4,8 @@ Hackberry-ACQ releases
 1.0
 ---
 
-Release commit: the commit that adds this entry, on top of c999b95 (the
-commit of the release run) and 3b878a4.
+Release commit: edc16e5 (tag ``v1.0``), which adds documents and run records
+to c999b95, the commit of the release run.
 
 The first release of the block for chip integration. It contains the frozen
 RTL of commit bb7d751, the floorplans of the 52% outline (partition
