@@ -21,7 +21,9 @@ included), every own check passed (scan, X-propagation, clock report, port
 budgets, flat timing), and the hand-off folder was built. Its summary, figures
 and the folder's checksums are in the release record (runs, Release 1.0 run).
 The layouts it built are identical to those of the closure runs (runs,
-Closure at the 52% outline), whose figures are recorded. A first attempt from
+Closure at the 52% outline), whose figures are recorded. After the release
+commit, ``signoff run --release`` gave SIGNOFF PASS on both levels too (30 and
+31 checks, the lock compared), as the release record says. A first attempt from
 commit 35f6fd5 failed only the top's ``record`` check, since that commit did
 not yet hold the top's recorded figures; the record describes it too.
 

@@ -130,6 +130,27 @@ release commit copies those.
     a801eb3a58fb2195  hackberry_acq_typ.lib
     e4fad7c6c35b4f21  handoff.rst
 
+Release bars
+------------
+
+After the release commit, ``signoff run --release`` ran on each level in the
+working checkout, whose layouts have the same digests as the release run's
+(routed DEF of each level, the top's GDS), with ``-j 6`` each side by side and
+their own ``--out`` folders. The release bars leave out the kit's extra DRC
+rules above 10,000 cells; the release run above ran them, and they passed.
+Here the lock folder was present, so ``lock`` was compared::
+
+    SIGNOFF PASS acq_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 555 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS hackberry_acq: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 918 s
+
+Wall time 718 s for the partition and 1,222 s for the top. Both configurations
+list no ``[[fault]]``, so ``faults`` was not applicable.
+
 First attempt, from commit 35f6fd5
 ----------------------------------
 
