@@ -141,7 +141,7 @@ address  name              mode  fields
 0x015    BAD_WORDS         CNT   configuration words discarded
 0x016    DWELLS_DONE       CNT   complete dwells, counted at their marker
 0x017    BAD_ENTRIES       CNT   schedule entries skipped as invalid
-0x018    READ_DROPS        CNT   read headers dropped while a reply waited
+0x018    READ_DROPS        CNT   read headers dropped while a reply waited and a read was held
 0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15) in the last readout
 0x030+j  HYP_BIN[j]        RO    6:0: offset k of that bin
 0x100+i  SCHEDULE[i]       RW    word i of the schedule memory, 0 to 255
@@ -239,8 +239,8 @@ apart as their readouts. When refinement is on, the next dwell is armed at
 most 64 cycles after the result packet is offered, and samples until then are
 dropped. With out_ready high the egress offers a word at least every second
 cycle, and a read reply's last word is taken at most 14 + H cycles after
-its header's acceptance, where H counts the cycles with ``out_ready`` low
-(`Register reads`_). ``in_ready`` follows the slot rate alone and never waits for the
+its header's acceptance when no reply waits, where H counts the cycles with
+``out_ready`` low (`Register reads`_). ``in_ready`` follows the slot rate alone and never waits for the
 egress.
 
 Samples accepted between a close and the next arming are dropped and counted
@@ -371,10 +371,14 @@ interleave. At a packet boundary a waiting read reply goes first.
 * A result packet that is formed while another result packet has not been
   fully sent is dropped whole and counted in ``RESULT_DROPS``. The search
   goes on.
-* A read header that is decoded while a read reply still waits is dropped,
-  with no reply, and counted in ``READ_DROPS``, and ``STATUS`` bit 21 is set
-  until the counter is cleared. The ingress never stalls for a read, because
-  a sample stream at the slot rate has no spare slots in which to catch up.
+* A read header that is decoded while a read reply still waits is held, and
+  the read is issued once that reply's last word has been taken. One read is
+  held at a time. A read header that is decoded while one read is held and a
+  reply waits is dropped, with no reply, and counted in ``READ_DROPS``, and
+  ``STATUS`` bit 21 is set until the counter is cleared. The ingress never
+  stalls for a read, because a sample stream at the slot rate has no spare
+  slots in which to catch up, and samples, writes and end-of-dwell words
+  pass a held read.
 
 Register reads
 ~~~~~~~~~~~~~~
@@ -399,14 +403,35 @@ total with out_ready high                           14
 Every cycle with ``out_ready`` low delays the reply by at most one cycle. With
 H such cycles after the header, the reply's last word is therefore taken at
 most 14 + H cycles after its header was accepted. This is the bound on the
-reply time.
+reply time of a read that finds no reply waiting.
 
-A read header accepted at or after the edge at which the previous reply's
-last word is taken is never dropped. Headers are accepted only in slot cycle
-0, so the safe spacing of reads is 14 + H cycles rounded up to whole slots.
-That is 16 cycles (a read in every fourth slot) while ``out_ready`` is low
-for at most 2 cycles between two reads, and every further 4 cycles of hold,
-or part of them, add one slot.
+A read whose header is decoded while a reply waits is held. It is issued in
+the cycle after the edge at which that reply's last word is taken, as if its
+header had been accepted at that edge, so its own reply is taken at most
+14 + H cycles after that edge, H now counting from the edge. The one
+exception is a write whose last data word was accepted at the same edge: the
+write and the read share the decoder's address register, the write goes
+first, and the held read is issued one cycle later, at most 15 + H cycles
+before its reply is taken. Reads stay in the order of their headers.
+
+A read is dropped only when its header is decoded while a reply waits and
+another read is already held. A read accepted at or after the edge at which
+the reply of the read two ahead of it was taken is therefore never dropped.
+For a host that sends reads at a constant spacing of S cycles, a multiple of
+4, this holds while
+
+    2S ≥ 14 + H
+
+with H the cycles with ``out_ready`` low in the 2S cycles from the acceptance
+of a read, and with at most one result packet in those cycles. Reads in every
+second slot (S = 8) are safe while ``out_ready`` is low for at most 2 cycles in
+any 16, and every further 8 cycles of hold, or part of them, add one slot. Two
+reads in consecutive slots are both answered whatever H is, and a third in
+the next slot is dropped unless the first reply has been taken by then.
+
+In release 1.0 a read header decoded while a reply waited was dropped, and
+the safe spacing was 14 + H cycles between any two reads, 16 cycles while
+``out_ready`` was low for at most 2 cycles between two reads.
 
 Requests that meet
 ------------------
@@ -425,7 +450,12 @@ write to a counter in the cycle it counts                  the counter reads 0 a
 end-of-dwell word with no open dwell                       counted in STRAY_MARKERS, no bank changes
 readout of one bank while the next dwell writes the other  both run; each grid memory gives its spare cycles to the readout
 result formed while a result is still being sent           dropped and counted in RESULT_DROPS
-second read while a reply waits                            the second read is dropped and counted in READ_DROPS
+second read while a reply waits                            the second read is held and issued once the first reply has been taken
+third read while a reply waits and a read is held          the third read is dropped and counted in READ_DROPS
+write while a read is held                                 the write takes effect at once; the held read gives the value at its
+                                                           issue, so it sees the write when it is issued after it (the order is
+                                                           free for the host, which cannot know H)
+reset with a read held                                     the held read is abandoned with no reply and no count
 reset in the middle of a packet or dwell                   everything is abandoned; the egress starts again with a status word
 =========================================================  =====================================================================
 
@@ -433,7 +463,7 @@ Reset in mid-traffic
 --------------------
 
 A reset abandons the open dwell, the readout, the refinement, the packet being
-decoded and the packet being sent. After the reset the ingress takes words as
+decoded, a held read and the packet being sent. After the reset the ingress takes words as
 in normal operation. The slot counter is 0 in the
 first cycle after the synchronizer releases the reset, and in_ready, a
 flip-flop, first rises in slot cycle 0 of the second slot, four cycles after

@@ -406,7 +406,7 @@ Top level
        samples (SAMPLE_COUNT) and drops samples outside a dwell
    * - acq_packet_decode
      - configuration packets into register reads and writes, markers and
-       samples to the sequencer
+       samples to the sequencer, and holds one read behind a waiting reply
    * - acq_regs
      - control, dwell parameters, status counters and windows onto both top
        memories
@@ -494,9 +494,14 @@ Egress
 After every reset the egress sends the status word first, so the receiver can
 find the next packet boundary. It holds one read reply and one result packet.
 A waiting reply goes first at a packet boundary, and a result that finds
-another result still being sent is dropped whole and counted. A second read
-behind a waiting reply is dropped and counted in READ_DROPS, and STATUS bit 21
-shows it. The ingress never stalls for the egress, since samples come at the
+another result still being sent is dropped whole and counted. A read behind
+a waiting reply is held in the decoder (one address register and a valid
+flag) and issued once the reply's last word has been taken. A third read,
+which finds a reply waiting and a read held, is dropped and counted in
+READ_DROPS, and STATUS bit 21 shows it. The held read never stalls the
+ingress, so samples, writes and end-of-dwell words pass it. A write and a
+held read that are due in the same cycle share the decoder's address
+register, so the write goes first and the read follows a cycle later. The ingress never stalls for the egress, since samples come at the
 slot rate and a stall of even a few slots could never be caught up. The order is given in
 `Hackberry-ACQ interface`, section Egress order.
 
