@@ -5,7 +5,8 @@ LAYOUT_TOOL := laypnr
 SIMULATOR := verilator
 EQUIVALENCE := eqcheck
 
-# Synthesis of one level into OUT_DIR: $(call synthesize,LEVEL,OUT_DIR)
+# Synthesis of one level into OUT_DIR: $(call synthesize,LEVEL,OUT_DIR); the
+# top module is TOP_LEVEL (TOP_ and the level's name), where set, else LEVEL
 define synthesize
 	@mkdir -p $(2)
 	@echo "synthesis of $(1) into $(2)"
@@ -17,7 +18,7 @@ define synthesize
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_RESET=rst_n \
-	$(SYNTHESIS) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(or $(TOP_$(1)),$(1)) $(2) > $(2)/synth.log 2>&1 \
 	  || { tail -n 30 $(2)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(2)/synth.log
 endef
