@@ -193,3 +193,82 @@ specification now settle.
 
 The alias and refinement rules are covered by the refine run, and the register
 map and packet framing by config.
+
+Release 1.1: the held read
+--------------------------
+
+The change of release 1.1, a read held behind a waiting reply, was reviewed
+the same way before its RTL was judged. The reviewer had no part in the
+change and was given the requirements and the changed specification and
+interface. The reviewer worked back-to-back reads in consecutive slots, a held
+read meeting a result packet, a reset with a read held, a write to a counter
+while a read of it is held, a write and a held read due in the same cycle, a
+held read of a memory window, the reply-time bounds and the safe spacing,
+cycle by cycle, on a harness of the patched ingress, decoder, registers,
+memories and egress. Scan shift over the new flops was worked from the plan
+only. The reply-time bounds (14 + H, and 15 + H with a write in the same
+cycle), the drop rule and the reset behaviour held exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - 12
+     - The stated safe spacing 2S ≥ 14 + H took the reply of the read two
+       ahead as taken within 14 + H of its own header, but a held read's
+       bound runs from the reply ahead of it, so a backlog builds. At S = 8
+       with ``out_ready`` low 2 cycles in every 16 and a result packet, a
+       reply falls to 20 cycles behind its header and a read is dropped
+       (2 of 1,500 reads with results 5,000 cycles apart).
+     - medium
+     - The interface drops the constant-spacing rule. It keeps the 1.0
+       spacing of 14 + H, at which no read is even held, the drop rule (a
+       read accepted after the reply two ahead is never dropped), and the
+       backlog a result packet leaves (7 cycles, made up by S - 7 - h a
+       read), so S = 8 is safe only with ``out_ready`` high and results at
+       least 56 cycles apart.
+     - read_spacing (the 1.0 spacing), read_hold (consecutive slots)
+   * - 13
+     - A read of BAD_WORDS held behind a reply, followed by a write that
+       clears it: with ``out_ready`` low for 9 cycles the write is issued
+       first and the reply is 0, and the three counts are lost unseen.
+     - low
+     - The interface states which writes a held read sees, and that a host
+       that reads and then writes a register waits for the reply.
+     - read_hold (a write to a counter while a read of it is held)
+   * - 14
+     - A result packet formed while a read is held goes out before that
+       read's reply, which "a waiting reply goes first" did not cover.
+     - low
+     - Egress order states that a held read is not yet a reply.
+     - read_hold (reply bound with a result packet ahead)
+   * - 15
+     - A write and a held read that fall due together make the engine wait
+       two cycles in a row for the schedule memory, and a held read reaches
+       a memory in any slot cycle, where the interface said the engine waits
+       a cycle.
+     - low
+     - The requests-that-meet row says so. The result bound counts host
+       accesses over whole packets, one per header, which the held read
+       does not change.
+     - none beyond the bench's result checks; the bound under host traffic
+       was not measured
+   * - 16
+     - ``held_addr`` is a bank with an enable held by a mux on D, against
+       the rule that every such bank is behind a clock gate.
+     - low
+     - Kept, with the exception and its reason in the specification, section
+       Clock gates: a gate would add a gated branch to the routed clock
+       tree, while the ten flops join existing leaves.
+     - clock report of the ECO's database
+   * - 17
+     - The 15 + H sentence read "before its reply is taken", and a held read's
+       busy time was not defined.
+     - low
+     - Reworded; a held read's reply is busy from its issue.
+     - none needed

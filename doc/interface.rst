@@ -378,7 +378,8 @@ interleave. At a packet boundary a waiting read reply goes first.
   ``STATUS`` bit 21 is set until the counter is cleared. The ingress never
   stalls for a read, because a sample stream at the slot rate has no spare
   slots in which to catch up, and samples, writes and end-of-dwell words
-  pass a held read.
+  pass a held read. A held read is not a reply yet, so a result packet formed
+  while it is held may go first.
 
 Register reads
 ~~~~~~~~~~~~~~
@@ -407,27 +408,41 @@ reply time of a read that finds no reply waiting.
 
 A read whose header is decoded while a reply waits is held. It is issued in
 the cycle after the edge at which that reply's last word is taken, as if its
-header had been accepted at that edge, so its own reply is taken at most
-14 + H cycles after that edge, H now counting from the edge. The one
-exception is a write whose last data word was accepted at the same edge: the
-write and the read share the decoder's address register, the write goes
-first, and the held read is issued one cycle later, at most 15 + H cycles
-before its reply is taken. Reads stay in the order of their headers.
+header had been accepted at that edge, and from then on its reply is busy.
+Its own reply is therefore taken at most 14 + H cycles after that edge, H now
+counting from the edge. The one exception is a write whose last data word was
+accepted at the same edge: the write and the read share the decoder's
+address register, the write goes first, and the held read is issued one
+cycle later, so its reply is taken at most 15 + H cycles after that edge.
+Reads stay in the order of their headers. A held read is not yet a reply, so
+a result packet formed while the read is held may go out ahead of it.
+
+A held read returns the register as it stands when the read is issued. It
+sees every write whose last data word was accepted at or before the edge at
+which the reply ahead of it was taken, which can be the case once that edge
+is 12 or more cycles after the read's header. A host that reads a register
+and then writes it, for example to clear a counter after reading it, must
+wait for the reply before sending the write, or the read may return the
+cleared value.
 
 A read is dropped only when its header is decoded while a reply waits and
 another read is already held. A read accepted at or after the edge at which
 the reply of the read two ahead of it was taken is therefore never dropped.
-For a host that sends reads at a constant spacing of S cycles, a multiple of
-4, this holds while
+Two reads in consecutive slots are both answered whatever H is, and a third
+in the next slot is dropped unless the first reply has been taken by then.
 
-    2S ≥ 14 + H
-
-with H the cycles with ``out_ready`` low in the 2S cycles from the acceptance
-of a read, and with at most one result packet in those cycles. Reads in every
-second slot (S = 8) are safe while ``out_ready`` is low for at most 2 cycles in
-any 16, and every further 8 cycles of hold, or part of them, add one slot. Two
-reads in consecutive slots are both answered whatever H is, and a third in
-the next slot is dropped unless the first reply has been taken by then.
+A host that cannot see the replies can keep to one of two spacings. Reads at
+least 14 + H cycles apart, H counted over that spacing, are never even held:
+16 cycles (a read in every fourth slot) while ``out_ready`` is low for at most
+2 cycles between two reads, and one slot more for every further 4 cycles of
+hold, as in release 1.0. Closer reads are held in turn, and each waits for
+the reply ahead of it. A reply that meets a result packet falls 7 cycles
+behind, and a read at a spacing of S cycles makes up S - 7 - h of that, where
+h counts the cycles with ``out_ready`` low in that spacing and 7 is a memory
+read's time with no contention (a register read takes 6). Reads in every
+second slot (S = 8) are therefore safe only with ``out_ready`` high and result
+packets at least 56 cycles apart. With 2 cycles of hold in every 16 a backlog
+never drains, and a later result packet leads to a dropped read.
 
 In release 1.0 a read header decoded while a reply waited was dropped, and
 the safe spacing was 14 + H cycles between any two reads, 16 cycles while
@@ -443,7 +458,9 @@ write to CTRL, SCHED_LEN or the schedule while a dwell     the sequencer reads a
 runs                                                       before the load is used, a later one from the next load on
 write to CAND_COUNT in the cycle a winner is appended      the written value stands
 write to the candidate memory during a refinement scan     the order is free: the scan may see the old or the new word
-host access to a top memory in a cycle the engine uses it  the host goes first, the engine waits a cycle
+host access to a top memory in a cycle the engine uses it  the host goes first, the engine waits a cycle for each host access; a held
+                                                           read can reach a memory in any slot cycle, and one that follows a write
+                                                           makes the engine wait two cycles in a row
 read of HYP_ENERGY or HYP_BIN during a readout             the order is free: each register gives the old or the new value
 read of a counter in the cycle it counts                   the value before the increment
 write to a counter in the cycle it counts                  the counter reads 0 afterwards
@@ -454,7 +471,8 @@ second read while a reply waits                            the second read is he
 third read while a reply waits and a read is held          the third read is dropped and counted in READ_DROPS
 write while a read is held                                 the write takes effect at once; the held read gives the value at its
                                                            issue, so it sees the write when it is issued after it (the order is
-                                                           free for the host, which cannot know H)
+                                                           free for the host, which cannot know H); a host that must read before
+                                                           it writes waits for the reply
 reset with a read held                                     the held read is abandoned with no reply and no count
 reset in the middle of a packet or dwell                   everything is abandoned; the egress starts again with a status word
 =========================================================  =====================================================================

@@ -564,6 +564,11 @@ are the ingress and egress registers of the top, the broadcast copies' output
 flip-flops and readout capture flip-flops in the top, and the pin flip-flops
 of the partition.
 
+The held read's address (``held_addr``, 10 bits) is the one other bank that
+holds its value with a mux on D. It came with release 1.1 as an ECO on the
+routed top, where a gate would have added a new gated branch to the routed
+clock tree, while its flops join existing leaves as they are.
+
 Reset
 ~~~~~
 
