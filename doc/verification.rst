@@ -91,6 +91,12 @@ unknown values               after the first reset, no link output is X or Z
 time-outs                    one word waits for acceptance, and a wait directive for its
                              count, at most 100,000 cycles
 watchdog                     a run ends after 2,000,000 cycles at most
+reply time (1.1)             every read reply's last word is taken at most 14 + H
+                             cycles after its header's edge, or for a held read after
+                             the edge at which the reply ahead was taken, 15 + H when
+                             a write's last data word was accepted at that edge
+unanswered read (1.1)        no reply comes without a read outstanding, and no read
+                             is left unanswered at the end of a run
 ===========================  ===========================================================
 
 The reset release and slot rate checks follow the Hackberry-ACQ interface,
@@ -98,9 +104,22 @@ sections Clock, reset and slots and Reset in mid-traffic. The engine leaves
 reset on the second rising edge after ``rst_n`` rises, the slot counter is 0
 in the cycle after that edge, and ``in_ready``, a flip-flop, rises four
 cycles later. A word offered in the first cycle after ``rst_n`` rises is
-therefore accepted at the seventh rising edge. A second read behind a waiting reply is dropped, and the bench checks that
-``in_ready`` keeps the slot rate while it happens and that READ_DROPS and
-STATUS bit 21 show it.
+therefore accepted at the seventh rising edge. A read behind a waiting reply
+is dropped in release 1.0, and the bench checks that ``in_ready`` keeps the
+slot rate while it happens and that READ_DROPS and STATUS bit 21 show it.
+
+The reply-time and unanswered-read checks belong to release 1.1 (ECO 1) and
+are in the bench of the patched copy only. The bench follows the reads itself
+from the ingress words, with the rules of the Hackberry-ACQ interface
+(section Egress order, Register reads). A valid read header that finds no
+reply outstanding starts its bound at its own edge, one that finds a reply
+outstanding is held, and one that finds a reply and a held read is dropped.
+A reply is outstanding until the edge at which its end-of-packet word is
+taken, and a header accepted at that edge no longer sees it. H counts the
+edges after the start of the bound with ``out_ready`` low. The bound of 14 can
+be changed with ``+reply_bound=N``, which sign-off's runs never give. Each
+run prints its number of replies, held reads and reads dropped, and the least
+margin to the bound, before its verdict.
 
 Runs
 ----
@@ -143,12 +162,17 @@ review findings are those of the Hackberry-ACQ design review.
        register reads arrive, then a result packet held for eleven slots
        after its third word while samples and three read headers arrive, one
        word in every slot. Order, RESULT_DROPS, READ_DROPS and STATUS bit 21
-       are checked, and ``in_ready`` keeps the slot rate throughout.
+       are checked, and ``in_ready`` keeps the slot rate throughout. In
+       release 1.1 the read of RESULT_DROPS and the read of CTRL are held and
+       answered (60 and 1), and only the read of THRESHOLD is dropped, so
+       READ_DROPS reads 1 where 1.0 gave 2.
      - 5, 11
    * - config
      - every register, reserved bits and words that cannot be placed, the
-       counters, both memory windows, and reads dropped behind a waiting
-       reply, with READ_DROPS cleared by a write
+       counters, both memory windows, and reads behind a waiting reply,
+       with READ_DROPS cleared by a write. In release 1.1 the second of the
+       three reads (THRESHOLD) is held and answered and the third is
+       dropped, so READ_DROPS reads 1 where 1.0 gave 2.
      -
    * - rounding
      - ties of the half-to-even metric rounding at the shifts where they
@@ -189,6 +213,19 @@ review findings are those of the Hackberry-ACQ design review.
        dropped read shows as a wrong word. READ_DROPS and STATUS are read
        after each run of reads.
      -
+   * - read_hold (1.1)
+     - reads in consecutive slots with ``out_ready`` low: two are answered in
+       order, a third is dropped and counted (READ_DROPS and STATUS bit 21
+       read back), and samples pass the held read. A write that clears
+       IDLE_DROPS and one that clears READ_DROPS while a read of that counter
+       is held, so the held read gives the value at its issue. A write's
+       last data word at the edge where the reply ahead is taken, at four
+       delays so that one of them meets it. A reset with a read held, after
+       which no reply comes, READ_DROPS is 0 and two reads in consecutive
+       slots are both answered. A result packet whose first word is taken
+       before a schedule-memory read, with ``out_ready`` high from the
+       header on, so the reply waits for the other seven words.
+     -
    * - alias sweep
      - ``python3 model/alias_sweep.py``, on the reference model: the rate at
        which the true rate (L = 20) wins the half-rate test against its alias
@@ -197,6 +234,13 @@ review findings are those of the Hackberry-ACQ design review.
        ``model/alias_sweep.txt`` and gives the shortest dwell of the
        Hackberry-ACQ interface, section Results, Shortest dwell.
      -
+
+The sign-off of release 1.1 runs the patched copy with its own list of at
+most 12 runs. read_hold takes the place of read_spacing there, because the
+1.1 decoder holds the reads that read_spacing keeps apart, so that run no
+longer reaches the drop rule it was written for, and its memory-window reads
+and held egress are covered by config and read_hold. ``make eco1-bench``
+still runs every case, read_spacing and alias_scale included.
 
 Findings 6 to 8 of the design review concern the clock tree, the partition
 outline and the port registers. They are covered by the clock report, the
@@ -260,6 +304,22 @@ The ingress and egress columns count the words accepted and taken, as
 ``make bench`` printed them at commit c999b95. The
 workload run prints ``FIGURE sample_cycles 4.00``.
 
+On the patched copy of release 1.1 (``make eco1-src && make eco1-bench``) all
+14 runs pass. The runs whose cases changed or are new give:
+
+===========  ======  ============  ===========  ==============  ========
+run          cycles  ingress       egress       replies (held)  time (s)
+===========  ======  ============  ===========  ==============  ========
+egress_hold  15,463  2,969         79           27 (2)          0.23
+config       5,787   279           211          105 (1)         0.08
+read_hold    5,006   178           96           43 (9)          0.07
+===========  ======  ============  ===========  ==============  ========
+
+Every other run gives the figures of the table above. In read_hold one held
+read's bound took the cycle for a write, and three reads were dropped. The
+least margin to the reply bound over all runs is 4 cycles (egress_hold),
+5 in read_hold and 7 or 8 in the rest.
+
 Mutants
 -------
 
@@ -308,6 +368,23 @@ every 12 cycles and a hold of 2. No result packet is ahead of these replies,
 so each leaves within 7 + H cycles of its header and the bench cannot reach
 the 8 cycles that such a packet adds to the bound.
 
+The reply-time check of release 1.1 was seen to fail on the patched copy
+with the bound lowered below the longest reply of a run. No run has a reply
+at the bound itself, so ``+reply_bound=13`` passes everywhere, and the
+longest reply of read_hold (9 cycles with H = 0, the read behind the result)
+passes at ``+reply_bound=9`` and fails at 8::
+
+   ERROR case read_hold cycle 2601: read reply taken 9 cycles after cycle 2592, allowed 8 + 0 with out_ready low
+   BENCH FAIL
+
+The unanswered-read check failed twice, on inputs kept outside
+``tests/cases/``. The 1.1 bench on the 1.0 RTL, with a case of a read and a
+second read in the next slot made by the 1.0 model, ended with
+``ERROR case second_read_dropped cycle 2087: 1 reads never answered``,
+because that RTL drops the read that the bench takes as held. A stand-in for
+the design that sends a reply no read asked for ended with
+``ERROR case unasked cycle 13: read reply with no read outstanding``.
+
 What is not checked
 -------------------
 
@@ -325,10 +402,18 @@ What is not checked
   refinement scan). The bench compares against one reference word, so the
   cases must keep such requests apart.
 * Counter saturation at 0xFFFF, which would take about 260,000 cycles.
-* A result packet ahead of a read at the safe spacing. The reference model
-  cannot place a result to the cycle, so read_spacing keeps the engine
-  stopped. We measured that part of the bound once on the RTL with a
-  testbench of our own that is not kept. Over 1,920 schedule-memory reads,
-  with the first read of each trial in every slot up to 160 cycles after a
-  dwell's marker, CAND_COUNT 0 to 3 and ``out_ready`` high, the longest
-  reply took 14 cycles.
+* A reply at the reply bound itself. In release 1.1 read_hold keeps a
+  result packet ahead of a read, and the reply-time check runs on every
+  reply of every run, but the longest reply in the runs is 4 cycles inside
+  its bound. The 14-cycle worst case needs a result that the egress starts
+  in the very cycle the reply arrives. The reference model cannot place a
+  result to the cycle, and any earlier or later start changes the order of
+  the words, so no kept case can aim at it. We measured it once on the 1.0
+  RTL with a testbench of our own that is not kept. Over 1,920
+  schedule-memory reads, with the first read of each trial in every slot up
+  to 160 cycles after a dwell's marker, CAND_COUNT 0 to 3 and ``out_ready``
+  high, the longest reply took 14 cycles.
+* Reads in consecutive slots with ``out_ready`` high, and a held read issued
+  close to a write of its own register, a sample or marker that changes it,
+  or an event of the engine. The model keeps such requests 12 cycles apart,
+  so the cases hold the egress stopped or keep them clear.
