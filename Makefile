@@ -218,13 +218,18 @@ signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hac
 # Every level to GDS, the sign-off command on each, the own checks and the
 # hand-off views. The partition's views are built first, in a make of their
 # own, so that the top is synthesized with them. Each step runs whatever the
-# one before gave, and the target fails at the end if any did.
+# one before gave, and the target fails at the end if any did. Release 1.1
+# (the default) builds the 1.0 top as the ECO's start and signs off the ECO's
+# top; RELEASE=1.0 signs off the 1.0 top as released.
+SIGNOFF_TOP_1.0 := signoff-hackberry_acq
+SIGNOFF_TOP_1.1 := signoff-eco1
+
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	  $(MAKE) acq_corr-final acq_corr-views || failed="$$failed acq_corr-views"; \
 	  $(MAKE) signoff-acq_corr || failed="$$failed signoff-acq_corr"; \
-	  $(MAKE) signoff-hackberry_acq || failed="$$failed signoff-hackberry_acq"; \
+	  $(MAKE) $(SIGNOFF_TOP_$(RELEASE)) || failed="$$failed $(SIGNOFF_TOP_$(RELEASE))"; \
 	  $(MAKE) -k own-checks || failed="$$failed own-checks"; \
 	  $(MAKE) handoff || failed="$$failed handoff"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -233,19 +238,31 @@ signoff:
 # the partition's abstract with its budgets, the clock report and the notes,
 # in one folder with a digest of every file. The top's views come from its
 # routed database, one corner a session, as the partition's do.
-TOP_LAYOUT := $(BUILD)/hackberry_acq/layout
+#
+# RELEASE picks the top that the hand-off and the own checks read: 1.1, the
+# ECO's routed top, unless RELEASE=1.0 is given. The partition is the same in
+# both releases, and each release has its own hand-off folder.
+RELEASE ?= 1.1
+TOP_LAYOUT_1.0 := $(BUILD)/hackberry_acq/layout
+TOP_LAYOUT_1.1 := $(BUILD)/eco1/layout
+TOP_SIGNOFF_1.0 := $(SIGNOFF_OUT)/hackberry_acq
+TOP_SIGNOFF_1.1 := $(SIGNOFF_OUT)/hackberry_acq_eco1
+HANDOFF_1.0 := $(BUILD)/handoff-1.0
+HANDOFF_1.1 := $(BUILD)/handoff
+TOP_LAYOUT := $(or $(TOP_LAYOUT_$(RELEASE)),$(error RELEASE must be 1.0 or 1.1, not '$(RELEASE)'))
+TOP_SIGNOFF := $(TOP_SIGNOFF_$(RELEASE))
 TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_VIEW_CORNERS := slow typ fast
 PARTITION_LAYOUT := $(BUILD)/acq_corr/layout
 PARTITION_VIEW_CORNERS := slow typ fast
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_NOTES := doc/handoff.rst
 HANDOFF_CLOCK_REPORT = $(CHECKS_DIR)/clock/report.txt
 HANDOFF_BUDGET_TIMES = $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv)
 HANDOFF_BUDGET_TABLE = $(CHECKS_DIR)/budgets/table.txt
 HANDOFF_EXTRACTION = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
-  $(SIGNOFF_OUT)/$(level)/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef))
+  $(SIGNOFF_DIR_$(level))/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef))
 
 define top_view_rules
 $(TOP_VIEWS)/$(1).inputs: $(TOP_LAYOUT)/final.odb $(sort $(call level_inputs,hackberry_acq) $(call hackberry_acq_BLOCK_LIB,$(1))) FORCE
@@ -261,7 +278,7 @@ $(TOP_VIEWS)/hackberry_acq.lef: $(TOP_VIEWS)/hackberry_acq_slow.lib ;
 top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(TOP_VIEWS)/hackberry_acq.lef
 
 HANDOFF_INPUTS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) \
-  $(TOP_VIEWS)/hackberry_acq.lef $(hackberry_acq_FINAL_GDS) $(TOP_LAYOUT)/final.v \
+  $(TOP_VIEWS)/hackberry_acq.lef $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v \
   $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/acq_corr_$(corner).lib) \
   $(PARTITION_LEF) $(acq_corr_FINAL_GDS) $(PARTITION_LAYOUT)/final.v $(HANDOFF_NOTES)
 
@@ -276,9 +293,9 @@ endef
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF) $(HANDOFF).part
-	@$(foreach level,$(LEVELS),cmp -s $(SIGNOFF_OUT)/$(level)/layout/final.def $($(level)_FINAL_DEF) \
-	  || { echo "HANDOFF FAIL: sign-off's extraction of $(level) is not of $($(level)_FINAL_DEF)"; exit 1; };)
-	@$(call newer_than,$(HANDOFF_CLOCK_REPORT),$(HANDOFF_EXTRACTION) $(foreach level,$(LEVELS),$($(level)_FINAL_DEF)))
+	@$(foreach level,$(LEVELS),cmp -s $(SIGNOFF_DIR_$(level))/layout/final.def $(LAYOUT_DIR_$(level))/final.def \
+	  || { echo "HANDOFF FAIL: sign-off's extraction of $(level) is not of $(LAYOUT_DIR_$(level))/final.def"; exit 1; };)
+	@$(call newer_than,$(HANDOFF_CLOCK_REPORT),$(HANDOFF_EXTRACTION) $(foreach level,$(LEVELS),$(LAYOUT_DIR_$(level))/final.def))
 	@$(call newer_than,$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_TIMES) signoff/acq_corr.toml)
 	@$(foreach times,$(HANDOFF_BUDGET_TIMES),$(call newer_than,$(times),$(HANDOFF_EXTRACTION));)
 	@for name in $(CLOCK_NAMES); do \
@@ -290,10 +307,10 @@ handoff: $(HANDOFF_INPUTS)
 	@tail -n 1 $(HANDOFF_BUDGET_TABLE) | grep -qx "[0-9]* rows miss their budget" \
 	  || { echo "HANDOFF FAIL: the budget table is not whole"; exit 1; }
 	mkdir -p $(HANDOFF).part
-	cp $(hackberry_acq_FINAL_GDS) $(HANDOFF).part/hackberry_acq.gds
+	cp $(TOP_LAYOUT)/final.gds $(HANDOFF).part/hackberry_acq.gds
 	cp $(TOP_LAYOUT)/final.v $(HANDOFF).part/hackberry_acq.v
 	cp $(TOP_VIEWS)/hackberry_acq.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(HANDOFF).part/
-	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(SIGNOFF_OUT)/hackberry_acq/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef \
+	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef \
 	  $(HANDOFF).part/hackberry_acq_$(corner).spef;)
 	cp constraints/hackberry_acq.sdc constraints/hackberry_acq_func.sdc constraints/hackberry_acq_shift.sdc $(HANDOFF).part/
 	cp $(acq_corr_FINAL_GDS) $(HANDOFF).part/acq_corr.gds
@@ -309,8 +326,137 @@ handoff: $(HANDOFF_INPUTS)
 	@tail -n 1 $(HANDOFF)/acq_corr_budgets.txt
 	@ls $(HANDOFF)
 
-# CI: the designs and benches, the partition through placement, equivalence,
-# the early checks and the floorplan check, one after the other. The
+# ECO 1 (release 1.1): a read behind a waiting reply is held. The frozen
+# sources stay as they are; make copies them and applies the patches of
+# eco/read_hold in name order, and the patched copy is synthesized, run in
+# the bench and judged by its own sign-off configuration.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/read_hold/*.patch))
+ECO1_COPIED := rtl tb model tests
+ECO1_SOURCES := $(sort $(shell find $(ECO1_COPIED) -type f))
+
+$(STAMPS)/eco1-src.sha: FORCE
+	$(call digest,$(ECO1_SOURCES) $(ECO1_PATCHES),$(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied: $(STAMPS)/eco1-src.sha
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/applied
+
+# Synthesis of the patched top, with the partition's views as for 1.0
+TOP_eco1 := hackberry_acq
+RTL_eco1 := $(addprefix $(ECO1_SRC)/,$(RTL_hackberry_acq))
+eco1_SDC := $(hackberry_acq_SDC)
+SYNTH_LIBS_eco1 = $(SYNTH_LIBS_hackberry_acq)
+SYNTH_LEFS_eco1 = $(SYNTH_LEFS_hackberry_acq)
+BLACKBOXES_eco1 := $(BLACKBOXES_hackberry_acq)
+eco1_NETLIST := $(ECO1)/synth/hackberry_acq.v
+
+$(STAMPS)/synth-eco1.sha: $(ECO1_SRC)/applied FORCE
+	$(call digest,$(RTL_eco1) $(eco1_SDC) $(filter $(BUILD)/%,$(SYNTH_LIBS_eco1) $(SYNTH_LEFS_eco1)) tools/synth.tcl tools/flow.mk,$(SYNTH_LIBS_eco1) $(SYNTH_LEFS_eco1) $(SYNTH_DONT_USE) $(THREADS))
+
+$(eco1_NETLIST): $(STAMPS)/synth-eco1.sha
+	$(call synthesize,eco1,$(@D))
+
+.PHONY: eco1-synth
+eco1-synth: $(eco1_NETLIST)
+
+# Bench of the patched copy, every case of make bench and those the patch adds
+ECO1_BENCH_DIR := $(ECO1)/bench
+ECO1_BENCH_FILES = $(RTL_eco1) $(sort $(wildcard $(ECO1_SRC)/tb/models/*.v)) \
+  $(call memory_model,$(BENCH_MEMORIES)) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(ECO1_SRC)/tb/$(BENCH_TOP).sv
+ECO1_BENCH_PROGRAM := $(ECO1_BENCH_DIR)/obj/$(BENCH_TOP)
+ECO1_BENCH_CASES = $(sort $(basename $(notdir $(wildcard $(ECO1_SRC)/tests/cases/*.stim))))
+
+$(ECO1_BENCH_PROGRAM): $(ECO1_SRC)/applied
+	$(call build_bench,$(ECO1_BENCH_DIR),$(BENCH_TOP),$(ECO1_BENCH_FILES))
+
+.PHONY: eco1-bench
+eco1-bench: $(ECO1_BENCH_PROGRAM)
+	@mkdir -p $(ECO1_BENCH_DIR)/runs
+	@failed=""; for case in $(ECO1_BENCH_CASES); do \
+	  log=$(ECO1_BENCH_DIR)/runs/$$case.log; \
+	  $(ECO1_BENCH_PROGRAM) +case=$$case +case_dir=$(ECO1_SRC)/tests/cases +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "$$case: pass"; \
+	  else echo "$$case: FAIL"; tail -n 5 $$log; failed="$$failed $$case"; fi; \
+	done; [ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The ECO on the routed 1.0 top: the netlist delta between the released and
+# the patched synthesis, the new cells placed with every released cell
+# locked, the touched nets routed again, and fill
+ECO1_RELEASED := $(BUILD)/hackberry_acq/layout
+ECO1_START := $(ECO1_RELEASED)/final.odb
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_DELTA := $(ECO1)/delta/changes.tcl
+ECO1_SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2,sg13g2_dfrbp_1=sg13g2_sdfrbp_1,sg13g2_dfrbp_2=sg13g2_sdfrbp_2
+
+$(ECO1)/delta/changes.inputs: $(hackberry_acq_NETLIST) $(eco1_NETLIST) $(ECO1_START) FORCE
+	$(call write_inputs,$@,flow/eco_netlist.py $(hackberry_acq_NETLIST) $(eco1_NETLIST) $(ECO1_RELEASED)/final.v $(CELL_LIB_slow),$(ECO1_SCAN_TWINS))
+
+$(ECO1_DELTA): $(ECO1)/delta/changes.inputs
+	python3 flow/eco_netlist.py --released $(hackberry_acq_NETLIST) --patched $(eco1_NETLIST) \
+	  --routed $(ECO1_RELEASED)/final.v --lib $(CELL_LIB_slow) --scan-twins $(ECO1_SCAN_TWINS) \
+	  --out $@.part --report $(ECO1)/delta/report.txt
+	mv $@.part $@
+
+$(ECO1_LAYOUT)/1_eco_place.inputs: $(ECO1_START) $(ECO1_DELTA) $(call level_inputs,hackberry_acq) FORCE
+	$(call write_inputs,$@,$(FLOW_COMMON) flow/eco.tcl $(filter-out FORCE,$^),$(FLOW_THREADS))
+
+$(ECO1_LAYOUT)/1_eco_place.odb: $(ECO1_LAYOUT)/1_eco_place.inputs
+	$(call run_stage,hackberry_acq,$(ECO1_START),$(basename $@),flow/eco.tcl,ECO_CHANGES=$(ECO1_DELTA))
+
+$(ECO1_LAYOUT)/2_eco_route.inputs: $(ECO1_LAYOUT)/1_eco_place.odb $(call level_inputs,hackberry_acq) FORCE
+	$(call write_inputs,$@,$(FLOW_COMMON) flow/eco_route.tcl $(ECO1_LAYOUT)/1_eco_place.nets $(filter-out FORCE,$^),$(FLOW_THREADS))
+
+$(ECO1_LAYOUT)/2_eco_route.odb: $(ECO1_LAYOUT)/2_eco_route.inputs
+	$(call run_stage,hackberry_acq,$(ECO1_LAYOUT)/1_eco_place.odb,$(basename $@),flow/eco_route.tcl,ECO_NETS=$(ECO1_LAYOUT)/1_eco_place.nets)
+
+$(ECO1_LAYOUT)/final.inputs: $(ECO1_LAYOUT)/2_eco_route.odb $(call level_inputs,hackberry_acq) FORCE
+	$(call write_inputs,$@,$(FLOW_COMMON) flow/final.tcl $(filter-out FORCE,$^),$(FLOW_THREADS))
+
+$(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/final.inputs
+	$(call run_stage,hackberry_acq,$(ECO1_LAYOUT)/2_eco_route.odb,$(basename $@),flow/final.tcl)
+
+$(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.v: $(ECO1_LAYOUT)/final.odb ;
+
+$(ECO1_LAYOUT)/final.gds.inputs: $(ECO1_LAYOUT)/final.odb $(hackberry_acq_BLOCK_GDS) FORCE
+	$(call write_inputs,$@,flow/stages.mk flow/gds_merge.py $(ECO1_LAYOUT)/final.def $(filter-out FORCE,$^),$(PYTHON_EXE))
+
+$(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.gds.inputs
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO1_LAYOUT)/final.def --top hackberry_acq --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_LEF) \
+	  --gds $(STDCELL_GDS) $(call memory_gds,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_GDS) \
+	  --allow-empty 'RM_IHPSG13_.*_BITKIT_.*' --out $@.part > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: eco1-delta eco1-place eco1-route eco1-final
+eco1-delta: $(ECO1_DELTA)
+eco1-place: $(ECO1_LAYOUT)/1_eco_place.odb
+eco1-route: $(ECO1_LAYOUT)/2_eco_route.odb
+eco1-final: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.gds
+
+# Sign-off of the ECO's top, a whole run and the design checks of CI
+.PHONY: signoff-eco1 check-design-eco1
+signoff-eco1: $(eco1_NETLIST) $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.gds acq_corr-views
+	$(SIGNOFF) signoff/hackberry_acq_eco1.toml -j $(SIGNOFF_JOBS)
+
+check-design-eco1: $(ECO1_SRC)/applied
+	$(SIGNOFF) signoff/hackberry_acq_eco1.toml --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/hackberry_acq_eco1-design -j $(THREADS)
+
+# CI: the designs and benches of 1.0 and of the ECO's patched copy, the
+# partition through placement, equivalence, the early checks and the
+# floorplan check, one after the other. The
 # partition's views are taken from its placed database and built before the
 # early checks, so that the top is synthesized and judged with them without
 # routing the partition.
@@ -319,6 +465,7 @@ CHECK_VIEWS := acq_corr_VIEW_DB=$(acq_corr_PLACED_DB)
 .PHONY: check
 check:
 	$(MAKE) check-design-hackberry_acq
+	$(MAKE) check-design-eco1
 	$(MAKE) check-design-acq_corr
 	$(MAKE) acq_corr-place
 	$(MAKE) equivalence-corr

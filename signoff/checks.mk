@@ -2,11 +2,35 @@
 
 include tools/checks.mk
 
-CHECKS_DIR := $(BUILD)/checks
+# Release folders
+# The checks read the release that RELEASE names (see the hand-off section of
+# the Makefile). The top's layout and sign-off outputs follow it, and the
+# partition's are the same in both releases. Each release writes its reports
+# to a folder of its own, so that a 1.1 run leaves those of 1.0 alone.
+CHECKS_DIR_1.0 := $(BUILD)/checks-1.0
+CHECKS_DIR_1.1 := $(BUILD)/checks
+CHECKS_DIR := $(CHECKS_DIR_$(RELEASE))
 CHECK_SCRIPTS := signoff/checks
 
-# Each level's routed netlist once it exists, else its placed one
-level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.v) $(BUILD)/$(1)/layout/6_detail_place.v)
+LAYOUT_DIR_acq_corr := $(BUILD)/acq_corr/layout
+LAYOUT_DIR_hackberry_acq := $(TOP_LAYOUT)
+SIGNOFF_DIR_acq_corr := $(SIGNOFF_OUT)/acq_corr
+SIGNOFF_DIR_hackberry_acq := $(TOP_SIGNOFF)
+
+# Sources of the simulations: 1.1 reads the patched copy of the RTL and the
+# testbenches, which make builds first
+CHECK_RTL_1.0 = $(RTL_hackberry_acq)
+CHECK_RTL_1.1 = $(RTL_eco1)
+CHECK_TB_1.0 := tb
+CHECK_TB_1.1 := $(ECO1_SRC)/tb
+CHECK_SOURCE_COPY_1.1 := $(ECO1_SRC)/applied
+CHECK_RTL = $(CHECK_RTL_$(RELEASE))
+CHECK_TB := $(CHECK_TB_$(RELEASE))
+CHECK_SOURCE_COPY := $(CHECK_SOURCE_COPY_$(RELEASE))
+
+# Each level's routed netlist once it exists, else its placed one; with
+# neither, the routed one's path, which the check then fails to read
+level_netlist = $(firstword $(wildcard $(LAYOUT_DIR_$(1))/final.v $(LAYOUT_DIR_$(1))/6_detail_place.v) $(LAYOUT_DIR_$(1))/final.v)
 
 # A simulation passes on a zero exit and its pass line in the log; anything
 # else, a crash or a time-out included, fails: $(call judge,STATUS,LOG,PASS_LINE)
@@ -25,12 +49,12 @@ SCAN_DEFINES_hackberry_acq := SCAN_TOP
 
 define scan_rules
 .PHONY: scan-shift-$(1)
-scan-shift-$(1):
+scan-shift-$(1): $(CHECK_SOURCE_COPY)
 	@mkdir -p $(CHECKS_DIR)/scan/$(1)
 	python3 $(CHECK_SCRIPTS)/scan_chains.py --netlist $$(call level_netlist,$(1)) \
 	  $$(foreach block,$$(SCAN_BLOCKS_$(1)),--partition $$(call level_netlist,$$(block))) \
 	  --lib $(CELL_LIB_slow) --plusargs $(CHECKS_DIR)/scan/$(1)/chains.f
-	@$$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv $$(call level_netlist,$(1)) \
+	@$$(call simulate_netlist,scan_shift_tb,$(CHECK_TB)/scan_shift_tb.sv $$(call level_netlist,$(1)) \
 	  $$(foreach block,$$(SCAN_BLOCKS_$(1)),$$(call level_netlist,$$(block))) $(CELL_MODELS) $(SCAN_MEMORY_MODELS),\
 	  $(CHECKS_DIR)/scan/$(1)/chains.f,$(CHECKS_DIR)/scan/$(1)/shift.log,$(SCAN_DEFINES_$(1))); \
 	  $$(call judge,$$$$?,$(CHECKS_DIR)/scan/$(1)/shift.log,SCAN PASS)
@@ -40,22 +64,23 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 .PHONY: scan-shift
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
-# No control output unknown after reset, on the RTL
-XCHECK_FILES := $(RTL_hackberry_acq) $(sort $(wildcard tb/models/*.v)) \
+# No control output unknown after reset, on the RTL. The file list is
+# expanded when the recipe runs, after the patched copy has been made.
+XCHECK_FILES = $(CHECK_RTL) $(sort $(wildcard $(CHECK_TB)/models/*.v)) \
   $(call memory_model,$(MEMORIES_acq_corr) $(MEMORIES_hackberry_acq)) \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/xcheck_tb.sv
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CHECK_TB)/xcheck_tb.sv
 
 .PHONY: xcheck
-xcheck:
+xcheck: $(CHECK_SOURCE_COPY)
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_FILES),$(CHECKS_DIR)/xcheck/run.log); \
 	  $(call judge,$$?,$(CHECKS_DIR)/xcheck/run.log,XCHECK PASS)
 
 # The same on the routed netlists of both levels, with the kit's cell models
 .PHONY: xcheck-netlist
-xcheck-netlist:
+xcheck-netlist: $(CHECK_SOURCE_COPY)
 	@mkdir -p $(CHECKS_DIR)/xcheck-netlist && : > $(CHECKS_DIR)/xcheck-netlist/none.f
-	@$(call simulate_netlist,xcheck_tb,tb/xcheck_tb.sv $(call level_netlist,hackberry_acq) $(call level_netlist,acq_corr) \
+	@$(call simulate_netlist,xcheck_tb,$(CHECK_TB)/xcheck_tb.sv $(call level_netlist,hackberry_acq) $(call level_netlist,acq_corr) \
 	  $(CELL_MODELS) $(SCAN_MEMORY_MODELS),$(CHECKS_DIR)/xcheck-netlist/none.f,$(CHECKS_DIR)/xcheck-netlist/run.log,); \
 	  $(call judge,$$?,$(CHECKS_DIR)/xcheck-netlist/run.log,XCHECK PASS)
 
@@ -73,9 +98,11 @@ CHECK_VIEW_LIBS_hackberry_acq = $(PARTITION_VIEWS)/acq_corr_$(1).lib
 
 # Each level's database: the routed one, else the latest with a clock tree.
 # Parasitics are sign-off's extraction of the routed layout, else estimates.
-level_layout = $(or $(CLOCK_LAYOUT_$(1)),$(wildcard $(BUILD)/$(1)/layout/final.odb),$(wildcard $(BUILD)/$(1)/layout/final.def),\
-  $(lastword $(sort $(wildcard $(BUILD)/$(1)/layout/*cts*.odb $(BUILD)/$(1)/layout/*clock*.odb))),$(BUILD)/$(1)/layout/final.odb)
-level_spef = $(if $(filter %/final.odb %/final.def,$(call level_layout,$(1))),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef))
+# A routed layout whose extraction is missing stops the check rather than
+# falling back to estimates.
+level_layout = $(or $(CLOCK_LAYOUT_$(1)),$(wildcard $(LAYOUT_DIR_$(1))/final.odb),$(wildcard $(LAYOUT_DIR_$(1))/final.def),\
+  $(lastword $(sort $(wildcard $(LAYOUT_DIR_$(1))/*cts*.odb $(LAYOUT_DIR_$(1))/*clock*.odb))),$(LAYOUT_DIR_$(1))/final.odb)
+level_spef = $(if $(filter %/final.odb %/final.def,$(call level_layout,$(1))),$(SIGNOFF_DIR_$(1))/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef)
 
 level_settings = CHECK_LAYOUT=$(call level_layout,$(1)) CHECK_LEFS="$(CHECK_LEFS_$(1))" \
   CHECK_SETRC=$(PLATFORM_DIR)/setRC.tcl CHECK_CORNERS="$(CHECK_CORNERS)" \
@@ -84,9 +111,9 @@ level_settings = CHECK_LAYOUT=$(call level_layout,$(1)) CHECK_LEFS="$(CHECK_LEFS
 
 # The flat design: each level's routed netlist and extracted parasitics as
 # sign-off writes them, the partition's read once for every instance
-FLAT_NETLIST_hackberry_acq ?= $(SIGNOFF_OUT)/hackberry_acq/layout/final.v
-FLAT_NETLIST_acq_corr ?= $(SIGNOFF_OUT)/acq_corr/layout/final.v
-flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef)
+FLAT_NETLIST_hackberry_acq ?= $(SIGNOFF_DIR_hackberry_acq)/layout/final.v
+FLAT_NETLIST_acq_corr ?= $(SIGNOFF_DIR_acq_corr)/layout/final.v
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_DIR_$(1))/parasitics/$(CHECK_STDCELL_CORNER_$(2)).spef)
 FLAT_INSTANCES := u_corr0 u_corr1 u_corr2 u_corr3
 
 flat_settings = CHECK_TOP=hackberry_acq CHECK_NETLISTS="$(FLAT_NETLIST_hackberry_acq) $(FLAT_NETLIST_acq_corr)" \
@@ -124,7 +151,7 @@ endef
 .PHONY: clock-report
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
-	@echo "Generated by make clock-report with $(CHECK_SCRIPTS)/clock_report.tcl; limits: insertion $(CLOCK_MAX_INSERTION_NS) ns, flat skew $(CLOCK_MAX_SKEW_NS) ns, hold cells under $(HOLD_MAX_SHARE_PCT) %" \
+	@echo "Generated by make clock-report RELEASE=$(RELEASE) with $(CHECK_SCRIPTS)/clock_report.tcl; limits: insertion $(CLOCK_MAX_INSERTION_NS) ns, flat skew $(CLOCK_MAX_SKEW_NS) ns, hold cells under $(HOLD_MAX_SHARE_PCT) %" \
 	  > $(CHECKS_DIR)/clock/report.txt && echo >> $(CHECKS_DIR)/clock/report.txt
 	@failed=0; $(foreach name,$(CLOCK_NAMES),$(call clock_run,$(name))) \
 	  if [ $$failed -ne 0 ]; then echo "CLOCK REPORT FAIL" >> $(CHECKS_DIR)/clock/report.txt; \

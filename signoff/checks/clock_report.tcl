@@ -26,7 +26,9 @@ if {[catch {
 # Sink groups
 # Each memory and each block clock pin stands alone. The flops of the level
 # and of each partition instance form one group, and with their memories a
-# second one, whose insertion and skew are the instance's.
+# second one, whose insertion and skew are the instance's. The block clock
+# pins of a level form a group of their own and are kept out of its skew,
+# because each is only the root of the block's own tree.
 set sinks [clock_sinks]
 if {[llength $sinks] == 0} {
   puts "CLOCK REPORT FAIL: no clock sinks"
@@ -45,8 +47,9 @@ foreach pin $sinks {
   set rank [expr {$parent eq $own ? 0 : 1}]
   if {$cell eq $blocks} {
     set group "$full clock pin"
-    dict set groups_of $pin [list $group]
+    dict set groups_of $pin [list $group "partition clock pins"]
     dict set order $group [list 1 $full 3 $group]
+    dict set order "partition clock pins" [list 1 "" 2 ""]
   } elseif {[string match $memories $cell]} {
     dict set groups_of $pin [list $full "$parent flops and memories"]
     dict set parent_of $full $parent
@@ -73,8 +76,38 @@ foreach entry [lsort -index 1 [lmap {group key} $order {list $group [join $key \
   lappend listed [lindex $entry 0]
 }
 
-say "clock report of $name: [llength $sinks] clock sinks (flops, memories, partition clock pins), rising edge, propagated,\
+# Sink counts by kind
+set memory_count [llength [dict keys $parent_of]]
+set block_count [llength [lsearch -all -inline [dict keys $order] "* clock pin"]]
+set kinds [list "[expr {[llength $sinks] - $memory_count - $block_count}] flops"]
+if {$memory_count > 0} {
+  lappend kinds "$memory_count memories"
+}
+if {$block_count > 0} {
+  lappend kinds "$block_count partition clock pins"
+}
+set parents [lsort -unique [lmap group [dict keys $order] {
+  expr {[string match "* flops" $group] ? [lindex [dict get $order $group] 1] : [continue]}
+}]]
+set scope [expr {[llength $parents] > 1 ? "all" : "$own"}]
+
+say "clock report of $name: [llength $sinks] clock sinks ([join $kinds {, }]), rising edge, propagated,\
   from the clock port [join [lmap port $clock_ports {get_full_name $port}] {, }]"
+set design [env_value CHECK_NETLISTS]
+if {$design eq ""} {
+  set design [env_value CHECK_LAYOUT]
+}
+set extraction {}
+foreach corner $check_corners {
+  lappend extraction {*}[env_value CHECK_SPEF_$corner]
+  if {[env_value CHECK_BLOCK_INSTANCES] ne ""} {
+    lappend extraction {*}[env_value CHECK_BLOCK_SPEF_$corner]
+  }
+}
+if {[llength $extraction] < [llength $check_corners]} {
+  set extraction [list "estimated from the placement"]
+}
+say "design [join $design {, }]; parasitics [join $extraction {, }]"
 say "arrival = midway between early and late; first, last, mean and skew are of arrivals;\
   insertion = latest late arrival; memory offset = arrival - its level's flop mean"
 foreach corner $check_corners {
@@ -124,28 +157,39 @@ foreach corner $check_corners {
       [dict get $means $group] $skew [dict get $latest $group] $offset]
   }
 
-  set everything [concat {*}[lmap group $listed {
-    expr {[string match "* flops and memories" $group] ? [continue] : [dict get $arrivals $group]}
+  set registers [concat {*}[lmap group $listed {
+    expr {[string match "* flops" $group] || [dict exists $parent_of $group] ? [dict get $arrivals $group] : [continue]}
   }]]
-  set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
+  if {[llength $registers] == 0} {
+    puts "CLOCK REPORT FAIL: no flops or memories, only partition clock pins"
+    exit 1
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
   set insertion [tcl::mathfunc::max {*}$late_all]
   if {[llength $offsets] > 0} {
     say [format "%d memories, offset from their level's flop mean %.3f to %.3f ns" [llength $offsets] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
+  if {[dict exists $arrivals "partition clock pins"]} {
+    set values [dict get $arrivals "partition clock pins"]
+    set first [tcl::mathfunc::min {*}$values]
+    set last [tcl::mathfunc::max {*}$values]
+    say [format "%d partition clock pins, arrival %.3f to %.3f ns, spread %.3f ns, not judged at this level" \
+      [llength $values] $first $last [expr {$last - $first}]]
+  }
   set verdict [expr {$insertion <= $max_insertion ? "met" : "MISSED"}]
-  say [format "insertion %.3f ns, limit %.3f: %s" $insertion $max_insertion $verdict]
+  say [format "insertion of all %d sinks %.3f ns, limit %.3f: %s" [llength $sinks] $insertion $max_insertion $verdict]
   if {$verdict ne "met"} {
     lappend misses "insertion $corner [format %.3f $insertion]"
   }
   if {$max_skew ne ""} {
     set verdict [expr {$skew <= $max_skew ? "met" : "MISSED"}]
-    say [format "skew %.3f ns, limit %.3f: %s" $skew $max_skew $verdict]
+    say [format "skew of %s flops and memories %.3f ns, limit %.3f: %s" $scope $skew $max_skew $verdict]
     if {$verdict ne "met"} {
       lappend misses "skew $corner [format %.3f $skew]"
     }
   } else {
-    say [format "skew %.3f ns, not judged at this level" $skew]
+    say [format "skew of %s flops and memories %.3f ns, not judged at this level" $scope $skew]
   }
 }
 

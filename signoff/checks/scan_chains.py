@@ -8,6 +8,8 @@ from netlist import Netlist, read_liberty
 
 SCAN_DATA_PIN = "SCD"
 LATCH_DATA_PIN = "D"
+CLOCK_PIN = "CLK"
+STATE_FUNCTIONS = ("IQ", "IQN")
 
 
 class ChainError(Exception):
@@ -30,6 +32,11 @@ class Tracer:
             self.drivers[left] = ("assign", "assign", right)
         self.scan_flops = {name for name, (cell, _) in netlist.instances.items()
                            if SCAN_DATA_PIN in cells.get(cell, {})}
+        # A flop without a scan input is on no chain and would shorten none,
+        # so it is reported here or not at all
+        self.plain_flops = {name for name, (cell, _) in netlist.instances.items()
+                            if CLOCK_PIN in cells.get(cell, {}) and SCAN_DATA_PIN not in cells[cell]
+                            and any(function in STATE_FUNCTIONS for _, function in cells[cell].values())}
 
     def is_output(self, cell, pin):
         if cell in self.partitions:
@@ -100,6 +107,9 @@ class Tracer:
         if left:
             raise ChainError("%d of %d scan flops are on no chain, such as %s"
                              % (len(left), len(self.scan_flops), sorted(left)[0]))
+        if self.plain_flops:
+            raise ChainError("%d flops have no scan input, such as %s"
+                             % (len(self.plain_flops), sorted(self.plain_flops)[0]))
         blocks = sorted(name for name, (cell, _) in self.netlist.instances.items() if cell in self.partitions)
         for chain, entry in enumerate(result):
             passed = sorted(name for name, _ in entry["segments"])
