@@ -445,6 +445,19 @@ eco1-place: $(ECO1_LAYOUT)/1_eco_place.odb
 eco1-route: $(ECO1_LAYOUT)/2_eco_route.odb
 eco1-final: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.gds
 
+# Pictures of the ECO's top: the routed level as for 1.0, and its corner with
+# the added cells outlined on the merged GDS; doc/images keeps copies of both
+$(ECO1_LAYOUT)/hackberry_acq_routed.png: $(ECO1_LAYOUT)/final.odb flow/picture.tcl
+	$(call level_env,hackberry_acq) DEF_FILE=$(ECO1_LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_hackberry_acq) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $@.log 2>&1
+
+$(ECO1_LAYOUT)/eco1_cells.png: $(ECO1_LAYOUT)/final.gds flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd gds=$< -rd def=$(ECO1_LAYOUT)/final.def -rd lef=$(SC_LEF) \
+	  -rd out=$@ -rd width=360 > $@.log 2>&1
+
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_LAYOUT)/hackberry_acq_routed.png $(ECO1_LAYOUT)/eco1_cells.png
+
 # Sign-off of the ECO's top, a whole run and the design checks of CI
 .PHONY: signoff-eco1 check-design-eco1
 signoff-eco1: $(eco1_NETLIST) $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.gds acq_corr-views

@@ -4,7 +4,7 @@ Hackberry-ACQ releases
 1.0
 ---
 
-Release commit: edc16e5 (tag ``v1.0``), which adds documents and run records
+Release commit: edc16e5, which adds documents and run records
 to c999b95, the commit of the release run.
 
 The first release of the block for chip integration. It contains the frozen

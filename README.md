@@ -17,7 +17,7 @@ mirrored, and the top's column between the inner pair, with its two memories
 low in the column. The routed partition alone is in
 [doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
 
-**Status: release 1.0, release commit edc16e5 (tag `v1.0`). One `make signoff` from a clean clone of commit c999b95 ran end to end and exited 0 (8,922 s, [Release 1.0 run](runs/005_release_1_0.rst)): SIGNOFF PASS at both levels on the 52% outline, goals included (`acq_corr` 29 checks, `hackberry_acq` 30 checks), every own check passed, flat timing and the partition's port budgets in all four copies included, and the hand-off folder was built. Layout of commit ed3388f (the last flow change that moves it), sign-off figures recorded at d5f593e and 8adbc6d and met again by the release run. The RTL is frozen at commit bb7d751. No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.0, release commit edc16e5. One `make signoff` from a clean clone of commit c999b95 ran end to end and exited 0 (8,922 s, [Release 1.0 run](runs/005_release_1_0.rst)): SIGNOFF PASS at both levels on the 52% outline, goals included (`acq_corr` 29 checks, `hackberry_acq` 30 checks), every own check passed, flat timing and the partition's port budgets in all four copies included, and the hand-off folder was built. Layout of commit ed3388f (the last flow change that moves it), sign-off figures recorded at d5f593e and 8adbc6d and met again by the release run. The RTL is frozen at commit bb7d751. No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
