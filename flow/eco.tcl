@@ -452,10 +452,13 @@ foreach net $kept_nets {
 check_placement -verbose
 timing_line "ECO repaired"
 
-# Nets for the router: every net whose pins changed
+# Nets for the router: every signal net whose pins changed
 set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![dict exists $released_pins $name] || [dict get $released_pins $name] ne [net_pins $net]} {
     lappend touched $name
   }

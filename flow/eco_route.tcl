@@ -8,26 +8,43 @@ set handle [open $::env(ECO_NETS)]
 set names [split [string trim [read $handle]] \n]
 close $handle
 
-# Global routes of every net give the router its guides; only the touched
-# nets lose their wires
-set overflow [global_route_counted]
-puts "ECO global route: overflow $overflow"
-if {$overflow > $overflow_with_free_tracks} {
-  error "ECO global route overflows by $overflow tracks"
-}
+# Incremental global route of the touched nets alone. The router takes a net
+# as changed when its pins change, which happened in the placement stage's
+# session, so each touched net loses its wires and has one pin connected
+# again; every other net keeps its wires and guides.
+global_route -start_incremental
 set rerouted 0
 foreach name $names {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
   incr rerouted
 }
-puts "ECO: $rerouted nets lose their wires"
+sta::redirect_string_begin
+global_route -end_incremental -verbose
+set said [sta::redirect_string_end]
+puts -nonewline $said
+set unrouted {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unrouted "$name ([llength [$net getITerms]] pins, [$net getSigType])"
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "ECO global route left [llength $unrouted] touched nets without guides: [join $unrouted {, }]"
+}
+puts "ECO: $rerouted nets rerouted"
 
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
 
