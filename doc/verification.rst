@@ -46,6 +46,12 @@ OP    action
 9     end of the stimulus
 ====  ==================================================================
 
+A reference line may carry a third field, ``swap``, on both words of a read
+reply. Such a reply may be taken on either side of the result packet next to
+it in the reference, and the bench then compares the words in the order they
+come. The model writes it for a held read whose reply can reach the egress in
+the cycle a result packet starts, which the model cannot place to the cycle.
+
 A result packet counts as ended when an end-of-packet word is taken right
 after a result word, so read replies and packets cut by a reset are not
 counted. The pseudo-random ``out_ready`` is bit 0 of a 16-bit Galois LFSR
@@ -224,7 +230,15 @@ review findings are those of the Hackberry-ACQ design review.
        which no reply comes, READ_DROPS is 0 and two reads in consecutive
        slots are both answered. A result packet whose first word is taken
        before a schedule-memory read, with ``out_ready`` high from the
-       header on, so the reply waits for the other seven words.
+       header on, so the reply waits for the other seven words. Then 111
+       dwells, each after a reset, with an ID read waiting behind
+       ``out_ready`` low and a held schedule-memory read. ``out_ready`` rises
+       one cycle later in each dwell, from 40 to 150 cycles after the
+       marker, which covers the interface's window for the result. In one
+       dwell the egress starts the result in the cycle the held reply
+       reaches it, and that reply takes exactly 14 cycles with H = 0 (least
+       margin 0). Last, three schedule-memory reads in consecutive slots with
+       ``out_ready`` high, all answered.
      -
    * - alias sweep
      - ``python3 model/alias_sweep.py``, on the reference model: the rate at
@@ -312,13 +326,15 @@ run          cycles  ingress       egress       replies (held)  time (s)
 ===========  ======  ============  ===========  ==============  ========
 egress_hold  15,463  2,969         79           27 (2)          0.23
 config       5,787   279           211          105 (1)         0.08
-read_hold    5,006   178           96           43 (9)          0.07
+read_hold    74,647  5,620         1,545        268 (122)       0.79
 ===========  ======  ============  ===========  ==============  ========
 
 Every other run gives the figures of the table above. In read_hold one held
-read's bound took the cycle for a write, and three reads were dropped. The
-least margin to the reply bound over all runs is 4 cycles (egress_hold),
-5 in read_hold and 7 or 8 in the rest.
+read's bound took the cycle for a write, three reads were dropped, and 91
+held replies came on the other side of their result packet from the
+reference. The least margin to the reply bound is 0 in read_hold, 4 cycles
+in egress_hold, 7 in config, refine, alias_scale and read_spacing, and 8 in
+the rest.
 
 Mutants
 -------
@@ -369,13 +385,17 @@ so each leaves within 7 + H cycles of its header and the bench cannot reach
 the 8 cycles that such a packet adds to the bound.
 
 The reply-time check of release 1.1 was seen to fail on the patched copy
-with the bound lowered below the longest reply of a run. No run has a reply
-at the bound itself, so ``+reply_bound=13`` passes everywhere, and the
-longest reply of read_hold (9 cycles with H = 0, the read behind the result)
-passes at ``+reply_bound=9`` and fails at 8::
+with the bound one cycle too short. read_hold passes at the default of 14
+with least margin 0 and fails at ``+reply_bound=13`` on the held read that
+meets the result packet::
 
-   ERROR case read_hold cycle 2601: read reply taken 9 cycles after cycle 2592, allowed 8 + 0 with out_ready low
+   ERROR case read_hold cycle 63952: read reply taken 14 cycles after cycle 63938, allowed 13 + 0 with out_ready low
    BENCH FAIL
+
+The ``swap`` field was seen to fail on a copy of read_hold with one bit of
+a swappable reply word changed. The bench turned the reply behind the
+result and then failed at that word (``ERROR case swap_wrong cycle 3122:
+word 79: expected 1 0000 (reference line 83), seen 0 e51d``).
 
 The unanswered-read check failed twice, on inputs kept outside
 ``tests/cases/``. The 1.1 bench on the 1.0 RTL, with a case of a read and a
@@ -402,18 +422,16 @@ What is not checked
   refinement scan). The bench compares against one reference word, so the
   cases must keep such requests apart.
 * Counter saturation at 0xFFFF, which would take about 260,000 cycles.
-* A reply at the reply bound itself. In release 1.1 read_hold keeps a
-  result packet ahead of a read, and the reply-time check runs on every
-  reply of every run, but the longest reply in the runs is 4 cycles inside
-  its bound. The 14-cycle worst case needs a result that the egress starts
-  in the very cycle the reply arrives. The reference model cannot place a
-  result to the cycle, and any earlier or later start changes the order of
-  the words, so no kept case can aim at it. We measured it once on the 1.0
-  RTL with a testbench of our own that is not kept. Over 1,920
-  schedule-memory reads, with the first read of each trial in every slot up
-  to 160 cycles after a dwell's marker, CAND_COUNT 0 to 3 and ``out_ready``
-  high, the longest reply took 14 cycles.
-* Reads in consecutive slots with ``out_ready`` high, and a held read issued
-  close to a write of its own register, a sample or marker that changes it,
-  or an event of the engine. The model keeps such requests 12 cycles apart,
-  so the cases hold the egress stopped or keep them clear.
+* The order of a held reply and a result packet that meet at the egress.
+  The reference model cannot place the two to the cycle, so in read_hold's
+  sweep the bench accepts either order and checks every word and the reply
+  time.
+* The worst case of a register read, and of a held read whose bound takes
+  the cycle for a write (15 + H). read_hold reaches the 14-cycle bound with a
+  schedule-memory read only.
+* A held read issued close to a write of its own register, a sample or
+  marker that changes it, or an event of the engine. The model keeps such
+  requests 12 cycles apart, so the cases hold the egress stopped or keep
+  them clear. The three reads in consecutive slots with ``out_ready`` high
+  go to the schedule memory, which nothing else changes, and the model
+  times them as the case places them.

@@ -1,7 +1,15 @@
 diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
---- a/tb/hackberry_acq_tb.sv	2026-12-23 07:05:37.750746055 +0000
-+++ b/tb/hackberry_acq_tb.sv	2026-12-23 07:11:50.667838778 +0000
-@@ -72,6 +72,22 @@
+--- a/tb/hackberry_acq_tb.sv	2026-12-23 07:33:03.266428719 +0000
++++ b/tb/hackberry_acq_tb.sv	2026-12-23 07:55:31.019728619 +0000
+@@ -54,6 +54,7 @@
+   logic [1:0] expected_type [$];
+   logic [15:0] expected_data [$];
+   int expected_line [$];
++  bit expected_swap [$];
+ 
+   // ingress drive for the next rising edge
+   logic drive_valid = 1'b0;
+@@ -72,6 +73,23 @@
    int budget_left = 0;
    logic [15:0] lfsr = 16'hACE1;
  
@@ -20,11 +28,39 @@ diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
 +  int replies_shared = 0;
 +  int reads_dropped = 0;
 +  int least_margin = 1000000;
++  int swaps_seen = 0;
 +
    // outputs sampled for the coming rising edge
    logic seen_in_ready;
    logic seen_out_valid;
-@@ -202,10 +218,92 @@
+@@ -124,6 +142,8 @@
+     string line;
+     logic [31:0] kind;
+     logic [31:0] data;
++    string flag;
++    bit swap;
+ 
+     file = $fopen(path, "r");
+     if (file == 0) begin
+@@ -138,13 +158,16 @@
+       fields = $sscanf(line, "%h %h", kind, data);
+       if (fields <= 0)
+         continue;
+-      if (fields != 2 || kind > 3 || data > 32'hFFFF) begin
++      flag = "";
++      swap = $sscanf(line, "%h %h %s", kind, data, flag) == 3;
++      if (fields != 2 || (swap && flag != "swap") || kind > 3 || data > 32'hFFFF) begin
+         fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+         return;
+       end
+       expected_type.push_back(kind[1:0]);
+       expected_data.push_back(data[15:0]);
+       expected_line.push_back(line_number);
++      expected_swap.push_back(swap);
+     end
+     $fclose(file);
+   endtask
+@@ -202,10 +225,92 @@
      previous_ready = out_ready;
  
      accepted_now = in_valid && seen_in_ready === 1'b1;
@@ -117,7 +153,63 @@ diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
    endtask
  
    task automatic check_link();
-@@ -286,6 +384,8 @@
+@@ -277,7 +382,55 @@
+     end
+   endtask
+ 
++  function automatic bit result_at(input int first);
++    if (first < 0 || first + 8 > expected_type.size())
++      return 1'b0;
++    for (int i = 0; i < 7; i++)
++      if (expected_type[first + i] != 2'd1)
++        return 1'b0;
++    return expected_type[first + 7] == 2'd2;
++  endfunction
++
++  // Turns the ten reference words from first on by shift places, so that
++  // a reply and the result packet next to it change sides.
++  task automatic turn_words(input int first, input int shift);
++    logic [1:0] kinds [10];
++    logic [15:0] values [10];
++    int lines [10];
++
++    for (int i = 0; i < 10; i++) begin
++      kinds[i] = expected_type[first + (i + shift) % 10];
++      values[i] = expected_data[first + (i + shift) % 10];
++      lines[i] = expected_line[first + (i + shift) % 10];
++    end
++    for (int i = 0; i < 10; i++) begin
++      expected_type[first + i] = kinds[i];
++      expected_data[first + i] = values[i];
++      expected_line[first + i] = lines[i];
++      expected_swap[first + i] = 1'b0;
++    end
++    swaps_seen++;
++  endtask
++
++  // A reply marked swap may go on either side of the result packet next to
++  // it, because the model cannot place the two to the cycle. The reference
++  // is put in the order seen, and every word is still compared.
++  task automatic place_swapped_reply();
++    int at = words_taken;
++
++    if (at + 10 > expected_type.size())
++      return;
++    if (seen_out_type === expected_type[at] && seen_out_data === expected_data[at])
++      return;
++    if (expected_swap[at] && expected_swap[at + 1] && result_at(at + 2)) begin
++      turn_words(at, 2);
++    end else if (result_at(at) && expected_swap[at + 8] && expected_swap[at + 9]) begin
++      turn_words(at, 8);
++    end
++  endtask
++
+   task automatic take_word();
++    place_swapped_reply();
+     if (words_taken >= expected_type.size())
+       fail($sformatf("word %0d: expected none (the reference ends), seen %s", words_taken, word_text(seen_out_type, seen_out_data)));
+     else if (seen_out_type !== expected_type[words_taken] || seen_out_data !== expected_data[words_taken])
+@@ -286,6 +439,8 @@
                       word_text(seen_out_type, seen_out_data)));
      if (seen_out_type == 2'd2 && last_taken_type == 2'd1)
        results_ended++;
@@ -126,7 +218,7 @@ diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
      last_taken_type = seen_out_type;
      words_taken++;
      if (budget_active && budget_left > 0)
-@@ -372,6 +472,8 @@
+@@ -372,6 +527,8 @@
        fail("no +case=NAME given");
      if (!$value$plusargs("case_dir=%s", case_dir))
        case_dir = "tests/cases";
@@ -135,7 +227,7 @@ diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
  
      fork
        forever begin
-@@ -457,7 +559,13 @@
+@@ -457,7 +614,13 @@
          fail($sformatf("word %0d: expected none, seen %s offered after the last reference word", words_taken, word_text(seen_out_type, seen_out_data)));
      end
  
@@ -144,8 +236,8 @@ diff -ruN a/tb/hackberry_acq_tb.sv b/tb/hackberry_acq_tb.sv
 +
      if (!finished) begin
 +      if (replies_checked > 0)
-+        $display("case %s: %0d read replies within %0d + H cycles (%0d held, %0d after a write), %0d reads dropped, least margin %0d",
-+                 case_name, replies_checked, reply_bound, replies_held, replies_shared, reads_dropped, least_margin);
++        $display("case %s: %0d read replies within %0d + H cycles (%0d held, %0d after a write), %0d reads dropped, least margin %0d, %0d replies swapped with a result",
++                 case_name, replies_checked, reply_bound, replies_held, replies_shared, reads_dropped, least_margin, swaps_seen);
        if (window_used && window_words_at_last > 0)
          $display("FIGURE sample_cycles %0.2f", real'(window_last_cycle - window_first_cycle) / real'(window_words_at_last));
        $display("case %s: %0d egress words compared, %0d ingress words accepted, %0d cycles", case_name, words_taken, words_accepted, cycle);
