@@ -48,8 +48,9 @@ end-of-dwell markers. It accepts at most one word every four cycles, and
 (``out_*``) sits at the middle of the south edge and sends register read data,
 result packets and a status word (0xAC01), which is always the first word after
 a reset. Its data holds steady until it is taken. The ingress never stalls beyond the slot
-rate. A register read that arrives while a reply still waits is dropped and
-counted. Words, packets, registers and results are specified in
+rate. A register read that arrives while a reply still waits is held and
+answered after that reply (release 1.1); only a read that finds another read
+already held is dropped and counted. Words, packets, registers and results are specified in
 `Hackberry-ACQ interface`.
 
 The block was timed with these budgets at its ports, measured from the mean

@@ -869,3 +869,33 @@ second full pass, for the outline to join the limits, are these.
      - 5,050.08 x 1,262.52 um
      - 330,350 um², 17,359 cells
      - 2 x 49,488 um² (416.64 x 118.78 um)
+
+Changes after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was handed off, so later changes are made as ECOs on its routed
+top. The frozen RTL, bench, model and scripts stay as they are, and ``make
+RELEASE=1.0 signoff`` still rebuilds and signs off the 1.0 database. Each
+change is a set of patches in ``eco/``, which make applies to a copy of
+``rtl``, ``tb``, ``model`` and ``tests`` in ``build/eco1/src``. The patched
+copy is synthesized with the same script, and an ECO script edits the routed
+1.0 top. The partitions are not touched.
+
+The ECO script works from a netlist delta. ``flow/eco_netlist.py`` pairs the
+registers, memories, partitions and ports of the released and the patched
+synthesis by name, compares the function of every sink between them by
+simulation, and lists the sinks that are new or changed. Their cones come from
+the patched netlist, cut where a net of the released netlist that still exists
+in the routed database has the same function. ``flow/eco.tcl`` adds these
+cells to the routed database with every released cell locked, removes the
+released logic that they replace, joins new flip-flops to the clock tree and
+to a scan chain as scan flip-flops, and repairs only the new cells.
+``flow/eco_route.tcl`` routes the touched nets again, and the last stage fills
+the rows as in 1.0. Sign-off's configuration ``signoff/hackberry_acq_eco1.toml``
+includes the same limits, holds the layout to the 1.0 database in its
+``[frozen]`` table and sets the ECO's own targets.
+
+ECO 1 (release 1.1) holds a register read behind a waiting reply (`Hackberry-ACQ
+interface`, section Register reads). It adds 11 flip-flops (``held_valid`` and
+``held_addr``) and their next-state logic to ``acq_packet_decode``, and changes
+the next-state logic of ``reg_read``, ``reg_addr`` and ``read_drop``.
