@@ -26,3 +26,17 @@ hackberry_acq,setup_slack_ns,0.487193
 hackberry_acq,synth_cells,11830
 hackberry_acq,timed_endpoints,14583
 hackberry_acq,wire_length_um,1.35587e+06
+hackberry_acq_eco1,bench_sample_cycles,4
+hackberry_acq_eco1,cell_area_um2,325102
+hackberry_acq_eco1,core_area_um2,6.10895e+06
+hackberry_acq_eco1,die_area_um2,6.14881e+06
+hackberry_acq_eco1,excepted_endpoints,2380
+hackberry_acq_eco1,exceptions,4
+hackberry_acq_eco1,hold_slack_ns,0.073524
+hackberry_acq_eco1,max_delays_ns,47.2727
+hackberry_acq_eco1,period_ns,7.2727
+hackberry_acq_eco1,power_mw,89.9691
+hackberry_acq_eco1,setup_slack_ns,0.485031
+hackberry_acq_eco1,synth_cells,11909
+hackberry_acq_eco1,timed_endpoints,14629
+hackberry_acq_eco1,wire_length_um,1.37133e+06
