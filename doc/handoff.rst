@@ -10,12 +10,17 @@ memories and four placed copies of one hardened correlator partition,
 the ports is given in `Hackberry-ACQ interface` and its design in
 `Hackberry-ACQ specification`.
 
-These notes go with the folder that ``make handoff`` builds. The views of
-release 1.0 were made by one ``make signoff`` from a clean clone of commit
-c999b95, which is described in the release record (runs, Release 1.0 run).
-That run gave SIGNOFF PASS at both levels, passed every own check and built
-the folder; its layouts are identical to those of the closure runs. The
-release commit adds only documents and run records to c999b95.
+These notes go with the folder that ``make handoff`` builds. Release 1.1
+adds ECO 1 to release 1.0: a register read whose header arrives while a reply
+waits is held and answered after that reply, where 1.0 dropped it
+(`Hackberry-ACQ interface`, section Register reads). The ECO edited the
+routed 1.0 top. It added 99 cells and removed 27, moved or resized no
+released cell, kept every port, pin and the outline, and rerouted the nets
+it touched. The partitions, their views and their budgets are those of
+release 1.0. The views of release 1.1 were made by one ``make signoff`` from
+a clean clone, whose commit, figures and checksums are in the release record
+(runs, Release 1.1 run). ``make signoff RELEASE=1.0`` still builds the
+1.0 folder, into ``build/handoff-1.0``.
 
 Views
 -----
@@ -25,83 +30,68 @@ column "made by" gives the make target that writes the file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 16 12 12
+   :widths: 28 40 18 14
 
    * - file
      - view
      - made by
      - run
-     - commit
    * - hackberry_acq.gds
      - routed top, merged with the cells', memories' and partition's layouts
-     - ``hackberry_acq-gds``
-     - release 1.0
-     - c999b95
+     - ``eco1-final``
+     - release 1.1
    * - hackberry_acq.lef
      - abstract of the top
      - ``top-views``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - hackberry_acq_slow.lib, _typ.lib, _fast.lib
      - timing models of the top, one a corner
      - ``top-views``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - hackberry_acq_slow.spef, _fast.spef
      - sign-off's extraction of the routed top
-     - ``signoff-hackberry_acq``
-     - release 1.0
-     - c999b95
+     - ``signoff-eco1``
+     - release 1.1
    * - hackberry_acq.v
      - routed netlist of the top, partitions as ``acq_corr`` instances
-     - ``hackberry_acq-final``
-     - release 1.0
-     - c999b95
+     - ``eco1-final``
+     - release 1.1
    * - hackberry_acq.sdc, _func.sdc, _shift.sdc
      - constraints of the top
      - committed
      - none
-     - c999b95
    * - acq_corr.gds
      - routed partition, merged with the cells' and memories' layouts
      - ``acq_corr-gds``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - acq_corr.lef
      - abstract of the partition
      - ``acq_corr-views``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - acq_corr_slow.lib, _typ.lib, _fast.lib
      - timing models of the partition, one a corner
      - ``acq_corr-views``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - acq_corr.v
      - routed netlist of the partition
      - ``acq_corr-final``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - acq_corr.sdc, _func.sdc, _shift.sdc
      - the partition's budget constraints
      - committed
      - none
-     - c999b95
    * - acq_corr_budgets.txt
      - budget table by port group, measured in the four placed copies
      - ``port-budgets``, ``budget-table``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - clock_report.txt
      - insertion, skew and memory offsets, hold-buffer area
      - ``clock-report``
-     - release 1.0
-     - c999b95
+     - release 1.1
    * - handoff.rst
      - these notes
      - committed
      - none
-     - c999b95
 
 The timing models come from each level's routed database with its propagated
 clock tree and extracted wires, so they carry the tree's latency to every
@@ -336,7 +326,9 @@ south to north. Each chain is ordered by nearest neighbour between its ports,
 with ungated flip-flops at both ends. The memories are in no chain, and
 shifting never writes them, because their enables are held off while
 ``scan_en`` is high. Capture runs on the functional clock and is timed as the
-functional mode. Each chain holds 2,727 flip-flops, 500 in each partition and 727 in the top.
+functional mode. Each chain holds 2,727 flip-flops, 500 in each partition and 727 in the top,
+but for chain 3, which holds the 11 flip-flops of ECO 1 as well (2,738, 738 in
+the top).
 
 Reset and test mode
 -------------------
@@ -491,10 +483,19 @@ Checks and results
      - partition GDS, netlist, constraints
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks, setup +0.327 ns, hold +0.073 ns
-   * - sign-off of hackberry_acq
+   * - sign-off of hackberry_acq with ECO 1
      - top GDS, netlist, constraints, partition views
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks, setup +0.487 ns, hold +0.077 ns
+     - SIGNOFF PASS, 31 checks, setup +0.485 ns, hold +0.074 ns
+   * - ECO 1 against the 1.0 top
+     - top DEF of 1.0 and of 1.1
+     - ports, pins, outline and placement kept
+     - kept; 99 cells added, 27 named cells removed, 237 nets rerouted
+   * - equivalence of the ECO's top with the patched RTL
+     - top netlist
+     - proven
+     - proven by sign-off against the patched synthesis; against the
+       patched RTL 7 of 9,242 points by 20,000 random cycles
    * - equivalence of the partition with the RTL
      - partition netlist
      - proven
@@ -502,11 +503,11 @@ Checks and results
    * - flat timing, func and shift, slow and fast
      - both netlists with sign-off's extraction
      - no negative slack
-     - func setup +0.346 ns, hold +0.048 ns; shift +17.6 ns, +0.048 ns
+     - func setup +0.344 ns, hold +0.040 ns; shift +17.6 ns, +0.040 ns
    * - clock insertion, both levels and flat
      - clock report
      - at most 5.1 ns
-     - 1.638 ns in the partition, 2.279 ns flat (slow)
+     - 1.638 ns in the partition, 2.280 ns flat (slow)
    * - clock skew, flat
      - clock report
      - at most 0.6 ns
@@ -514,7 +515,7 @@ Checks and results
    * - hold-buffer area, each level
      - clock report
      - under 10% of cell area
-     - 3.90% in the partition, 0.63% in the top
+     - 3.90% in the partition, 0.62% in the top
    * - partition port budgets in the four copies
      - budget table
      - no negative margin
@@ -522,7 +523,7 @@ Checks and results
    * - scan shift through every chain, both levels
      - routed netlists
      - every chain shifts
-     - 4 chains of 500 and of 2,727 flip-flops shift
+     - 4 chains of 500, and of 2,727 (2,738 in chain 3) flip-flops, shift
    * - no unknown control output after reset
      - RTL and routed netlists
      - none
@@ -531,7 +532,7 @@ Checks and results
 Open items
 ----------
 
-No item is open at release 1.0. The sign-off configuration's list of open
+No item is open at release 1.1. The sign-off configurations' list of open
 items is empty. These points are known and stated for the integrator.
 
 .. list-table::
@@ -555,13 +556,24 @@ items is empty. These points are known and stated for the integrator.
      - The half-rate test is specified for dwells of at least 100 symbols
        (`Hackberry-ACQ interface`, section Shortest dwell).
    * - register reads
-     - Reads closer than the safe spacing of `Hackberry-ACQ interface`,
-       section Register reads, may be dropped and are counted.
+     - A read that arrives while a reply waits is held, and one that arrives
+       while another read is held is dropped and counted. Reads at least
+       14 + H cycles apart are never even held. Closer reads can fall behind
+       a result packet, and `Hackberry-ACQ interface`, section Register
+       reads, says when they are safe. A held read gives the register's
+       value when it is issued, so a host that reads a register and then
+       writes it must wait for the reply.
+   * - ECO cells
+     - The ECO's 99 cells are placed between the decoder near the north edge
+       and the register read path about 400 um south, where their inputs
+       are. The new flip-flops hang on two new clock leaf buffers on the
+       existing tree and are stitched into scan chain 3, which is now 2,738
+       flip-flops long (2,727 in chains 0 to 2).
    * - top clock report
-     - The top's level line of the clock report ("skew 1.539 ns, not judged
-       at this level") counts the partitions' clock pins together with the
-       top's own flip-flops, so it is no register-to-register skew. Only the
-       flat skew (0.409 ns at slow) is judged.
+     - The top's section lists its own registers and the four partition
+       clock pins apart. The top's registers are within 0.178 ns of each
+       other at slow, and the flat skew, 0.409 ns at slow, is the judged
+       figure.
    * - stricter antenna deck
      - The stricter antenna deck of the sign-off notes is run by hand, not by
        ``make signoff``. Its last run on this top GDS gave 0 markers.

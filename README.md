@@ -17,38 +17,40 @@ mirrored, and the top's column between the inner pair, with its two memories
 low in the column. The routed partition alone is in
 [doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
 
-**Status: release 1.0, release commit edc16e5. One `make signoff` from a clean clone of commit c999b95 ran end to end and exited 0 (8,922 s, [Release 1.0 run](runs/005_release_1_0.rst)): SIGNOFF PASS at both levels on the 52% outline, goals included (`acq_corr` 29 checks, `hackberry_acq` 30 checks), every own check passed, flat timing and the partition's port budgets in all four copies included, and the hand-off folder was built. Layout of commit ed3388f (the last flow change that moves it), sign-off figures recorded at d5f593e and 8adbc6d and met again by the release run. The RTL is frozen at commit bb7d751. No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.1 candidate (ECO 1, a register read held behind a waiting reply), on the routed 1.0 top; release 1.0 (release commit edc16e5) is unchanged and `make signoff RELEASE=1.0` still rebuilds and signs it off. The ECO's whole sign-off run in the checkout gave SIGNOFF PASS for `hackberry_acq_eco1` ([ECO 1: the held read](runs/006_eco1_held_read.rst)); the partition is the one of release 1.0 and its sign-off stands. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
-Figures from the whole sign-off runs of both levels (with `--record`) and the
-own checks of `make own-checks` on the layout of commit ed3388f, recorded in
-[Closure at the 52% outline](runs/004_outline_closure.rst). The release run
-of `make signoff` from commit c999b95 rebuilt the same layouts and gave the
-same figures ([Release 1.0 run](runs/005_release_1_0.rst)). Timing is at the
-slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
+Release 1.1: the partition's figures are those of release 1.0, from its whole
+sign-off run with `--record` on the layout of commit ed3388f ([Closure at the
+52% outline](runs/004_outline_closure.rst)). The top's are those of the ECO's
+whole sign-off run with `--record` and of `make own-checks` on the ECO's
+database ([ECO 1: the held read](runs/006_eco1_held_read.rst)). Timing is at
+the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
 sign-off's extraction, 5% OCV and 0.22 ns setup uncertainty.
 
-| target | specification | acq_corr | hackberry_acq | status |
+| target | specification | acq_corr | hackberry_acq (1.1) | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | met |
-| clock | 137.5 MHz (7.2727 ns) | setup +0.327 ns | setup +0.487 ns | met |
-| hold | slow and fast corners | +0.073 ns | +0.077 ns | met |
-| flat timing | both levels with parasitics | func: setup +0.346 ns (slow), hold +0.048 ns (fast); shift: +17.6 ns, +0.048 ns | | met |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | met |
+| clock | 137.5 MHz (7.2727 ns) | setup +0.327 ns | setup +0.485 ns | met |
+| hold | slow and fast corners | +0.073 ns | +0.074 ns | met |
+| flat timing | both levels with parasitics | func: setup +0.344 ns (slow), hold +0.040 ns (fast); shift: +17.6 ns, +0.040 ns | | met |
 | throughput | one sample every 4 cycles | | bench `sample_cycles` 4.00 | met |
 | die area | at most 1,240,000 and 6,150,000 um2 | 1,237,938 um2 (1,073.76 x 1,152.90 um) | 6,148,813 um2 (4,959.36 x 1,239.84 um) | met |
 | utilization | 52% in the partition | 52.2% routed | 88.0% (partitions counted) | met |
 | strip | 4:1, channels at most 30 um | | 4.000:1, channels 30 um | met |
-| cells | about 15,000 and 13,000 | 11,708 synthesized, 16,672 placed | 11,830 synthesized, 16,875 placed | see below |
+| cells | about 15,000 and 13,000 | 11,708 synthesized, 16,672 placed | 11,909 synthesized, 16,947 placed | see below |
+| ECO cells added | what the patch's synthesis needs (94) and repair, at most 104 | | 99 added, 27 removed, none moved or resized | met |
+| ECO nets rerouted | the ECO's own nets and their neighbours, at most 260 | | 237 | met |
 | latency to the grid | at most 16 cycles, equal in all four | 3 + 10 = 13 cycles in every copy (RTL assertions) | | met |
-| clock insertion | at most 5.1 ns | 1.638 ns inside | 2.279 ns flat | met |
+| clock insertion | at most 5.1 ns | 1.638 ns inside | 2.280 ns flat | met |
 | skew | at most 0.6 ns flat | 0.248 ns inside | 0.409 ns flat | met |
-| hold buffers | under 10% of cell area | 3.90% | 0.63% | met |
+| hold buffers | under 10% of cell area | 3.90% | 0.62% | met |
 | static IR drop | 2.0% partition, 1.0% top | 0.051% | 0.090% | met |
-| port budgets | partition budgets hold in all four copies | 0 misses over 1,184 pin times, least margin 0.113 ns (scan_in hold, u_corr0) | | met |
-| scan | four chains per level, every flop | 4 x 500 flops | 4 x 2,727 flops, 4 lockup latches each | met (shift simulation) |
+| port budgets | partition budgets hold in all four copies | 0 misses over 1,184 pin times | | met |
+| scan | four chains per level, every flop | 4 x 500 flops | 3 x 2,727 and 1 x 2,738 flops, 4 lockup latches each | met (shift simulation) |
 | coverage | 90% lines and branches | 100% and 100% | 99.6% and 97.5% | met |
-| mutants | sign-off's bars | 96.7%, control 80% | 100%, control 85% | met |
+| mutants | sign-off's bars | 96.7%, control 80% | 100%, control 90% | met |
 | DRC, LVS | clean | 0, LVS pass | 0, LVS pass | met |
 
 Clock figures are the own clock report's at the slow corner (insertion is the
@@ -60,7 +62,7 @@ that the delay-line memories hold at 16 hypotheses). The locked limits of
 counts include a tie cell for each flip-flop without a reset, since every IHP
 scan flip-flop has a reset pin. Power in the workload run is 20.6 mW for one
 partition and 89.8 mW for the whole block, partitions included (typical
-corner, sign-off's estimate from the bench's activity).
+corner, sign-off's estimate from the bench's activity; 90.0 mW with ECO 1).
 
 ## Hand-off
 
@@ -75,33 +77,38 @@ budget table; and the clock report. The notes for the integrator are in
 
 ## Closed and open
 
-Closed for this release: the outline at 52% in the partition and the 4:1 strip
-(both die-area goals met), pins placed from the outline, the partition's
-minimum port budgets derived from measured clock arrivals (port budgets met
-in all four copies), the global route of the top without overflow, the
-hand-off views and notes, and the interface limits from measured runs (safe
-read spacing, shortest dwell), and one `make signoff` from a clean clone that
-passes end to end. Nothing is open in [signoff/pending](signoff/pending). Known points that are not open items (the equivalence note, unloaded
-readout pins of three copies, the shortest dwell and the read spacing) are
-listed in the hand-off notes.
+Closed for release 1.1: ECO 1 on the routed 1.0 top, with the interface's
+read rules corrected by its design review, the patched bench reaching the
+reply-time bound exactly, the ECO's own sign-off configuration and goals, and
+the own checks on its database. Closed for release 1.0 and unchanged: the
+outline at 52% in the partition and the 4:1 strip, pins placed from the
+outline, the partition's minimum port budgets from measured clock arrivals,
+the global route of the top without overflow, the hand-off views and notes,
+and the interface limits from measured runs. Nothing is open in
+[signoff/pending](signoff/pending). Known points that are not open items
+(the equivalence notes, unloaded readout pins of three copies, the shortest
+dwell, the read rules and the ECO's cells) are listed in the hand-off notes.
 
 ## Use
 
-The test command, which CI runs from a clean checkout (about 9 minutes):
+The test command, which CI runs from a clean checkout (about 14 minutes):
 
     make check
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, takes the partition from synthesis through scan insertion and
+levels of release 1.0 and on the patched copy of release 1.1, takes the partition from synthesis through scan insertion and
 detailed placement, proves the placed partition's netlist equal to the RTL,
 runs the early sign-off checks of both levels, and holds the placed partition
 to its floorplan and scan targets. Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the own checks and the hand-off folder (add `SIGNOFF_JOBS=8` for more sign-off cores) |
+| `make signoff` | release 1.1 from a clean checkout: the partition and the 1.0 top to GDS, ECO 1 on that top, the whole sign-off run of the partition and of the ECO's top, the own checks and the hand-off folder (add `SIGNOFF_JOBS=8` for more sign-off cores) |
+| `make signoff RELEASE=1.0` | release 1.0 as it was signed off: both levels to GDS, the whole sign-off run of each, the own checks and the hand-off folder `build/handoff-1.0/`; `RELEASE=1.0` also takes `own-checks` and `handoff` to the 1.0 top |
+| `make eco1-final` | ECO 1 alone: the patched copy in `build/eco1/src`, its synthesis, the netlist delta and the ECO stages on the routed 1.0 top, to `build/eco1/layout/` |
+| `make eco1-bench` | the bench of the patched copy, every case of the copy (14 runs) |
 | `make own-checks` | scan shift through every chain, four-state reset checks on RTL and netlists, clock report, port budgets in the four placed contexts, flat timing |
-| `make handoff` | hand-off folder `build/handoff/`: the routed top and the partition's abstract with their views, the budget table, the clock report and the notes, with `SHA256SUMS` (see [Hackberry-ACQ hand-off notes](doc/handoff.rst)) |
+| `make handoff` | hand-off folder `build/handoff/`: the routed top of the release and the partition's abstract with their views, the budget table, the clock report and the notes, with `SHA256SUMS` (see [Hackberry-ACQ hand-off notes](doc/handoff.rst)) |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench` | builds the top-level bench and runs its thirteen runs (sign-off's bench takes twelve of them, all but `alias_scale`) |
 | `make synth-corr`, `make synth-top` | synthesis of each level |
@@ -126,7 +133,8 @@ SG13G2 kit is read in place from `$PDK_ROOT`.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases (stimulus and expected egress words) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, and their settings |
-| `signoff/` | sign-off configurations, locked limits, open items, own checks |
+| `flow/` | layout scripts, one per stage, and their settings, and the ECO's scripts |
+| `eco/` | the patches of each ECO to the frozen RTL, model, bench and cases |
+| `signoff/` | sign-off configurations (the ECO's top has its own), locked limits, open items, own checks |
 | `tools/` | everything that names the tools of the flow |
 | `runs/` | table of runs and a record of each run that decided something |
