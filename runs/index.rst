@@ -130,3 +130,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 323,825
+   * - `ECO 1 <006_eco1_held_read.rst>`_ (quick groups)
+     - 9eeefa6
+     - hackberry_acq_eco1
+     - ECO routed, timing and layout groups, PASS after the fixes in the record
+     - +0.485
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 325,100
+   * - `ECO 1 <006_eco1_held_read.rst>`_
+     - cf40057
+     - hackberry_acq_eco1
+     - sign-off with ``--record``, SIGNOFF PASS; own checks pass
+     - +0.485
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 325,102
