@@ -232,7 +232,9 @@ cycle), the drop rule and the reset behaviour held exactly.
        backlog a result packet leaves (7 cycles, made up by S - 7 - h a
        read), so S = 8 is safe only with ``out_ready`` high and results at
        least 56 cycles apart.
-     - read_spacing (the 1.0 spacing), read_hold (consecutive slots)
+     - read_spacing (the 1.0 spacing, in ``make eco1-bench``), read_hold
+       (consecutive slots); the review's backlog case at S = 8 ran on the
+       reviewer's harness and is not kept as a bench run
    * - 13
      - A read of BAD_WORDS held behind a reply, followed by a write that
        clears it: with ``out_ready`` low for 9 cycles the write is issued
@@ -246,7 +248,8 @@ cycle), the drop rule and the reset behaviour held exactly.
        read's reply, which "a waiting reply goes first" did not cover.
      - low
      - Egress order states that a held read is not yet a reply.
-     - read_hold (reply bound with a result packet ahead)
+     - read_hold (the sweep of held reads round a result packet, where the
+       bench takes either order and checks every word)
    * - 15
      - A write and a held read that fall due together make the engine wait
        two cycles in a row for the schedule memory, and a held read reaches
