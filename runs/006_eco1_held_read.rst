@@ -107,6 +107,14 @@ run's extraction all passed:
 * flat timing: func setup +0.344 ns (slow), hold +0.040 ns (fast); shift
   +17.603 ns, +0.040 ns
 
+After that, ``signoff run --release`` on the same configuration and layout, in
+the checkout with the lock folder present (-j 4, 16 min), gave SIGNOFF PASS
+with 32 checks: ``lock`` compared 1 locked file, ``record`` matched 16 of 16
+figures, and DRC ran without the kit's extra rules (792 s), as the release
+bars set above 10,000 cells. The stricter antenna deck of the sign-off notes,
+run by hand on the ECO's GDS (digest a95160c287cf9d56, 19 min), gave 0
+markers.
+
 What failed on the way
 ----------------------
 
