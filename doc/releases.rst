@@ -1,6 +1,49 @@
 Hackberry-ACQ releases
 ======================
 
+1.1
+---
+
+Release commit: the commit that adds the release record (runs, Release 1.1
+run) and this entry to 40d20d2, the commit of the release run, with only
+documents, run records and the CI script's install of ``patch`` between
+them.
+
+Release 1.1 is release 1.0 with ECO 1. A register read whose header arrives
+while a reply waits is now held and answered after that reply, where 1.0
+dropped it, and only a read that finds another read held is dropped and
+counted (`Hackberry-ACQ interface`, section Register reads). The change was
+reviewed before its RTL was judged (`Hackberry-ACQ design review`, items 12
+to 17), and the interface's spacing rules were corrected from that review.
+
+The ECO was made on the routed 1.0 top, and the partitions are unchanged. The
+frozen RTL, bench, model and scripts of 1.0 stay as they are, and ``make
+signoff RELEASE=1.0`` rebuilds and signs off the 1.0 database. The RTL, model
+and bench changes are the patches in ``eco/read_hold``, which make applies to
+a copy. The ECO added 99 cells (94 from the patch's synthesis, 2 clock leaf
+buffers for the new flip-flops and 3 buffers of repair) and removed the 27
+cells that they replace, moved or resized no released cell, and rerouted the
+nets it touched (runs, ECO 1: the held read). Its sign-off configuration,
+``signoff/hackberry_acq_eco1.toml``, includes the locked limits of the top,
+holds ports, pins, pin order, outline and placement to the 1.0 database and
+sets the ECO's own goals on the cells added and nets rerouted.
+
+One ``make signoff`` from a clean clone of commit 40d20d2, with an empty build
+folder, ran end to end in 7,491 s and exited 0: SIGNOFF PASS for ``acq_corr``
+(29 checks) and for the ECO's top ``hackberry_acq_eco1`` (31 checks, frozen,
+goals, levels and record included), every own check passed on the ECO's
+database, and the hand-off folder was built. The layouts equal those that the
+ECO's whole run signed off in the checkout. ``signoff run --release`` on the
+ECO's configuration gave SIGNOFF PASS with the lock compared. The release
+record gives the figures and the folder's checksums.
+
+Open items
+~~~~~~~~~~
+
+None: the sign-off configurations' list of open items is empty. The points
+that an integrator should know are listed in `Hackberry-ACQ hand-off notes`,
+section Open items.
+
 1.0
 ---
 

@@ -150,3 +150,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 325,102
+   * - `release 1.1 run <007_release_1_1.rst>`_
+     - 40d20d2
+     - acq_corr
+     - ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +0.327
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 268,012
+   * - `release 1.1 run <007_release_1_1.rst>`_
+     - 40d20d2
+     - hackberry_acq_eco1
+     - ``make signoff`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.485
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 325,102

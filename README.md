@@ -17,7 +17,7 @@ mirrored, and the top's column between the inner pair, with its two memories
 low in the column. The routed partition alone is in
 [doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
 
-**Status: release 1.1 candidate (ECO 1, a register read held behind a waiting reply), on the routed 1.0 top; release 1.0 (release commit edc16e5) is unchanged and `make signoff RELEASE=1.0` still rebuilds and signs it off. The ECO's whole sign-off run in the checkout gave SIGNOFF PASS for `hackberry_acq_eco1` ([ECO 1: the held read](runs/006_eco1_held_read.rst)); the partition is the one of release 1.0 and its sign-off stands. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.1 (ECO 1, a register read held behind a waiting reply, on the routed 1.0 top). One `make signoff` from a clean clone of commit 40d20d2 ran end to end and exited 0 (7,491 s, [Release 1.1 run](runs/007_release_1_1.rst)): SIGNOFF PASS for `acq_corr` (29 checks) and for the ECO's top `hackberry_acq_eco1` (31 checks, frozen, goals, levels and record included), every own check passed on the ECO's database, and the hand-off folder was built. The ECO and its figures are in [ECO 1: the held read](runs/006_eco1_held_read.rst). Release 1.0 (release commit edc16e5) is unchanged, and `make signoff RELEASE=1.0` still rebuilds and signs it off. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
