@@ -10,9 +10,10 @@ define simulate_netlist
 	  $(addprefix +define+,$(5)) -f $(3) $(2) > $(4) 2>&1
 endef
 
-# Four-state simulation of the RTL: $(call simulate_rtl,TOP,FILES,LOG)
+# Four-state simulation of the RTL, with the grade's define where there is
+# one: $(call simulate_rtl,TOP,FILES,LOG)
 define simulate_rtl
-	timeout $(CHECK_TIME_LIMIT_S) $(CHECK_SIMULATOR) sim --top $(1) --seed 1 $(2) > $(3) 2>&1
+	timeout $(CHECK_TIME_LIMIT_S) $(CHECK_SIMULATOR) sim --top $(1) --seed 1 $(addprefix +define+,$(RTL_DEFINES)) $(2) > $(3) 2>&1
 endef
 
 # A Tcl script of the layout tool, with environment settings before it:

@@ -18,18 +18,20 @@ define synthesize
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_RESET=rst_n \
+	SYNTH_DEFINES="$(RTL_DEFINES)" \
 	$(SYNTHESIS) tools/synth.tcl $(or $(TOP_$(1)),$(1)) $(2) > $(2)/synth.log 2>&1 \
 	  || { tail -n 30 $(2)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(2)/synth.log
 endef
 
-# Testbench build, with the kit's memory models read in place and the
-# RTL's assertions on: $(call build_bench,DIR,TOP,FILES)
+# Testbench build, with the kit's memory models read in place, the RTL's
+# assertions on and the grade's define where there is one:
+# $(call build_bench,DIR,TOP,FILES)
 define build_bench
 	@mkdir -p $(1)
 	$(SIMULATOR) --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT +define+FUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT +define+FUNCTIONAL $(addprefix +define+,$(RTL_DEFINES)) \
 	  --top-module $(2) --Mdir $(1)/obj -o $(2) \
 	  $(3) > $(1)/build.log 2>&1 || { grep -m 10 "%Error" $(1)/build.log; exit 1; }
 endef
@@ -42,7 +44,7 @@ EQUIVALENCE_SCRIPTS := tools/flow.mk tools/eqcheck_prepare.py
 # folder, so it runs in the real folder with its inputs one folder below.
 define prove_equivalence
 	@rm -rf $(3) && mkdir -p $(3)/in
-	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS_$(1)),--lib $(lib)) \
+	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS_$(1)),--lib $(lib)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_$(1)) \
 	  > $(3)/ref.log 2>&1 || { tail -n 20 $(3)/ref.log; exit 1; }
 	@python3 tools/eqcheck_prepare.py --top $(1) --netlist $(2) --folder $(3) \

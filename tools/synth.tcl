@@ -27,7 +27,12 @@ set blackboxes {}
 foreach box [env_list SYNTH_BLACKBOXES] {
   lappend blackboxes -blackbox $box
 }
-read_rtl -top $level {*}$blackboxes [env_list SYNTH_RTL]
+# The grade's define, where there is one, goes to every file
+set defines {}
+foreach define [env_list SYNTH_DEFINES] {
+  lappend defines -define $define
+}
+read_rtl -top $level {*}$blackboxes {*}$defines [env_list SYNTH_RTL]
 
 # Registers keep their names and values so that the equivalence and sign-off
 # checks can pair them with the RTL, constant and equal ones included.
