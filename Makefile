@@ -5,10 +5,30 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := check
 .DELETE_ON_ERROR:
 
-BUILD := build
-STAMPS := $(BUILD)/stamps
 THREADS := 4
 LEVELS := acq_corr hackberry_acq
+
+# Releases and grades. RELEASE picks what make builds and judges: 1.0 and 1.1
+# are the 137.5 MHz grade (1.1, the default, is 1.0 with ECO 1), and 1.2 is
+# the 150 MHz grade. The grade builds both levels in a folder of its own from
+# the 1.1 sources (a copy with the patches of eco/read_hold applied), with the
+# grade's define ACQ_GRADE_150 given to synthesis, the simulator and the
+# equivalence check, and reads the grade's constraints and sign-off
+# configurations, whose names end in _150. Without the define the RTL is that
+# of 1.0 and 1.1.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.2)
+BUILD := build/g150
+GRADE := _150
+RTL_DEFINES := ACQ_GRADE_150
+else
+BUILD := build
+GRADE :=
+RTL_DEFINES :=
+endif
+STAMPS := $(BUILD)/stamps
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(if $(GRADE),$(BUILD)/src,$(ECO1)/src)
 
 include tools/flow.mk
 
@@ -34,11 +54,20 @@ RTL_CORR_COMMON := rtl/common/acq_clock_gate.sv rtl/common/acq_sram_256x64.sv
 RTL_TOP_COMMON := rtl/common/acq_reset_sync.sv rtl/common/acq_sram_256x32.sv
 RTL_acq_corr := $(RTL_PACKAGE) $(RTL_CORR_COMMON) $(sort $(wildcard rtl/corr/*.sv))
 RTL_hackberry_acq := $(RTL_acq_corr) $(RTL_TOP_COMMON) $(sort $(wildcard rtl/top/*.sv))
+RTL_SOURCES_hackberry_acq := $(RTL_hackberry_acq)
+# The grade reads the copy of the 1.1 sources, which make builds first
+ifneq ($(GRADE),)
+RTL_acq_corr := $(addprefix $(ECO1_SRC)/,$(RTL_acq_corr))
+RTL_hackberry_acq := $(addprefix $(ECO1_SRC)/,$(RTL_hackberry_acq))
+SOURCE_COPY := $(ECO1_SRC)/applied
+endif
 
 # Constraints
-$(foreach level,$(LEVELS),$(eval $(level)_SDC := constraints/$(level).sdc))
-$(foreach level,$(LEVELS),$(eval $(level)_FUNC_SDC := constraints/$(level)_func.sdc))
-$(foreach level,$(LEVELS),$(eval $(level)_SHIFT_SDC := constraints/$(level)_shift.sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_SDC := constraints/$(level)$(GRADE).sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_FUNC_SDC := constraints/$(level)$(GRADE)_func.sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_SHIFT_SDC := constraints/$(level)$(GRADE)_shift.sdc))
+# Sign-off configuration of each level
+$(foreach level,$(LEVELS),$(eval $(level)_CONFIG := signoff/$(level)$(GRADE).toml))
 
 # Synthesis
 $(foreach level,$(LEVELS),$(eval $(level)_NETLIST := $(BUILD)/$(level)/synth/$(level).v))
@@ -77,6 +106,7 @@ BLACKBOXES_hackberry_acq := acq_corr
 # level's routed DEF and GDS (LEVEL_FINAL_DEF, LEVEL_FINAL_GDS) are the
 # files of its sign-off configuration.
 FLOW_THREADS := $(THREADS)
+FLOW_GRADE := $(GRADE)
 LAYOUT_BUILD := $(BUILD)
 export FLOW_HOME PDK_ROOT
 -include flow/stages.mk
@@ -159,8 +189,8 @@ bench-corr: $(CORR_BENCH_DIR)/obj/corr_tb
 
 # Synthesis
 define synth_rules
-$(STAMPS)/synth-$(1).sha: FORCE
-	$$(call digest,$$(RTL_$(1)) $$($(1)_SDC) $$(filter $(BUILD)/%,$$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1))) tools/synth.tcl tools/flow.mk,$$(RTL_$(1)) $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)) $$(SYNTH_DONT_USE) $$(THREADS))
+$(STAMPS)/synth-$(1).sha: $(SOURCE_COPY) FORCE
+	$$(call digest,$$(RTL_$(1)) $$($(1)_SDC) $$(filter $(BUILD)/%,$$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1))) tools/synth.tcl tools/flow.mk,$$(RTL_$(1)) $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)) $$(SYNTH_DONT_USE) $$(THREADS)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 
 $$($(1)_NETLIST): $(STAMPS)/synth-$(1).sha
 	$$(call synthesize,$(1),$$(@D))
@@ -176,7 +206,7 @@ EQUIVALENCE_WALL_S := 900
 EQUIVALENCE_DIR := $(BUILD)/equivalence/acq_corr
 
 $(STAMPS)/equivalence-acq_corr.sha: $(acq_corr_PLACED_DB) FORCE
-	$(call digest,$(acq_corr_PLACED_NETLIST) $(RTL_acq_corr) $(EQUIVALENCE_SCRIPTS),$(SLOW_LIBS_acq_corr))
+	$(call digest,$(acq_corr_PLACED_NETLIST) $(RTL_acq_corr) $(EQUIVALENCE_SCRIPTS),$(SLOW_LIBS_acq_corr)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 
 $(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence-acq_corr.sha
 	$(call prove_equivalence,acq_corr,$(acq_corr_PLACED_NETLIST),$(EQUIVALENCE_DIR))
@@ -187,21 +217,23 @@ equivalence-corr: $(EQUIVALENCE_DIR)/passed
 
 # Sign-off
 SIGNOFF := signoff run
-SIGNOFF_OUT := $(BUILD)/signoff
+# Sign-off writes each configuration's whole run to build/signoff/NAME, in
+# every release and grade, since the configurations' names differ
+SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := $(THREADS)
 
 .PHONY: $(foreach level,$(LEVELS),check-design-$(level) early-$(level) signoff-$(level))
-$(foreach level,$(LEVELS),check-design-$(level)):
-	$(SIGNOFF) signoff/$(@:check-design-%=%).toml --only lock,design,bench,mutants,coverage \
-	  --out $(SIGNOFF_OUT)/$(@:check-design-%=%)-design -j $(THREADS)
+$(foreach level,$(LEVELS),check-design-$(level)): $(SOURCE_COPY)
+	$(SIGNOFF) $($(@:check-design-%=%)_CONFIG) --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/$(@:check-design-%=%)$(GRADE)-design -j $(THREADS)
 
 # The partition is judged on its placed layout, the top on its netlist with
 # the partition's timing views, so that paths into the partition count too
 early-acq_corr: $(acq_corr_PLACED_DB)
-	$(SIGNOFF) signoff/acq_corr.toml --early $(acq_corr_PLACED_DEF) --out $(SIGNOFF_OUT)/acq_corr-early -j $(THREADS)
+	$(SIGNOFF) $(acq_corr_CONFIG) --early $(acq_corr_PLACED_DEF) --out $(SIGNOFF_OUT)/acq_corr$(GRADE)-early -j $(THREADS)
 
 early-hackberry_acq: $(hackberry_acq_NETLIST) acq_corr-views
-	$(SIGNOFF) signoff/hackberry_acq.toml --early $(hackberry_acq_NETLIST) --out $(SIGNOFF_OUT)/hackberry_acq-early -j $(THREADS)
+	$(SIGNOFF) $(hackberry_acq_CONFIG) --early $(hackberry_acq_NETLIST) --out $(SIGNOFF_OUT)/hackberry_acq$(GRADE)-early -j $(THREADS)
 
 .PHONY: early
 early: early-acq_corr early-hackberry_acq
@@ -210,10 +242,10 @@ early: early-acq_corr early-hackberry_acq
 # partition runs first; its output stays in the default folder, where the
 # top looks for it.
 signoff-acq_corr: $(acq_corr_NETLIST) $(acq_corr_FINAL_DEF) $(acq_corr_FINAL_GDS)
-	$(SIGNOFF) signoff/acq_corr.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) $(acq_corr_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hackberry_acq_FINAL_GDS) acq_corr-views
-	$(SIGNOFF) signoff/hackberry_acq.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) $(hackberry_acq_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Every level to GDS, the sign-off command on each, the own checks and the
 # hand-off views. The partition's views are built first, in a make of their
@@ -223,6 +255,7 @@ signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hac
 # top; RELEASE=1.0 signs off the 1.0 top as released.
 SIGNOFF_TOP_1.0 := signoff-hackberry_acq
 SIGNOFF_TOP_1.1 := signoff-eco1
+SIGNOFF_TOP_1.2 := signoff-hackberry_acq
 
 .PHONY: signoff
 signoff:
@@ -240,16 +273,19 @@ signoff:
 # routed database, one corner a session, as the partition's do.
 #
 # RELEASE picks the top that the hand-off and the own checks read: 1.1, the
-# ECO's routed top, unless RELEASE=1.0 is given. The partition is the same in
-# both releases, and each release has its own hand-off folder.
-RELEASE ?= 1.1
+# ECO's routed top, unless RELEASE=1.0 or 1.2 is given. The partition is the
+# same in 1.0 and 1.1; 1.2 has both levels of its own. Each release has its
+# own hand-off folder.
 TOP_LAYOUT_1.0 := $(BUILD)/hackberry_acq/layout
 TOP_LAYOUT_1.1 := $(BUILD)/eco1/layout
+TOP_LAYOUT_1.2 := $(BUILD)/hackberry_acq/layout
 TOP_SIGNOFF_1.0 := $(SIGNOFF_OUT)/hackberry_acq
 TOP_SIGNOFF_1.1 := $(SIGNOFF_OUT)/hackberry_acq_eco1
+TOP_SIGNOFF_1.2 := $(SIGNOFF_OUT)/hackberry_acq_150
 HANDOFF_1.0 := $(BUILD)/handoff-1.0
 HANDOFF_1.1 := $(BUILD)/handoff
-TOP_LAYOUT := $(or $(TOP_LAYOUT_$(RELEASE)),$(error RELEASE must be 1.0 or 1.1, not '$(RELEASE)'))
+HANDOFF_1.2 := $(BUILD)/handoff
+TOP_LAYOUT := $(or $(TOP_LAYOUT_$(RELEASE)),$(error RELEASE must be 1.0, 1.1 or 1.2, not '$(RELEASE)'))
 TOP_SIGNOFF := $(TOP_SIGNOFF_$(RELEASE))
 TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_VIEW_CORNERS := slow typ fast
@@ -296,7 +332,7 @@ handoff: $(HANDOFF_INPUTS)
 	@$(foreach level,$(LEVELS),cmp -s $(SIGNOFF_DIR_$(level))/layout/final.def $(LAYOUT_DIR_$(level))/final.def \
 	  || { echo "HANDOFF FAIL: sign-off's extraction of $(level) is not of $(LAYOUT_DIR_$(level))/final.def"; exit 1; };)
 	@$(call newer_than,$(HANDOFF_CLOCK_REPORT),$(HANDOFF_EXTRACTION) $(foreach level,$(LEVELS),$(LAYOUT_DIR_$(level))/final.def))
-	@$(call newer_than,$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_TIMES) signoff/acq_corr.toml)
+	@$(call newer_than,$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_TIMES) $(acq_corr_CONFIG))
 	@$(foreach times,$(HANDOFF_BUDGET_TIMES),$(call newer_than,$(times),$(HANDOFF_EXTRACTION));)
 	@for name in $(CLOCK_NAMES); do \
 	  grep -q "^clock report of $$name: [0-9]" $(HANDOFF_CLOCK_REPORT) \
@@ -312,11 +348,11 @@ handoff: $(HANDOFF_INPUTS)
 	cp $(TOP_VIEWS)/hackberry_acq.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(HANDOFF).part/
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(CHECK_STDCELL_CORNER_$(corner)).spef \
 	  $(HANDOFF).part/hackberry_acq_$(corner).spef;)
-	cp constraints/hackberry_acq.sdc constraints/hackberry_acq_func.sdc constraints/hackberry_acq_shift.sdc $(HANDOFF).part/
+	cp $(hackberry_acq_SDC) $(hackberry_acq_FUNC_SDC) $(hackberry_acq_SHIFT_SDC) $(HANDOFF).part/
 	cp $(acq_corr_FINAL_GDS) $(HANDOFF).part/acq_corr.gds
 	cp $(PARTITION_LAYOUT)/final.v $(HANDOFF).part/acq_corr.v
 	cp $(PARTITION_LEF) $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/acq_corr_$(corner).lib) $(HANDOFF).part/
-	cp constraints/acq_corr.sdc constraints/acq_corr_func.sdc constraints/acq_corr_shift.sdc $(HANDOFF).part/
+	cp $(acq_corr_SDC) $(acq_corr_FUNC_SDC) $(acq_corr_SHIFT_SDC) $(HANDOFF).part/
 	cp $(HANDOFF_BUDGET_TABLE) $(HANDOFF).part/acq_corr_budgets.txt
 	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF).part/clock_report.txt
 	cp $(HANDOFF_NOTES) $(HANDOFF).part/
@@ -330,8 +366,6 @@ handoff: $(HANDOFF_INPUTS)
 # sources stay as they are; make copies them and applies the patches of
 # eco/read_hold in name order, and the patched copy is synthesized, run in
 # the bench and judged by its own sign-off configuration.
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/read_hold/*.patch))
 ECO1_COPIED := rtl tb model tests
 ECO1_SOURCES := $(sort $(shell find $(ECO1_COPIED) -type f))
@@ -353,7 +387,7 @@ eco1-src: $(ECO1_SRC)/applied
 
 # Synthesis of the patched top, with the partition's views as for 1.0
 TOP_eco1 := hackberry_acq
-RTL_eco1 := $(addprefix $(ECO1_SRC)/,$(RTL_hackberry_acq))
+RTL_eco1 := $(addprefix $(ECO1_SRC)/,$(RTL_SOURCES_hackberry_acq))
 eco1_SDC := $(hackberry_acq_SDC)
 SYNTH_LIBS_eco1 = $(SYNTH_LIBS_hackberry_acq)
 SYNTH_LEFS_eco1 = $(SYNTH_LEFS_hackberry_acq)

@@ -4,6 +4,10 @@ set level $::env(DESIGN_NAME)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
+# A speed grade's settings, read after the level's own where make names one
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $flow_dir/settings/$level$::env(FLOW_GRADE).tcl
+}
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -7,13 +7,11 @@ detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
 
 # Estimates miss the routed clock by tenths of a nanosecond, which the
 # memories' long input hold cannot absorb, so hold and setup are repaired
-# again on extracted wires, with rerouting of what changed.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# again on extracted wires, with rerouting of what changed (the procedure
+# of tools/routed_repair.tcl).
+source [file join $flow_dir .. tools routed_repair.tcl]
 memory_hold_margin 1
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
-  -route_args [list -output_drc $::env(STAGE_OUT).drc.rpt]
+repair_on_routed_wires $setup_margin $hold_margin $design_margin $::env(STAGE_OUT).drc.rpt
 memory_hold_margin 0
 timing_line "detailed route"
 

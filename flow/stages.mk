@@ -12,6 +12,9 @@ PICTURE_WIDTH_hackberry_acq ?= 1200
 FLOW_THREADS ?= 4
 LAYOUT_BUILD ?= build
 LAYOUT_LEVELS ?= acq_corr hackberry_acq
+# A speed grade's settings, read after each level's own where set:
+# flow/settings/LEVEL$(FLOW_GRADE).tcl
+FLOW_GRADE ?=
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -59,7 +62,7 @@ memory_corner_slow := slow_1p08V_125C
 memory_corner_typ := typ_1p20V_25C
 memory_corner_fast := fast_1p32V_m55C
 
-level_env = DESIGN_NAME=$(1) \
+level_env = DESIGN_NAME=$(1) FLOW_GRADE=$(FLOW_GRADE) \
   NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
   ADDITIONAL_LEFS="$(call memory_lef,$($(1)_MEMORIES)) $($(1)_BLOCK_LEF)" \
   SLOW_LIB_FILES="$(call corner_lib,$($(1)_MEMORIES),$(stdcell_corner_slow),$(memory_corner_slow)) $(call $(1)_BLOCK_LIB,slow)" \
@@ -95,6 +98,7 @@ stage_script_10_detail_route = flow/detail_route.tcl
 stage_script_final = flow/final.tcl
 
 stage_extra_5_scan_stitch = flow/scan_stitch_$(level).tcl
+stage_extra_10_detail_route = tools/routed_repair.tcl
 
 stage_prev_2_scan_swap := 1_floorplan
 stage_prev_3_pdn := 2_scan_swap
@@ -107,7 +111,7 @@ stage_prev_10_detail_route := 9_global_route
 stage_prev_final := 10_detail_route
 
 FLOW_COMMON := flow/stages.mk flow/common.tcl flow/tracks.tcl flow/settings/kit.tcl
-level_inputs = flow/settings/$(1).tcl $($(1)_SDC) $($(1)_BLOCK_LEF) $(call $(1)_BLOCK_LIB,slow) $(call $(1)_BLOCK_LIB,fast)
+level_inputs = flow/settings/$(1).tcl $(if $(FLOW_GRADE),flow/settings/$(1)$(FLOW_GRADE).tcl) $($(1)_SDC) $($(1)_BLOCK_LEF) $(call $(1)_BLOCK_LIB,slow) $(call $(1)_BLOCK_LIB,fast)
 
 define level_rules
 $(1)_LAYOUT := $(LAYOUT_BUILD)/$(1)/layout
@@ -123,6 +127,17 @@ $$($(1)_LAYOUT)/7_report.inputs: $$($(1)_LAYOUT)/6_detail_place.odb $(call level
 
 $$($(1)_LAYOUT)/7_report.rpt: $$($(1)_LAYOUT)/7_report.inputs
 	$$(call run_stage,$(1),$$($(1)_LAYOUT)/6_detail_place.odb,$$(basename $$@),flow/report.tcl)
+
+# Setup slack by path class after placement and after global route
+$$($(1)_LAYOUT)/path_classes_place.rpt: $$($(1)_LAYOUT)/6_detail_place.odb flow/path_classes.tcl
+	$$(call run_stage,$(1),$$($(1)_LAYOUT)/6_detail_place.odb,$$(basename $$@),flow/path_classes.tcl,PATH_CLASS_PARASITICS=placement) > /dev/null
+
+$$($(1)_LAYOUT)/path_classes_groute.rpt: $$($(1)_LAYOUT)/9_global_route.odb flow/path_classes.tcl
+	$$(call run_stage,$(1),$$($(1)_LAYOUT)/9_global_route.odb,$$(basename $$@),flow/path_classes.tcl,PATH_CLASS_PARASITICS=global_route) > /dev/null
+
+.PHONY: $(1)-path-classes
+$(1)-path-classes: $$($(1)_LAYOUT)/path_classes_place.rpt $$($(1)_LAYOUT)/path_classes_groute.rpt
+	@cat $$^
 
 $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/6_detail_place.odb flow/picture.tcl
 	$(level_env) DEF_FILE=$$($(1)_LAYOUT)/6_detail_place.def PICTURE_FILE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \

@@ -9,12 +9,13 @@ include tools/checks.mk
 # to a folder of its own, so that a 1.1 run leaves those of 1.0 alone.
 CHECKS_DIR_1.0 := $(BUILD)/checks-1.0
 CHECKS_DIR_1.1 := $(BUILD)/checks
+CHECKS_DIR_1.2 := $(BUILD)/checks
 CHECKS_DIR := $(CHECKS_DIR_$(RELEASE))
 CHECK_SCRIPTS := signoff/checks
 
 LAYOUT_DIR_acq_corr := $(BUILD)/acq_corr/layout
 LAYOUT_DIR_hackberry_acq := $(TOP_LAYOUT)
-SIGNOFF_DIR_acq_corr := $(SIGNOFF_OUT)/acq_corr
+SIGNOFF_DIR_acq_corr := $(SIGNOFF_OUT)/acq_corr$(GRADE)
 SIGNOFF_DIR_hackberry_acq := $(TOP_SIGNOFF)
 
 # Sources of the simulations: 1.1 reads the patched copy of the RTL and the
@@ -24,6 +25,9 @@ CHECK_RTL_1.1 = $(RTL_eco1)
 CHECK_TB_1.0 := tb
 CHECK_TB_1.1 := $(ECO1_SRC)/tb
 CHECK_SOURCE_COPY_1.1 := $(ECO1_SRC)/applied
+CHECK_RTL_1.2 = $(RTL_hackberry_acq)
+CHECK_TB_1.2 := $(ECO1_SRC)/tb
+CHECK_SOURCE_COPY_1.2 := $(ECO1_SRC)/applied
 CHECK_RTL = $(CHECK_RTL_$(RELEASE))
 CHECK_TB := $(CHECK_TB_$(RELEASE))
 CHECK_SOURCE_COPY := $(CHECK_SOURCE_COPY_$(RELEASE))
@@ -128,11 +132,11 @@ CLOCK_MAX_SKEW_NS := 0.6
 HOLD_MAX_SHARE_PCT := 10.0
 
 CLOCK_NAMES := $(LEVELS) flat
-clock_settings_acq_corr = $(call level_settings,acq_corr) CHECK_SDC=constraints/acq_corr_func.sdc \
+clock_settings_acq_corr = $(call level_settings,acq_corr) CHECK_SDC=$(acq_corr_FUNC_SDC) \
   CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
-clock_settings_hackberry_acq = $(call level_settings,hackberry_acq) CHECK_SDC=constraints/hackberry_acq_func.sdc \
+clock_settings_hackberry_acq = $(call level_settings,hackberry_acq) CHECK_SDC=$(hackberry_acq_FUNC_SDC) \
   CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
-clock_settings_flat = $(flat_settings) CHECK_SDC=constraints/hackberry_acq_func.sdc CHECK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS)
+clock_settings_flat = $(flat_settings) CHECK_SDC=$(hackberry_acq_FUNC_SDC) CHECK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS)
 
 # Every level and the flat design run, whatever the others give, and their
 # reports are joined into one: $(call clock_run,NAME) sets failed=1 on a miss.
@@ -167,7 +171,7 @@ define budget_rules
 $(CHECKS_DIR)/budgets/$(1).tsv: FORCE
 	@mkdir -p $$(@D) && rm -f $$@
 	@$$(call run_layout_check,$(CHECK_SCRIPTS)/port_times.tcl,$(CHECKS_DIR)/budgets/$(1).log,$$(flat_settings) \
-	  CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq_$(1).sdc CHECK_TIMES=$$@); \
+	  CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq$(GRADE)_$(1).sdc CHECK_TIMES=$$@); \
 	  status=$$$$?; grep -E "FAIL|mean clock" $(CHECKS_DIR)/budgets/$(1).log; \
 	  if [ $$$$status -ne 0 ] || ! grep -q "PORT TIMES DONE" $(CHECKS_DIR)/budgets/$(1).log; then rm -f $$@; exit 1; fi
 endef
@@ -175,13 +179,13 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call budget_rules,$(mode))))
 
 .PHONY: port-budgets
 port-budgets: $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv)
-	python3 $(CHECK_SCRIPTS)/port_budgets.py --config signoff/acq_corr.toml --times $^ \
+	python3 $(CHECK_SCRIPTS)/port_budgets.py --config $(acq_corr_CONFIG) --times $^ \
 	  --report $(CHECKS_DIR)/budgets/report.txt
 
 # The budget table by port group, from the pin times that port-budgets left
 .PHONY: budget-table
 budget-table:
-	python3 $(CHECK_SCRIPTS)/budget_table.py --config signoff/acq_corr.toml \
+	python3 $(CHECK_SCRIPTS)/budget_table.py --config $(acq_corr_CONFIG) \
 	  --times $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv) \
 	  --instances $(FLAT_INSTANCES) --corners $(CHECK_CORNERS) --table $(CHECKS_DIR)/budgets/table.txt
 
@@ -190,7 +194,7 @@ budget-table:
 # others give: $(call flat_run,MODE,CORNER) sets failed=1 on a miss.
 define flat_run
 	$(call run_layout_check,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS_DIR)/flat/$(1)_$(2).log,$(flat_settings) \
-	  CHECK_CORNERS=$(2) CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq_$(1).sdc \
+	  CHECK_CORNERS=$(2) CHECK_MODE=$(1) CHECK_SDC=constraints/hackberry_acq$(GRADE)_$(1).sdc \
 	  CHECK_REPORT=$(CHECKS_DIR)/flat/$(1)_$(2).rpt); \
 	  status=$$?; grep -E "^flat |FAIL|rror" $(CHECKS_DIR)/flat/$(1)_$(2).log; \
 	  if [ $$status -ne 0 ] || ! grep -qx "FLAT TIMING PASS" $(CHECKS_DIR)/flat/$(1)_$(2).log; then failed=1; fi;
