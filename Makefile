@@ -501,10 +501,24 @@ check-design-eco1: $(ECO1_SRC)/applied
 	$(SIGNOFF) signoff/hackberry_acq_eco1.toml --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/hackberry_acq_eco1-design -j $(THREADS)
 
-# CI: the designs and benches of 1.0 and of the ECO's patched copy, the
-# partition through placement, equivalence, the early checks and the
-# floorplan check, one after the other. The
-# partition's views are taken from its placed database and built before the
+# The 150 MHz grade's targets: make g150-TARGET is make RELEASE=1.2 TARGET,
+# as in make g150-signoff or make g150-acq_corr-place
+g150-%:
+	$(MAKE) RELEASE=1.2 $*
+
+# The grade's design checks in CI. Its RTL is that of 1.1 with the grade's
+# define, which selects nothing yet, so mutants and coverage would repeat
+# those of check-design-eco1; the lock, the design file and the bench on the
+# grade's RTL run here.
+.PHONY: check-design-grade
+check-design-grade: $(SOURCE_COPY)
+	$(if $(GRADE),,$(error check-design-grade needs RELEASE=1.2))
+	$(SIGNOFF) $(hackberry_acq_CONFIG) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/hackberry_acq$(GRADE)-design -j $(THREADS)
+
+# CI: the designs and benches of 1.0, of the ECO's patched copy and of the
+# 150 MHz grade, the partition through placement, equivalence, the early
+# checks and the floorplan check, one after the other. The partition's views are taken from its placed database and built before the
 # early checks, so that the top is synthesized and judged with them without
 # routing the partition.
 CHECK_VIEWS := acq_corr_VIEW_DB=$(acq_corr_PLACED_DB)
@@ -513,6 +527,7 @@ CHECK_VIEWS := acq_corr_VIEW_DB=$(acq_corr_PLACED_DB)
 check:
 	$(MAKE) check-design-hackberry_acq
 	$(MAKE) check-design-eco1
+	$(MAKE) RELEASE=1.2 check-design-grade
 	$(MAKE) check-design-acq_corr
 	$(MAKE) acq_corr-place
 	$(MAKE) equivalence-corr
