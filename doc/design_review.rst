@@ -275,3 +275,139 @@ cycle), the drop rule and the reset behaviour held exactly.
      - low
      - Reworded; a held read's reply is busy from its issue.
      - none needed
+
+Release 1.2: the 150 MHz grade
+------------------------------
+
+The plan for the 150 MHz grade was reviewed the same way, by one reviewer who
+had no part in it. The plan kept the function of release 1.1 and foresaw two
+RTL changes in case the top's long paths missed at 6.6667 ns, a register stage
+on the partition buses and a copied stage of the reset synchronizer. The
+reviewer worked these cases through the plan:
+
+* a stage between the ingress and the partition pins, against the grid's slot
+  schedule and the readout
+* one more reset flop, on the whole engine and on the partitions alone,
+  against the reset release edge that the locked bench checks
+* a second register beside the partition pins, against the 1.45 mm boundary
+  wire
+* a grade parameter with the 1.x default, under the locked bench
+* the latency budget with four cycles in the top, and the partition's worst
+  path
+
+Neither RTL change was made in the end. The first layouts of the grade missed
+only on paths that the layout flow could close, with a setup margin of
+0.45 ns in the partition and 0.3 ns in the top (`Hackberry-ACQ
+specification`, section Speed grade of 150 MHz). The fix column below gives
+the plan's fix first and then what the grade has. Every run named there is a
+run on the grade's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - 18
+     - A stage between the ingress and the partition pins moves the metric's
+       grid read (edge 10, slot 2) into slot 3, where the readout fetches.
+       A readout that runs under the next dwell's metrics then streams the
+       open bank, and the grid's one-access assertion fires.
+     - high
+     - The plan derives the partition's sample phase and the readout's fetch
+       slot from one constant of the grade, and the top's latency assertions
+       take the new count. No stage was added. Both slots already come from
+       ``CORR_SAMPLE_PHASE`` in ``acq_pkg`` (``FETCH_SLOT`` in
+       ``acq_readout`` is ``(CORR_SAMPLE_PHASE + 2) % 4``), and the top's
+       assertions count ``TOP_LATENCY``.
+     - back_to_back, readout_order and every other run in which a readout
+       overlaps the next dwell, in the grade's sign-off bench, with the
+       grid's one-access assertion active in every run. Gate simulation of
+       the grade's netlists.
+   * - 19
+     - One more reset flop makes the engine leave reset an edge later.
+       ``in_ready`` then misses the seventh edge, and every locked run fails
+       at its first check. A flop on the partitions alone skews their slot
+       counters against the top's.
+     - high
+     - The plan keeps the release edge. It copies the synchronizer's second
+       stage for each pair of partitions (depth two, with a test-mode bypass
+       in each copy), or pairs a flop on the partitions alone with a
+       broadcast stage whose shift cancels it. No reset flop was added.
+     - every locked run, which starts with a reset and checks ``in_ready`` at
+       the seventh edge, and reset_mid, in the grade's sign-off bench. The
+       four-state reset check on the grade's RTL and routed netlists
+       (``make RELEASE=1.2 xcheck xcheck-netlist``).
+   * - 20
+     - The broadcast copies already sit by the partition pins, so a second
+       register there leaves the 1.45 mm wire and the column's logic in one
+       cycle.
+     - medium
+     - The plan puts the stage where the path report splits logic from wire,
+       at the column edge for the broadcast and at the column end for the
+       readout, and holds it there with a region. No stage was needed,
+       because no broadcast or readout endpoint of the top was under 0.2 ns
+       of setup slack in any layout of the grade.
+     - the top's setup slack by path class at placement and global route
+       (``make RELEASE=1.2 hackberry_acq-path-classes``), with the figures
+       in the run record (runs, 150 MHz grade closure)
+   * - 21
+     - A grade parameter with the 1.x default, under a bench that overrides
+       no parameter, elaborates release 1.1. The locked bench would then
+       never see the grade's RTL.
+     - medium
+     - One define, ``ACQ_GRADE_150``, is given to every tool, and the locked
+       bench runs on the grade's RTL through the grade's design files.
+     - the grade's sign-off bench, gate simulation and equivalence, run from
+       the grade's design files in the whole sign-off runs of both grade
+       configurations. With no RTL difference, these runs exercise the 1.1
+       RTL under the define. CI runs the grade's lock, design and bench
+       checks (``make RELEASE=1.2 check-design-grade``).
+   * - 22
+     - Four cycles in the top and 13 in the partition make 17, over the
+       limit of 16. The partition's worst path in the plan was the grid's
+       saturating adder, which the slot schedule holds to one cycle, and
+       0.77 ns of it is one small buffer driving 153 fF.
+     - low
+     - The budget is 4 cycles in the top and at most 12 in the partition,
+       which takes 10. The adder path is closed by placing the rounded
+       registers beside the grid pair and by repair. The grade keeps
+       3 + 10 = 13 cycles, and its partition timing is given below.
+     - the top's latency assertions over all four copies and the
+       partition's ``CORR_LATENCY`` assertions in each instance, in every
+       bench run. The partition's setup slack by path class (runs, 150 MHz
+       grade closure).
+
+For item 22, the partition's internal paths of the grade were timed as
+follows. The placement figures use ideal clocks, before the clock tree's
+repair, and the routed figures are at the slow corner with sign-off's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - path
+     - stage
+     - setup slack
+   * - internal class, worst on delay-line read data into a lane
+     - placement
+     - -0.137 ns, 5 endpoints below 0 ns
+   * - internal class
+     - global route
+     - no endpoint under 0.2 ns
+   * - grid adder (``u_grid_high.memory_write_data``)
+     - routed
+     - +0.54 ns
+   * - rounded registers
+     - routed
+     - +0.97 ns
+   * - round shift from ``u_slot_ctrl.tag[7]`` to a lane's rounded register
+     - first layout, at sign-off
+     - -0.029 ns
+
+The adder was not the worst internal path of the first layout. The round
+shift was, and the partition's setup margin of 0.45 ns in the flow closed it.

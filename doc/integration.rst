@@ -5,8 +5,11 @@ Hackberry-ACQ is the subcarrier and symbol-rate acquisition engine of the
 ground receiver, one per chip. It is a hard block of 4,959.36 by 1,239.84 um
 in IHP SG13G2, placed in the strip between the carrier loop to the north and
 the symbol synchronizer to the south, whose heights fix its own. It runs on one
-clock at 137.5 MHz and talks to its neighbors over two valid/ready links. The
-design is described in `Hackberry-ACQ specification` and its ports in
+clock at 137.5 MHz and talks to its neighbors over two valid/ready links.
+Release 1.2 is a second speed grade of the same block at 150 MHz, with the
+same function, cycle counts, outline and pins. These notes give its clock,
+port budgets and hand-off folder where they differ. The design is described
+in `Hackberry-ACQ specification` and its ports in
 `Hackberry-ACQ interface`. The views themselves are described in
 `Hackberry-ACQ hand-off notes`.
 
@@ -34,7 +37,10 @@ Deliverables
 
 Everything is built by make from a clean checkout of the repository and the
 installed tools. None of these files is committed, and the targets are listed
-at the head of the Makefile.
+at the head of the Makefile. Each release has its own hand-off folder. That
+of release 1.1 is ``build/handoff``, and the 150 MHz grade's is
+``build/g150/handoff``, made by ``make signoff RELEASE=1.2`` or ``make
+RELEASE=1.2 handoff``.
 
 Links
 -----
@@ -54,32 +60,41 @@ already held is dropped and counted. Words, packets, registers and results are s
 `Hackberry-ACQ interface`.
 
 The block was timed with these budgets at its ports, measured from the mean
-clock arrival at its port registers. The neighbors must meet them.
+clock arrival at its port registers. The neighbors must meet them. The 150 MHz
+grade keeps the same shares of its shorter period, 40% at the ingress and 45%
+at the egress.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 42
+   :widths: 28 20 20 32
 
    * - ports
-     - budget
+     - budget at 137.5 MHz
+     - at 150 MHz
      - outside the block
    * - in_valid, in_type, in_data
      - input delay 2.9 ns
+     - input delay 2.6667 ns
      - the carrier loop launches and drives them
    * - in_ready
      - output delay 2.9 ns
+     - output delay 2.6667 ns
      - the carrier loop captures it
    * - out_valid, out_type, out_data
      - output delay 3.3 ns
+     - output delay 3.0 ns
      - the symbol synchronizer captures them
    * - out_ready
      - input delay 3.3 ns
+     - input delay 3.0 ns
      - the symbol synchronizer drives it
    * - every input
      - driven by sg13g2_buf_4
+     - the same
      - minimum delays 0 ns
    * - every output
      - 10 fF load
+     - the same
      - 20 fF at the egress
 
 Every port of the block is registered inside it, and no port register is
@@ -89,8 +104,10 @@ Clock
 -----
 
 ``clk`` enters at the middle of the north edge. It runs at 137.5 MHz
-(7.2727 ns) in function and at 25 MHz (40 ns) in scan shift. There is no other
-clock and no asynchronous domain. The block's own tree reaches every flip-flop
+(7.2727 ns) in function and at 25 MHz (40 ns) in scan shift. The 150 MHz
+grade runs at 6.6667 ns in function and shifts at the same 25 MHz, and the
+rest of this section holds for both grades. There is no other clock and no
+asynchronous domain. The block's own tree reaches every flip-flop
 and memory clock pin at both levels with an insertion delay planned near 3 ns
 and never above 5.1 ns, and with at most 0.6 ns of skew. The clock report gives
 the measured figures. The chip's tree should deliver the clock to the

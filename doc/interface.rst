@@ -10,7 +10,9 @@ The signal processing behind the results is described in the specification
 Clock, reset and slots
 ----------------------
 
-Everything runs on ``clk`` (137.5 MHz). ``rst_n`` is asserted asynchronously
+Everything runs on ``clk``, at 137.5 MHz in release 1.1 and at 150 MHz in
+the speed grade of release 1.2 (`Hackberry-ACQ specification`, section Speed
+grade of 150 MHz). ``rst_n`` is asserted asynchronously
 and released through a two-stage synchronizer, so the engine leaves reset on
 the second rising edge after ``rst_n`` rises. In test mode (``test_mode`` high)
 the raw port drives the reset.
@@ -18,8 +20,13 @@ the raw port drives the reset.
 A free-running two-bit slot counter starts at 0 in the first cycle after reset
 and counts every cycle. Cycle 0 of each four-cycle slot is the only cycle in
 which the ingress accepts a word, so the engine takes at most one word every
-four cycles (34.375 Mwords/s). A source that offers a word in every cycle has
-one accepted exactly every four cycles.
+four cycles (34.375 Mwords/s at 137.5 MHz, 37.5 Mwords/s at 150 MHz). A
+source that offers a word in every cycle has one accepted exactly every four
+cycles.
+
+The two grades differ only in the clock period and in the port budgets that
+follow from it (`Port timing`_). Every cycle count in this document holds
+unchanged in both.
 
 While the reset is asserted ``in_ready`` and ``out_valid`` are low.
 
@@ -49,6 +56,26 @@ Both links use valid/ready. A word transfers on a rising edge where valid and
 ready are both high. ``out_valid``, ``out_type`` and ``out_data`` hold steady
 from the cycle ``out_valid`` rises until the word is taken. ``in_ready`` does
 not depend on ``in_valid`` in the same cycle.
+
+Port timing
+~~~~~~~~~~~
+
+Every top port is registered inside the block. Its budget is the neighbor's
+share of the period, counted from the mean clock arrival at the port
+registers. The ingress budget is 40% of the period and the egress budget 45%,
+and at 137.5 MHz both are rounded to a tenth of a nanosecond.
+
+==============================  ============  ==========  ==========
+ports                           budget        137.5 MHz   150 MHz
+==============================  ============  ==========  ==========
+in_valid, in_type, in_data      input delay   2.9 ns      2.6667 ns
+in_ready                        output delay  2.9 ns      2.6667 ns
+out_valid, out_type, out_data   output delay  3.3 ns      3.0 ns
+out_ready                       input delay   3.3 ns      3.0 ns
+==============================  ============  ==========  ==========
+
+The scan ports, and every port in scan shift, have 40% of the period in both
+grades. Minimum delays are 0 ns.
 
 Ingress words
 -------------
@@ -517,6 +544,25 @@ scan_out                out    4      scan chain outputs
 
 Every bus input (``bc_`` and ``ro_start``) is captured in a flip-flop at its
 pin and every output comes from one.
+
+At the partition's boundary the top takes 60% of the period, counted from the
+mean clock arrival at the partition's pin registers. A bus input or ``rst_n``
+may arrive that late, and a readout output is given that long to reach the
+top's capture register.
+
+=============================  ============  ==========  ==========
+ports                          budget        137.5 MHz   150 MHz
+=============================  ============  ==========  ==========
+bc_*, ro_start, rst_n          input delay   4.3636 ns   4.0 ns
+ro_valid, ro_data, ro_last     output delay  4.3636 ns   4.0 ns
+=============================  ============  ==========  ==========
+
+In both grades the bus inputs may change from 0.1 ns before the mean clock
+arrival, and the readout outputs hold until 0.25 ns after it. In scan shift
+the bus budgets are 60% of the 40 ns period. The top takes 75% of the period
+at ``scan_in`` and ``scan_out`` and 40% at ``scan_en`` and ``test_mode``, and
+``scan_out`` holds for 3% of the functional period past the mean clock
+arrival (0.5% of the shift period).
 
 =======  ========  ============================================================
 bc_cmd   name      bc_addr and bc_data

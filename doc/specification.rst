@@ -777,7 +777,9 @@ Ports
 Port delays count from the mean clock arrival at the port registers, so the
 insertion delay cancels. Every top port is registered, which leaves
 7.27 - 0.22 - 2.9 = 4.15 ns at the ingress and 3.75 ns at the egress for the
-pin buffer, the wire to the middle of the edge and the register.
+pin buffer, the wire to the middle of the edge and the register. The 150 MHz
+grade keeps these shares of its shorter period (see Speed grade of 150 MHz
+below).
 
 Every partition input goes to a flip-flop at its pin and every output comes
 from one, so the partition's share of a boundary path is a pin buffer and a
@@ -899,3 +901,247 @@ ECO 1 (release 1.1) holds a register read behind a waiting reply (`Hackberry-ACQ
 interface`, section Register reads). It adds 11 flip-flops (``held_valid`` and
 ``held_addr``) and their next-state logic to ``acq_packet_decode``, and changes
 the next-state logic of ``reg_read``, ``reg_addr`` and ``read_drop``.
+
+Speed grade of 150 MHz
+----------------------
+
+Release 1.2 is a second speed grade of the same engine, clocked at 150 MHz
+(6.6667 ns). Release 1.1 stays as it was signed off, at 137.5 MHz
+(7.2727 ns). The engine still takes one sample every four cycles, which gives
+37.5 Msps at 150 MHz, and scan shift stays at 25 MHz (40 ns).
+
+The grade is the same design in the same chip. Its function is that of
+release 1.1, the held read included, and its ports keep within every bound
+and window of `Hackberry-ACQ interface`. No cycle count, reply bound, drop
+rule, reset release edge or slot rule changes. The floorplan is the chip's,
+with the same strip and partition outlines, the same four placements and
+mirroring, the same pin edges and memories, and LANES = 4.
+
+Targets
+~~~~~~~
+
+The grade's targets are listed beside those of release 1.1. Where the two
+grades share a target, the 137.5 MHz column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - target
+     - 150 MHz
+     - 137.5 MHz
+   * - functional clock
+     - 6.6667 ns
+     - 7.2727 ns
+   * - scan shift clock
+     - 40 ns (25 MHz)
+     - the same
+   * - uncertainty and OCV
+     - 0.22 ns setup, 0.05 ns hold, 5% OCV
+     - the same
+   * - ingress (in_valid, in_type and in_data input delay, in_ready output
+       delay)
+     - 2.6667 ns, 40% of the period
+     - 2.9 ns
+   * - egress (out_valid, out_type and out_data output delay, out_ready input
+       delay)
+     - 3.0 ns, 45% of the period
+     - 3.3 ns
+   * - scan ports
+     - 40% of the period
+     - the same
+   * - drive and load
+     - sg13g2_buf_4, 10 fF, 20 fF at the egress
+     - the same
+   * - partition boundary, the top's share
+     - 4.0 ns, 60% of the period
+     - 4.3636 ns
+   * - die area
+     - at most 1,240,000 um² (partition) and 6,150,000 um² (top), the 1.x
+       outlines
+     - the same
+   * - strip and channels
+     - 4:1, channels at most 30 um
+     - the same
+   * - utilization
+     - 52% in the partition
+     - the same
+   * - latency to the grid
+     - at most 16 cycles, equal in all four copies, with an RTL assertion in
+       each
+     - the same
+   * - grid read-modify-write
+     - inside the four-cycle slot
+     - the same
+   * - clock insertion
+     - at most 5.1 ns at both levels
+     - the same
+   * - skew
+     - at most 0.6 ns flat
+     - the same
+   * - hold buffers
+     - under 10% of the cell area at each level
+     - the same
+   * - static IR drop
+     - 2.0% in the partition, 1.0% in the top
+     - the same
+   * - throughput
+     - FIGURE sample_cycles at most 4.0 in the workload run (37.5 Msps)
+     - the same (34.375 Msps)
+   * - sign-off
+     - SIGNOFF PASS of ``signoff/acq_corr_150.toml`` and
+       ``signoff/hackberry_acq_150.toml``
+     - SIGNOFF PASS of release 1.1's configurations
+   * - flat timing
+     - both levels, functional and shift modes, with sign-off's parasitics
+     - the same
+   * - own checks
+     - all pass
+     - the same
+
+The ingress and egress keep their shares of the period, and their budgets
+still count from the mean clock arrival at the port registers. At 6.6667 ns
+this leaves 6.6667 - 0.22 - 2.6667 = 3.78 ns at the ingress and 3.45 ns at
+the egress for the pin buffer, the wire to the middle of the edge and the
+register, against 4.15 and 3.75 ns at 137.5 MHz.
+
+The partition's boundary budget also stays a share of the period. The top
+takes 60% (4.0 ns) and the partition 40% less the setup uncertainty, about
+2.45 ns. The top's side of a boundary path needs about 1.45 ns in an outer
+copy and the partition's side about 0.4 ns, so both keep about 2 ns of margin
+and one abstract still serves all four copies. The scan_in and scan_out
+budgets still give the top 75%. The minimum budgets of the broadcast and
+readout pins are kept from 1.x, so inputs may change 0.1 ns before the mean
+clock arrival and outputs hold 0.25 ns past it. The port-budget check tests
+them against the clock arrivals measured in the four placed contexts of the
+grade.
+
+The memory read path has the least room inside the partition. Its capture
+flip-flops stay at the memory pins, and with the memories' clock-to-output of
+up to 5.45 ns it keeps about 6.67 - 5.45 - 0.22 - 0.4 = 0.6 ns, half of its
+slack at 137.5 MHz. The routed partition of the grade reads +0.48 ns there at
+the slow corner with sign-off's extraction.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+Make builds and judges the grade when it is given ``RELEASE=1.2``, for
+example ``make signoff RELEASE=1.2`` for both levels to GDS, the whole
+sign-off run of each, the own checks and the hand-off. Both levels are built
+in ``build/g150``. Their sources are a copy of release 1.1's, made in
+``build/g150/src`` from ``rtl``, ``tb``, ``model`` and ``tests`` with the
+patches of ``eco/read_hold`` applied. Unlike release 1.1, the grade's top is
+synthesized and laid out in full from that copy rather than patched as an ECO
+on the routed 1.0 top. The define ``ACQ_GRADE_150`` is given to synthesis,
+the equivalence check and the simulator, and the grade's design files list
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - files
+     - contents
+   * - ``designs/acq_corr_150.json``, ``designs/hackberry_acq_150.json``
+     - the copied sources, the define and the bench runs of each level
+   * - ``constraints/acq_corr_150.sdc``, ``constraints/hackberry_acq_150.sdc``
+       and their ``_func`` and ``_shift`` mode files
+     - the 137.5 MHz constraints with the grade's period, and at the top the
+       grade's port budgets
+   * - ``flow/settings/acq_corr_150.tcl``,
+       ``flow/settings/hackberry_acq_150.tcl``
+     - the grade's flow settings, read after each level's own
+   * - ``signoff/acq_corr_150.toml``, ``signoff/hackberry_acq_150.toml``
+     - sign-off configurations, each including the locked limits file of the
+       same name with ``.limits.toml``
+
+Without ``RELEASE=1.2`` none of these files is read. The 1.0 and 1.1 netlists
+and layouts were rebuilt after the grade was added and are the same as
+before, byte for byte. The grade's hand-off has its own folder,
+``build/g150/handoff``, made by ``make signoff RELEASE=1.2`` or ``make
+RELEASE=1.2 handoff``.
+
+For the run records, ``make RELEASE=1.2 acq_corr-path-classes`` (and
+``hackberry_acq-path-classes``) reports the setup slack of each path class
+after placement and after global route. The classes are reset recovery, top
+ports, partition ports, broadcast bus, readout bus, memory, scan and internal
+paths, and the report gives the failing endpoints, the endpoints under 0.2 ns
+and the worst path of each.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is not changed. The define selects no RTL difference, because no path
+class failed that an RTL change could fix better than the layout flow. The
+top's latency stays 3 cycles and the partition's 10, 13 in all to the grid.
+The slot schedule, the partition's sample phase and the reset release edge
+are those of release 1.1.
+
+We first laid out both levels with the grade's constraints and the 1.1 flow
+settings. In these first layouts of the grade the top met setup and hold at
+sign-off (table below). At global route its least setup slack had been
++0.114 ns, on reset recovery, with 42 endpoints under 0.2 ns. The partition
+missed at sign-off by -0.029 ns on 2 of its 4,335 endpoints. Both lie on the
+round shift from ``u_slot_ctrl.tag[7]`` to lane 2's rounded register, where
+two small gates drive 150 and 175 fF of wire. The flow had seen +0.157 ns on
+that path. Sign-off extracts the slow corner with 12% more capacitance than
+the flow's nominal rules, and on a path with this much wire that moves the
+slack by more than the flow's setup margin of 0.3 ns.
+
+The grade therefore raises the partition's setup margin from 0.3 to 0.45 ns
+(``flow/settings/acq_corr_150.tcl``). The top, laid out again on the new
+partition's views with its 1.1 margin of 0.05 ns, met at sign-off by
++0.095 ns but missed flat timing by -0.042 ns, on the path from
+``u_cand.read_data`` to ``u_refine.not_weaker``, where a buf_1, an inv_1 and
+an o21ai_1 each drive 75 to 93 fF. The top's setup margin in the grade is
+therefore 0.3 ns (``flow/settings/hackberry_acq_150.tcl``), as the partition's
+was at 137.5 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - level
+     - flow settings
+     - setup at sign-off
+     - hold at sign-off
+   * - hackberry_acq
+     - 1.1, first layout of the grade
+     - +0.442 ns
+     - +0.087 ns
+   * - acq_corr
+     - 1.1 (setup margin 0.3 ns), first layout of the grade
+     - -0.029 ns, 2 endpoints
+     - +0.081 ns
+   * - acq_corr
+     - the grade's (setup margin 0.45 ns), commit 1d0fe11
+     - +0.253 ns
+     - +0.079 ns
+   * - hackberry_acq
+     - 1.1 (setup margin 0.05 ns), on the partition of 1d0fe11
+     - +0.095 ns, flat -0.042 ns
+     - +0.065 ns
+   * - hackberry_acq
+     - the grade's (setup margin 0.3 ns), commit fc682a2
+     - +0.257 ns, flat +0.123 ns
+     - +0.054 ns
+
+The figures come from sign-off's timing group and the flat-timing check; the
+whole sign-off runs of the grade are in the run record (runs, 150 MHz grade
+closure). Only the period and the port budgets change in the constraints,
+as described under Targets above. The floorplan, power grid, clock tree,
+memories and scan are those of release 1.1.
+
+Why no register stage was added
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan for the grade foresaw two RTL changes in case the top's long paths
+missed at 6.6667 ns, a register stage on the partition buses and a copied
+stage of the reset synchronizer. They did not miss. The top met at sign-off
+in its first layout, and the one miss was a wire-loaded path inside the
+partition, which a larger setup margin in the flow closed without touching
+the latency or the slot schedule, as a larger margin at the top closed the
+flat-timing miss of its second layout. Neither stage was added, and the grade
+keeps the cycle counts of release 1.1. The define is kept, so that a
+later change for the grade alone can be selected without touching 1.0 and
+1.1.

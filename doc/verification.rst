@@ -260,6 +260,44 @@ Findings 6 to 8 of the design review concern the clock tree, the partition
 outline and the port registers. They are covered by the clock report, the
 utilization script and the sign-off clocks check, not by the testbench.
 
+The 150 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.2, the 150 MHz grade, is verified with the bench, model and cases
+of release 1.1, which are locked for the grade. The grade's sources are a copy
+of the 1.1 sources in ``build/g150/src``, and its bench and cases are those
+of 1.1 (``tb/``, ``tests/cases/`` and the bench and model patches of
+``eco/read_hold``). The grade's design files give the bench the grade's RTL
+and the define ``ACQ_GRADE_150``. The sign-off bench of each grade
+configuration runs the 12 runs of the 1.1 sign-off list, each with
+``+case_dir=build/g150/src/tests/cases``: workload, dwell_edges,
+back_to_back, readout_order, reset_mid, egress_hold, config, rounding,
+refine, stray, sequence and read_hold.
+
+Nothing in the RTL differs from 1.1, since the define selects no difference
+yet. The bench is given ``+period_ns=6.6667``, which moves no cycle in a
+simulation without delays, so every run checks the same words at the same
+cycles as in release 1.1. The grade is checked as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - check
+     - where it runs
+   * - the bench on the RTL, gate simulation of the synthesized and routed
+       netlists, coverage, mutants, equivalence
+     - the whole sign-off run of each grade configuration
+   * - scan shift, four-state reset check on the RTL and the routed
+       netlists, clock report, port budgets, flat timing
+     - own checks, ``make RELEASE=1.2 own-checks``
+   * - lock, design file and bench of the grade's top
+     - CI, ``make RELEASE=1.2 check-design-grade``
+
+The faults that the review of the grade's plan found, and the runs that
+cover them, are items 18 to 22 of the `Hackberry-ACQ design review`
+(section Release 1.2: the 150 MHz grade).
+
 Throughput figure
 -----------------
 
@@ -435,3 +473,6 @@ What is not checked
   them clear. The three reads in consecutive slots with ``out_ready`` high
   go to the schedule memory, which nothing else changes, and the model
   times them as the case places them.
+* Mutants and coverage of the 150 MHz grade beyond those of release 1.1.
+  The grade's RTL is that of 1.1, so its whole sign-off runs repeat them,
+  and CI does not run them for the grade.

@@ -26,35 +26,24 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Port budgets. Every partition input is captured by a register at its pin
 # and every output leaves from one, so the partition's side of a boundary
 # path is a buffer and a short wire, about 0.4 ns at the slow corner with its
-# setup. The top's side is the worst in the outer copies (u_corr0, u_corr3),
-# whose pin groups lie about 1.45 mm from the top's column across the inner
-# copy and its channel: about 0.45 ns of clock to output, 0.7 ns of buffered
-# wire, 0.15 ns of skew between the top's tree and the partition's, and
-# 0.15 ns of derate on the clock trunk that only the far copies have, 1.45 ns
-# in all. The inner copies need about 0.8 ns. We give the top 60% of the
-# period (4.36 ns) and the partition 40% less the setup uncertainty
-# (2.69 ns), so both sides keep over 2 ns of margin in all four contexts and
-# one abstract serves them all.
+# setup. The top's side is the worst in the outer copies, whose pin groups lie
+# about 1.45 mm from the top's column. The grade keeps the shares of the
+# period: the top takes 60% (4.0 ns) and the partition 40% less the setup
+# uncertainty (2.45 ns), and one abstract serves all four copies. The
+# port-budget check below measured the top's side at 2.254 ns at most
+# (u_corr3/bc_data, slow), 1.746 ns inside its budget.
 #
-# Minimum budgets, from the port-budget check on the flat design of the
-# second full pass (layout of commit c06b843, sign-off's parasitics), times
-# after each copy's mean clock arrival, worst of the four copies:
+# Minimum budgets, kept from 137.5 MHz and checked against the clock
+# arrivals measured in the grade's four placed contexts (port-budget check on
+# the flat design of commit fc682a2, sign-off's parasitics), times after each
+# copy's mean clock arrival, worst of the four copies and two corners:
 #
-#   registers of the top                      slow               fast
-#   launching bc_*, ro_start, rst_n    -0.132 to +0.295   -0.112 to +0.150 ns
-#   capturing ro_*                     -0.132 to +0.318   -0.111 to +0.154 ns
-#   earliest input at a partition pin     +0.350             +0.096 ns
-#   latest hold requirement at ro_*       +0.042             +0.076 ns
+#   earliest input at a partition pin         +0.033 ns (u_corr3/ro_start, fast)
+#   latest hold requirement at ro_*           -0.037 ns (u_corr1/ro_data[0], slow)
 #
-# The top's launch clocks run up to 0.13 ns early, and its clock to output
-# and wire bring the earliest input 0.10 ns after the mean; the capture
-# clocks run up to 0.32 ns late, and the latest hold requirement at a ro_*
-# pin is 0.08 ns after the mean. The top is re-floorplanned and its tree
-# rebuilt in this pass, so the budgets keep a margin of 0.2 ns over these:
-# inputs may change from 0.1 ns before the mean (0.096 - 0.2), and outputs
-# hold to 0.25 ns after the mean plus the hold uncertainty (a minimum output
-# delay of -0.25 ns against a requirement of 0.076 - 0.05 + 0.2 = 0.226 ns).
-# The same times hold in scan shift, where the clock is the same tree.
+# Inputs may change from 0.1 ns before the mean (0.133 ns of margin), and
+# outputs hold to 0.25 ns after it (0.213 ns of margin). The same times hold
+# in scan shift, where the clock is the same tree.
 [[timing.port]]
 name = ["bc_*", "ro_start", "rst_n"]
 modes = ["func"]
