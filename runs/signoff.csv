@@ -12,6 +12,19 @@ acq_corr,setup_slack_ns,0.32738
 acq_corr,synth_cells,11708
 acq_corr,timed_endpoints,8748
 acq_corr,wire_length_um,1.00287e+06
+acq_corr_150,bench_sample_cycles,4
+acq_corr_150,cell_area_um2,267187
+acq_corr_150,core_area_um2,1.22762e+06
+acq_corr_150,die_area_um2,1.23794e+06
+acq_corr_150,excepted_endpoints,0
+acq_corr_150,exceptions,2
+acq_corr_150,hold_slack_ns,0.078946
+acq_corr_150,period_ns,6.6667
+acq_corr_150,power_mw,22.5813
+acq_corr_150,setup_slack_ns,0.253371
+acq_corr_150,synth_cells,11665
+acq_corr_150,timed_endpoints,8748
+acq_corr_150,wire_length_um,996288
 hackberry_acq,bench_sample_cycles,4
 hackberry_acq,cell_area_um2,323825
 hackberry_acq,core_area_um2,6.10895e+06
@@ -26,6 +39,19 @@ hackberry_acq,setup_slack_ns,0.487193
 hackberry_acq,synth_cells,11830
 hackberry_acq,timed_endpoints,14583
 hackberry_acq,wire_length_um,1.35587e+06
+hackberry_acq_150,bench_sample_cycles,4
+hackberry_acq_150,cell_area_um2,327791
+hackberry_acq_150,core_area_um2,6.10895e+06
+hackberry_acq_150,die_area_um2,6.14881e+06
+hackberry_acq_150,excepted_endpoints,2380
+hackberry_acq_150,exceptions,4
+hackberry_acq_150,hold_slack_ns,0.054312
+hackberry_acq_150,max_delays_ns,46.6667
+hackberry_acq_150,period_ns,6.6667
+hackberry_acq_150,setup_slack_ns,0.25739
+hackberry_acq_150,synth_cells,11964
+hackberry_acq_150,timed_endpoints,14629
+hackberry_acq_150,wire_length_um,1.45608e+06
 hackberry_acq_eco1,bench_sample_cycles,4
 hackberry_acq_eco1,cell_area_um2,325102
 hackberry_acq_eco1,core_area_um2,6.10895e+06
