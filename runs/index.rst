@@ -170,3 +170,53 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 325,102
+   * - `150 MHz grade closure <008_grade_150_closure.rst>`_ (first layouts)
+     - e8c0c07
+     - acq_corr_150
+     - routed, timing group: -0.029 ns on the round shift
+     - -0.029
+     - -0.035
+     - +0.081
+     - 4 (free tracks)
+     - 0
+     - not recorded
+   * - `150 MHz grade closure <008_grade_150_closure.rst>`_ (first layouts)
+     - e8c0c07
+     - hackberry_acq_150
+     - routed, timing group
+     - +0.442
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - not recorded
+   * - `150 MHz grade closure <008_grade_150_closure.rst>`_
+     - 1d0fe11
+     - acq_corr_150
+     - sign-off with ``--record``, SIGNOFF PASS
+     - +0.253
+     - 0
+     - +0.079
+     - 9 (free tracks)
+     - 0
+     - 267,187
+   * - `150 MHz grade closure <008_grade_150_closure.rst>`_ (second top)
+     - 1d0fe11
+     - hackberry_acq_150
+     - routed, sign-off's timing passes; flat timing -0.042 ns
+     - +0.095
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - not recorded
+   * - `150 MHz grade closure <008_grade_150_closure.rst>`_
+     - fc682a2
+     - hackberry_acq_150
+     - sign-off with ``--record`` (all but the partition-dependent checks) and those checks apart; own checks pass
+     - +0.257
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 327,791
