@@ -48,6 +48,7 @@ hackberry_acq_150,exceptions,4
 hackberry_acq_150,hold_slack_ns,0.054312
 hackberry_acq_150,max_delays_ns,46.6667
 hackberry_acq_150,period_ns,6.6667
+hackberry_acq_150,power_mw,98.0908
 hackberry_acq_150,setup_slack_ns,0.25739
 hackberry_acq_150,synth_cells,11964
 hackberry_acq_150,timed_endpoints,14629
