@@ -549,9 +549,9 @@ and stated for the integrator.
        record.
    * - equivalence
      - As in release 1.1, sign-off proves each netlist equal to its RTL except
-       for a small share of compare points, which rest on random cycles
-       instead of a proof. The release record gives their number for the
-       grade.
+       for a small share of compare points, which rest on 20,000 random
+       cycles instead of a proof: 48 of 7,162 in the partition and 7 of 9,242
+       in the top.
    * - unloaded readout pins
      - ``ro_valid`` and ``ro_last`` of u_corr1 to u_corr3 drive nothing in
        the top, which takes them from u_corr0 alone, so the budget table
@@ -579,5 +579,5 @@ and stated for the integrator.
        therefore raises every tool's time-out fourfold, as in release 1.1.
    * - stricter antenna deck
      - The stricter antenna deck of the sign-off notes is run by hand, not by
-       ``make signoff``. It was not run on the grade's GDS unless the release
-       record says so.
+       ``make signoff``. On the grade's top GDS (digest 05616dd5ec566eff) it
+       gave 0 markers (runs, 150 MHz grade closure).

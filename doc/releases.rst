@@ -1,6 +1,47 @@
 Hackberry-ACQ releases
 ======================
 
+1.2 (release run pending)
+-------------------------
+
+Release commit: none yet. The first release run, from a1e5766, passed every
+check but the top's ``record``, for one figure missing from the record file;
+the second, from 4e2b2bc, which adds that figure, had not ended when this
+entry was written (runs, Release 1.2 run).
+
+Release 1.2 is the 150 MHz grade (6.6667 ns) of release 1.1: the same
+function, held read included, the same cycle counts and port windows, and the
+same floorplan, outlines, pins and memories, with the port budgets of the
+shorter period (ingress 2.6667 ns, egress 3.0 ns). Release 1.1 stays as
+released at 137.5 MHz. The grade has no RTL change. Its define,
+``ACQ_GRADE_150``, goes to synthesis, the equivalence check, the simulator and
+the grade's design files, and selects nothing yet. Both levels are laid out
+in full from a copy of the 1.1 sources, with the grade's constraints and two
+flow settings: a setup margin of 0.45 ns in the partition and 0.3 ns in the
+top (`Hackberry-ACQ specification`, section Speed grade of 150 MHz; runs, 150
+MHz grade closure). The plan's review of the grade is in `Hackberry-ACQ design
+review`, items 18 to 22.
+
+``make signoff RELEASE=1.2`` builds it in ``build/g150`` and its hand-off
+folder in ``build/g150/handoff``, with the notes `Hackberry-ACQ hand-off
+notes, 150 MHz grade`. ``make signoff`` and ``make signoff RELEASE=1.0``
+still build releases 1.1 and 1.0; their layouts, rebuilt from a clean clone
+of a1e5766, have the digests recorded at their releases.
+
+The first ``make signoff RELEASE=1.2`` from a clean clone of commit a1e5766
+gave SIGNOFF PASS for ``acq_corr_150`` (29 checks) and passed 29 of the 30
+checks of ``hackberry_acq_150``, every own check and the hand-off folder. The
+top's ``record`` check failed because ``runs/signoff.csv`` lacked its power
+figure, which commit 4e2b2bc adds. The release record gives the figures and
+the folder's checksums.
+
+Open items
+~~~~~~~~~~
+
+The release run from 4e2b2bc. The sign-off configurations' list of open
+items is empty. The points that an integrator should know are listed in
+`Hackberry-ACQ hand-off notes, 150 MHz grade`, section Open items.
+
 1.1
 ---
 

@@ -4,7 +4,8 @@ Hackberry-ACQ is the maximum-likelihood subcarrier and symbol-rate acquisition
 engine of a deep-space telemetry ground receiver. After the carrier loop has
 locked, it tests every sample against 16 square-wave subcarrier hypotheses and
 every timing offset of one symbol rate at once, at one sample every four cycles
-of a 137.5 MHz clock (34.375 Msps), and reports the winning frequency, symbol
+of a 137.5 MHz clock (34.375 Msps), or of a 150 MHz clock (37.5 Msps) in
+the speed grade of release 1.2, and reports the winning frequency, symbol
 timing and energy of each dwell. It is built in IHP SG13G2 as one top level,
 `hackberry_acq`, holding its own control logic, two SRAMs and four placed
 copies of one hardened correlator partition, `acq_corr`, with four SRAMs each.
@@ -15,54 +16,61 @@ The picture shows the routed top (4,959.36 by 1,239.84 um, a 4:1 strip): the
 four partitions u_corr0 to u_corr3 west to east, u_corr2 and u_corr3
 mirrored, and the top's column between the inner pair, with its two memories
 low in the column. The routed partition alone is in
-[doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png).
+[doc/images/acq_corr_routed.png](doc/images/acq_corr_routed.png). The 150 MHz
+grade has the same floorplan; its routed levels are in
+[doc/images/hackberry_acq_150_routed.png](doc/images/hackberry_acq_150_routed.png)
+and [doc/images/acq_corr_150_routed.png](doc/images/acq_corr_150_routed.png)
+(`make g150-hackberry_acq-routed-picture g150-acq_corr-routed-picture`).
 
-**Status: release 1.1 (ECO 1, a register read held behind a waiting reply, on the routed 1.0 top). One `make signoff` from a clean clone of commit 40d20d2 ran end to end and exited 0 (7,491 s, [Release 1.1 run](runs/007_release_1_1.rst)): SIGNOFF PASS for `acq_corr` (29 checks) and for the ECO's top `hackberry_acq_eco1` (31 checks, frozen, goals, levels and record included), every own check passed on the ECO's database, and the hand-off folder was built. The ECO and its figures are in [ECO 1: the held read](runs/006_eco1_held_read.rst). Release 1.0 (release commit edc16e5) is unchanged, and `make signoff RELEASE=1.0` still rebuilds and signs it off. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.1 (137.5 MHz) is released, and release 1.2, the 150 MHz grade, is closed and awaits its release run. The grade's first `make signoff RELEASE=1.2` from a clean clone of commit a1e5766 built both levels to GDS, gave SIGNOFF PASS for `acq_corr_150`, passed 29 of the 30 checks of `hackberry_acq_150`, every own check and the hand-off folder; the top's `record` check failed because `runs/signoff.csv` lacked its power figure, which commit 4e2b2bc adds ([Release 1.2 run](runs/009_release_1_2.rst)). A second run from 4e2b2bc is under way. The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure, in which every check of both configurations passed on the same layouts, is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from a clean clone of a1e5766 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
-Release 1.1: the partition's figures are those of release 1.0, from its whole
-sign-off run with `--record` on the layout of commit ed3388f ([Closure at the
-52% outline](runs/004_outline_closure.rst)). The top's are those of the ECO's
-whole sign-off run with `--record` and of `make own-checks` on the ECO's
-database ([ECO 1: the held read](runs/006_eco1_held_read.rst)). Timing is at
-the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
-sign-off's extraction, 5% OCV and 0.22 ns setup uncertainty.
+One column per grade. Release 1.1 (137.5 MHz): the partition's figures are
+those of release 1.0, from its whole sign-off run with `--record` on the
+layout of commit ed3388f ([Closure at the 52% outline](runs/004_outline_closure.rst)),
+and the top's those of the ECO's whole run and own checks ([ECO 1: the held
+read](runs/006_eco1_held_read.rst)). Release 1.2 (150 MHz): the whole sign-off
+runs with `--record` and `make RELEASE=1.2 own-checks` on the layouts of
+commits 1d0fe11 (partition) and fc682a2 (top) ([150 MHz grade
+closure](runs/008_grade_150_closure.rst)). Each cell gives the partition,
+then the top. Timing is at the slow corner (1.08 V, 125 C) for setup and the
+fast corner for hold, with sign-off's extraction, 5% OCV and 0.22 ns setup
+uncertainty.
 
-| target | specification | acq_corr | hackberry_acq (1.1) | status |
+| target | specification | 137.5 MHz, release 1.1 | 150 MHz, release 1.2 | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | met |
-| clock | 137.5 MHz (7.2727 ns) | setup +0.327 ns | setup +0.485 ns | met |
-| hold | slow and fast corners | +0.073 ns | +0.074 ns | met |
-| flat timing | both levels with parasitics | func: setup +0.344 ns (slow), hold +0.040 ns (fast); shift: +17.6 ns, +0.040 ns | | met |
-| throughput | one sample every 4 cycles | | bench `sample_cycles` 4.00 | met |
-| die area | at most 1,240,000 and 6,150,000 um2 | 1,237,938 um2 (1,073.76 x 1,152.90 um) | 6,148,813 um2 (4,959.36 x 1,239.84 um) | met |
-| utilization | 52% in the partition | 52.2% routed | 88.0% (partitions counted) | met |
-| strip | 4:1, channels at most 30 um | | 4.000:1, channels 30 um | met |
-| cells | about 15,000 and 13,000 | 11,708 synthesized, 16,672 placed | 11,909 synthesized, 16,947 placed | see below |
-| ECO cells added | what the patch's synthesis needs (94) and repair, at most 104 | | 99 added, 27 removed, none moved or resized | met |
-| ECO nets rerouted | the ECO's own nets and their neighbours, at most 260 | | 237 | met |
-| latency to the grid | at most 16 cycles, equal in all four | 3 + 10 = 13 cycles in every copy (RTL assertions) | | met |
-| clock insertion | at most 5.1 ns | 1.638 ns inside | 2.280 ns flat | met |
-| skew | at most 0.6 ns flat | 0.248 ns inside | 0.409 ns flat | met |
-| hold buffers | under 10% of cell area | 3.90% | 0.62% | met |
-| static IR drop | 2.0% partition, 1.0% top | 0.051% | 0.090% | met |
-| port budgets | partition budgets hold in all four copies | 0 misses over 1,184 pin times | | met |
-| scan | four chains per level, every flop | 4 x 500 flops | 3 x 2,727 and 1 x 2,738 flops, 4 lockup latches each | met (shift simulation) |
-| coverage | 90% lines and branches | 100% and 100% | 99.6% and 97.5% | met |
-| mutants | sign-off's bars | 96.7%, control 80% | 100%, control 90% | met |
-| DRC, LVS | clean | 0, LVS pass | 0, LVS pass | met |
+| sign-off | SIGNOFF PASS at every level | PASS, 29 checks; PASS, 31 checks (`hackberry_acq_eco1`) | PASS, 29 checks (`acq_corr_150`); every check passed in two runs on the same layout (`hackberry_acq_150`, see the status) | met for 1.1; 1.2 top: one whole PASS pending (release run) |
+| clock | 7.2727 ns and 6.6667 ns | setup +0.327 ns; +0.485 ns | setup +0.253 ns; +0.257 ns | met |
+| hold | slow and fast corners | +0.073 ns; +0.074 ns | +0.079 ns; +0.054 ns | met |
+| flat timing | both levels with sign-off's parasitics | func setup +0.344 ns, hold +0.040 ns; shift +17.6 ns, +0.040 ns | func setup +0.123 ns, hold +0.031 ns; shift +17.5 ns, +0.031 ns | met |
+| port budgets | ingress 40%, egress 45% of the period | 2.9 ns, 3.3 ns | 2.6667 ns, 3.0 ns | met (sign-off timing) |
+| partition budgets | hold in all four copies | 0 misses in 1,184 pin times | 0 misses in 1,184 pin times | met |
+| throughput | one sample every 4 cycles | `sample_cycles` 4.00 (34.375 Msps) | `sample_cycles` 4.00 (37.5 Msps) | met |
+| die area | at most 1,240,000 and 6,150,000 um2 | 1,237,938 um2; 6,148,813 um2 | the same outlines | met |
+| utilization | 52% in the partition | 52.2% | 52.1% | met |
+| strip | 4:1, channels at most 30 um | 4.000:1, 30 um | the same floorplan | met |
+| cells | about 15,000 and 13,000 | 11,708 and 11,909 synthesized | 11,665 and 11,964 synthesized | see below |
+| latency to the grid | at most 16 cycles, equal in all four | 3 + 10 = 13 cycles (RTL assertions) | 3 + 10 = 13 cycles (the same RTL) | met |
+| clock insertion | at most 5.1 ns | 1.638 ns; 2.280 ns flat | 1.783 ns; 2.250 ns flat | met |
+| skew | at most 0.6 ns flat | 0.409 ns flat | 0.312 ns flat | met |
+| hold buffers | under 10% of cell area | 3.90%; 0.62% | 3.81%; 0.57% | met |
+| static IR drop | 2.0% partition, 1.0% top | 0.051%; 0.090% | 0.084%; 0.099% | met |
+| scan | four chains per level, every flop | 4 x 500; 3 x 2,727 and 2,738 | 4 x 500; 3 x 2,730 and 2,729 | met (shift simulation) |
+| coverage | 90% lines and branches | 100%, 100%; 99.6%, 97.5% | the same (same RTL and bench) | met |
+| mutants | sign-off's bars | 96.7% (control 80%); 100% (90%) | 96.7% (80%); 100% (90%) | met |
+| DRC, LVS | clean | 0, pass; 0, pass | 0, pass; 0, pass | met |
+| ECO (1.1 only) | cells and nets at most 104 and 260 | 99 added, 27 removed; 237 nets | | met |
 
 Clock figures are the own clock report's at the slow corner (insertion is the
 latest arrival at a flip-flop or memory clock pin, skew is over every such
 pin). Cell counts stay within the estimates of 15,000 and 13,000 without any
 padding, and the partition uses the planned four lanes (`LANES = 4`, the most
 that the delay-line memories hold at 16 hypotheses). The locked limits of
-30,000 and 26,000 cells are deliberate ceilings, twice each estimate. Placed
-counts include a tie cell for each flip-flop without a reset, since every IHP
-scan flip-flop has a reset pin. Power in the workload run is 20.6 mW for one
-partition and 89.8 mW for the whole block, partitions included (typical
-corner, sign-off's estimate from the bench's activity; 90.0 mW with ECO 1).
+30,000 and 26,000 cells are deliberate ceilings, twice each estimate. Power
+in the workload run is 20.6 mW for one partition and 90.0 mW for the whole
+block at 137.5 MHz, and 22.6 mW and 98.1 mW at 150 MHz (typical
+corner, sign-off's estimate from the bench's activity).
 
 ## Hand-off
 
@@ -71,12 +79,22 @@ corner, sign-off's estimate from the bench's activity; 90.0 mW with ECO 1).
 Liberty at three corners, sign-off's SPEF at slow and fast, netlist and SDC;
 the partition's abstract with its LEF, Liberty, GDS, netlist, budget SDC and
 budget table; and the clock report. The notes for the integrator are in
-[Hackberry-ACQ hand-off notes](doc/handoff.rst), the release in
+[Hackberry-ACQ hand-off notes](doc/handoff.rst). The 150 MHz grade's folder is
+`build/g150/handoff/` (`make signoff RELEASE=1.2`), with the same files for
+the grade and the notes [Hackberry-ACQ hand-off notes, 150 MHz
+grade](doc/handoff_150.rst). The releases are in
 [Hackberry-ACQ releases](doc/releases.rst), and the block's interface in
 [Hackberry-ACQ interface](doc/interface.rst).
 
 ## Closed and open
 
+Closed for release 1.2: the 150 MHz grade of both levels in the chip's
+outline, with the 1.1 testbench locked, the failing paths read by class and
+closed by the flow's setup margins (0.45 ns in the partition, 0.3 ns in the
+top), the partition's budgets checked in the grade's four placed contexts,
+the plan review's items 18 to 22 with their runs, and the grade's own make
+targets, folders, configurations and hand-off notes
+([Hackberry-ACQ hand-off notes, 150 MHz grade](doc/handoff_150.rst)).
 Closed for release 1.1: ECO 1 on the routed 1.0 top, with the interface's
 read rules corrected by its design review, the patched bench reaching the
 reply-time bound exactly, the ECO's own sign-off configuration and goals, and
@@ -87,16 +105,18 @@ the global route of the top without overflow, the hand-off views and notes,
 and the interface limits from measured runs. Nothing is open in
 [signoff/pending](signoff/pending). Known points that are not open items
 (the equivalence notes, unloaded readout pins of three copies, the shortest
-dwell, the read rules and the ECO's cells) are listed in the hand-off notes.
+dwell, the read rules and the ECO's cells) are listed in the hand-off notes
+of each grade.
 
 ## Use
 
-The test command, which CI runs from a clean checkout (about 14 minutes):
+The test command, which CI runs from a clean checkout (about 16 minutes):
 
     make check
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels of release 1.0 and on the patched copy of release 1.1, takes the partition from synthesis through scan insertion and
+levels of release 1.0 and on the patched copy of release 1.1, and `--only
+lock,design,bench` on the 150 MHz grade's top, takes the partition from synthesis through scan insertion and
 detailed placement, proves the placed partition's netlist equal to the RTL,
 runs the early sign-off checks of both levels, and holds the placed partition
 to its floorplan and scan targets. Other targets:
@@ -105,6 +125,9 @@ to its floorplan and scan targets. Other targets:
 | --- | --- |
 | `make signoff` | release 1.1 from a clean checkout: the partition and the 1.0 top to GDS, ECO 1 on that top, the whole sign-off run of the partition and of the ECO's top, the own checks and the hand-off folder (add `SIGNOFF_JOBS=8` for more sign-off cores) |
 | `make signoff RELEASE=1.0` | release 1.0 as it was signed off: both levels to GDS, the whole sign-off run of each, the own checks and the hand-off folder `build/handoff-1.0/`; `RELEASE=1.0` also takes `own-checks` and `handoff` to the 1.0 top |
+| `make signoff RELEASE=1.2` | release 1.2, the 150 MHz grade: both levels from the 1.1 sources with the grade's define to GDS in `build/g150/`, the whole sign-off run of `signoff/acq_corr_150.toml` and `signoff/hackberry_acq_150.toml`, the own checks and the hand-off folder `build/g150/handoff/` |
+| `make g150-TARGET` | any target for the 150 MHz grade, the same as `make RELEASE=1.2 TARGET` (for example `make g150-acq_corr-place`, `make g150-own-checks`) |
+| `make LEVEL-path-classes` | setup slack by path class after placement and after global route (`RELEASE=1.2` for the grade) |
 | `make eco1-final` | ECO 1 alone: the patched copy in `build/eco1/src`, its synthesis, the netlist delta and the ECO stages on the routed 1.0 top, to `build/eco1/layout/` |
 | `make eco1-bench` | the bench of the patched copy, every case of the copy (14 runs) |
 | `make own-checks` | scan shift through every chain, four-state reset checks on RTL and netlists, clock report, port budgets in the four placed contexts, flat timing |
