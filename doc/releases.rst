@@ -6,8 +6,9 @@ Hackberry-ACQ releases
 
 Release commit: none yet. The first release run, from a1e5766, passed every
 check but the top's ``record``, for one figure missing from the record file;
-the second, from 4e2b2bc, which adds that figure, had not ended when this
-entry was written (runs, Release 1.2 run).
+a second, from 4e2b2bc, which adds that figure, was stopped before it
+could end (runs, Release 1.2 run), so the release run is still to be
+repeated.
 
 Release 1.2 is the 150 MHz grade (6.6667 ns) of release 1.1: the same
 function, held read included, the same cycle counts and port windows, and the

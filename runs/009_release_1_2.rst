@@ -100,10 +100,12 @@ Second attempt, from 4e2b2bc
 ----------------------------
 
 The second attempt started at 19:50 UTC from a clean clone of 4e2b2bc, the
-commit with the top's power figure, with nothing else running beside it. It
-had not ended when this record was written; its outcome goes into this
-record when it does. Until then release 1.2 has no run that gives SIGNOFF
-PASS on both levels in one ``make signoff``.
+commit with the top's power figure, with nothing else running beside it. At
+20:10 it had passed the partition's LVS and was in the partition's DRC; it
+was stopped there with the working session, since a whole run takes about
+2 h 20 min alone. Release 1.2 therefore has no run yet that gives SIGNOFF
+PASS on both levels in one ``make signoff``, and the release run is to be
+repeated from a clean clone of main.
 
 Releases 1.0 and 1.1
 --------------------

@@ -22,7 +22,7 @@ grade has the same floorplan; its routed levels are in
 and [doc/images/acq_corr_150_routed.png](doc/images/acq_corr_150_routed.png)
 (`make g150-hackberry_acq-routed-picture g150-acq_corr-routed-picture`).
 
-**Status: release 1.1 (137.5 MHz) is released, and release 1.2, the 150 MHz grade, is closed and awaits its release run. The grade's first `make signoff RELEASE=1.2` from a clean clone of commit a1e5766 built both levels to GDS, gave SIGNOFF PASS for `acq_corr_150`, passed 29 of the 30 checks of `hackberry_acq_150`, every own check and the hand-off folder; the top's `record` check failed because `runs/signoff.csv` lacked its power figure, which commit 4e2b2bc adds ([Release 1.2 run](runs/009_release_1_2.rst)). A second run from 4e2b2bc is under way. The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure, in which every check of both configurations passed on the same layouts, is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from a clean clone of a1e5766 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.1 (137.5 MHz) is released, and release 1.2, the 150 MHz grade, is closed and awaits its release run. The grade's first `make signoff RELEASE=1.2` from a clean clone of commit a1e5766 built both levels to GDS, gave SIGNOFF PASS for `acq_corr_150`, passed 29 of the 30 checks of `hackberry_acq_150`, every own check and the hand-off folder; the top's `record` check failed because `runs/signoff.csv` lacked its power figure, which commit 4e2b2bc adds ([Release 1.2 run](runs/009_release_1_2.rst)). A second run from 4e2b2bc was started but could not end within this working session, so the release run is still to be repeated from a clean clone of main. The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure, in which every check of both configurations passed on the same layouts, is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from a clean clone of a1e5766 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
