@@ -1,14 +1,12 @@
 Hackberry-ACQ releases
 ======================
 
-1.2 (release run pending)
--------------------------
+1.2
+---
 
-Release commit: none yet. The first release run, from a1e5766, passed every
-check but the top's ``record``, for one figure missing from the record file;
-a second, from 4e2b2bc, which adds that figure, was stopped before it
-could end (runs, Release 1.2 run), so the release run is still to be
-repeated.
+Release commit: the commit that adds the release record's last run (runs,
+Release 1.2 run, section Third attempt) and this entry to 73dcfc9, the commit
+of the release run, with only documents and run records between them.
 
 Release 1.2 is the 150 MHz grade (6.6667 ns) of release 1.1: the same
 function, held read included, the same cycle counts and port windows, and the
@@ -26,22 +24,30 @@ review`, items 18 to 22.
 ``make signoff RELEASE=1.2`` builds it in ``build/g150`` and its hand-off
 folder in ``build/g150/handoff``, with the notes `Hackberry-ACQ hand-off
 notes, 150 MHz grade`. ``make signoff`` and ``make signoff RELEASE=1.0``
-still build releases 1.1 and 1.0; their layouts, rebuilt from a clean clone
-of a1e5766, have the digests recorded at their releases.
+still build releases 1.1 and 1.0; their layouts, rebuilt from clean clones
+of a1e5766 and of 73dcfc9, have the digests recorded at their releases.
 
-The first ``make signoff RELEASE=1.2`` from a clean clone of commit a1e5766
-gave SIGNOFF PASS for ``acq_corr_150`` (29 checks) and passed 29 of the 30
-checks of ``hackberry_acq_150``, every own check and the hand-off folder. The
-top's ``record`` check failed because ``runs/signoff.csv`` lacked its power
-figure, which commit 4e2b2bc adds. The release record gives the figures and
-the folder's checksums.
+One ``make signoff RELEASE=1.2`` from a clean clone of commit 73dcfc9, with
+an empty build folder, an empty ``HOME`` and ``env -i``, ran end to end in
+3,525 s and exited 0: SIGNOFF PASS for ``acq_corr_150`` (29 checks) and
+``hackberry_acq_150`` (30 checks, goals and levels included), every own check
+passed on the grade's layouts (scan, X-propagation, clock report, port
+budgets in four contexts, flat timing in both modes), and the hand-off folder
+was built. Its layouts are byte for byte those of the grade's closure.
+``signoff run --release`` on both configurations, in the checkout with the
+lock compared, gave SIGNOFF PASS (30 and 31 checks), with the note that it
+left the kit's extra DRC rules out at this size; the release run ran them.
+An earlier attempt from a1e5766 failed only the top's ``record`` check, for
+the power figure that 4e2b2bc adds, and one from 4e2b2bc was stopped with
+its working session. The release record gives the figures and the folder's
+checksums.
 
 Open items
 ~~~~~~~~~~
 
-The release run from 4e2b2bc. The sign-off configurations' list of open
-items is empty. The points that an integrator should know are listed in
-`Hackberry-ACQ hand-off notes, 150 MHz grade`, section Open items.
+None: the sign-off configurations' list of open items is empty. The points
+that an integrator should know are listed in `Hackberry-ACQ hand-off notes,
+150 MHz grade`, section Open items.
 
 1.1
 ---

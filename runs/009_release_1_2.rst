@@ -102,10 +102,112 @@ Second attempt, from 4e2b2bc
 The second attempt started at 19:50 UTC from a clean clone of 4e2b2bc, the
 commit with the top's power figure, with nothing else running beside it. At
 20:10 it had passed the partition's LVS and was in the partition's DRC; it
-was stopped there with the working session, since a whole run takes about
-2 h 20 min alone. Release 1.2 therefore has no run yet that gives SIGNOFF
-PASS on both levels in one ``make signoff``, and the release run is to be
-repeated from a clean clone of main.
+was stopped there with the working session, since a whole run then took
+about 2 h 20 min alone. The third attempt repeated the run from a clean
+clone of main.
+
+Third attempt, from 73dcfc9: the release run
+--------------------------------------------
+
+The third attempt is the release run of 1.2. It ran from a clean clone of
+73dcfc9 (``git clone`` of main into an empty folder, no ``build`` link) from
+20:37:53 to 21:36:38 UTC on 2026-12-23 (3,525 s), with nothing else running
+on the machine, and exited 0::
+
+    env -i HOME=<empty folder> PATH="$PATH" TMPDIR=/tmp PYTHON_EXE=/opt/eda/bin/python3 \
+        bash -c 'make signoff RELEASE=1.2 SIGNOFF_JOBS=8'
+
+It took a third of the first attempt's time, which shared the machine
+with other runs: the partition's DRC took 1,068 s (3,197 s in the first
+attempt) and the top's 2,384 s (7,473 s). This session's machine had 15
+cores and 47 GB. The tools had the versions listed in the tools README.
+
+Both levels passed every check in one run each (log excerpt)::
+
+    PASS  lvs          10 of 10 items passed, 192 s
+    PASS  drc          3 of 3 items passed, 1068 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_sample_cycles=4 synth_cells=11665 die_area_um2=1.2379e+06 core_area_um2=1.2276e+06
+      cell_area_um2=2.6719e+05 wire_length_um=9.9629e+05 power_mw=22.581 period_ns=6.6667
+      setup_slack_ns=0.25337 hold_slack_ns=0.078946 timed_endpoints=8748 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS acq_corr_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  lvs          11 of 11 items passed, 283 s
+    PASS  mutants      2 of 2 items passed, 325 s
+    PASS  drc          3 of 3 items passed, 2384 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_sample_cycles=4 synth_cells=11964 die_area_um2=6.1488e+06 core_area_um2=6.109e+06
+      cell_area_um2=3.2779e+05 wire_length_um=1.4561e+06 power_mw=98.091 period_ns=6.6667
+      setup_slack_ns=0.25739 hold_slack_ns=0.054312 timed_endpoints=14629 exceptions=4
+      excepted_endpoints=2380 max_delays_ns=46.667
+    SIGNOFF PASS hackberry_acq_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in the clone, which has no lock folder beside it;
+in the checkout, ``signoff lock`` passes and the ``--release`` runs below
+judge it.
+
+The routed layouts are byte for byte those of the first attempt and of the
+closure (SHA-256, first 16 hex digits)::
+
+    48ae9c09b7353ac5  build/g150/acq_corr/layout/final.def
+    cf2645e253e1d6f7  build/g150/acq_corr/layout/final.gds
+    7361487fc7659ee2  build/g150/hackberry_acq/layout/final.def
+    05616dd5ec566eff  build/g150/hackberry_acq/layout/final.gds
+
+The own checks gave the figures of the first attempt::
+
+    SCAN PASS        (acq_corr, 4 chains of 500, 0 wrong)
+    SCAN PASS        (hackberry_acq, chains of 2,730, 2,730, 2,730 and 2,729 with 4 lockup latches each, 0 wrong)
+    XCHECK PASS      (the grade's RTL: 322 cycles, 10 egress words, 0 unknown control outputs)
+    XCHECK PASS      (routed netlists: the same)
+    CLOCK REPORT PASS
+      flat insertion 2.250 ns, flat skew 0.312 ns (slow); hold cells 3.81% / 0.57%
+    PORT BUDGETS PASS: 4 instances
+      1184 pin times over modes and corners, 0 misses
+    flat func slow: setup WNS 0.123 ns, TNS 0.000 ns; hold WNS 0.130 ns, TNS 0.000 ns
+    flat func fast: setup WNS 2.144 ns, TNS 0.000 ns; hold WNS 0.031 ns, TNS 0.000 ns
+    flat shift slow: setup WNS 17.494 ns, TNS 0.000 ns; hold WNS 0.130 ns, TNS 0.000 ns
+    flat shift fast: setup WNS 18.811 ns, TNS 0.000 ns; hold WNS 0.031 ns, TNS 0.000 ns
+    FLAT TIMING PASS
+
+The hand-off folder ``build/g150/handoff`` was built; its ``SHA256SUMS``
+(first 16 hex digits) equal the first attempt's but for the two SPEF files,
+whose header holds the date of the extraction, and ``handoff_150.rst``, whose
+open items were edited after a1e5766::
+
+    cf2645e253e1d6f7  acq_corr.gds
+    681ccb9725ac3746  acq_corr.lef
+    9131ad50a933f8b3  acq_corr.v
+    b28d39b3093abc72  acq_corr_150.sdc
+    f2f9974f3492af00  acq_corr_150_func.sdc
+    0390be2b6ca5b7ff  acq_corr_150_shift.sdc
+    482bca7bf68cc37d  acq_corr_budgets.txt
+    fbb06aa03c8fed1a  acq_corr_fast.lib
+    7e34155cc7433224  acq_corr_slow.lib
+    1b015da5d24d57ad  acq_corr_typ.lib
+    130c822e75550e71  clock_report.txt
+    05616dd5ec566eff  hackberry_acq.gds
+    5a87be7dcb282acd  hackberry_acq.lef
+    0c7ebc40f8cfb707  hackberry_acq.v
+    8ed76901aa4aadef  hackberry_acq_150.sdc
+    7ecb9a151c2d3c45  hackberry_acq_150_func.sdc
+    8d1ac8eb65ed4ee0  hackberry_acq_150_shift.sdc
+    1b3a474015375763  hackberry_acq_fast.lib
+    d329b18445df375f  hackberry_acq_fast.spef
+    fec34631ae1bf403  hackberry_acq_slow.lib
+    b2913d310bda1b29  hackberry_acq_slow.spef
+    00f8198f8e95e29c  hackberry_acq_typ.lib
+    f6ebaaabf92101d5  handoff_150.rst
+
+The first attempt's folder no longer exists, so the SPEF bodies of the two
+runs were not compared; the layouts and netlists they are extracted from are
+identical.
 
 Releases 1.0 and 1.1
 --------------------
@@ -123,11 +225,44 @@ and 1.1::
     1da9e297cfa5bc47  build/eco1/layout/final.def
     a95160c287cf9d56  build/eco1/layout/final.gds
 
+The same two commands in a clean clone of 73dcfc9, the commit of the release
+run (``env -i``, empty ``HOME``), ran from 21:54:34 to 21:55:33 UTC on
+2026-12-23 and gave the same six digests.
+
 The sign-off runs of 1.0 and 1.1 were not repeated; their layouts are
 byte for byte those that were signed off.
+
+Release bars
+------------
+
+After the release run, its build folder was copied into the checkout (the
+same commit, 73dcfc9), where the lock folder is beside the project, and
+``signoff run signoff/NAME.toml --release -j 7 --out
+build/signoff-release/NAME`` ran on both configurations side by side, from
+21:40 to 21:52 UTC. Both passed with the lock compared::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 204 s
+    PASS  lvs          10 of 10 items passed, 206 s
+    SIGNOFF PASS acq_corr_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 298 s
+    PASS  drc          3 of 3 items passed, 314 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS hackberry_acq_150: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their figures equal the release run's. Their DRC took minutes because, with
+``--release``, the command left the kit's extra rules out; it says so in a
+note ("the kit's extra rules were not run: this is a release of over 10,000
+cells"), and each level's deck item reads "ran 590 KLayout rules" against
+862 in the release run. The release run's DRC, with the extra rules, is the one
+quoted above (0 violations at both levels).
 
 What was not run
 ----------------
 
-``signoff run --release`` was not run on the grade's configurations. The
-stricter antenna deck ran on the grade's top GDS in the closure (0 markers).
+The stricter antenna deck is not part of the release run; it ran on the
+same top GDS (05616dd5ec566eff) in the closure, with 0 markers. The sign-off
+runs of 1.0 and 1.1 were not repeated (their layouts are byte for byte those
+that were signed off).

@@ -220,3 +220,33 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 327,791
+   * - `release 1.2 run <009_release_1_2.rst>`_ (first attempt)
+     - a1e5766
+     - both
+     - ``make signoff RELEASE=1.2`` from a clean clone, FAIL (top's record check only); own checks and hand-off pass
+     - as below
+     - 0
+     - as below
+     - 0
+     - 0
+     - as below
+   * - `release 1.2 run <009_release_1_2.rst>`_
+     - 73dcfc9
+     - acq_corr_150
+     - ``make signoff RELEASE=1.2`` from a clean clone, SIGNOFF PASS
+     - +0.253
+     - 0
+     - +0.079
+     - 9 (free tracks)
+     - 0
+     - 267,187
+   * - `release 1.2 run <009_release_1_2.rst>`_
+     - 73dcfc9
+     - hackberry_acq_150
+     - ``make signoff RELEASE=1.2`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.257
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 327,791

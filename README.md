@@ -22,7 +22,7 @@ grade has the same floorplan; its routed levels are in
 and [doc/images/acq_corr_150_routed.png](doc/images/acq_corr_150_routed.png)
 (`make g150-hackberry_acq-routed-picture g150-acq_corr-routed-picture`).
 
-**Status: release 1.1 (137.5 MHz) is released, and release 1.2, the 150 MHz grade, is closed and awaits its release run. The grade's first `make signoff RELEASE=1.2` from a clean clone of commit a1e5766 built both levels to GDS, gave SIGNOFF PASS for `acq_corr_150`, passed 29 of the 30 checks of `hackberry_acq_150`, every own check and the hand-off folder; the top's `record` check failed because `runs/signoff.csv` lacked its power figure, which commit 4e2b2bc adds ([Release 1.2 run](runs/009_release_1_2.rst)). A second run from 4e2b2bc was started but could not end within this working session, so the release run is still to be repeated from a clean clone of main. The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure, in which every check of both configurations passed on the same layouts, is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from a clean clone of a1e5766 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: releases 1.2 (the 150 MHz grade) and 1.1 (137.5 MHz) are released. Release 1.2's one `make signoff RELEASE=1.2` from a clean clone of commit 73dcfc9 built both levels to GDS in 3,525 s and gave SIGNOFF PASS for `acq_corr_150` (29 checks) and `hackberry_acq_150` (30 checks), every own check and the hand-off folder `build/g150/handoff`; `signoff run --release` on both configurations passed with the lock compared ([Release 1.2 run](runs/009_release_1_2.rst), [releases](doc/releases.rst)). The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from clean clones of a1e5766 and of 73dcfc9 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 ## Targets and results
 
@@ -33,14 +33,16 @@ and the top's those of the ECO's whole run and own checks ([ECO 1: the held
 read](runs/006_eco1_held_read.rst)). Release 1.2 (150 MHz): the whole sign-off
 runs with `--record` and `make RELEASE=1.2 own-checks` on the layouts of
 commits 1d0fe11 (partition) and fc682a2 (top) ([150 MHz grade
-closure](runs/008_grade_150_closure.rst)). Each cell gives the partition,
+closure](runs/008_grade_150_closure.rst)), which the release run from
+73dcfc9 rebuilt byte for byte and signed off with the same figures ([Release
+1.2 run](runs/009_release_1_2.rst)). Each cell gives the partition,
 then the top. Timing is at the slow corner (1.08 V, 125 C) for setup and the
 fast corner for hold, with sign-off's extraction, 5% OCV and 0.22 ns setup
 uncertainty.
 
 | target | specification | 137.5 MHz, release 1.1 | 150 MHz, release 1.2 | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at every level | PASS, 29 checks; PASS, 31 checks (`hackberry_acq_eco1`) | PASS, 29 checks (`acq_corr_150`); every check passed in two runs on the same layout (`hackberry_acq_150`, see the status) | met for 1.1; 1.2 top: one whole PASS pending (release run) |
+| sign-off | SIGNOFF PASS at every level | PASS, 29 checks; PASS, 31 checks (`hackberry_acq_eco1`) | PASS, 29 checks (`acq_corr_150`); PASS, 30 checks (`hackberry_acq_150`), release run from 73dcfc9 | met |
 | clock | 7.2727 ns and 6.6667 ns | setup +0.327 ns; +0.485 ns | setup +0.253 ns; +0.257 ns | met |
 | hold | slow and fast corners | +0.073 ns; +0.074 ns | +0.079 ns; +0.054 ns | met |
 | flat timing | both levels with sign-off's parasitics | func setup +0.344 ns, hold +0.040 ns; shift +17.6 ns, +0.040 ns | func setup +0.123 ns, hold +0.031 ns; shift +17.5 ns, +0.031 ns | met |
