@@ -171,7 +171,7 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 325,102
    * - `150 MHz grade closure <008_grade_150_closure.rst>`_ (first layouts)
-     - e8c0c07
+     - e8c0c07 and the grade's constraint files, which then went into 1d0fe11
      - acq_corr_150
      - routed, timing group: -0.029 ns on the round shift
      - -0.029
@@ -181,7 +181,7 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - not recorded
    * - `150 MHz grade closure <008_grade_150_closure.rst>`_ (first layouts)
-     - e8c0c07
+     - e8c0c07 and the grade's constraint files, which then went into 1d0fe11
      - hackberry_acq_150
      - routed, timing group
      - +0.442
