@@ -98,7 +98,9 @@ by +0.095 ns::
 The flat session reads the same extraction but times this path about
 0.14 ns worse, as it did in 1.0 (flat +0.346 ns against +0.487 ns). The
 cause is the same as in the partition: a flow that keeps 0.05 ns in hand
-leaves small gates on long wires.
+leaves small gates on long wires. (The 0.14 ns gap itself was traced after
+the release run to the cells' Liberty revision: runs, Release 1.2 run,
+section Flat timing against sign-off's timing.)
 
 Third pass: the top's margin
 ----------------------------

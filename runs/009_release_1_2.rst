@@ -259,6 +259,51 @@ cells"), and each level's deck item reads "ran 590 KLayout rules" against
 862 in the release run. The release run's DRC, with the extra rules, is the one
 quoted above (0 violations at both levels).
 
+Flat timing against sign-off's timing: the cell library
+--------------------------------------------------------
+
+Since 1.0, flat timing has read the top's internal paths about 0.14 ns worse
+than the sign-off command's timing of the top on the same extraction (1.2:
++0.123 against +0.257 ns on ``u_cand.read_data[8]`` to
+``u_refine.not_weaker``; hold +0.031 against +0.054 ns). After the release
+run, the path was read in the flat session's report and in the sign-off
+command's timing script and report. The sign-off command reads the standard cells' Liberty from the flow platform's copy
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), while the flow and
+the own checks read the kit's (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``,
+revision 0.1.4). Their timing tables (every cell's ``values`` tables, compared
+by a one-off script that is not committed) differ for 11 cells at the slow corner: a21oi_1, a21oi_2,
+a22oi_1, o21ai_1, nand4_1, nor4_2, dfrbpq_1, dfrbpq_2, sdfrbp_1, sdfrbp_2
+and sdfrbpq_2, several of which lie on that path; at the fast and typical
+corners the same cells but sdfrbpq_2 differ.
+
+``make RELEASE=1.2 flat-timing CHECK_CELL_LIB_DIR='$(PLATFORM_CELL_LIB_DIR)'
+CHECKS_DIR=build/g150/checks-platform-lib`` repeats flat timing with the
+platform's copy, on the release run's layouts and sign-off's extraction; the
+same command without the two settings (``CHECKS_DIR=build/g150/checks-kit-lib``)
+repeats the own check. Both ran side by side at 22:02 UTC, with the checks file of the commit
+that adds this section, on the release run's layouts and extraction::
+
+    kit's Liberty (the own check)
+    flat func slow: setup WNS 0.123 ns, TNS 0.000 ns; hold WNS 0.130 ns, TNS 0.000 ns
+    flat func fast: setup WNS 2.144 ns, TNS 0.000 ns; hold WNS 0.031 ns, TNS 0.000 ns
+    flat shift slow: setup WNS 17.494 ns, TNS 0.000 ns; hold WNS 0.130 ns, TNS 0.000 ns
+    flat shift fast: setup WNS 18.811 ns, TNS 0.000 ns; hold WNS 0.031 ns, TNS 0.000 ns
+
+    flow platform's Liberty (as the sign-off command)
+    flat func slow: setup WNS 0.255 ns, TNS 0.000 ns; hold WNS 0.189 ns, TNS 0.000 ns
+    flat func fast: setup WNS 2.179 ns, TNS 0.000 ns; hold WNS 0.054 ns, TNS 0.000 ns
+    flat shift slow: setup WNS 17.547 ns, TNS 0.000 ns; hold WNS 0.189 ns, TNS 0.000 ns
+    flat shift fast: setup WNS 18.846 ns, TNS 0.000 ns; hold WNS 0.054 ns, TNS 0.000 ns
+
+With the platform's copy, flat timing is within 2 ps of the sign-off
+command's setup (+0.257 ns) and equal to its hold (+0.054 ns). All but 2 ps
+of the gap is therefore the library revision, not the flat session's
+extraction or constraints. The own checks keep the kit's revision, which the
+flow optimizes against and which reads these paths slower; the grade passes
+with either. The same comparison was not run on the 1.0 and 1.1 layouts, and
+the hand-off notes of release 1.2 do not yet state which revision each figure
+used.
+
 What was not run
 ----------------
 

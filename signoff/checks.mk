@@ -94,7 +94,13 @@ CHECK_STDCELL_CORNER_slow := slow_1p08V_125C
 CHECK_STDCELL_CORNER_fast := fast_1p32V_m40C
 CHECK_MEMORY_CORNER_slow := slow_1p08V_125C
 CHECK_MEMORY_CORNER_fast := fast_1p32V_m55C
-check_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_STDCELL_CORNER_$(2)).lib \
+# The standard cells' Liberty: the kit's, as the flow uses. The sign-off
+# command times with the flow platform's copy, an earlier revision whose
+# tables differ for 11 cells; CHECK_CELL_LIB_DIR=$(PLATFORM_CELL_LIB_DIR)
+# with another CHECKS_DIR repeats a check with that copy, for comparison only.
+PLATFORM_CELL_LIB_DIR := $(PLATFORM_DIR)/lib
+CHECK_CELL_LIB_DIR := $(KIT_REF)/sg13g2_stdcell/lib
+check_libs = $(CHECK_CELL_LIB_DIR)/sg13g2_stdcell_$(CHECK_STDCELL_CORNER_$(2)).lib \
   $(call memory_lib,$(1),$(CHECK_MEMORY_CORNER_$(2)))
 CHECK_LEFS_acq_corr := $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(MEMORIES_acq_corr))
 CHECK_LEFS_hackberry_acq := $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(MEMORIES_hackberry_acq)) $(PARTITION_LEF)

@@ -108,7 +108,12 @@ and the interface limits from measured runs. Nothing is open in
 [signoff/pending](signoff/pending). Known points that are not open items
 (the equivalence notes, unloaded readout pins of three copies, the shortest
 dwell, the read rules and the ECO's cells) are listed in the hand-off notes
-of each grade.
+of each grade. The own checks time with the kit's standard-cell Liberty
+(revision 0.1.4), the sign-off command with the flow platform's copy
+(revision 0.1.3), whose tables differ for 11 cells; this is why flat timing
+reads the 1.2 top at +0.123/+0.031 ns and sign-off at +0.257/+0.054 ns
+([Release 1.2 run](runs/009_release_1_2.rst), section Flat timing against
+sign-off's timing).
 
 ## Use
 
