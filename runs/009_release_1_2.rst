@@ -300,9 +300,18 @@ command's setup (+0.257 ns) and equal to its hold (+0.054 ns). All but 2 ps
 of the gap is therefore the library revision, not the flat session's
 extraction or constraints. The own checks keep the kit's revision, which the
 flow optimizes against and which reads these paths slower; the grade passes
-with either. The same comparison was not run on the 1.0 and 1.1 layouts, and
-the hand-off notes of release 1.2 do not yet state which revision each figure
-used.
+with either.
+
+The same comparison on release 1.1 ran in the clean clone of 73dcfc9 that
+rebuilt the 1.x layouts, after ``signoff run signoff/acq_corr.toml`` and
+``signoff/hackberry_acq_eco1.toml --only parasitics,slack`` there (top:
+setup +0.485 ns, hold +0.074 ns, the recorded figures), at 22:08 UTC::
+
+    kit's Liberty: flat func slow setup +0.344 ns, fast hold +0.040 ns (the recorded own check)
+    platform's Liberty: flat func slow setup +0.485 ns, fast hold +0.073 ns
+
+The 1.0 layouts were not compared. The hand-off notes of release 1.2 do not
+state which revision each figure used; the README does.
 
 What was not run
 ----------------
