@@ -117,7 +117,7 @@ sign-off's timing).
 
 ## Use
 
-The test command, which CI runs from a clean checkout (about 16 minutes):
+The test command, which CI runs from a clean checkout (7.5 minutes from clean clones of 73dcfc9 and b739969; about 16 minutes on an earlier machine):
 
     make check
 
