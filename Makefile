@@ -16,8 +16,18 @@ LEVELS := acq_corr hackberry_acq
 # equivalence check, and reads the grade's constraints and sign-off
 # configurations, whose names end in _150. Without the define the RTL is that
 # of 1.0 and 1.1.
+#
+# Release 1.3 is the metal-only base of each grade: the top laid out again in
+# full with a pool of spare cells, from the 1.1 sources, on the grade's
+# released partition. BASE picks the grade (137 for 137.5 MHz, the default,
+# or 150), in the grade's folder; make signoff RELEASE=1.3 without BASE
+# builds and judges both.
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.2)
+BASE ?= 137
+ifeq ($(filter 137 150,$(BASE)),)
+$(error BASE must be 137 or 150, not '$(BASE)')
+endif
+ifneq ($(filter 1.2,$(RELEASE))$(filter 1.3-150,$(RELEASE)-$(BASE)),)
 BUILD := build/g150
 GRADE := _150
 RTL_DEFINES := ACQ_GRADE_150
@@ -256,8 +266,18 @@ signoff-hackberry_acq: $(hackberry_acq_NETLIST) $(hackberry_acq_FINAL_DEF) $(hac
 SIGNOFF_TOP_1.0 := signoff-hackberry_acq
 SIGNOFF_TOP_1.1 := signoff-eco1
 SIGNOFF_TOP_1.2 := signoff-hackberry_acq
+SIGNOFF_TOP_1.3 := signoff-base
 
-.PHONY: signoff
+.PHONY: signoff signoff-base-137 signoff-base-150
+ifeq ($(RELEASE)-$(origin BASE),1.3-file)
+# Both bases side by side, each with its partition, and each one's output
+# printed whole once it ends
+signoff:
+	$(MAKE) -j 2 --output-sync=recurse signoff-base-137 signoff-base-150
+
+signoff-base-137 signoff-base-150:
+	$(MAKE) BASE=$(@:signoff-base-%=%) signoff
+else
 signoff:
 	@failed=""; \
 	  $(MAKE) acq_corr-final acq_corr-views || failed="$$failed acq_corr-views"; \
@@ -266,6 +286,7 @@ signoff:
 	  $(MAKE) -k own-checks || failed="$$failed own-checks"; \
 	  $(MAKE) handoff || failed="$$failed handoff"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endif
 
 # Hand-off for chip integration: the routed top with sign-off's extraction,
 # the partition's abstract with its budgets, the clock report and the notes,
@@ -279,13 +300,16 @@ signoff:
 TOP_LAYOUT_1.0 := $(BUILD)/hackberry_acq/layout
 TOP_LAYOUT_1.1 := $(BUILD)/eco1/layout
 TOP_LAYOUT_1.2 := $(BUILD)/hackberry_acq/layout
+TOP_LAYOUT_1.3 := $(BUILD)/base/hackberry_acq/layout
 TOP_SIGNOFF_1.0 := $(SIGNOFF_OUT)/hackberry_acq
 TOP_SIGNOFF_1.1 := $(SIGNOFF_OUT)/hackberry_acq_eco1
 TOP_SIGNOFF_1.2 := $(SIGNOFF_OUT)/hackberry_acq_150
+TOP_SIGNOFF_1.3 := $(SIGNOFF_OUT)/hackberry_acq$(GRADE)_base
 HANDOFF_1.0 := $(BUILD)/handoff-1.0
 HANDOFF_1.1 := $(BUILD)/handoff
 HANDOFF_1.2 := $(BUILD)/handoff
-TOP_LAYOUT := $(or $(TOP_LAYOUT_$(RELEASE)),$(error RELEASE must be 1.0, 1.1 or 1.2, not '$(RELEASE)'))
+HANDOFF_1.3 := $(BUILD)/handoff-base
+TOP_LAYOUT := $(or $(TOP_LAYOUT_$(RELEASE)),$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(RELEASE)'))
 TOP_SIGNOFF := $(TOP_SIGNOFF_$(RELEASE))
 TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_VIEW_CORNERS := slow typ fast
@@ -294,6 +318,7 @@ PARTITION_VIEW_CORNERS := slow typ fast
 HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_NOTES_1.2 := doc/handoff_150.rst
+HANDOFF_NOTES_1.3 := doc/handoff$(GRADE)_base.rst
 HANDOFF_NOTES := $(or $(HANDOFF_NOTES_$(RELEASE)),doc/handoff.rst)
 HANDOFF_CLOCK_REPORT = $(CHECKS_DIR)/clock/report.txt
 HANDOFF_BUDGET_TIMES = $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/budgets/$(mode).tsv)
@@ -516,6 +541,19 @@ check-design-grade: $(SOURCE_COPY)
 	$(if $(GRADE),,$(error check-design-grade needs RELEASE=1.2))
 	$(SIGNOFF) $(hackberry_acq_CONFIG) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/hackberry_acq$(GRADE)-design -j $(THREADS)
+
+# Release 1.3: the metal-only base of the grade that BASE names. The
+# 137.5 MHz base starts from the ECO's patched synthesis, the 150 MHz base
+# from the grade's, and each is laid out on its grade's partition.
+BASE_NETLIST := $(if $(GRADE),$(hackberry_acq_NETLIST),$(eco1_NETLIST))
+BASE_LAYOUT := $(BUILD)/base/hackberry_acq/layout
+BASE_FLOW_GRADE := $(GRADE)_base
+BASE_CONFIG := signoff/hackberry_acq$(GRADE)_base.toml
+include flow/base.mk
+
+.PHONY: signoff-base
+signoff-base: $(BASE_NETLIST) $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.gds acq_corr-views
+	$(SIGNOFF) $(BASE_CONFIG) -j $(SIGNOFF_JOBS)
 
 # CI: the designs and benches of 1.0, of the ECO's patched copy and of the
 # 150 MHz grade, the partition through placement, equivalence, the early

@@ -10,6 +10,7 @@ include tools/checks.mk
 CHECKS_DIR_1.0 := $(BUILD)/checks-1.0
 CHECKS_DIR_1.1 := $(BUILD)/checks
 CHECKS_DIR_1.2 := $(BUILD)/checks
+CHECKS_DIR_1.3 := $(BUILD)/checks-base
 CHECKS_DIR := $(CHECKS_DIR_$(RELEASE))
 CHECK_SCRIPTS := signoff/checks
 
@@ -28,6 +29,9 @@ CHECK_SOURCE_COPY_1.1 := $(ECO1_SRC)/applied
 CHECK_RTL_1.2 = $(RTL_hackberry_acq)
 CHECK_TB_1.2 := $(ECO1_SRC)/tb
 CHECK_SOURCE_COPY_1.2 := $(ECO1_SRC)/applied
+CHECK_RTL_1.3 = $(if $(GRADE),$(RTL_hackberry_acq),$(RTL_eco1))
+CHECK_TB_1.3 := $(ECO1_SRC)/tb
+CHECK_SOURCE_COPY_1.3 := $(ECO1_SRC)/applied
 CHECK_RTL = $(CHECK_RTL_$(RELEASE))
 CHECK_TB := $(CHECK_TB_$(RELEASE))
 CHECK_SOURCE_COPY := $(CHECK_SOURCE_COPY_$(RELEASE))
@@ -140,9 +144,12 @@ HOLD_MAX_SHARE_PCT := 10.0
 CLOCK_NAMES := $(LEVELS) flat
 clock_settings_acq_corr = $(call level_settings,acq_corr) CHECK_SDC=$(acq_corr_FUNC_SDC) \
   CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
+# The bases' spare flops are counted at the top and flat
+CHECK_SPARE_PATTERN_1.3 := spare_*
 clock_settings_hackberry_acq = $(call level_settings,hackberry_acq) CHECK_SDC=$(hackberry_acq_FUNC_SDC) \
-  CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT)
-clock_settings_flat = $(flat_settings) CHECK_SDC=$(hackberry_acq_FUNC_SDC) CHECK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS)
+  CHECK_MAX_HOLD_SHARE_PCT=$(HOLD_MAX_SHARE_PCT) CHECK_SPARE_PATTERN="$(CHECK_SPARE_PATTERN_$(RELEASE))"
+clock_settings_flat = $(flat_settings) CHECK_SDC=$(hackberry_acq_FUNC_SDC) CHECK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
+  CHECK_SPARE_PATTERN="$(CHECK_SPARE_PATTERN_$(RELEASE))"
 
 # Every level and the flat design run, whatever the others give, and their
 # reports are joined into one: $(call clock_run,NAME) sets failed=1 on a miss.
@@ -216,3 +223,41 @@ flat-timing:
 # give. The budget table reads the pin times of port-budgets, so it follows it.
 .PHONY: own-checks
 own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets budget-table flat-timing
+
+# The kit's antenna deck made stricter as the sign-off notes describe: a
+# driver that only a higher metal joins no longer protects a gate. It reads
+# the merged GDS of the top that RELEASE names; each marker is listed.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	@mkdir -p $(CHECKS_DIR)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_DIR)/antenna/strict.drc
+	@grep -q '"d" => diode, ' $(CHECKS_DIR)/antenna/strict.drc && grep -q 'area(d) > 0.16 ? 0 : area(' $(CHECKS_DIR)/antenna/strict.drc \
+	  && ! grep -q 'area(d) > 0.16 ? 1 : 0' $(CHECKS_DIR)/antenna/strict.drc \
+	  || { echo "ANTENNA FAIL: the kit's deck no longer takes the stricter edits"; exit 1; }
+	rm -f $(CHECKS_DIR)/antenna/markers.lyrdb
+	timeout $(CHECK_TIME_LIMIT_S) klayout -b -r $(CHECKS_DIR)/antenna/strict.drc -rd input=$(TOP_LAYOUT)/final.gds \
+	  -rd topcell=hackberry_acq -rd report=$(CHECKS_DIR)/antenna/markers.lyrdb > $(CHECKS_DIR)/antenna/run.log 2>&1
+	@python3 $(CHECK_SCRIPTS)/antenna_markers.py $(CHECKS_DIR)/antenna/markers.lyrdb \
+	  --gds $(TOP_LAYOUT)/final.gds | tee $(CHECKS_DIR)/antenna/report.txt
+
+# Timing correlation of the top: the flow's slack on its own extraction and
+# constraints against sign-off's and flat timing's, endpoint by endpoint, in
+# the functional mode. Flat timing runs again here with CHECK_ENDPOINTS_DIR,
+# in a folder of its own; a flat miss does not stop the table.
+CORRELATION_DIR = $(CHECKS_DIR)/correlation
+CORRELATION_GRADE := $(if $(filter 1.3,$(RELEASE)),$(BASE_FLOW_GRADE),$(GRADE))
+CORRELATION_SETTINGS := flow/settings/hackberry_acq.tcl $(if $(CORRELATION_GRADE),flow/settings/hackberry_acq$(CORRELATION_GRADE).tcl)
+correlation_stage = $(if $(filter 1.3,$(RELEASE)),$(call base_stage,$(1),$(2),$(3)),$(call run_stage,hackberry_acq,$(1),$(2),$(3)))
+
+.PHONY: timing-correlation
+timing-correlation:
+	@rm -rf $(CORRELATION_DIR) && mkdir -p $(CORRELATION_DIR)
+	@$(call correlation_stage,$(TOP_LAYOUT)/final.odb,$(CORRELATION_DIR)/flow,flow/endpoint_slacks.tcl) > /dev/null \
+	  || { tail -n 5 $(CORRELATION_DIR)/flow.log; exit 1; }
+	-@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(CORRELATION_DIR) CHECK_ENDPOINTS_DIR=$(CORRELATION_DIR)/flat
+	python3 flow/correlation.py --name $(notdir $(TOP_SIGNOFF)) --flow $(CORRELATION_DIR)/flow.tsv \
+	  --layout $(TOP_LAYOUT)/final.def --signoff $(TOP_SIGNOFF) --flat $(CORRELATION_DIR)/flat --partitions $(FLAT_INSTANCES) \
+	  --settings $(CORRELATION_SETTINGS) --out $(CORRELATION_DIR)/table.rst

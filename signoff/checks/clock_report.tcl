@@ -93,6 +93,17 @@ set scope [expr {[llength $parents] > 1 ? "all" : "$own"}]
 
 say "clock report of $name: [llength $sinks] clock sinks ([join $kinds {, }]), rising edge, propagated,\
   from the clock port [join [lmap port $clock_ports {get_full_name $port}] {, }]"
+
+# Spare flops of a base, counted among the top's flops
+set spare_pattern [env_value CHECK_SPARE_PATTERN]
+if {$spare_pattern ne ""} {
+  set spares [lmap pin $sinks {expr {[string match $spare_pattern [get_full_name [$pin instance]]] ? $pin : [continue]}}]
+  if {[llength $spares] == 0} {
+    puts "CLOCK REPORT FAIL: no spare flop matches $spare_pattern"
+    exit 1
+  }
+  say "[llength $spares] of the flops are spare flops ($spare_pattern), clocked like the others"
+}
 set design [env_value CHECK_NETLISTS]
 if {$design eq ""} {
   set design [env_value CHECK_LAYOUT]

@@ -28,6 +28,45 @@ report_checks -path_delay min -digits 3
 check_setup -verbose
 sta::redirect_file_end
 
+# Every endpoint's worst setup and hold slack for the timing correlation, one
+# file a mode and corner in the folder that CHECK_ENDPOINTS_DIR names
+set endpoints_dir [env_value CHECK_ENDPOINTS_DIR]
+if {$endpoints_dir ne ""} {
+  set endpoints_file [file join $endpoints_dir "[env_value CHECK_MODE]_[env_value CHECK_CORNERS].tsv"]
+  if {[catch {
+    set limit 1000000
+    set rows {}
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -group_path_count $limit -endpoint_path_count 1]
+      if {[llength $ends] >= $limit} {
+        error "more than $limit endpoints on the $side side"
+      }
+      set worst [dict create]
+      foreach end $ends {
+        set pin [get_full_name [$end pin]]
+        set slack [sta::time_sta_ui [$end slack]]
+        if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+          dict set worst $pin [list $slack [$end check_role] [get_full_name [$end startpoint]]]
+        }
+      }
+      dict for {pin entry} $worst {
+        lassign $entry slack role start
+        lappend rows [join [list [env_value CHECK_CORNERS] $side $role [format %.4f $slack] $pin $start] \t]
+      }
+    }
+    file mkdir $endpoints_dir
+    set out [open $endpoints_file.part w]
+    puts $out [join {corner side check slack_ns endpoint startpoint} \t]
+    puts $out [join $rows \n]
+    close $out
+    file rename -force $endpoints_file.part $endpoints_file
+  } message]} {
+    puts "FLAT TIMING FAIL: endpoint slacks of $name not written: $message"
+    exit 1
+  }
+  puts "endpoint slacks: [llength $rows] in $endpoints_file"
+}
+
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "FLAT TIMING FAIL: negative slack in $name"
   exit 1

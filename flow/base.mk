@@ -1,0 +1,89 @@
+# Layout of a metal-only base (release 1.3): the top laid out in full from
+# BASE_NETLIST with the spare pool, which flow/spares.tcl places between
+# global placement and the scan stitch. The stages are those of the top in
+# flow/stages.mk, on the top's scripts, with the base's settings read after
+# the grade's (flow/settings/hackberry_acq$(GRADE)_base.tcl). The including
+# Makefile sets BASE_NETLIST, BASE_LAYOUT and BASE_FLOW_GRADE.
+
+BASE_SETTINGS := flow/settings/hackberry_acq$(BASE_FLOW_GRADE).tcl flow/settings/spare_pool.tcl
+BASE_INPUTS := $(call level_inputs,hackberry_acq) $(BASE_SETTINGS)
+base_stage = $(call run_stage,hackberry_acq,$(1),$(2),$(3),NETLIST=$(BASE_NETLIST) FLOW_GRADE=$(BASE_FLOW_GRADE) $(4))
+
+$(BASE_LAYOUT)/1_floorplan.inputs: $(BASE_NETLIST) $(BASE_INPUTS) FORCE
+	$(call write_inputs,$@,$(FLOW_COMMON) flow/floorplan_hackberry_acq.tcl $(filter-out FORCE,$^),$(FLOW_THREADS) $(LAYOUT_TOOL))
+
+$(BASE_LAYOUT)/1_floorplan.odb: $(BASE_LAYOUT)/1_floorplan.inputs
+	$(call base_stage,,$(basename $@),flow/floorplan_hackberry_acq.tcl)
+
+# Stages after the floorplan: name, script, previous stage
+BASE_STAGES := \
+  2_scan_swap:flow/scan_swap.tcl:1_floorplan \
+  3_pdn:flow/pdn_hackberry_acq.tcl:2_scan_swap \
+  4_global_place:flow/global_place.tcl:3_pdn \
+  4_spares:flow/spares.tcl:4_global_place \
+  5_scan_stitch:flow/scan_stitch.tcl:4_spares \
+  6_detail_place:flow/detail_place.tcl:5_scan_stitch \
+  8_clock_tree:flow/clock_tree.tcl:6_detail_place \
+  9_global_route:flow/global_route.tcl:8_clock_tree \
+  10_detail_route:flow/detail_route.tcl:9_global_route \
+  final:flow/final.tcl:10_detail_route
+
+define base_stage_rules
+$(BASE_LAYOUT)/$(1).inputs: $(BASE_LAYOUT)/$(3).odb $(BASE_INPUTS) FORCE
+	$$(call write_inputs,$$@,$(FLOW_COMMON) $(2) $(if $(filter 5_scan_stitch,$(1)),flow/scan_stitch_hackberry_acq.tcl) $(stage_extra_$(1)) $$(filter-out FORCE,$$^),$(FLOW_THREADS))
+
+$(BASE_LAYOUT)/$(1).odb: $(BASE_LAYOUT)/$(1).inputs
+	$$(call base_stage,$(BASE_LAYOUT)/$(3).odb,$$(basename $$@),$(2))
+
+endef
+$(foreach stage,$(BASE_STAGES),$(eval $(call base_stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v: $(BASE_LAYOUT)/final.odb ;
+$(BASE_LAYOUT)/6_detail_place.def: $(BASE_LAYOUT)/6_detail_place.odb ;
+
+$(BASE_LAYOUT)/final.gds.inputs: $(BASE_LAYOUT)/final.odb $(hackberry_acq_BLOCK_GDS) FORCE
+	$(call write_inputs,$@,flow/stages.mk flow/gds_merge.py $(BASE_LAYOUT)/final.def $(filter-out FORCE,$^),$(PYTHON_EXE))
+
+$(BASE_LAYOUT)/final.gds: $(BASE_LAYOUT)/final.gds.inputs
+	$(PYTHON_EXE) flow/gds_merge.py --def $(BASE_LAYOUT)/final.def --top hackberry_acq --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_LEF) \
+	  --gds $(STDCELL_GDS) $(call memory_gds,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_GDS) \
+	  --allow-empty 'RM_IHPSG13_.*_BITKIT_.*' --out $@.part > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	mv $@.part $@
+
+# Setup slack by path class after placement and after global route
+$(BASE_LAYOUT)/path_classes_place.rpt: $(BASE_LAYOUT)/6_detail_place.odb flow/path_classes.tcl
+	$(call base_stage,$(BASE_LAYOUT)/6_detail_place.odb,$(basename $@),flow/path_classes.tcl,PATH_CLASS_PARASITICS=placement) > /dev/null
+
+$(BASE_LAYOUT)/path_classes_groute.rpt: $(BASE_LAYOUT)/9_global_route.odb flow/path_classes.tcl
+	$(call base_stage,$(BASE_LAYOUT)/9_global_route.odb,$(basename $@),flow/path_classes.tcl,PATH_CLASS_PARASITICS=global_route) > /dev/null
+
+$(BASE_LAYOUT)/hackberry_acq_routed.png: $(BASE_LAYOUT)/final.odb flow/picture.tcl
+	$(call level_env,hackberry_acq) DEF_FILE=$(BASE_LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_hackberry_acq) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $@.log 2>&1
+
+.PHONY: base-floorplan base-place base-spares base-cts base-groute base-route base-final base-path-classes base-routed-picture
+base-floorplan: $(BASE_LAYOUT)/3_pdn.odb
+base-spares: $(BASE_LAYOUT)/4_spares.odb
+base-place: $(BASE_LAYOUT)/6_detail_place.odb
+base-cts: $(BASE_LAYOUT)/8_clock_tree.odb
+base-groute: $(BASE_LAYOUT)/9_global_route.odb
+base-route: $(BASE_LAYOUT)/10_detail_route.odb
+base-final: $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.gds
+base-path-classes: $(BASE_LAYOUT)/path_classes_place.rpt $(BASE_LAYOUT)/path_classes_groute.rpt
+	@cat $^
+base-routed-picture: $(BASE_LAYOUT)/hackberry_acq_routed.png
+
+# Placed pictures with the spare clusters outlined: the die, and the column
+# with the north channel's ends
+SPARE_PICTURE_LEFS = $(SC_LEF) $(call memory_lef,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_LEF)
+$(BASE_LAYOUT)/spares_placed.png: $(BASE_LAYOUT)/6_detail_place.def flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd def=$< -rd lef="$(SPARE_PICTURE_LEFS)" \
+	  -rd out=$@ -rd width=2400 > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+$(BASE_LAYOUT)/spares_column.png: $(BASE_LAYOUT)/6_detail_place.def flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd def=$< -rd lef="$(SPARE_PICTURE_LEFS)" \
+	  -rd window="2100 0 2860 1240" -rd out=$@ -rd width=900 > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+.PHONY: base-picture
+base-picture: $(BASE_LAYOUT)/spares_placed.png $(BASE_LAYOUT)/spares_column.png
