@@ -339,7 +339,9 @@ $(TOP_VIEWS)/hackberry_acq.lef: $(TOP_VIEWS)/hackberry_acq_slow.lib ;
 .PHONY: top-views
 top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) $(TOP_VIEWS)/hackberry_acq.lef
 
-HANDOFF_INPUTS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) \
+# A base hands off its spare report too
+HANDOFF_EXTRA_1.3 := $(TOP_LAYOUT)/spare_report.txt
+HANDOFF_INPUTS := $(HANDOFF_EXTRA_$(RELEASE)) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hackberry_acq_$(corner).lib) \
   $(TOP_VIEWS)/hackberry_acq.lef $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v \
   $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/acq_corr_$(corner).lib) \
   $(PARTITION_LEF) $(acq_corr_FINAL_GDS) $(PARTITION_LAYOUT)/final.v $(HANDOFF_NOTES)
@@ -381,7 +383,7 @@ handoff: $(HANDOFF_INPUTS)
 	cp $(acq_corr_SDC) $(acq_corr_FUNC_SDC) $(acq_corr_SHIFT_SDC) $(HANDOFF).part/
 	cp $(HANDOFF_BUDGET_TABLE) $(HANDOFF).part/acq_corr_budgets.txt
 	cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF).part/clock_report.txt
-	cp $(HANDOFF_NOTES) $(HANDOFF).part/
+	cp $(HANDOFF_NOTES) $(HANDOFF_EXTRA_$(RELEASE)) $(HANDOFF).part/
 	cd $(HANDOFF).part && sha256sum * > SHA256SUMS
 	mv $(HANDOFF).part $(HANDOFF)
 	@tail -n 1 $(HANDOFF)/clock_report.txt

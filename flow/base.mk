@@ -3,7 +3,9 @@
 # global placement and the scan stitch. The stages are those of the top in
 # flow/stages.mk, on the top's scripts, with the base's settings read after
 # the grade's (flow/settings/hackberry_acq$(GRADE)_base.tcl). The including
-# Makefile sets BASE_NETLIST, BASE_LAYOUT and BASE_FLOW_GRADE.
+# Makefile sets BASE_NETLIST, BASE_LAYOUT and BASE_FLOW_GRADE. After the
+# detailed route, slew and load are repaired once more on the extracted
+# wires (flow/routed_eco.tcl), which the releases before 1.3 did not do.
 
 BASE_SETTINGS := flow/settings/hackberry_acq$(BASE_FLOW_GRADE).tcl flow/settings/spare_pool.tcl
 BASE_INPUTS := $(call level_inputs,hackberry_acq) $(BASE_SETTINGS)
@@ -26,7 +28,8 @@ BASE_STAGES := \
   8_clock_tree:flow/clock_tree.tcl:6_detail_place \
   9_global_route:flow/global_route.tcl:8_clock_tree \
   10_detail_route:flow/detail_route.tcl:9_global_route \
-  final:flow/final.tcl:10_detail_route
+  11_routed_eco:flow/routed_eco.tcl:10_detail_route \
+  final:flow/final.tcl:11_routed_eco
 
 define base_stage_rules
 $(BASE_LAYOUT)/$(1).inputs: $(BASE_LAYOUT)/$(3).odb $(BASE_INPUTS) FORCE
@@ -87,3 +90,15 @@ $(BASE_LAYOUT)/spares_column.png: $(BASE_LAYOUT)/6_detail_place.def flow/spare_p
 
 .PHONY: base-picture
 base-picture: $(BASE_LAYOUT)/spares_placed.png $(BASE_LAYOUT)/spares_column.png
+
+# Spare report of the base, a hand-off view
+$(BASE_LAYOUT)/spare_report.txt: $(BASE_LAYOUT)/final.def flow/spare_report.py $(hackberry_acq_BLOCK_LEF) $(BUILD)/acq_corr/layout/final.v
+	$(PYTHON_EXE) flow/spare_report.py --def $(BASE_LAYOUT)/final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_LEF) \
+	  --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(stdcell_corner_slow).lib \
+	  --partition-netlist $(BUILD)/acq_corr/layout/final.v \
+	  --command 'make RELEASE=1.3 BASE=$(BASE) base-spare-report' --out $@.part
+	mv $@.part $@
+
+.PHONY: base-spare-report
+base-spare-report: $(BASE_LAYOUT)/spare_report.txt

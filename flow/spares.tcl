@@ -216,14 +216,19 @@ proc from_port {net} {
 }
 
 # Registers whose clock, reset and scan enable a spare flop can share: free
-# of clock gates, and reset from the synchronizer rather than from rst_n
+# of clock gates, and reset from the synchronizer, not from rst_n itself or
+# from a tie cell (a register without reset has its pin tied)
 set top_flops {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst] || [behind_gate $inst] || [$inst findITerm $spare_flop_reset_pin] eq "NULL"} {
     continue
   }
   set reset [[$inst findITerm $spare_flop_reset_pin] getNet]
-  if {$reset ne "NULL" && ![from_port $reset]} {
+  if {$reset eq "NULL" || [from_port $reset] || [$reset getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[[$reset getFirstOutput] getInst] getMaster]
+  if {[$driver getName] ni [list $tie_high_cell $tie_low_cell]} {
     lappend top_flops $inst
   }
 }

@@ -221,8 +221,11 @@ flat-timing:
 
 # All of the project's own checks; with make -k each runs whatever the others
 # give. The budget table reads the pin times of port-budgets, so it follows it.
+# The bases add the stricter antenna deck, their spare report and the timing
+# correlation.
+OWN_CHECKS_1.3 := antenna-strict base-spare-report timing-correlation
 .PHONY: own-checks
-own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets budget-table flat-timing
+own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets budget-table flat-timing $(OWN_CHECKS_$(RELEASE))
 
 # The kit's antenna deck made stricter as the sign-off notes describe: a
 # driver that only a higher metal joins no longer protects a gate. It reads

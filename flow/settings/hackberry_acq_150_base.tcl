@@ -3,9 +3,12 @@
 source [file join [file dirname [info script]] hackberry_acq_150.tcl]
 source [file join [file dirname [info script]] spare_pool.tcl]
 
-# Setup margin from the timing correlation of the first base layout, which
-# kept the grade's 0.3 ns. Over the 200 endpoints with the lowest of
-# sign-off's and flat timing's slack, the flow read up to 0.483 ns more setup
-# slack at the slow corner (a data pin of u_cand's memory) and up to 0.043 ns
-# more hold slack at the fast corner, which the 0.05 ns hold margin covers.
-set setup_margin 0.49
+# Margins from the timing correlation (make RELEASE=1.3 BASE=150
+# timing-correlation). With the grade's 0.3 ns the flow read up to 0.48 ns
+# more setup slack than the lower of sign-off and flat timing, at a data pin
+# of u_cand's memory, and 0.49 ns then left u_refine.cand_freq3[23] at
+# -0.147 ns after global route. The second layout's table asked for 0.42 ns
+# of setup and 0.08 ns of hold margin, which the final layout's table
+# confirms.
+set setup_margin 0.42
+set hold_margin 0.08

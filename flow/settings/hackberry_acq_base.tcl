@@ -2,11 +2,12 @@
 # that differ from the top's own, read after them
 source [file join [file dirname [info script]] spare_pool.tcl]
 
-# Margins from the timing correlation of the first base layout, which kept
-# the top's 0.05 ns. Over the 200 endpoints with the lowest of sign-off's and
-# flat timing's slack, the flow read up to 0.404 ns more setup slack at the
-# slow corner (u_peak's clock-gate enables among the worst) and
-# up to 0.096 ns more hold slack at the fast corner (the ingress word
-# registers behind in_data). The margins cover both.
-set setup_margin 0.41
-set hold_margin 0.1
+# Margins from the timing correlation (make RELEASE=1.3 timing-correlation):
+# the flow's slack against the lower of sign-off's and flat timing's on the
+# same endpoints. On the base's layouts the flow read up to 0.40 to 0.44 ns
+# more setup slack at the slow corner, largest at u_peak's clock-gate enables
+# and the refinement adders, and up to 0.10 ns more hold slack at the fast
+# corner, at the ingress word registers behind in_data. The top's own 0.05 ns
+# covered neither.
+set setup_margin 0.45
+set hold_margin 0.11
