@@ -559,9 +559,11 @@ signoff-base: $(BASE_NETLIST) $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.gds 
 
 # CI: the designs and benches of 1.0, of the ECO's patched copy and of the
 # 150 MHz grade, the partition through placement, equivalence, the early
-# checks and the floorplan check, one after the other. The partition's views are taken from its placed database and built before the
-# early checks, so that the top is synthesized and judged with them without
-# routing the partition.
+# checks and the floorplan check, one after the other, and the 137.5 MHz
+# base's top through placement with its spare cells. The partition's views
+# are taken from its placed database and built before the early checks, so
+# that the tops are synthesized and judged with them without routing the
+# partition.
 CHECK_VIEWS := acq_corr_VIEW_DB=$(acq_corr_PLACED_DB)
 
 .PHONY: check
@@ -575,6 +577,7 @@ check:
 	$(MAKE) acq_corr-views $(CHECK_VIEWS)
 	$(MAKE) early $(CHECK_VIEWS)
 	$(MAKE) acq_corr-check-floorplan
+	$(MAKE) RELEASE=1.3 BASE=137 base-place $(CHECK_VIEWS)
 
 # Own checks beside the sign-off command
 include signoff/checks.mk
