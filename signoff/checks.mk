@@ -229,7 +229,9 @@ own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets budget-ta
 
 # The kit's antenna deck made stricter as the sign-off notes describe: a
 # driver that only a higher metal joins no longer protects a gate. It reads
-# the merged GDS of the top that RELEASE names; each marker is listed.
+# the merged GDS of the top that RELEASE names; each marker is listed. The
+# deck takes a relative report path from the layout's folder, so both paths
+# are given whole.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict
@@ -241,8 +243,8 @@ antenna-strict:
 	  && ! grep -q 'area(d) > 0.16 ? 1 : 0' $(CHECKS_DIR)/antenna/strict.drc \
 	  || { echo "ANTENNA FAIL: the kit's deck no longer takes the stricter edits"; exit 1; }
 	rm -f $(CHECKS_DIR)/antenna/markers.lyrdb
-	timeout $(CHECK_TIME_LIMIT_S) klayout -b -r $(CHECKS_DIR)/antenna/strict.drc -rd input=$(TOP_LAYOUT)/final.gds \
-	  -rd topcell=hackberry_acq -rd report=$(CHECKS_DIR)/antenna/markers.lyrdb > $(CHECKS_DIR)/antenna/run.log 2>&1
+	timeout $(CHECK_TIME_LIMIT_S) klayout -b -r $(CHECKS_DIR)/antenna/strict.drc -rd input=$(abspath $(TOP_LAYOUT)/final.gds) \
+	  -rd topcell=hackberry_acq -rd report=$(abspath $(CHECKS_DIR)/antenna/markers.lyrdb) > $(CHECKS_DIR)/antenna/run.log 2>&1
 	@python3 $(CHECK_SCRIPTS)/antenna_markers.py $(CHECKS_DIR)/antenna/markers.lyrdb \
 	  --gds $(TOP_LAYOUT)/final.gds | tee $(CHECKS_DIR)/antenna/report.txt
 
