@@ -197,6 +197,13 @@ bench-corr: $(CORR_BENCH_DIR)/obj/corr_tb
 	$(CORR_BENCH_DIR)/obj/corr_tb | tee $(CORR_BENCH_DIR)/run.log
 	@grep -q "0 failed" $(CORR_BENCH_DIR)/run.log
 
+# Proofs that four of the partition's surviving control mutants change no
+# output of the top; the fifth task models a mutant that a run kills and must
+# fail. About 30 minutes on three cores.
+.PHONY: formal-survivors
+formal-survivors:
+	sby -f --prefix $(BUILD)/formal/survivors -j 3 tb/formal/survivors.sby
+
 # Synthesis
 define synth_rules
 $(STAMPS)/synth-$(1).sha: $(SOURCE_COPY) FORCE

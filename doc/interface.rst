@@ -260,7 +260,8 @@ A readout starts between 16 and 24 cycles after the marker is accepted, or
 within 8 cycles of the end of the readout or result before it, whichever is
 later, and takes exactly 4L
 cycles of that bank's L. The result packet is offered to the egress at most
-2 x CAND_COUNT + 90 cycles after the readout ends. The delay from the end
+2 x CAND_COUNT + 90 cycles after the readout ends, plus a cycle for each
+host access to a top memory in that time (`Requests that meet`_). The delay from the end
 of a readout to its result depends only on CAND_COUNT, so results stay as far
 apart as their readouts. When refinement is on, the next dwell is armed at
 most 64 cycles after the result packet is offered, and samples until then are

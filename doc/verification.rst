@@ -43,7 +43,12 @@ OP    action
 6     hold ``in_valid`` low until A egress words have been taken since the
       start of the run
 7     open (A = 1) or close (A = 0) the throughput window
+8     read group (release 1.1): open it (A = 1), or close it with at
+      least B of its reads dropped (A = 0) or at most B (A = 2)
 9     end of the stimulus
+10    time the next result packet (release 1.1), from the next
+      end-of-dwell word to the cycle the result's first word is offered,
+      against A cycles and one more for each memory header in between
 ====  ==================================================================
 
 A reference line may carry a third field, ``swap``, on both words of a read
@@ -51,6 +56,15 @@ reply. Such a reply may be taken on either side of the result packet next to
 it in the reference, and the bench then compares the words in the order they
 come. The model writes it for a held read whose reply can reach the egress in
 the cycle a result packet starts, which the model cannot place to the cycle.
+
+Two more fields serve the read groups of release 1.1. ``free`` marks both
+words of the reply to a read of a group. The model cannot place a stream of
+replies against a result packet, so such a reply may pass the group's result
+packets in either direction, while the replies keep their own order. The
+bench follows the drop rule from the cycles it sees, and when it drops a read
+of a group it strikes that read's reply from the reference. ``drops`` on a
+read data word adds the number of reads dropped in groups since the last such
+word, so a read of READ_DROPS after a group expects the bench's count.
 
 A result packet counts as ended when an end-of-packet word is taken right
 after a result word, so read replies and packets cut by a reset are not
@@ -103,6 +117,12 @@ reply time (1.1)             every read reply's last word is taken at most 14 + 
                              a write's last data word was accepted at that edge
 unanswered read (1.1)        no reply comes without a read outstanding, and no read
                              is left unanswered at the end of a run
+read groups (1.1)            the drops of a read group are those of the drop rule, and a
+                             group drops at least or at most the reads that its closing
+                             directive gives
+result time (1.1)            a timed result packet's first word is offered at most A + M
+                             cycles after its end-of-dwell word, with M the headers to a
+                             memory window accepted in between
 ===========================  ===========================================================
 
 The reset release and slot rate checks follow the Hackberry-ACQ interface,
@@ -123,9 +143,20 @@ outstanding is held, and one that finds a reply and a held read is dropped.
 A reply is outstanding until the edge at which its end-of-packet word is
 taken, and a header accepted at that edge no longer sees it. H counts the
 edges after the start of the bound with ``out_ready`` low. The bound of 14 can
-be changed with ``+reply_bound=N``, which sign-off's runs never give. Each
-run prints its number of replies, held reads and reads dropped, and the least
-margin to the bound, before its verdict.
+be changed with ``+reply_bound=N``, and the cycle for a write with
+``+write_cycles=N``, which sign-off's runs never give. Each run prints its
+number of replies, held reads and reads dropped, and the least margin to the
+bound, for all replies and for those after a write, before its verdict.
+
+A timed result counts from the end-of-dwell word, because the bench cannot
+see the end of the readout. The interface lets the readout end at most
+24 + 4L cycles after that word and the result follow within
+2 × CAND_COUNT + 90 cycles (Hackberry-ACQ interface, section Arming time),
+and each host access to a memory can delay the engine a cycle (section
+Requests that meet). The bench therefore adds a cycle for every memory
+header, which is how the review of the held read counts host accesses
+against the result bound (`Hackberry-ACQ design review`, section Release
+1.1: the held read, item 15).
 
 Runs
 ----
@@ -149,7 +180,9 @@ review findings are those of the Hackberry-ACQ design review.
    * - dwell_edges
      - markers one sample after the last metric and in mid-symbol after it,
        and one short dwell, at L = 8 and L = 120. After each dwell the best
-       energy and offset of all 16 hypotheses are read.
+       energy and offset of all 16 hypotheses are read. A read of
+       HYP_ENERGY accepted 12 cycles after the last marker gives the
+       previous dwell's value, since no readout starts before 16 cycles.
      - 1
    * - back_to_back
      - dwells at L = 8, 120 and 8 with shift 0, 15 and 0, the marker right
@@ -237,8 +270,20 @@ review findings are those of the Hackberry-ACQ design review.
        marker, which covers the interface's window for the result. In one
        dwell the egress starts the result in the cycle the held reply
        reaches it, and that reply takes exactly 14 cycles with H = 0 (least
-       margin 0). Last, three schedule-memory reads in consecutive slots with
-       ``out_ready`` high, all answered.
+       margin 0). A second sweep of 58 dwells adds a write to REFINE_TOL
+       whose last data word is accepted at the edge where the reply ahead is
+       taken, at every slot edge of the window, once with ``out_ready`` high
+       and once with it low for 2 cycles. With THRESHOLD at its top the
+       result comes 2 cycles earlier, and at one edge the held reply takes
+       exactly 15 cycles with H = 0 and 17 with H = 2 (least margin 0 after
+       a write). Then three read groups. The first reads every 8 cycles with
+       ``out_ready`` low 2 cycles in every 16 over three results, and a read
+       is dropped. The second reads the candidate memory every 8 cycles with
+       ``out_ready`` high and results 200 cycles apart, and none is. The
+       third reads the candidate memory in every slot while the refinement
+       scans. A dwell with CAND_COUNT 32 and no reads, and the two candidate
+       groups, time their results. Last, three schedule-memory reads in
+       consecutive slots with ``out_ready`` high, all answered.
      -
    * - alias sweep
      - ``python3 model/alias_sweep.py``, on the reference model: the rate at
@@ -309,6 +354,68 @@ two decimals. The source offers a word in every cycle of the window, so an
 engine that keeps to one word per four-cycle slot gives 4.00, which is the
 goal.
 
+Held reads under load
+---------------------
+
+The read groups of read_hold take the cases of items 12 and 15 of the
+`Hackberry-ACQ design review` (section Release 1.1: the held read) into the
+kept runs. Every group read goes to a memory
+word that nothing changes during the group, and samples and markers fill the
+slots between the reads. The bench printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 10 10 18
+
+   * - group
+     - reads
+     - held
+     - dropped
+     - interface
+   * - a read every 8 cycles, ``out_ready`` low 2 cycles in every 16,
+       three results with CAND_COUNT 0
+     - 123
+     - 56
+     - 1
+     - at least one dropped
+   * - a candidate read every 8 cycles, ``out_ready`` high, results 200
+       cycles apart
+     - 105
+     - 1
+     - 0
+     - none dropped
+   * - a candidate read in every slot while the refinement scans
+     - 160
+     - 91
+     - 68
+     - drop rule
+
+In the first group the reply that meets the first result falls 7 cycles
+behind, the reads never make it up, and the second result leaves a read behind
+a waiting reply and a held read. In the second, one read finds the reply ahead
+still waiting behind a result and is held, and none is dropped. READ_DROPS is
+read after each group and matches the bench's count.
+
+Three dwells with L = 8 and CAND_COUNT 32 time their results, one with no
+reads and one during each candidate group. The interface's bound from the
+end-of-dwell word is 24 + 32 + 2 × 32 + 90 = 210 cycles:
+
+=============================  ==============  ======  ===============
+dwell                          memory headers  result  allowed
+=============================  ==============  ======  ===============
+no reads                       0               209     210
+a candidate read in 8 cycles   28              220     238
+a candidate read in each slot  55              222     265
+=============================  ==============  ======  ===============
+
+The result columns are cycles from the end-of-dwell word to the result's
+first word. Without reads the result comes 1 cycle inside the interface's
+bound, and the reads delay it by 11 and 13 cycles. The result bound
+therefore holds under host traffic only with a cycle for each host access,
+as the review counts them, and not as 2 × CAND_COUNT + 90 alone. The
+interface's section Arming time now says so; before release 1.3 it stated
+the cycle for each host access only in its table of requests that meet.
+
 Build and run
 -------------
 
@@ -338,7 +445,7 @@ them many times:
 run            cycles  ingress       egress       time (s)
 =============  ======  ============  ===========  ========
 workload       14,191  2,864         55           0.15
-dwell_edges    13,603  1,436         305          0.21
+dwell_edges    13,603  1,437         307          0.21
 back_to_back   7,859   1,133         93           0.10
 readout_order  5,255   599           59           0.05
 reset_mid      4,903   396           43           0.07
@@ -353,26 +460,44 @@ read_spacing   8,395   1,488         417          0.09
 =============  ======  ============  ===========  ========
 
 The ingress and egress columns count the words accepted and taken, as
-``make bench`` printed them at commit c999b95. The
+``make bench`` printed them at commit c999b95, and for dwell_edges on the
+working tree of release 1.3's testbench. The
 workload run prints ``FIGURE sample_cycles 4.00``.
 
 On the patched copy of release 1.1 (``make eco1-src && make eco1-bench``) all
 14 runs pass. The runs whose cases changed or are new give:
 
-===========  ======  ============  ===========  ==============  ========
-run          cycles  ingress       egress       replies (held)  time (s)
-===========  ======  ============  ===========  ==============  ========
-egress_hold  15,463  2,969         79           27 (2)          0.23
-config       5,787   279           211          105 (1)         0.08
-read_hold    74,647  5,620         1,545        268 (122)       0.79
-===========  ======  ============  ===========  ==============  ========
+===========  =======  ============  ===========  ==============  ========
+run          cycles   ingress       egress       replies (held)  time (s)
+===========  =======  ============  ===========  ==============  ========
+egress_hold  15,463   2,969         79           27 (2)          0.23
+config       5,787    279           211          105 (1)         0.08
+read_hold    116,439  9,605         2,990        705 (328)       0.51
+===========  =======  ============  ===========  ==============  ========
 
-Every other run gives the figures of the table above. In read_hold one held
-read's bound took the cycle for a write, three reads were dropped, and 91
-held replies came on the other side of their result packet from the
-reference. The least margin to the reply bound is 0 in read_hold, 4 cycles
-in egress_hold, 7 in config, refine, alias_scale and read_spacing, and 8 in
-the rest.
+Every other run gives the figures of the table above. read_hold's figures
+are those of the working tree of release 1.3's testbench. In read_hold 59
+held reads' bounds took the cycle for a write, 72 reads were dropped (69 of
+them in the read groups), and 135 held replies came on the other side of
+their result packet from the reference. The least margin to the reply bound
+is 0 in read_hold, also after a write, 4 cycles in egress_hold, 7 in config,
+refine, alias_scale and read_spacing, and 8 in the rest.
+
+On the working tree of release 1.3's testbench the sign-off bench check
+passed in every configuration, with 4 jobs:
+
+======================  ====  =========  ==============
+configuration           runs  check (s)  simulation (s)
+======================  ====  =========  ==============
+``acq_corr``            11    18.1       0.67
+``hackberry_acq``       12    13.9       0.78
+``hackberry_acq_eco1``  12    17.6       1.17
+``acq_corr_150``        12    21.0       1.13
+``hackberry_acq_150``   12    15.7       1.12
+======================  ====  =========  ==============
+
+The check's time includes building the bench. The simulation column adds up
+the runs alone, of which read_hold takes 0.5 s.
 
 Mutants
 -------
@@ -390,6 +515,75 @@ to the design, so no test can kill them:
 * The partition's ``start`` register without its reset (``acq_corr``). The
   clock keeps running in reset and loads it from the top's ``ro_start``,
   which the reset holds low.
+
+The partition's bench is the top-level bench with ``dut.u_corr0`` as the
+mutated design, and a mutant of ``acq_corr`` sits in all four copies. The
+release 1.2 run left five survivors there. One of them, ``entry_wait[0] ==
+4'd0`` stuck at 1 in ``head_ready`` (``acq_readout.sv:54``), starts every
+readout that does not queue behind another one 12 cycles early. Its first bins
+then reach the top 11 cycles after the marker, where the interface allows 16
+at the earliest, and the read of HYP_ENERGY that dwell_edges now makes in
+between returns them. The other four are equivalent to the design in the top
+level:
+
+* ``entry_valid[0]`` stuck at 1 in ``head_ready`` (``acq_readout.sv:54``).
+  A readout could then begin from an empty queue entry. The top raises
+  ``ro_start`` only for a complete dwell whose close has already reached the
+  partition, and only after the peak search of the readout before it, so a
+  pending start always finds a valid head entry.
+* Bit 3 of the second entry's wait counter inverted (``acq_readout.sv:90``).
+  The counter is only read when the second entry moves to the head at the
+  end of a readout, and it can then hold up to 14 cycles where the design
+  holds at most 9. The start for that entry comes after the 16 cycles of the
+  peak search that follow the readout, when both have run out.
+* The second entry's close condition stuck at 1 for its length
+  (``acq_readout.sv:82``). The second entry's length then follows the
+  partition's dwell length in every cycle. That length changes only when a
+  dwell opens, and no dwell opens while the second entry waits, because both
+  banks then hold dwells that have not been read out.
+* ``word_valid`` stuck at 1 in lane 3's ``frequency_write``
+  (``acq_slot_ctrl.sv:67``). The lane's frequency shadow then also loads in
+  cycles without a bus word while the pin registers still hold a write to
+  lane 3. The broadcast copies hold their word while ``bc_valid`` is low, so
+  the shadow loads the value it already holds. The one exception is a reset
+  right after such a write, and every dwell's lane frequencies are written
+  again after a reset before the dwell opens.
+
+Each argument is proved on the RTL by ``tb/formal/survivors.sby``, with one
+task per survivor. The proof holds ``scan_en`` and ``test_mode`` low from a
+reset and takes the whole top level, but gives free outputs to the memories,
+the registers, the refinement, the egress, the other three partitions and the
+decoder (with one word a cycle), and free values to the sequencer's sample
+fields and schedule words and, where the lane is not the subject, to the
+partition's dwell length. It therefore holds for the decoders of both
+releases. A monitor beside the design models the mutant's register or signal,
+or for the length the open that would change it, and flags the first cycle in
+which the mutant's state would part from the design's. A fifth task,
+``head_wait``, models the killed survivor and is expected to fail. From the
+project root:
+
+.. code-block:: sh
+
+   sby -f --prefix build/formal/survivors -j 3 tb/formal/survivors.sby
+
+Every task ends with PASS, ``head_wait`` because it found the counterexample
+it expects, a start pending while the head entry still had 9 cycles to wait.
+With 3 jobs the run takes about 28 minutes, nearly all of it the second
+entry's length, and the other tasks take 3 s to 5 minutes.
+
+The mutants figures of the partition, from ``signoff run --only mutants``
+with 4 jobs on the working tree of release 1.3's testbench, are:
+
+==================  =====  =======  =========
+configuration       all    control  survivors
+==================  =====  =======  =========
+``acq_corr_150``    96.7%  85%      4
+``acq_corr``        96.7%  85%      4
+==================  =====  =======  =========
+
+The release 1.2 run had 96.7% and 80% with five survivors. The survivor left
+in the draw over all modules is the first of the list above. Sign-off's bars
+in these runs are 85% and 70%.
 
 Checking the checks
 -------------------
@@ -435,6 +629,43 @@ a swappable reply word changed. The bench turned the reply behind the
 result and then failed at that word (``ERROR case swap_wrong cycle 3122:
 word 79: expected 1 0000 (reference line 83), seen 0 e51d``).
 
+The checks added for release 1.3 were seen to fail on the patched copy,
+each with a plusarg or with a copy of read_hold's case in which one directive
+or one reference word was changed, kept outside ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - error
+   * - ``+write_cycles=0``
+     - ``ERROR case read_hold cycle 105844: read reply taken 15 cycles after
+       cycle 105829, allowed 14 + 0 with out_ready low + 0 for a write``
+   * - first read group closed with ``8 0 2``
+     - ``ERROR case more_drops cycle 110393: 1 reads of the read group
+       dropped, at least 2 expected``
+   * - first read group closed with ``8 2 0``
+     - ``ERROR case no_drops cycle 110393: 1 reads of the read group
+       dropped, at most 0 allowed``
+   * - result without reads timed against 208 cycles
+     - ``ERROR case result_bound cycle 111930: result packet offered 209
+       cycles after the end-of-dwell word of cycle 111721, allowed 208 + 0
+       for memory headers``
+   * - one bit of a free reply changed
+     - ``ERROR case free_wrong cycle 109579: word 2314: expected 0 95cc
+       (reference line 2316), seen 0 95cd``
+   * - every ``free`` field removed
+     - ``ERROR case not_free cycle 109753: word 2358: expected 0 a6f2
+       (reference line 2360), seen 1 0000``
+   * - the ``drops`` field removed
+     - ``ERROR case no_count cycle 110514: word 2542: expected 0 0000
+       (reference line 2546), seen 0 0001``
+
+The read of HYP_ENERGY before the readout in dwell_edges was seen to fail on
+the mutant that it kills, with ``ERROR case dwell_edges cycle 9606: word 217:
+expected 0 2827 (reference line 219), seen 0 ab21``.
+
 The unanswered-read check failed twice, on inputs kept outside
 ``tests/cases/``. The 1.1 bench on the 1.0 RTL, with a case of a read and a
 second read in the next slot made by the 1.0 model, ended with
@@ -451,10 +682,12 @@ What is not checked
   in a four-state simulator.
 * The contents of every grid bin. Bins are seen only through the peak
   search, as the winner of each result and as HYP_ENERGY and HYP_BIN.
-* The cycle timing of results, readouts and arming. Only the order and the
-  contents of the words are compared, and the reference model is not
-  cycle-accurate. The cases keep every sample clear of the arming-time
-  bounds of the Hackberry-ACQ interface (section Dwells, Arming time).
+* The cycle timing of results, readouts and arming, but for the earliest
+  readout start (dwell_edges) and the timed results of read_hold. Only the
+  order and the contents of the words are compared, and the reference model
+  is not cycle-accurate. The cases keep every sample clear of the
+  arming-time bounds of the Hackberry-ACQ interface (section Dwells, Arming
+  time).
 * Requests whose order the interface leaves free (a read of HYP_ENERGY or
   HYP_BIN during a readout, a write to the candidate memory during a
   refinement scan). The bench compares against one reference word, so the
@@ -462,11 +695,10 @@ What is not checked
 * Counter saturation at 0xFFFF, which would take about 260,000 cycles.
 * The order of a held reply and a result packet that meet at the egress.
   The reference model cannot place the two to the cycle, so in read_hold's
-  sweep the bench accepts either order and checks every word and the reply
-  time.
-* The worst case of a register read, and of a held read whose bound takes
-  the cycle for a write (15 + H). read_hold reaches the 14-cycle bound with a
-  schedule-memory read only.
+  sweeps and read groups the bench accepts either order and checks every
+  word and the reply time.
+* The worst case of a register read. read_hold reaches the bounds of 14 + H
+  and 15 + H with schedule-memory reads only.
 * A held read issued close to a write of its own register, a sample or
   marker that changes it, or an event of the engine. The model keeps such
   requests 12 cycles apart, so the cases hold the egress stopped or keep

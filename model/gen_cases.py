@@ -482,6 +482,13 @@ def case_dwell_edges():
             case.idle(64)
         case.note(f"dwell {index}: {tail} samples after the last metric")
         case.dwell(signal, length_of(entry) + tail)
+        if index == len(entries) - 1:
+            # The readout starts 16 to 24 cycles after the marker, so a read
+            # of HYP_ENERGY accepted 12 cycles after it still returns the
+            # previous dwell's best energy.
+            case.note("HYP_ENERGY read before the readout can start")
+            case.idle(8)
+            case.read(acq.REG_HYP_ENERGY)
         case.settle(index + 1)
         case.hyp_dump()
     case.read_counters()
