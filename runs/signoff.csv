@@ -53,6 +53,34 @@ hackberry_acq_150,setup_slack_ns,0.25739
 hackberry_acq_150,synth_cells,11964
 hackberry_acq_150,timed_endpoints,14629
 hackberry_acq_150,wire_length_um,1.45608e+06
+hackberry_acq_150_base,bench_sample_cycles,4
+hackberry_acq_150_base,cell_area_um2,339481
+hackberry_acq_150_base,core_area_um2,6.10895e+06
+hackberry_acq_150_base,die_area_um2,6.14881e+06
+hackberry_acq_150_base,excepted_endpoints,2476
+hackberry_acq_150_base,exceptions,4
+hackberry_acq_150_base,hold_slack_ns,0.101614
+hackberry_acq_150_base,max_delays_ns,46.6667
+hackberry_acq_150_base,period_ns,6.6667
+hackberry_acq_150_base,power_mw,98.5742
+hackberry_acq_150_base,setup_slack_ns,0.419753
+hackberry_acq_150_base,synth_cells,11964
+hackberry_acq_150_base,timed_endpoints,14821
+hackberry_acq_150_base,wire_length_um,1.48532e+06
+hackberry_acq_base,bench_sample_cycles,4
+hackberry_acq_base,cell_area_um2,336854
+hackberry_acq_base,core_area_um2,6.10895e+06
+hackberry_acq_base,die_area_um2,6.14881e+06
+hackberry_acq_base,excepted_endpoints,2476
+hackberry_acq_base,exceptions,4
+hackberry_acq_base,hold_slack_ns,0.103231
+hackberry_acq_base,max_delays_ns,47.2727
+hackberry_acq_base,period_ns,7.2727
+hackberry_acq_base,power_mw,89.799
+hackberry_acq_base,setup_slack_ns,0.669309
+hackberry_acq_base,synth_cells,11909
+hackberry_acq_base,timed_endpoints,14821
+hackberry_acq_base,wire_length_um,1.43391e+06
 hackberry_acq_eco1,bench_sample_cycles,4
 hackberry_acq_eco1,cell_area_um2,325102
 hackberry_acq_eco1,core_area_um2,6.10895e+06
