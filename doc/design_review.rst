@@ -411,3 +411,116 @@ extraction.
 
 The adder was not the worst internal path of the first layout. The round
 shift was, and the partition's setup margin of 0.45 ns in the flow closed it.
+
+Release 1.3: the spare-cell bases
+---------------------------------
+
+The plan for the metal-only bases was reviewed the same way, by one reviewer
+who had no part in it and was given the requirements and the plan. The plan
+laid each grade's top out again with a pool of spare cells, held the spares
+with ties, kept the partition as released and froze the base layers. The
+reviewer worked these cases through the plan:
+
+* ECO 1 repeated in the decoder's region, gate by gate, on the planned spares
+* the load on each cluster's tie cells, against the library's limits
+* a later change that joins a north-channel spare to a partition output
+* the flow's margins, against both sign-off's and flat timing's reading of
+  release 1.2's top
+
+The fix column below gives the plan's fix and what the bases have. Every run
+named there is a run on both bases, ``make RELEASE=1.3 BASE=137`` and
+``BASE=150``, and the figures are in `Hackberry-ACQ specification`, section
+Spare cells: the metal-only bases of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - 23
+     - The plan gave about 240 cells and 24 flops for seven regions, 3 to 4
+       flops in each. Repeating ECO 1 (11 flops and 83 gates) in the
+       decoder's region would then need new cells, which a metal-only change
+       cannot add.
+     - high
+     - Each column region holds at least 11 flops and about 90 gates, and
+       each north-channel region about a quarter of that, about 400 cells
+       and at least 45 flops in all. We then found that 96 gates a region (12
+       a cluster) did not fit ECO 1 with metal-only substitutions, which
+       needed at least 100. The clusters therefore hold 14 gates, with a
+       second NOR2 and a NOR3 or NAND3, so a column region has 112 gates and
+       12 flops and the pool 448 gates and 48 flops.
+     - the spare report of each base (``base-spare-report``,
+       ``spare_report.txt``), with counts per region and type and ECO 1
+       mapped onto the spare types of the decoder's region (north): at least
+       94 gates needed, 99 of 112 gates and 11 of 12 flops taken, ECO 1 FITS
+   * - 24
+     - One tie-high and one tie-low a cluster would each drive 18 to 26
+       inputs, over the library's fanout limit of 8, and sign-off's
+       electrical check would fail.
+     - medium
+     - One tie cell for every eight tied inputs at most, five or six tie
+       cells a cluster and 176 in the pool.
+     - sign-off's electrical check in the whole sign-off run of each base
+       (``signoff-base``), and the tie table of the spare report, which gives
+       every tie net's load
+   * - 25
+     - A later change that joins a north-channel spare to a partition output
+       needs an antenna diode, because the partition abstract has no antenna
+       values, and a diode is a new cell in the base layers.
+     - medium
+     - Unconnected antenna diodes in every cluster, one in each column
+       cluster, and in the north-channel clusters one for each spare input
+       that a partition output could drive (34 or 35 a cluster, 300 in the
+       pool).
+     - the diode table of the spare report, with every diode unconnected,
+       and the stricter antenna deck on each base's GDS (``antenna-strict``,
+       an own check of the bases)
+   * - 26
+     - Flat timing reads the top about 0.14 ns below sign-off, so a flow
+       margin set from the flow against sign-off alone would be too small.
+       Release 1.2's second layout of the top read +0.095 ns at sign-off and
+       -0.042 ns in flat timing.
+     - medium
+     - The flow's margins come from the flow's slack against the lower of
+       sign-off's and flat timing's on the same endpoints, at the slow and
+       the fast corner: 0.45 ns of setup and 0.11 ns of hold margin at
+       137.5 MHz, 0.42 and 0.08 ns at 150 MHz.
+     - the correlation table of each base (``timing-correlation``,
+       ``correlation/table.rst`` under the base's checks folder, in the run
+       record), which asks 0.40 and 0.04 ns at 137.5 MHz and 0.37 and
+       0.06 ns at 150 MHz on the final layouts, and flat timing in both
+       modes at both corners (``flat-timing``)
+
+Sign-off's timing reads the flow platform's copy of the standard-cell
+Liberty (revision 0.1.3), and the flow and flat timing read the kit's
+(revision 0.1.4). This difference in the timing tables of 11 cells is the
+gap of item 26, and it is why the lower of the two readings sets the margins.
+
+.. list-table:: Checked and found sound
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - covered by
+   * - spare flops on free clock leaves and on the reset and scan-enable
+       nets, stitched into the chains
+     - the spare report's flop and chain tables, scan shift through every
+       chain (``scan-shift``)
+   * - the spare flops' effect on skew, insertion and the hold-buffer share
+     - clock report of each base (``clock-report``)
+   * - chain balance with the spare flops
+     - the spare report's chain table (a spread of one flop)
+   * - IR drop and power with the spares
+     - sign-off's IR and power checks in the whole run of each base
+   * - the frozen layers against the top's routing limit of Metal5
+     - sign-off's routing check (no net above Metal5), and the spare report's
+       reachability table
+   * - the equivalence, RTL and structure checks, which need no entry for
+       the spares
+     - sign-off's equivalence, RTL and structure checks in the whole run of
+       each base

@@ -1145,3 +1145,373 @@ flat-timing miss of its second layout. Neither stage was added, and the grade
 keeps the cycle counts of release 1.1. The define is kept, so that a
 later change for the grade alone can be selected without touching 1.0 and
 1.1.
+
+Spare cells: the metal-only bases of release 1.3
+------------------------------------------------
+
+Release 1.3 is the base of both grades for later changes in metal only. We
+laid each grade's top out again in full from the 1.1 RTL with a pool of spare
+cells, under the grade's targets, outline, floorplan and function. The
+137.5 MHz base replaces the ECO'd 1.0 top of release 1.1 as that grade's
+hand-off, and the 150 MHz base replaces release 1.2's top. The function is
+that of release 1.1, the held read included, and the RTL is not changed. Both
+bases are built from the patched sources that release 1.2 is built from, the
+frozen RTL with the patches of ``eco/read_hold``. The 137.5 MHz base takes
+the synthesis of that copy in ``build/eco1`` from which ECO 1 was made, and
+the 150 MHz base takes the grade's synthesis of release 1.2 in
+``build/g150``.
+
+The partition has no spares. Each base uses its grade's released partition
+byte for byte, with its abstract and budgets: the 1.0 partition at 137.5 MHz
+(GDS digest 788ea6f6c5eba36d) and the 1.2 partition at 150 MHz
+(cf2645e253e1d6f7). The partition holds the 52% utilization of this
+specification in its fixed outline (see Die and partition outline), and
+spares would push it past that figure. A change inside the partition is
+therefore a new partition base in all layers, signed off in its four placed
+contexts.
+
+The spare pool
+~~~~~~~~~~~~~~
+
+Spares sit in seven regions, next to the logic that a later change is most
+likely to touch. Three regions lie in the top's column, and four lie in the
+north channel, one over each partition, beside its broadcast copies and its
+readout capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 10 10 10
+
+   * - region
+     - anchors
+     - clusters
+     - gates
+     - flops
+     - diodes
+   * - north
+     - the flops of the ingress, decoder, sequencer and peak search
+       (``u_ingress``, ``u_decode``, ``u_sequencer``, ``u_peak``)
+     - 8
+     - 112
+     - 12
+     - 8
+   * - memories
+     - the channel between the two memories' facing pin edges
+     - 8
+     - 112
+     - 12
+     - 8
+   * - south
+     - the flops of the refinement controller and egress (``u_refine``,
+       ``u_egress``)
+     - 8
+     - 112
+     - 12
+     - 8
+   * - channel0 to channel3
+     - the top's flops that drive the partition's inputs (broadcast copies)
+       and that capture its outputs (readout capture)
+     - 2 each
+     - 28 each
+     - 3 each
+     - 69 each
+
+Each column region must take a change of ECO 1's size on its own, which was
+11 flops and 83 gates in the decoder. In metal alone a gate can only be made
+from spares that already exist, either of the same function, or one spare with
+unused inputs tied (a NAND2 from an O21AI, an AND2 from a mux), or a small
+network of spares (an OR4 from two NOR2s and a NAND2). With these
+substitutions ECO 1 needed at least 100 spare gates from a mix of 12 gates a
+cluster, 96 in a region, so it did not fit. Each cluster therefore holds 14
+gates, with a second NOR2 and a NOR3 or NAND3, and then ECO 1 needs at least
+94 of a region's 112 gates. Each north-channel region holds about a quarter of
+a column region, two clusters with 28 gates and 3 flops. The pool comes to
+448 gates and 48 flops, with 176 tie cells and 300 diodes, 972 cells in all.
+Their area is about 10,300 um² (4,355 um² of gates, 3,048 um² of flops,
+1,277 um² of ties and 1,633 um² of diodes), about 3% of the top's cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - cell
+     - a cluster
+     - note
+   * - sg13g2_a22oi_1, inv_1, nand2_1, nor2_1
+     - 2 each
+     -
+   * - sg13g2_a21oi_1, o21ai_1, mux2_1, buf_4
+     - 1 each
+     -
+   * - sg13g2_xor2_1 and nor3_1, or sg13g2_xnor2_1 and nand3_1
+     - 1 each
+     - the two pairs in turn
+   * - sg13g2_sdfrbpq_1
+     - 2 or 1
+     - in turn, 12 a column region
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 5 or 6
+     - at most 8 inputs each
+   * - sg13g2_antennanp
+     - 1, or one a tied input
+     - the latter in the north channel
+
+The gates follow the top's six commonest cells (a22oi, inv, nand2, o21ai,
+nor2 and a21oi) and ECO 1's, and the buffer of drive 4 is there for a new
+long net. The report of each base maps ECO 1 onto the spares of each column
+region. On both bases the allocation takes 99 of the north region's 112 gates
+and 11 of its 12 flops.
+
+How the spares are placed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are placed by a stage of their own, ``flow/spares.tcl`` with the
+settings of ``flow/settings/spare_pool.tcl``, after global placement and
+before the scan stitch and the clock tree. Global placement has by then put
+the top's logic where it will stay, so the anchors can be found there, and the
+stitch and the tree builder that follow take the spare flops like any other
+register.
+
+The anchors are found by query on the placed database, not by coordinates,
+so that they follow the logic if the placement changes. A module region
+anchors at the median place of each module's flops, the modules taken in
+turn, with the clusters spread 40 um round each anchor. The memory region
+spreads its clusters evenly along the channel between the two memories,
+whose pins face each other. A north-channel region traces the partition's
+input pins back through buffers to the flops that drive them and its output
+pins forward to the flops that capture them. One cluster goes to the median
+of each set, held over its partition and north of the pin band.
+
+Each cluster is laid out in rows 36 um wide round its anchor, widest cells
+first, and detailed placement then makes the rows legal. No spare ended more
+than 34.5 um from its anchor at 137.5 MHz, or 30.6 um at 150 MHz.
+
+Every gate input goes to a tie cell of its own cluster. Inputs of NOR2, NOR3
+and O21AI cells go to a tie-high and all others to a tie-low, so that every
+cluster has both values at hand for a later change. A tie cell drives at most
+eight inputs, the library's fanout limit, so a cluster has five or six. Gate
+outputs are left open. The antenna diodes are left unconnected. A column
+cluster has one, and a north-channel cluster has one for each of its tied
+inputs, since a partition output could drive any of them.
+
+A spare flop takes its clock, reset and scan enable from the nearest register
+of the top that is free of clock gates and reset from the synchronizer. A
+register that is reset from ``rst_n`` itself or has its reset pin tied does
+not qualify. The spare flop's D is tied low, so it resets to 0 and keeps 0.
+
+Once placed, every spare is held there with a FIRM placement status. The
+gates, ties, diodes and tie nets are marked dont-touch, so repair and fill
+leave them alone. The flops are not, because the tree builder stops at a flop
+that is not to be touched, and we want every spare flop on a leaf of the tree
+like any register. The stitch then puts them in the chains by place, with the
+chains balanced to within one flop (2,742, 2,742, 2,742 and 2,741 on both
+bases), and the tree builder puts them on leaf buffers 10 or 11 levels from
+``clk`` at 137.5 MHz and 11 or 12 at 150 MHz.
+
+Routed electrical repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bases add one stage after detailed route, ``flow/routed_eco.tcl``. It
+extracts the routed wires, repairs slew and capacitance once more with the
+flow's design margin of 15%, places only the cells that are new or resized,
+routes their nets again and stops on any routing violation. Every other cell
+keeps its place.
+
+The stage came from the third layout of the 137.5 MHz base. Sign-off's
+electrical check found one capacitance miss there, 306.8 fF against a limit of
+300 fF, on a buffer that timing repair on the routed wires had added. The
+design repair before it never saw that wire, and sign-off reads its load at
+the maximum RC, about 12% above the flow's nominal extraction. The limit is
+the cell's own, the same in both revisions of the Liberty. On the
+final layouts of both bases the stage found nothing to repair, and it is kept
+so that a base laid out again gets the same check.
+
+Margins from the timing correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing reads the top about 0.14 ns below sign-off on the same
+extraction, because the two read different revisions of the standard cells'
+Liberty. Sign-off reads the flow platform's copy (revision 0.1.3), while the
+flow and the own checks, flat timing included, read the kit's (revision
+0.1.4), and the timing tables of 11 cells differ. A flow margin set from the
+flow against sign-off alone is then too small for flat timing, as release
+1.2's second layout showed (sign-off +0.095 ns, flat timing -0.042 ns).
+
+Each base's flow margins therefore come from a correlation of the flow's slack
+with the lower of sign-off's and flat timing's on the same endpoints, in the
+functional mode at the slow and the fast corner (``make RELEASE=1.3
+BASE=137|150 timing-correlation``, ``flow/correlation.py``). The flow's slack
+is taken on its own extraction and constraints, and sign-off's is that of its
+timing of the same routed layout. For the 200 endpoints with the lowest lower
+slack, the margin needed is the largest amount by which the flow reads more
+slack, rounded up to 10 ps. Setup is judged at the slow corner and hold at
+the fast one. The partitions' input pins, which flat timing follows into the
+partitions, are compared between the flow and sign-off alone.
+
+We started each base from its grade's margins and laid it out again until
+the margins used covered what the table asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 18 18 20
+
+   * - grade
+     - layout
+     - margins used, setup and hold
+     - margins needed, setup and hold
+     - outcome
+   * - 137.5 MHz
+     - first
+     - 0.05 and 0.05 ns
+     - 0.41 and 0.10 ns
+     - margins raised
+   * - 137.5 MHz
+     - second
+     - 0.41 and 0.10 ns
+     - 0.37 and 0.11 ns
+     - hold margin raised
+   * - 137.5 MHz
+     - third, clusters of 14 gates
+     - 0.41 and 0.11 ns
+     - 0.45 and 0.08 ns
+     - setup margin raised, and one capacitance miss of 306.8 fF (limit
+       300 fF) on a repair buffer at sign-off
+   * - 137.5 MHz
+     - fourth, with the routed repair, the base
+     - 0.45 and 0.11 ns
+     - 0.40 and 0.04 ns
+     - covered
+   * - 150 MHz
+     - first
+     - 0.30 and 0.05 ns
+     - 0.49 and 0.05 ns
+     - setup margin raised
+   * - 150 MHz
+     - second
+     - 0.49 and 0.05 ns
+     - 0.42 and 0.08 ns
+     - hold margin raised
+   * - 150 MHz
+     - third, clusters of 14 gates
+     - 0.49 and 0.08 ns
+     -
+     - missed at global route by -0.147 ns on ``u_refine.cand_freq3[23]``,
+       setup margin lowered
+   * - 150 MHz
+     - fourth, the base
+     - 0.42 and 0.08 ns
+     - 0.37 and 0.06 ns
+     - covered
+
+At 150 MHz a setup margin of 0.49 ns asked more of the path into
+``u_refine.cand_freq3[23]`` than the flow could give, so the base went back to
+the 0.42 ns that the second layout's table had asked for, and the final table
+confirms it. The margins
+are set in ``flow/settings/hackberry_acq_base.tcl`` and
+``flow/settings/hackberry_acq_150_base.tcl``. The final tables read as
+follows, where the flow and flat timing used the kit's Liberty and sign-off
+the platform's copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 17 17 17 17
+
+   * - base
+     - check, corner
+     - least lower slack
+     - largest flow - lower
+     - margin needed
+     - margin used
+   * - 137.5 MHz
+     - setup, slow
+     - +0.551 ns
+     - +0.391 ns
+     - 0.40 ns
+     - 0.45 ns
+   * - 137.5 MHz
+     - hold, fast
+     - +0.084 ns
+     - +0.031 ns
+     - 0.04 ns
+     - 0.11 ns
+   * - 150 MHz
+     - setup, slow
+     - +0.294 ns
+     - +0.367 ns
+     - 0.37 ns
+     - 0.42 ns
+   * - 150 MHz
+     - hold, fast
+     - +0.049 ns
+     - +0.051 ns
+     - 0.06 ns
+     - 0.08 ns
+
+The tables also give setup at the fast corner and hold at the slow one. At
+150 MHz the hold row at the slow corner asks for 0.10 ns, more than the
+0.08 ns used, but its least lower slack is +0.239 ns, so it does not bind.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, the base layers of each top are frozen. A later change
+follows these rules:
+
+* every cell, its place and orientation, and the filler in the rows stay as
+  they are in the base, so no cell is added, removed, moved or resized,
+* spares are reconnected with Metal1 to Metal5 and Via1 to Via4, and
+  TopMetal1, TopMetal2 and their vias stay unchanged, which leaves the top's
+  supply straps and pins as they are,
+* every spare input must be reachable in that way, which the spare report
+  checks by fitting a Via1 on each input pin clear of supply wiring, routing
+  blockages and block obstructions (spacing is left to the change's DRC),
+* unused inputs of a spare go to its cluster's ties, with at most eight inputs
+  on each tie,
+* a spare input joined to a partition output in the north channel takes one
+  of its cluster's diodes, because the partition abstract carries no antenna
+  values,
+* a released cell that the change no longer uses stays in place, and its
+  inputs must not be left floating,
+* the change's sign-off configuration holds its layout to the base's ports,
+  pins, outline and placement, as ECO 1's configuration did.
+
+The top's signals are routed on Metal1 to Metal5 only, so the frozen set
+leaves a later change every layer that the base's own routing uses. A change
+inside the partition is not metal-only, since the partition has no spares.
+
+Building the bases
+~~~~~~~~~~~~~~~~~~
+
+Make builds and judges the bases when it is given ``RELEASE=1.3``. ``BASE``
+picks the grade (``137``, the default, or ``150``), and ``make signoff
+RELEASE=1.3`` without ``BASE`` runs both side by side, each with its
+partition, sign-off run, own checks and hand-off. The 137.5 MHz base is built
+in ``build/base`` and the 150 MHz base in ``build/g150/base``. The stages are
+those of the top, with the spare stage after global placement and the routed
+repair after detailed route, and ``make RELEASE=1.3 BASE=137|150
+base-spare-report`` writes the spare report of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - files
+     - contents
+   * - ``flow/base.mk``
+     - the base's stages, GDS, pictures and spare report
+   * - ``flow/spares.tcl``, ``flow/settings/spare_pool.tcl``
+     - the spare stage and the pool's regions, cells, ties and diodes
+   * - ``flow/settings/hackberry_acq_base.tcl``,
+       ``flow/settings/hackberry_acq_150_base.tcl``
+     - the margins of each base, read after the grade's settings
+   * - ``flow/routed_eco.tcl``
+     - the routed electrical repair
+   * - ``flow/spare_report.py``, ``flow/correlation.py``
+     - the spare report and the timing correlation
+   * - ``signoff/hackberry_acq_base.toml``,
+       ``signoff/hackberry_acq_150_base.toml``
+     - sign-off configurations, each including its grade's locked limits
+
+The own checks of a base add the stricter antenna deck, the spare report and
+the timing correlation to those of the grades. Without ``RELEASE=1.3`` none
+of these files is read, and the 1.0, 1.1 and 1.2 layouts are not touched.
