@@ -479,7 +479,7 @@ Spare cells: the metal-only bases of release 1.3.
        pool).
      - the diode table of the spare report, with every diode unconnected,
        and the stricter antenna deck on each base's GDS (``antenna-strict``,
-       an own check of the bases)
+       an own check of the bases), 0 markers on both
    * - 26
      - Flat timing reads the top about 0.14 ns below sign-off, so a flow
        margin set from the flow against sign-off alone would be too small.
@@ -494,7 +494,8 @@ Spare cells: the metal-only bases of release 1.3.
        ``correlation/table.rst`` under the base's checks folder, in the run
        record), which asks 0.40 and 0.04 ns at 137.5 MHz and 0.37 and
        0.06 ns at 150 MHz on the final layouts, and flat timing in both
-       modes at both corners (``flat-timing``)
+       modes at both corners (``flat-timing``), which passes on both bases
+       with the kit's Liberty
 
 Sign-off's timing reads the flow platform's copy of the standard-cell
 Liberty (revision 0.1.3), and the flow and flat timing read the kit's

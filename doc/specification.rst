@@ -1398,7 +1398,7 @@ the margins used covered what the table asked for.
      - missed at global route by -0.147 ns on ``u_refine.cand_freq3[23]``,
        setup margin lowered
    * - 150 MHz
-     - fourth, the base
+     - fourth, with the routed repair, the base
      - 0.42 and 0.08 ns
      - 0.37 and 0.06 ns
      - covered
