@@ -250,3 +250,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0
      - 0
      - 327,791
+   * - `spare-cell bases <010_spare_bases.rst>`_
+     - 45a0551
+     - hackberry_acq_base
+     - routed, sign-off's figure checks with ``--record``; every other check passed in a whole run stopped in the DRC
+     - +0.669
+     - 0
+     - +0.103
+     - 10 (free tracks)
+     - 0
+     - 336,854
+   * - `spare-cell bases <010_spare_bases.rst>`_
+     - 45a0551
+     - hackberry_acq_150_base
+     - routed, whole sign-off run with ``--record``, SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.102
+     - 1 (free tracks)
+     - 0
+     - 339,481
