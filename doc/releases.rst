@@ -1,6 +1,68 @@
 Hackberry-ACQ releases
 ======================
 
+1.3
+---
+
+Release commit: the commit that adds the release record (runs, Release 1.3
+run) and this entry to 2daf90c, the commit of the release run, with only
+documents and run records between them.
+
+Release 1.3 is the base of both grades for later changes in metal only. Each
+grade's top is laid out again in full from the 1.1 sources with a pool of 972
+spare cells (448 gates, 48 scan flops, 176 tie cells and 300 antenna diodes
+in 32 clusters of seven regions), on the grade's released partition byte for
+byte: the 1.0 partition at 137.5 MHz and the 1.2 partition at 150 MHz. The
+function is that of release 1.1, and the RTL is not changed. The partition
+has no spares. From this release on, the top's base layers are frozen, and a
+change reconnects spares on Metal1 to Metal5 (`Hackberry-ACQ
+specification`, section Spare cells: the metal-only bases of release 1.3).
+The 137.5 MHz base replaces release 1.1's top as that grade's hand-off, and
+the 150 MHz base replaces release 1.2's top. The plan's review of the bases
+is in `Hackberry-ACQ design review`, items 23 to 26.
+
+``make signoff RELEASE=1.3`` builds both bases side by side, in
+``build/base`` and ``build/g150/base``, with their partitions, the whole
+sign-off runs of ``signoff/acq_corr.toml``, ``signoff/hackberry_acq_base.toml``,
+``signoff/acq_corr_150.toml`` and ``signoff/hackberry_acq_150_base.toml``, the
+own checks and a hand-off folder per base (``build/handoff-base`` and
+``build/g150/handoff-base``) with its spare report. The notes are
+`Hackberry-ACQ hand-off notes, 137.5 MHz base (release 1.3)` and
+`Hackberry-ACQ hand-off notes, 150 MHz base (release 1.3)`. Releases 1.0,
+1.1 and 1.2 are still built by ``make signoff RELEASE=...``, with the
+layouts of their records.
+
+One ``make signoff RELEASE=1.3`` from a clean clone of commit 2daf90c, with
+an empty build folder, an empty ``HOME`` and ``env -i``, ran end to end in
+4,763 s and exited 0: SIGNOFF PASS for ``acq_corr`` and ``acq_corr_150``
+(29 checks each) and for ``hackberry_acq_base`` and ``hackberry_acq_150_base``
+(30 checks each, levels, goals and record included), every own check passed
+on both bases (scan through every chain with the spare flops, four-state
+reset, clock report, port budgets in four contexts, flat timing in both
+modes, the stricter antenna deck with 0 markers, the spare report and the
+timing correlation), and both hand-off folders were built. Setup and hold at
+sign-off are +0.669 and +0.103 ns at 137.5 MHz and +0.420 and +0.102 ns at
+150 MHz. Its layouts are byte for byte those of the working checkout, and
+the partitions' are those of releases 1.0 and 1.2. In the same clone, the
+layouts of releases 1.0, 1.1 and 1.2 were rebuilt with the digests of their
+records. ``signoff run --release`` was not run on the bases. The release
+record gives the figures, the correlation tables and the folders'
+checksums.
+
+The testbench is no longer locked for this release. It keeps every run of
+1.1, kills one more of the partition's control mutants (85%, from 80%), and
+the other four survivors are proved equivalent in the top (`Hackberry-ACQ
+verification`, section Mutants). The held-read cases that the 1.1
+review left to the bench are kept runs, and the interface's result bound now
+names the cycle for each host access.
+
+Open items
+~~~~~~~~~~
+
+None: the sign-off configurations' list of open items is empty. The points
+that an integrator should know are listed in the hand-off notes of each
+base, section Open items.
+
 1.2
 ---
 

@@ -461,7 +461,7 @@ read_spacing   8,395   1,488         417          0.09
 
 The ingress and egress columns count the words accepted and taken, as
 ``make bench`` printed them at commit c999b95, and for dwell_edges on the
-working tree of release 1.3's testbench. The
+testbench of commit 6b0f068. The
 workload run prints ``FIGURE sample_cycles 4.00``.
 
 On the patched copy of release 1.1 (``make eco1-src && make eco1-bench``) all
@@ -476,14 +476,14 @@ read_hold    116,439  9,605         2,990        705 (328)       0.51
 ===========  =======  ============  ===========  ==============  ========
 
 Every other run gives the figures of the table above. read_hold's figures
-are those of the working tree of release 1.3's testbench. In read_hold 59
+are those of the testbench of commit 6b0f068. In read_hold 59
 held reads' bounds took the cycle for a write, 72 reads were dropped (69 of
 them in the read groups), and 135 held replies came on the other side of
 their result packet from the reference. The least margin to the reply bound
 is 0 in read_hold, also after a write, 4 cycles in egress_hold, 7 in config,
 refine, alias_scale and read_spacing, and 8 in the rest.
 
-On the working tree of release 1.3's testbench the sign-off bench check
+On the testbench of commit 6b0f068 the sign-off bench check
 passed in every configuration, with 4 jobs:
 
 ======================  ====  =========  ==============
@@ -572,7 +572,7 @@ With 3 jobs the run takes about 28 minutes, nearly all of it the second
 entry's length, and the other tasks take 3 s to 5 minutes.
 
 The mutants figures of the partition, from ``signoff run --only mutants``
-with 4 jobs on the working tree of release 1.3's testbench, are:
+with 4 jobs on the testbench of commit 6b0f068, are:
 
 ==================  =====  =======  =========
 configuration       all    control  survivors
@@ -581,7 +581,9 @@ configuration       all    control  survivors
 ``acq_corr``        96.7%  85%      4
 ==================  =====  =======  =========
 
-The release 1.2 run had 96.7% and 80% with five survivors. The survivor left
+The release 1.3 run from 2daf90c, whose testbench is that of 6b0f068, gave
+the same figures for both partitions. The release 1.2 run had 96.7% and
+80% with five survivors. The survivor left
 in the draw over all modules is the first of the list above. Sign-off's bars
 in these runs are 85% and 70%.
 

@@ -270,3 +270,43 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 1 (free tracks)
      - 0
      - 339,481
+   * - `release 1.3 run <011_release_1_3.rst>`_
+     - 2daf90c
+     - acq_corr
+     - ``make signoff RELEASE=1.3`` from a clean clone, SIGNOFF PASS
+     - +0.327
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 268,012
+   * - `release 1.3 run <011_release_1_3.rst>`_
+     - 2daf90c
+     - hackberry_acq_base
+     - ``make signoff RELEASE=1.3`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.669
+     - 0
+     - +0.103
+     - 10 (free tracks)
+     - 0
+     - 336,854
+   * - `release 1.3 run <011_release_1_3.rst>`_
+     - 2daf90c
+     - acq_corr_150
+     - ``make signoff RELEASE=1.3`` from a clean clone, SIGNOFF PASS
+     - +0.253
+     - 0
+     - +0.079
+     - 9 (free tracks)
+     - 0
+     - 267,187
+   * - `release 1.3 run <011_release_1_3.rst>`_
+     - 2daf90c
+     - hackberry_acq_150_base
+     - ``make signoff RELEASE=1.3`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.420
+     - 0
+     - +0.102
+     - 1 (free tracks)
+     - 0
+     - 339,481

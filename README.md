@@ -22,11 +22,15 @@ grade has the same floorplan; its routed levels are in
 and [doc/images/acq_corr_150_routed.png](doc/images/acq_corr_150_routed.png)
 (`make g150-hackberry_acq-routed-picture g150-acq_corr-routed-picture`).
 
-**Status: releases 1.2 (the 150 MHz grade) and 1.1 (137.5 MHz) are released. Release 1.2's one `make signoff RELEASE=1.2` from a clean clone of commit 73dcfc9 built both levels to GDS in 3,525 s and gave SIGNOFF PASS for `acq_corr_150` (29 checks) and `hackberry_acq_150` (30 checks), every own check and the hand-off folder `build/g150/handoff`; `signoff run --release` on both configurations passed with the lock compared ([Release 1.2 run](runs/009_release_1_2.rst), [releases](doc/releases.rst)). The grade has the function, cycle counts and floorplan of release 1.1 and no RTL change; its closure is in [150 MHz grade closure](runs/008_grade_150_closure.rst). Release 1.1 (ECO 1, a register read held behind a waiting reply, [Release 1.1 run](runs/007_release_1_1.rst)) and release 1.0 (release commit edc16e5) are unchanged: `make signoff` and `make signoff RELEASE=1.0` still rebuild them, and their layouts rebuilt from clean clones of a1e5766 and of 73dcfc9 have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.3, the metal-only spare-cell bases of both grades, is released, with releases 1.2 (150 MHz) and 1.1 (137.5 MHz) before it. Release 1.3's one `make signoff RELEASE=1.3` from a clean clone of commit 2daf90c built both bases side by side in 4,763 s: SIGNOFF PASS for `acq_corr` and `acq_corr_150` (29 checks each) and for `hackberry_acq_base` and `hackberry_acq_150_base` (30 checks each, levels, goals and record included), every own check with the spare report and the timing correlation, and the hand-off folders `build/handoff-base` and `build/g150/handoff-base` ([Release 1.3 run](runs/011_release_1_3.rst), [spare-cell bases](runs/010_spare_bases.rst), [releases](doc/releases.rst)). Each base lays out its grade's top again in full from the 1.1 sources with 972 spare cells (48 scan flops, 448 gates, 176 ties, 300 antenna diodes), on the grade's released partition byte for byte; the partition has no spares. The 137.5 MHz base replaces release 1.1's top as that grade's hand-off, and the 150 MHz base replaces release 1.2's. Releases 1.0, 1.1 and 1.2 are unchanged: `make signoff RELEASE=1.0|1.1|1.2` still rebuilds them, and their layouts rebuilt from the release clone of 2daf90c have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+
 
 ## Targets and results
 
-One column per grade. Release 1.1 (137.5 MHz): the partition's figures are
+One column per grade and base. The bases of release 1.3: the partitions'
+and the tops' figures are those of the release run from 2daf90c and its own
+checks ([Release 1.3 run](runs/011_release_1_3.rst)), on layouts byte for
+byte those of the run record of the bases. Release 1.1 (137.5 MHz): the partition's figures are
 those of release 1.0, from its whole sign-off run with `--record` on the
 layout of commit ed3388f ([Closure at the 52% outline](runs/004_outline_closure.rst)),
 and the top's those of the ECO's whole run and own checks ([ECO 1: the held
@@ -40,29 +44,31 @@ then the top. Timing is at the slow corner (1.08 V, 125 C) for setup and the
 fast corner for hold, with sign-off's extraction, 5% OCV and 0.22 ns setup
 uncertainty.
 
-| target | specification | 137.5 MHz, release 1.1 | 150 MHz, release 1.2 | status |
-| --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at every level | PASS, 29 checks; PASS, 31 checks (`hackberry_acq_eco1`) | PASS, 29 checks (`acq_corr_150`); PASS, 30 checks (`hackberry_acq_150`), release run from 73dcfc9 | met |
-| clock | 7.2727 ns and 6.6667 ns | setup +0.327 ns; +0.485 ns | setup +0.253 ns; +0.257 ns | met |
-| hold | slow and fast corners | +0.073 ns; +0.074 ns | +0.079 ns; +0.054 ns | met |
-| flat timing | both levels with sign-off's parasitics | func setup +0.344 ns, hold +0.040 ns; shift +17.6 ns, +0.040 ns | func setup +0.123 ns, hold +0.031 ns; shift +17.5 ns, +0.031 ns | met |
-| port budgets | ingress 40%, egress 45% of the period | 2.9 ns, 3.3 ns | 2.6667 ns, 3.0 ns | met (sign-off timing) |
-| partition budgets | hold in all four copies | 0 misses in 1,184 pin times | 0 misses in 1,184 pin times | met |
-| throughput | one sample every 4 cycles | `sample_cycles` 4.00 (34.375 Msps) | `sample_cycles` 4.00 (37.5 Msps) | met |
-| die area | at most 1,240,000 and 6,150,000 um2 | 1,237,938 um2; 6,148,813 um2 | the same outlines | met |
-| utilization | 52% in the partition | 52.2% | 52.1% | met |
-| strip | 4:1, channels at most 30 um | 4.000:1, 30 um | the same floorplan | met |
-| cells | about 15,000 and 13,000 | 11,708 and 11,909 synthesized | 11,665 and 11,964 synthesized | see below |
-| latency to the grid | at most 16 cycles, equal in all four | 3 + 10 = 13 cycles (RTL assertions) | 3 + 10 = 13 cycles (the same RTL) | met |
-| clock insertion | at most 5.1 ns | 1.638 ns; 2.280 ns flat | 1.783 ns; 2.250 ns flat | met |
-| skew | at most 0.6 ns flat | 0.409 ns flat | 0.312 ns flat | met |
-| hold buffers | under 10% of cell area | 3.90%; 0.62% | 3.81%; 0.57% | met |
-| static IR drop | 2.0% partition, 1.0% top | 0.051%; 0.090% | 0.084%; 0.099% | met |
-| scan | four chains per level, every flop | 4 x 500; 3 x 2,727 and 2,738 | 4 x 500; 3 x 2,730 and 2,729 | met (shift simulation) |
-| coverage | 90% lines and branches | 100%, 100%; 99.6%, 97.5% | the same (same RTL and bench) | met |
-| mutants | sign-off's bars | 96.7% (control 80%); 100% (90%) | 96.7% (80%); 100% (90%) | met |
-| DRC, LVS | clean | 0, pass; 0, pass | 0, pass; 0, pass | met |
-| ECO (1.1 only) | cells and nets at most 104 and 260 | 99 added, 27 removed; 237 nets | | met |
+| target | specification | 137.5 MHz, release 1.1 | 150 MHz, release 1.2 | 137.5 MHz base, release 1.3 | 150 MHz base, release 1.3 | status |
+| --- | --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS at every level | PASS, 29 checks; PASS, 31 checks (`hackberry_acq_eco1`) | PASS, 29 checks (`acq_corr_150`); PASS, 30 checks (`hackberry_acq_150`), release run from 73dcfc9 | PASS, 29 checks (`acq_corr`); PASS, 30 checks (`hackberry_acq_base`), release run from 2daf90c | PASS, 29 checks (`acq_corr_150`); PASS, 30 checks (`hackberry_acq_150_base`), release run from 2daf90c | met |
+| clock | 7.2727 ns and 6.6667 ns | setup +0.327 ns; +0.485 ns | setup +0.253 ns; +0.257 ns | setup +0.327 ns; +0.669 ns | setup +0.253 ns; +0.420 ns | met |
+| hold | slow and fast corners | +0.073 ns; +0.074 ns | +0.079 ns; +0.054 ns | +0.073 ns; +0.103 ns | +0.079 ns; +0.102 ns | met |
+| flat timing | both levels with sign-off's parasitics | func setup +0.344 ns, hold +0.040 ns; shift +17.6 ns, +0.040 ns | func setup +0.123 ns, hold +0.031 ns; shift +17.5 ns, +0.031 ns | func setup +0.380 ns, hold +0.049 ns; shift +17.4 ns, +0.049 ns | func setup +0.224 ns, hold +0.049 ns; shift +17.6 ns, +0.049 ns | met |
+| port budgets | ingress 40%, egress 45% of the period | 2.9 ns, 3.3 ns | 2.6667 ns, 3.0 ns | 2.9 ns, 3.3 ns | 2.6667 ns, 3.0 ns | met (sign-off timing) |
+| partition budgets | hold in all four copies | 0 misses in 1,184 pin times | 0 misses in 1,184 pin times | 0 misses in 1,184 pin times | 0 misses in 1,184 pin times | met |
+| throughput | one sample every 4 cycles | `sample_cycles` 4.00 (34.375 Msps) | `sample_cycles` 4.00 (37.5 Msps) | `sample_cycles` 4.00 | `sample_cycles` 4.00 | met |
+| die area | at most 1,240,000 and 6,150,000 um2 | 1,237,938 um2; 6,148,813 um2 | the same outlines | the same outlines | the same outlines | met |
+| utilization | 52% in the partition | 52.2% | 52.1% | 52.2% (the 1.0 partition) | 52.1% (the 1.2 partition) | met |
+| strip | 4:1, channels at most 30 um | 4.000:1, 30 um | the same floorplan | the same floorplan | the same floorplan | met |
+| cells | about 15,000 and 13,000 | 11,708 and 11,909 synthesized | 11,665 and 11,964 synthesized | 11,708 and 11,909 synthesized, and 972 spare cells | 11,665 and 11,964 synthesized, and 972 spare cells | see below |
+| latency to the grid | at most 16 cycles, equal in all four | 3 + 10 = 13 cycles (RTL assertions) | 3 + 10 = 13 cycles (the same RTL) | 3 + 10 = 13 cycles | 3 + 10 = 13 cycles | met |
+| clock insertion | at most 5.1 ns | 1.638 ns; 2.280 ns flat | 1.783 ns; 2.250 ns flat | 1.638 ns; 2.214 ns flat | 1.783 ns; 2.325 ns flat | met |
+| skew | at most 0.6 ns flat | 0.409 ns flat | 0.312 ns flat | 0.312 ns flat | 0.299 ns flat | met |
+| hold buffers | under 10% of cell area | 3.90%; 0.62% | 3.81%; 0.57% | 3.90%; 0.49% | 3.81%; 0.57% | met |
+| static IR drop | 2.0% partition, 1.0% top | 0.051%; 0.090% | 0.084%; 0.099% | 0.051%; 0.080% | 0.084%; 0.109% | met |
+| scan | four chains per level, every flop | 4 x 500; 3 x 2,727 and 2,738 | 4 x 500; 3 x 2,730 and 2,729 | 4 x 500; 3 x 2,742 and 2,741, spare flops included | 4 x 500; 3 x 2,742 and 2,741, spare flops included | met (shift simulation) |
+| coverage | 90% lines and branches | 100%, 100%; 99.6%, 97.5% | the same (same RTL and bench) | 100%, 100%; 99.6%, 97.5% | 100%, 100%; 99.6%, 97.5% | met |
+| mutants | sign-off's bars | 96.7% (control 80%); 100% (90%) | 96.7% (80%); 100% (90%) | 96.7% (control 85%); 100% (90%) | 96.7% (85%); 100% (90%) | met |
+| DRC, LVS | clean | 0, pass; 0, pass | 0, pass; 0, pass | 0, pass; 0, pass | 0, pass; 0, pass | met |
+| ECO (1.1 only) | cells and nets at most 104 and 260 | 99 added, 27 removed; 237 nets | | | | met |
+| spare pool (1.3 only) | at least 45 flops, about 400 cells; ECO 1 fits in the decoder's region | | | 972 cells (448 gates, 48 flops, 176 ties, 300 diodes), all 1,104 inputs reachable in metal, ECO 1 fits | the same | met (spare report) |
+| flow margins (1.3 only) | from the flow's slack against the lower of sign-off and flat timing | | | 0.45 ns setup, 0.11 ns hold; the final layout asks 0.40 and 0.04 | 0.42 and 0.08 ns; asks 0.37 and 0.06 | met (correlation table) |
 
 Clock figures are the own clock report's at the slow corner (insertion is the
 latest arrival at a flip-flop or memory clock pin, skew is over every such
@@ -84,12 +90,29 @@ budget table; and the clock report. The notes for the integrator are in
 [Hackberry-ACQ hand-off notes](doc/handoff.rst). The 150 MHz grade's folder is
 `build/g150/handoff/` (`make signoff RELEASE=1.2`), with the same files for
 the grade and the notes [Hackberry-ACQ hand-off notes, 150 MHz
-grade](doc/handoff_150.rst). The releases are in
+grade](doc/handoff_150.rst). The bases of release 1.3 have a folder each,
+`build/handoff-base/` and `build/g150/handoff-base/` (`make signoff
+RELEASE=1.3`), with the same files for the base, its spare report and the
+notes [Hackberry-ACQ hand-off notes, 137.5 MHz base](doc/handoff_base.rst) and
+[Hackberry-ACQ hand-off notes, 150 MHz base](doc/handoff_150_base.rst). The
+spare reports are also committed as
+[doc/spare_report_base.rst](doc/spare_report_base.rst) and
+[doc/spare_report_150_base.rst](doc/spare_report_150_base.rst). The releases are in
 [Hackberry-ACQ releases](doc/releases.rst), and the block's interface in
 [Hackberry-ACQ interface](doc/interface.rst).
 
 ## Closed and open
 
+Closed for release 1.3: the metal-only base of each grade, with the spare
+stage finding its seven regions by query, tie cells of at most eight loads,
+antenna diodes for every north-channel spare input, spare flops on clock
+leaves, the synchronized reset and the scan chains, every spare input
+reachable in metal, ECO 1 fitting in the decoder's region, the flow's
+margins set from the timing correlation, a routed electrical repair stage,
+the stricter antenna deck as an own check, the plan review's items 23 to 26,
+and the testbench's new runs, which kill one more partition control mutant
+and keep the held-read cases of the 1.1 review; the other four survivors
+are proved equivalent in the top (`make formal-survivors`).
 Closed for release 1.2: the 150 MHz grade of both levels in the chip's
 outline, with the 1.1 testbench locked, the failing paths read by class and
 closed by the flow's setup margins (0.45 ns in the partition, 0.3 ns in the
@@ -113,11 +136,11 @@ of each grade. The own checks time with the kit's standard-cell Liberty
 (revision 0.1.3), whose tables differ for 11 cells; this is why flat timing
 reads the 1.2 top at +0.123/+0.031 ns and sign-off at +0.257/+0.054 ns
 ([Release 1.2 run](runs/009_release_1_2.rst), section Flat timing against
-sign-off's timing).
+sign-off's timing), and the bases' flow margins cover the lower of the two.
 
 ## Use
 
-The test command, which CI runs from a clean checkout (7.5 minutes from clean clones of 73dcfc9 and b739969; about 16 minutes on an earlier machine):
+The test command, which CI runs from a clean checkout (7.5 minutes from a clean clone of 6329f9d; about 16 minutes on an earlier machine):
 
     make check
 
@@ -125,14 +148,18 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels of release 1.0 and on the patched copy of release 1.1, and `--only
 lock,design,bench` on the 150 MHz grade's top, takes the partition from synthesis through scan insertion and
 detailed placement, proves the placed partition's netlist equal to the RTL,
-runs the early sign-off checks of both levels, and holds the placed partition
-to its floorplan and scan targets. Other targets:
+runs the early sign-off checks of both levels, holds the placed partition
+to its floorplan and scan targets, and takes the 137.5 MHz base's top
+through placement with its spare cells. Other targets:
 
 | target | what it does |
-| --- | --- |
+| --- | --- | --- | --- | --- | --- | --- |
 | `make signoff` | release 1.1 from a clean checkout: the partition and the 1.0 top to GDS, ECO 1 on that top, the whole sign-off run of the partition and of the ECO's top, the own checks and the hand-off folder (add `SIGNOFF_JOBS=8` for more sign-off cores) |
 | `make signoff RELEASE=1.0` | release 1.0 as it was signed off: both levels to GDS, the whole sign-off run of each, the own checks and the hand-off folder `build/handoff-1.0/`; `RELEASE=1.0` also takes `own-checks` and `handoff` to the 1.0 top |
 | `make signoff RELEASE=1.2` | release 1.2, the 150 MHz grade: both levels from the 1.1 sources with the grade's define to GDS in `build/g150/`, the whole sign-off run of `signoff/acq_corr_150.toml` and `signoff/hackberry_acq_150.toml`, the own checks and the hand-off folder `build/g150/handoff/` |
+| `make signoff RELEASE=1.3` | release 1.3, both metal-only bases side by side: each grade's partition and its top with the spare cells to GDS (`build/base`, `build/g150/base`), the whole sign-off runs of `acq_corr`, `hackberry_acq_base`, `acq_corr_150` and `hackberry_acq_150_base`, the own checks with the stricter antenna deck, the spare report and the timing correlation, and a hand-off folder per base (`build/handoff-base`, `build/g150/handoff-base`); `BASE=137` or `BASE=150` takes one base, also for `own-checks` and `handoff` |
+| `make RELEASE=1.3 BASE=137 base-final` | one base's layout stages, the spare stage after global placement and the routed repair after the detailed route; `base-place`, `base-spare-report`, `base-picture`, `base-path-classes` and `timing-correlation` work the same way |
+| `make formal-survivors` | the proofs that four surviving control mutants of the partition change no output of the top (about 30 minutes) |
 | `make g150-TARGET` | any target for the 150 MHz grade, the same as `make RELEASE=1.2 TARGET` (for example `make g150-acq_corr-place`, `make g150-own-checks`) |
 | `make LEVEL-path-classes` | setup slack by path class after placement and after global route (`RELEASE=1.2` for the grade) |
 | `make eco1-final` | ECO 1 alone: the patched copy in `build/eco1/src`, its synthesis, the netlist delta and the ECO stages on the routed 1.0 top, to `build/eco1/layout/` |
@@ -156,7 +183,7 @@ SG13G2 kit is read in place from `$PDK_ROOT`.
 ## Layout of the repository
 
 | folder | contents |
-| --- | --- |
+| --- | --- | --- | --- | --- | --- | --- |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `corr/` partition, `top/` top level |
 | `tb/` | top-level bench, partition unit bench, scan and reset checks, simulation models of kit cells |
