@@ -233,8 +233,10 @@ cycle), the drop rule and the reset behaviour held exactly.
        read), so S = 8 is safe only with ``out_ready`` high and results at
        least 56 cycles apart.
      - read_spacing (the 1.0 spacing, in ``make eco1-bench``), read_hold
-       (consecutive slots); the review's backlog case at S = 8 ran on the
-       reviewer's harness and is not kept as a bench run
+       (consecutive slots); since release 1.3 read_hold also keeps the
+       review's backlog case at S = 8 (out_ready low 2 cycles in 16 with
+       result packets, a drop required) and the safe case (out_ready high,
+       results 200 cycles apart, no drop allowed)
    * - 13
      - A read of BAD_WORDS held behind a reply, followed by a write that
        clears it: with ``out_ready`` low for 9 cycles the write is issued
@@ -259,8 +261,10 @@ cycle), the drop rule and the reset behaviour held exactly.
      - The requests-that-meet row says so. The result bound counts host
        accesses over whole packets, one per header, which the held read
        does not change.
-     - none beyond the bench's result checks; the bound under host traffic
-       was not measured
+     - since release 1.3, read_hold measures the result time under host
+       traffic (209 cycles without reads, 220 and 222 with a read every 8
+       cycles and in every slot, against 210 plus one cycle a memory header)
+       and reaches the 15 + H bound exactly after a write
    * - 16
      - ``held_addr`` is a bank with an enable held by a mux on D, against
        the rule that every such bank is behind a clock gate.
