@@ -45,9 +45,11 @@ sign-off are +0.669 and +0.103 ns at 137.5 MHz and +0.420 and +0.102 ns at
 150 MHz. Its layouts are byte for byte those of the working checkout, and
 the partitions' are those of releases 1.0 and 1.2. In the same clone, the
 layouts of releases 1.0, 1.1 and 1.2 were rebuilt with the digests of their
-records. ``signoff run --release`` was not run on the bases. The release
-record gives the figures, the correlation tables and the folders'
-checksums.
+records. ``signoff run --release`` on both base configurations, in the
+checkout with the lock compared, gave SIGNOFF PASS (31 checks each), with the
+note that it left the kit's extra DRC rules out at this size; the release run
+ran them. The release record gives the figures, the correlation tables and
+the folders' checksums.
 
 The testbench is no longer locked for this release. It keeps every run of
 1.1, kills one more of the partition's control mutants (85%, from 80%), and

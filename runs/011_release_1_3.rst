@@ -61,8 +61,7 @@ tools README. Each level passed every check in one run (log excerpt)::
 
 ``lock`` is not applicable in the clone, which has no lock folder beside it;
 ``signoff lock`` in the checkout passes (LOCK PASS, 0 of 4 locked files
-missing or changed). ``signoff run --release`` was not run on the base
-configurations. The sign-off command times with the flow platform's copy of
+missing or changed). The sign-off command times with the flow platform's copy of
 the standard-cell Liberty (revision 0.1.3).
 
 The figures of the four runs, from their reports:
@@ -96,6 +95,16 @@ in 1.0 and 1.2 (SHA-256, first 16 hex digits)::
 The spare reports of the run equal the committed copies
 (``doc/spare_report_base.rst``, ``doc/spare_report_150_base.rst``), and both
 end in SPARE REPORT PASS.
+
+Release bars
+------------
+
+After the release run, ``signoff run --release`` on both base
+configurations in the checkout (same layouts, lock compared) gave SIGNOFF
+PASS, 31 checks each, lock, levels and record included. With ``--release``
+the command left the kit's extra DRC rules out ("this is a release of over
+10,000 cells", 590 rules against 862, 329 s and 404 s); the release run ran
+them, with 0 violations.
 
 Own checks
 ----------
@@ -233,5 +242,5 @@ CI
 --
 
 ``.ci/run`` (``make check``, which now takes the 137.5 MHz base's top through
-placement with its spares) passed from a clean clone of 6329f9d with an
-empty ``HOME`` and ``env -i`` in 7 min 27 s.
+placement with its spares) passed from clean clones with an empty ``HOME``
+and ``env -i``: 6329f9d in 7 min 27 s and 8c23d1e in 7 min 33 s.
