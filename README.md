@@ -22,7 +22,7 @@ grade has the same floorplan; its routed levels are in
 and [doc/images/acq_corr_150_routed.png](doc/images/acq_corr_150_routed.png)
 (`make g150-hackberry_acq-routed-picture g150-acq_corr-routed-picture`).
 
-**Status: release 1.3, the metal-only spare-cell bases of both grades, is released, with releases 1.2 (150 MHz) and 1.1 (137.5 MHz) before it. Release 1.3's one `make signoff RELEASE=1.3` from a clean clone of commit 2daf90c built both bases side by side in 4,763 s: SIGNOFF PASS for `acq_corr` and `acq_corr_150` (29 checks each) and for `hackberry_acq_base` and `hackberry_acq_150_base` (30 checks each, levels, goals and record included), every own check with the spare report and the timing correlation, and the hand-off folders `build/handoff-base` and `build/g150/handoff-base` ([Release 1.3 run](runs/011_release_1_3.rst), [spare-cell bases](runs/010_spare_bases.rst), [releases](doc/releases.rst)). Each base lays out its grade's top again in full from the 1.1 sources with 972 spare cells (48 scan flops, 448 gates, 176 ties, 300 antenna diodes), on the grade's released partition byte for byte; the partition has no spares. The 137.5 MHz base replaces release 1.1's top as that grade's hand-off, and the 150 MHz base replaces release 1.2's. Releases 1.0, 1.1 and 1.2 are unchanged: `make signoff RELEASE=1.0|1.1|1.2` still rebuilds them, and their layouts rebuilt from the release clone of 2daf90c have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
+**Status: release 1.3, the metal-only spare-cell bases of both grades, is released, with releases 1.2 (150 MHz) and 1.1 (137.5 MHz) before it. Release 1.3's one `make signoff RELEASE=1.3` from a clean clone of commit 2daf90c built both bases side by side in 4,763 s: SIGNOFF PASS for `acq_corr` and `acq_corr_150` (29 checks each) and for `hackberry_acq_base` and `hackberry_acq_150_base` (30 checks each, levels, goals and record included), every own check with the spare report and the timing correlation, and the hand-off folders `build/handoff-base` and `build/g150/handoff-base`; `signoff run --release` on both base configurations passed with the lock compared ([Release 1.3 run](runs/011_release_1_3.rst), [spare-cell bases](runs/010_spare_bases.rst), [releases](doc/releases.rst)). Each base lays out its grade's top again in full from the 1.1 sources with 972 spare cells (48 scan flops, 448 gates, 176 ties, 300 antenna diodes), on the grade's released partition byte for byte; the partition has no spares. The 137.5 MHz base replaces release 1.1's top as that grade's hand-off, and the 150 MHz base replaces release 1.2's. Releases 1.0, 1.1 and 1.2 are unchanged: `make signoff RELEASE=1.0|1.1|1.2` still rebuilds them, and their layouts rebuilt from the release clone of 2daf90c have the recorded digests. The 1.0 RTL is frozen at commit bb7d751, and the 1.1 RTL is that RTL with the patches of [eco/read_hold](eco/read_hold). No item is open in [signoff/pending](signoff/pending).**
 
 
 ## Targets and results
