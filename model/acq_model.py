@@ -6,6 +6,7 @@ from fractions import Fraction
 MASK16 = 0xFFFF
 MASK24 = 0xFFFFFF
 MASK32 = 0xFFFFFFFF
+HALF_RATE_OFF = 1 << 31
 
 HYPOTHESES = 16
 STATUS_WORD = 0xAC01
@@ -23,6 +24,11 @@ OUT_READ, OUT_RESULT, OUT_END, OUT_STATUS = 0, 1, 2, 3
 EGRESS_WORD_CYCLES = {1: 2, 2: 48}
 READ_REPLY_CYCLES = 16
 RESULT_CYCLES = 90
+# The candidate scan starts after the normalization, whose 66 cycles do not
+# depend on CAND_COUNT, and early enough for a result within RESULT_CYCLES
+# of the readout's end with no candidates. Its two reads per candidate take
+# a cycle each.
+SCAN_START_CYCLES = (66, RESULT_CYCLES)
 RUN_START_CYCLES = 64
 MARGIN = 12
 
@@ -64,6 +70,17 @@ COUNTERS = {
 WRITABLE = {REG_CTRL, REG_SCHED_LEN, REG_REFINE_DEPTH, REG_REFINE_TOL,
             REG_THRESHOLD, REG_CAND_COUNT}
 READ_ONLY = {REG_ID, REG_STATUS, REG_SAMPLE_COUNT}
+
+# Registers that ingress words other than writes, and the engine's own
+# events, can change. A held read of one of them must be issued clear of such
+# a word or event, because its value is taken at the issue.
+CHANGED_BY = {
+    "sample": {REG_SAMPLE_COUNT, REG_IDLE_DROPS, REG_TAIL_DROPS, REG_STATUS},
+    "marker": {REG_STRAY_MARKERS, REG_SHORT_DWELLS, REG_DWELLS_DONE, REG_BAD_ENTRIES,
+               REG_CTRL, REG_STATUS},
+    "config": {REG_BAD_WORDS},
+    "engine": {REG_CTRL, REG_STATUS, REG_CAND_COUNT, REG_RESULT_DROPS, REG_BAD_ENTRIES},
+}
 
 
 class ModelError(Exception):
@@ -289,6 +306,8 @@ class Packet:
         self.words = words
         self.arrival = arrival
         self.nodes = []
+        self.follower = None
+        self.swappable = False
 
     @property
     def scheduled(self):
@@ -316,6 +335,7 @@ class Dwell:
         self.grid = [[0] * self.length for _ in range(HYPOTHESES)]
         self.extremes = {"Y": 0, "D": 0, "M": 0}
         self.ties = 0
+        self.alias_test_off = False
 
     @property
     def complete(self):
@@ -384,6 +404,7 @@ class Engine:
         self.schedule = [None] * 256
         self.candidates = [None] * 256
         self.expected = []
+        self.swappable = []
         self.words_taken = []
         self.result_ends = []
         self.dwell_log = []
@@ -407,6 +428,7 @@ class Engine:
         self.sched_len = 0
         self.refine_depth = 0
         self.refine_tol = 0
+        self.half_rate_off = False
         self.threshold = 0
         self.cand_count = 0
         self.sample_count = 0
@@ -426,6 +448,9 @@ class Engine:
         self.last_scan = None
         self.last_reply_node = None
         self.last_reply = None
+        self.held = None
+        self.written = None
+        self.engine_events = []
         self.chain_owner = None
         self.scan_open = False
         self.egress_current = None
@@ -434,6 +459,7 @@ class Engine:
         self.last_result_packet = None
         self.forced_end = None
         self.ready_node = None
+        self.swap_next = False
         status = self.timeline.node()
         self.timeline.constrain(self.anchor, status, lo=-16, hi=0)
         self._egress_arrive(Packet("status", [(OUT_STATUS, STATUS_WORD)], status))
@@ -466,8 +492,11 @@ class Engine:
 
     # event ordering
 
-    @staticmethod
-    def _interacts(category, event):
+    def _interacts(self, category, event):
+        if event.kind == "issue":
+            return self._meets_held(category, event.payload["address"])
+        if event.kind == "scan":
+            return category == "write" and self.written == REG_REFINE_TOL
         table = {
             "sample": {"arm"},
             "write": {"arm", "ro_end", "result"},
@@ -477,35 +506,77 @@ class Engine:
         }
         return event.kind in table.get(category, ())
 
+    @staticmethod
+    def _engine_changes(address):
+        return (address in CHANGED_BY["engine"]
+                or REG_HYP_ENERGY <= address < REG_HYP_BIN + HYPOTHESES
+                or REG_CANDIDATE <= address < REG_CANDIDATE + 256)
+
+    def _meets_held(self, category, address):
+        """Whether an ingress word of category changes the held read's value
+        or its own outcome depends on the issue."""
+        if category in ("read", "reset", "mode"):
+            return True
+        if category == "write":
+            written = self.written
+            return (written is None or written == address or address == REG_STATUS
+                    or written in (REG_CTRL, REG_SCHED_LEN, REG_CAND_COUNT))
+        return address in CHANGED_BY.get(category, ())
+
+    def _event_bounds(self, event, offset):
+        """Bounds of an event relative to the anchor. A held read has no time
+        of its own until the reply ahead of it has take times."""
+        if event.kind != "issue":
+            return self._relative(event.node)
+        ahead = event.payload["ahead"]
+        state = self._packet_state(ahead, offset)
+        if ahead.scheduled:
+            return self._relative(event.node)
+        if state == "waiting":
+            return offset + MARGIN, None
+        return None, None
+
+    def _processable(self, event):
+        return event.kind != "issue" or event.payload["ahead"].scheduled
+
     def _sync(self, category, offset):
         """Run internal events up to the ingress event at anchor + offset."""
+        if category == "write" and self.written == REG_REFINE_TOL:
+            self._bound_scans()
         # Events run during a wait only need to lie before a reset, which
         # cannot reach back to them.
         settled = offset if category == "reset" else offset - MARGIN
         for event in list(self.recent):
-            lo, hi = self._relative(event.node)
+            lo, hi = self._event_bounds(event, offset)
             if hi is not None and hi <= settled:
                 self.recent.remove(event)
             elif self._interacts(category, event):
                 raise ModelError(f"{category} at {offset} is too close to an "
                                  f"earlier {event.kind}")
+        # Events that surely come first are run before a meeting is judged,
+        # because they may give a held read its time.
         while True:
             chosen = None
+            meeting = None
             for event in self.pending:
-                lo, hi = self._relative(event.node)
+                lo, hi = self._event_bounds(event, offset)
                 if self._interacts(category, event):
                     if hi is not None and hi <= offset - MARGIN:
                         ready = True
                     elif lo is not None and lo >= offset + MARGIN:
                         ready = False
                     else:
-                        raise ModelError(f"{category} at {offset} meets a "
-                                         f"{event.kind} at [{lo}, {hi}]")
+                        meeting = meeting or (event, lo, hi)
+                        continue
                 else:
                     ready = hi is not None and hi < offset
                 if ready and (chosen is None or lo < chosen[1]):
                     chosen = (event, lo)
             if chosen is None:
+                if meeting is not None:
+                    event, lo, hi = meeting
+                    raise ModelError(f"{category} at {offset} meets a "
+                                     f"{event.kind} at [{lo}, {hi}]")
                 return
             self._process(chosen[0])
 
@@ -513,9 +584,11 @@ class Engine:
         """Process internal events in order until the condition holds."""
         while self.pending and not (until and until()):
             order = []
-            for event in self.pending:
+            for event in filter(self._processable, self.pending):
                 lo, _ = self._relative(event.node)
                 order.append((lo if lo is not None else -10 ** 12, event))
+            if not order:
+                return
             order.sort(key=lambda item: item[0])
             event = order[0][1]
             self._process(event)
@@ -528,6 +601,8 @@ class Engine:
 
     def _process(self, event):
         self.pending.remove(event)
+        if event.kind in ("arm", "ro_end", "result"):
+            self.engine_events = self.engine_events[-7:] + [event]
         handler = getattr(self, "_on_" + event.kind)
         handler(event)
 
@@ -590,6 +665,7 @@ class Engine:
         """One accepted ingress word (directive 0)."""
         offset = self._accept_offset()
         category, action = self._decode(in_type, data & MASK16)
+        self.written = self.header["address"] if category == "write" else None
         self._sync(category, offset)
         self.last_accept = offset
         action(offset)
@@ -723,7 +799,7 @@ class Engine:
         if address == REG_REFINE_DEPTH:
             return self.refine_depth
         if address == REG_REFINE_TOL:
-            return self.refine_tol
+            return self.refine_tol | (HALF_RATE_OFF if self.half_rate_off else 0)
         if address == REG_THRESHOLD:
             return self.threshold
         if address == REG_CAND_COUNT:
@@ -747,7 +823,10 @@ class Engine:
         return self.candidates, address - REG_CANDIDATE
 
     def _write(self, address, value, offset):
-        if self.scan_open and address not in (REG_CTRL, REG_SCHED_LEN) \
+        # The half-rate switch alone may change during a scan, because the
+        # winner's copy of it is taken at the scan start (an event of its own).
+        switch_only = address == REG_REFINE_TOL and value & MASK24 == self.refine_tol
+        if self.scan_open and address not in (REG_CTRL, REG_SCHED_LEN) and not switch_only \
                 and address not in COUNTERS and not REG_SCHEDULE <= address < REG_CANDIDATE:
             raise ModelError("write during a refinement scan")
         if address == REG_CTRL:
@@ -766,6 +845,7 @@ class Engine:
             self.refine_depth = value & 0xF
         elif address == REG_REFINE_TOL:
             self.refine_tol = value & MASK24
+            self.half_rate_off = bool(value & HALF_RATE_OFF)
         elif address == REG_THRESHOLD:
             self.threshold = value & MASK32
         elif address == REG_CAND_COUNT:
@@ -777,30 +857,75 @@ class Engine:
             memory[index] = value & MASK32
 
     def _read(self, address, offset):
+        # A held read still pending here is surely not issued yet, so the
+        # reply ahead of it still waits.
+        if self.held is not None:
+            self.read_log.append((address, "dropped"))
+            self._counter(REG_READ_DROPS)
+            return
         state = self._reply_state(offset)
         if state is None:
             raise ModelError(f"read at {offset} meets the end of a reply")
-        dropped = state == "waiting"
-        self.read_log.append((address, dropped))
-        if dropped:
-            self._counter(REG_READ_DROPS)
+        if state == "waiting":
+            self._hold(address, offset)
             return
+        self.swap_next = False
+        self.read_log.append((address, "kept"))
         self._send_reply(address, self._node_at(offset))
 
-    def _send_reply(self, address, node):
+    def _hold(self, address, offset):
+        """Hold a read until the last word of the waiting reply is taken. It
+        is then issued as if its header came at that edge, or at the next
+        one when a write's last data word came at the same edge."""
+        self.read_log.append((address, "held"))
+        ahead = self.last_reply
+        issue = self.timeline.node()
+        self.timeline.constrain(self._node_at(offset), issue, lo=1)
+        if ahead.scheduled:
+            self.timeline.constrain(ahead.nodes[-1], issue, lo=0, hi=1)
+        else:
+            ahead.follower = issue
+        self.held = self._schedule("issue", issue, address=address, ahead=ahead,
+                                   swappable=self.swap_next)
+        self.swap_next = False
+
+    def _on_issue(self, event):
+        self.held = None
+        if self._engine_changes(event.payload["address"]):
+            for other in self.pending:
+                if other.kind in ("arm", "ro_end", "result"):
+                    lo, _ = self.timeline.bounds(event.node, other.node)
+                    if lo is None or lo < MARGIN:
+                        raise ModelError(f"held read is issued near a {other.kind}")
+            for other in self.engine_events:
+                _, hi = self.timeline.bounds(event.node, other.node)
+                if hi is None or hi > -MARGIN:
+                    raise ModelError(f"held read is issued near a {other.kind}")
+        self._send_reply(event.payload["address"], event.node, event.payload["swappable"])
+
+    def swap_read(self):
+        """The next read is held and its reply may meet a result packet at
+        the egress in any cycle. The model cannot place the two to the cycle,
+        so the reference lets the reply go on either side of that packet."""
+        self.swap_next = True
+
+    def _send_reply(self, address, node, swappable=False):
         value = self._register(address)
         arrival = self.timeline.after([(node, 1, READ_REPLY_CYCLES),
                                        (self.last_reply_node, 1, READ_REPLY_CYCLES)])
         self.last_reply_node = arrival
         words = [(OUT_READ, value & MASK16), (OUT_END, value >> 16)]
         packet = Packet("reply", words, arrival)
+        packet.swappable = swappable
         self.last_reply = packet
         self._schedule("reply", arrival, packet=packet)
 
     def _reply_state(self, offset):
         """Whether the last reply has surely left ("gone") or surely still waits
         ("waiting") when a header accepted at offset is decoded, else None."""
-        packet = self.last_reply
+        return self._packet_state(self.last_reply, offset)
+
+    def _packet_state(self, packet, offset):
         if packet is None:
             return "gone"
         current = self.egress_current
@@ -842,7 +967,7 @@ class Engine:
                 self._sync(category, offset + 4 * ahead)
             except ModelError:
                 continue
-            if not reply_gone or self._reply_state(offset) == "gone":
+            if not reply_gone or (self.held is None and self._reply_state(offset) == "gone"):
                 return offset - start
         raise ModelError(f"no quiet time for a {category} word")
 
@@ -870,15 +995,34 @@ class Engine:
         self.last_scan = (event.node, self.cand_count)
         self.last_result_node = offered
         self.scan_open = True
+        lo, hi = SCAN_START_CYCLES
+        scan = self.timeline.after([(event.node, lo, hi)])
+        scan_event = self._schedule("scan", scan, dwell=dwell,
+                                    reads=2 * min(self.cand_count, CANDIDATES))
         self._schedule("result", offered, dwell=dwell, best=best, winner=winner,
-                       readout_end=event.node)
+                       readout_end=event.node, scan=scan_event)
+
+    def _bound_scans(self):
+        # The scan's reads bound its result from below. The bound is added
+        # only where a write of the switch needs it, so that the cases of
+        # release 1.1 keep their timing.
+        for event in self.pending:
+            if event.kind != "result":
+                continue
+            scan = event.payload["scan"]
+            if "bounded" not in scan.payload:
+                self.timeline.constrain(scan.node, event.node, lo=scan.payload["reads"])
+                scan.payload["bounded"] = True
+
+    def _on_scan(self, event):
+        event.payload["dwell"].alias_test_off = self.half_rate_off
 
     def _candidate(self, index):
         word0 = self.candidates[2 * index]
         word1 = self.candidates[2 * index + 1]
         return word0, word1
 
-    def _alias_flags(self, frequency, length, normalized, skip):
+    def _alias_flags(self, frequency, length, normalized, skip, alias_test_off=False):
         flags = 0
         tol = self.refine_tol
         for c in range(min(self.cand_count, CANDIDATES)):
@@ -891,7 +1035,8 @@ class Engine:
             lc = word0 >> 24 & 0x7F
             harmonic = length == lc and (abs(frequency - 3 * fc) <= tol
                                          or abs(3 * frequency - fc) <= tol)
-            half_rate = (length == 2 * lc or lc == 2 * length) and abs(frequency - fc) <= tol
+            half_rate = (not alias_test_off and (length == 2 * lc or lc == 2 * length)
+                         and abs(frequency - fc) <= tol)
             if (harmonic or half_rate) and word1 is None:
                 raise ModelError(f"candidate {c} energy was never written")
             if harmonic and word1 > normalized:
@@ -901,6 +1046,8 @@ class Engine:
         return flags
 
     def _on_result(self, event):
+        if event.payload["scan"] in self.pending:
+            self._process(event.payload["scan"])
         self.scan_open = False
         dwell = event.payload["dwell"]
         best = event.payload["best"]
@@ -912,7 +1059,8 @@ class Engine:
         normalized = normalized_energy(energy, total, dwell.length, dwell.shift, dwell.symbols)
         depth = params["depth"]
         skip = self.chain_owner if depth > 0 else None
-        flags = self._alias_flags(frequency, dwell.length, normalized, skip)
+        flags = self._alias_flags(frequency, dwell.length, normalized, skip,
+                                  dwell.alias_test_off)
         if energy < self.threshold:
             flags |= 4
         accepted = flags == 0
@@ -939,7 +1087,8 @@ class Engine:
         ]
         record = next(r for r in reversed(self.dwell_log) if r["start"] == dwell.start)
         record.update(winner=winner, k=k, energy=energy, frequency=frequency,
-                      total=total, normalized=normalized, flags=flags, hyp=best)
+                      total=total, normalized=normalized, flags=flags, hyp=best,
+                      alias_test_off=dwell.alias_test_off)
         packet = Packet("result", words, event.node)
         record["dropped"] = not self._egress_arrive(packet)
         if not dwell.refine or not self.ctrl & 1:
@@ -1000,7 +1149,7 @@ class Engine:
                 if end_hi is None or end_hi > -MARGIN:
                     raise ModelError("result meets the end of the result before it")
             self.last_result_packet = packet
-        if packet.kind == "reply" and self.forced_end is not None:
+        if packet.kind == "reply" and self.forced_end is not None and not packet.swappable:
             after_lo, _ = self.timeline.bounds(self.forced_end, packet.arrival)
             if after_lo is None or after_lo < MARGIN:
                 raise ModelError("reply meets a packet boundary during a wait")
@@ -1010,7 +1159,7 @@ class Engine:
             return True
         if packet.kind == "reply" and any(p.kind == "result" for p in self.egress_queue):
             busy = not self.egress_current.scheduled or (lo is not None and lo >= MARGIN)
-            if not busy:
+            if not busy and not packet.swappable:
                 raise ModelError("reply meets a waiting result at a packet boundary")
             self.egress_queue.insert(0, packet)
         else:
@@ -1030,11 +1179,14 @@ class Engine:
             packet.nodes.append(node)
             self.last_word_node = node
             self.expected.append(packet.words[len(packet.nodes) - 1])
+            self.swappable.append(packet.swappable)
             self.words_taken.append(node)
             if self.ready_mode == 0:
                 self.allowance -= 1
             if packet.scheduled and packet.kind == "result":
                 self.result_ends.append(node)
+            if packet.scheduled and packet.follower is not None:
+                self.timeline.constrain(node, packet.follower, lo=0, hi=1)
 
     def _egress_unsure(self, node):
         """Words given take times that might come after node."""
@@ -1125,6 +1277,7 @@ class Engine:
         if gone:
             keep = [i for i, n in enumerate(self.words_taken) if n not in gone]
             self.expected = [self.expected[i] for i in keep]
+            self.swappable = [self.swappable[i] for i in keep]
             self.words_taken = [self.words_taken[i] for i in keep]
             self.result_ends = [n for n in self.result_ends if n not in gone]
         self.words_taken = [None] * len(self.words_taken)
@@ -1133,18 +1286,38 @@ class Engine:
 
     def finish(self):
         """Directive 9: let everything that is pending happen."""
-        self._run_pending()
-        if self.egress_current is not None and not self.egress_current.scheduled:
-            raise ModelError("words are left in the egress at the end")
-        while self.egress_current is not None:
-            self._egress_pop()
-            if self.egress_current is not None and not self.egress_current.scheduled:
+        while True:
+            self._run_pending()
+            if self.egress_current is None:
+                break
+            if not self.egress_current.scheduled:
                 raise ModelError("words are left in the egress at the end")
+            self._egress_pop()
+        if self.pending:
+            raise ModelError("a held read is never issued")
 
     # queries for the case generator
 
     def results(self):
         return [r for r in self.dwell_log if "winner" in r]
+
+    def pending_scan_window(self):
+        """Bounds of the readout end, the scan start and the result of the
+        pending winner relative to the next accepted word, from the end of
+        its readout on."""
+        offset = self._accept_offset()
+        self._bound_scans()
+        for event in self.pending:
+            if event.kind == "result":
+                nodes = {"readout_end": event.payload["readout_end"],
+                         "scan": event.payload["scan"].node, "result": event.node}
+                window = {}
+                for name, node in nodes.items():
+                    lo, hi = self._relative(node)
+                    window[name] = (None if lo is None else lo - offset,
+                                    None if hi is None else hi - offset)
+                return window
+        return None
 
     def pending_arm_window(self):
         """Bounds of the pending arming relative to the next accepted word."""

@@ -21,7 +21,7 @@ REPLY_CYCLES = 14
 class SpacedEngine(acq.Engine):
     """The reference model, with reads that the case itself keeps apart."""
 
-    def spaced_read(self, address):
+    def spaced_read(self, address, flag=False):
         # The model bounds a reply only loosely and keeps reads MARGIN
         # cycles clear of it, so reads at the interface's spacing are timed
         # by the case. The egress must be empty of model packets, because
@@ -34,9 +34,26 @@ class SpacedEngine(acq.Engine):
         self.last_accept = offset
         self.cursor = offset + 1
         value = self._register(address)
-        self.read_log.append((address, False))
+        self.read_log.append((address, "kept"))
         for word in [(acq.OUT_READ, value & 0xFFFF), (acq.OUT_END, value >> 16)]:
             self.expected.append(word)
+            self.swappable.append(flag)
+            self.words_taken.append(None)
+            flag = False
+
+    def silent_word(self):
+        """Time of an ingress word that the model does not see."""
+        offset = self._accept_offset()
+        self.last_accept = offset
+        self.cursor = offset + 1
+
+    def free_reply(self, address):
+        # A memory word that nothing changes during the read group, so its
+        # value does not depend on when the read is issued.
+        value = self._register(address)
+        for word in [(acq.OUT_READ, value & 0xFFFF), (acq.OUT_END, value >> 16)]:
+            self.expected.append(word)
+            self.swappable.append("free")
             self.words_taken.append(None)
 
 
@@ -104,20 +121,45 @@ class Case:
         self.data(value & 0xFFFF)
         self.data(value >> 16 & 0xFFFF)
 
-    def spaced_read(self, address):
+    def spaced_read(self, address, flag=False):
         self.lines.append(f"0 {acq.IN_HEADER:x} {1 << 15 | address:x}")
-        self.engine.spaced_read(address)
+        self.engine.spaced_read(address, flag)
 
-    def read(self, address, dropped=False):
+    # Words and out_ready changes that the model does not see, in read groups
+    # and around results that it cannot place to the cycle
+
+    def free_read(self, address):
+        self.lines.append(f"0 {acq.IN_HEADER:x} {1 << 15 | address:x}")
+        self.engine.silent_word()
+        self.engine.free_reply(address)
+
+    def silent_word(self, in_type, data):
+        self.lines.append(f"0 {in_type:x} {data & 0xFFFF:x}")
+        self.engine.silent_word()
+
+    def silent_ready(self, mode):
+        self.lines.append(f"3 {mode:x} 0")
+
+    def read_group(self, action, drops=0):
+        self.lines.append(f"8 {action:x} {drops:x}")
+
+    def time_result(self, bound):
+        self.lines.append(f"10 {bound:x} 0")
+
+    def read(self, address, dropped=False, held=False, swap=False):
         """A read header, sent once the last reply has surely left unless it
-        is meant to be dropped."""
+        is meant to be held or dropped. The reply of a held read with swap
+        set may go on either side of the result packet next to it."""
         valid = acq.address_kind(address) is not None
-        if valid and not dropped:
+        outcome = "dropped" if dropped else "held" if held or swap else "kept"
+        if valid and outcome == "kept":
             self.quiet("read", reply_gone=True)
+        if swap:
+            self.engine.swap_read()
         self.header(address, read=True)
-        if valid and self.engine.read_log[-1] != (address, dropped):
+        if valid and self.engine.read_log[-1] != (address, outcome):
             raise acq.ModelError(f"{self.name}: read of {address:#x} "
-                                 f"{'kept' if dropped else 'dropped'}")
+                                 f"{self.engine.read_log[-1][1]}, not {outcome}")
 
     # helpers
 
@@ -173,8 +215,9 @@ class Case:
             stim.write("\n".join(self.lines) + "\n")
         with open(os.path.join(CASE_DIR, self.name + ".exp"), "w") as exp:
             exp.write(HEADER + "\n")
-            for out_type, out_data in self.engine.expected:
-                exp.write(f"{out_type:x} {out_data:x}\n")
+            for (out_type, out_data), flag in zip(self.engine.expected, self.engine.swappable):
+                flag = "swap" if flag is True else flag or ""
+                exp.write(f"{out_type:x} {out_data:x}{' ' + flag if flag else ''}\n")
 
 
 # test signals
@@ -418,11 +461,11 @@ def case_config():
         case.write(address, 0xFFFF)
         case.read(address)
 
-    case.note("a second read while the first reply waits is dropped")
+    case.note("a second read while the first reply waits is held, a third is dropped")
     case.idle(64)
     case.ready(0)
     case.read(acq.REG_ID)
-    case.read(acq.REG_THRESHOLD, dropped=True)
+    case.read(acq.REG_THRESHOLD, held=True)
     case.read(acq.REG_READ_DROPS, dropped=True)
     case.ready(1)
     case.read(acq.REG_REFINE_TOL)
@@ -449,6 +492,18 @@ def case_config():
     case.read(acq.REG_STATUS)
     case.read(acq.REG_SHORT_DWELLS)
     case.read(acq.REG_SAMPLE_COUNT)
+
+    # Bit 31 of REFINE_TOL (release 1.4) reads back as written, and bits
+    # 30:24 stay 0. A reset clears it like the tolerance.
+    case.note("REFINE_TOL bit 31 written 1 and 0, then set across a reset")
+    for value in [0x80000000, 0x7F654321, 0xFF654321, 0x00000000]:
+        case.write(acq.REG_REFINE_TOL, value)
+        case.read(acq.REG_REFINE_TOL)
+    case.write(acq.REG_REFINE_TOL, 0x80000001)
+    case.read(acq.REG_REFINE_TOL)
+    case.idle(4 * acq.MARGIN)
+    case.reset(4)
+    case.read(acq.REG_REFINE_TOL)
     case.finish()
     return case
 
@@ -596,10 +651,36 @@ def case_reset_mid():
     case.note("the result cut by the reset never ended, so this is the second")
     case.settle(2)
     case.read(acq.REG_DWELLS_DONE)
+
+    # Candidate 0 sits at the winner's exact frequency with half its L, so
+    # the half-rate test flags the winner even with the tolerance of 0 that
+    # a reset leaves. With REFINE_TOL bit 31 set the same dwell is accepted,
+    # and after a reset the bit reads 0 and the test is on again.
+    case.note("reset with REFINE_TOL bit 31 set: the bit reads 0 and the half-rate test is back")
+    frequency, _, _ = dwell_winner(entries[0], signals[0])
+    case.write(acq.REG_CTRL, 0)
+    case.write(acq.REG_CANDIDATE, 8 << 24 | frequency)
+    case.write(acq.REG_CANDIDATE + 1, 0xF0000000)
+    case.write(acq.REG_REFINE_TOL, acq.HALF_RATE_OFF)
+    case.read(acq.REG_REFINE_TOL)
+    for after_reset in (False, True):
+        if after_reset:
+            case.idle(4 * acq.MARGIN)
+            case.reset(4)
+            case.read(acq.REG_REFINE_TOL)
+        case.write(acq.REG_CAND_COUNT, 1)
+        case.write(acq.REG_SCHED_LEN, 1)
+        case.start(1)
+        case.dwell(signals[0], length_of(entries[0]))
+        case.settle(3 + after_reset)
+        case.read(acq.REG_CAND_COUNT)
     case.finish()
     results = case.engine.results()
     check_winner(results[0], 7, signals[0].symbol_end(16), "reset_mid first dwell")
-    check_winner(results[-1], 7, signals[0].symbol_end(16), "reset_mid last dwell")
+    check_winner(results[3], 7, signals[0].symbol_end(16), "reset_mid last dwell")
+    if [r["flags"] for r in results[-2:]] != [0, 2]:
+        raise acq.ModelError(f"reset_mid: flags {[r['flags'] for r in results[-2:]]} "
+                             "around the reset with bit 31 set")
     return case
 
 
@@ -624,8 +705,8 @@ def case_egress_hold():
     case.quiet("write", ahead=2)
     case.write(acq.REG_CTRL, 0)
     case.idle(200)
-    case.note("second read while the first reply waits: dropped")
-    case.read(acq.REG_RESULT_DROPS, dropped=True)
+    case.note("second read while the first reply waits: held")
+    case.read(acq.REG_RESULT_DROPS, held=True)
     case.ready(1)
     case.sample(1, 1)
     case.idle(100)
@@ -657,12 +738,12 @@ def case_egress_hold():
         n += 1
     case.wait_words(taken + 3)
     hold = len(case.lines)
-    reads = {3: (acq.REG_SAMPLE_COUNT, False), 5: (acq.REG_CTRL, True),
-             7: (acq.REG_THRESHOLD, True)}
+    reads = {3: (acq.REG_SAMPLE_COUNT, "kept"), 5: (acq.REG_CTRL, "held"),
+             7: (acq.REG_THRESHOLD, "dropped")}
     for slot in range(11):
         if slot in reads:
-            address, dropped = reads[slot]
-            case.read(address, dropped=dropped)
+            address, outcome = reads[slot]
+            case.read(address, dropped=outcome == "dropped", held=outcome == "held")
         else:
             case.sample(*later(n))
             n += 1
@@ -687,9 +768,10 @@ def case_egress_hold():
     check_winner(kept[0], 11, signal.symbol_end(8), "egress_hold")
     check_winner(results[-2], 4, held_signals[0].symbol_end(8), "egress_hold dwell a")
     check_winner(results[-1], 9, held_signals[1].symbol_end(16), "egress_hold dwell b")
-    drops = [dropped for _, dropped in case.engine.read_log]
-    if drops.count(True) != 3:
-        raise acq.ModelError(f"egress_hold: {drops.count(True)} reads dropped")
+    outcomes = [outcome for _, outcome in case.engine.read_log]
+    if (outcomes.count("held"), outcomes.count("dropped")) != (2, 1):
+        raise acq.ModelError(f"egress_hold: {outcomes.count('held')} reads held, "
+                             f"{outcomes.count('dropped')} dropped")
     return case
 
 
@@ -890,13 +972,62 @@ def case_refine():
     case.settle(results)
     case.read(acq.REG_CAND_COUNT)
     case.read(acq.REG_CTRL)
+
+    # Dwells of 20 symbols are shorter than the half-rate test is specified
+    # for, and this transmission gives the L = 40 alias a larger normalized
+    # energy than the true rate. With REFINE_TOL bit 31 clear the true rate
+    # is rejected as the alias, and with it set both are kept.
+    case.note("dwells of 20 symbols at L = 40, then L = 20, with REFINE_TOL bit 31 clear and set")
+    frequency = 0x1A0000
+    step = 0xC000
+    tolerance = 0x8000
+    short_source = Signal(201, frequency, 20, amplitude=40, noise=3, timing=1)
+    short = [(1, 40, frequency - 6 * step, 3, 20, step),
+             (1, 20, frequency - 6 * step, 2, 20, step)]
+    case.write(acq.REG_THRESHOLD, 0x10000)
+    case.schedule(short)
+    for switch in (0, acq.HALF_RATE_OFF):
+        case.write(acq.REG_CAND_COUNT, 0)
+        case.write(acq.REG_REFINE_TOL, switch | tolerance)
+        case.write(acq.REG_SCHED_LEN, len(short))
+        case.start(1)
+        for entry in short:
+            case.dwell(short_source, length_of(entry))
+        results += 2
+        case.settle(results)
+        case.read(acq.REG_CAND_COUNT)
+        for word in range(4):
+            case.read(acq.REG_CANDIDATE + word)
+
+    # The list now holds the L = 40 alias as candidate 0. With the test left
+    # out, the true rate meets the list-full test like any unflagged winner.
+    case.note("list full: the true rate carries the full flag with bit 31 set, the alias flag without")
+    case.write(acq.REG_CAND_COUNT, acq.CANDIDATES)
+    case.schedule(short[1:])
+    case.write(acq.REG_SCHED_LEN, 1)
+    for switch in (acq.HALF_RATE_OFF, 0):
+        case.write(acq.REG_REFINE_TOL, switch | tolerance)
+        case.start(1)
+        case.dwell(short_source, length_of(short[1]))
+        results += 1
+        case.settle(results)
+    case.read(acq.REG_CAND_COUNT)
     case.finish()
-    flags = [r["flags"] for r in case.engine.results()]
-    depths = [r["params"]["depth"] for r in case.engine.results()]
-    wanted_flags = [0, 0, 0, 1, 2, 4, 0, 0, 8, 0, 1, 0, 1, 4]
-    wanted_depths = [0, 1, 2, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1, 0]
+
+    records = case.engine.results()
+    flags = [r["flags"] for r in records]
+    depths = [r["params"]["depth"] for r in records]
+    wanted_flags = [0, 0, 0, 1, 2, 4, 0, 0, 8, 0, 1, 0, 1, 4] + [0, 2, 0, 0, 8, 2]
+    wanted_depths = [0, 1, 2, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1, 0] + [0] * 6
     if flags != wanted_flags or depths != wanted_depths:
         raise acq.ModelError(f"refine: flags {flags} depths {depths}")
+    for record in records[-6:]:
+        if record["frequency"] != frequency or record["k"] % 20 != short_source.symbol_end(20):
+            raise acq.ModelError(f"refine: L = {record['params']['L']} winner at "
+                                 f"{record['frequency']:#x} k {record['k']}")
+    alias, true_rate = records[-6]["normalized"], records[-5]["normalized"]
+    if true_rate > alias:
+        raise acq.ModelError("refine: the short true-rate dwell wins the half-rate test")
     return case
 
 
@@ -1083,17 +1214,395 @@ def case_sequence():
     case.write(acq.REG_CTRL, 0)
     case.read(acq.REG_STATUS)
     case.read_counters()
+
+    # Eight L = 40 dwells run once with refinement off while REFINE_TOL bit
+    # 31 is written four times: in an open dwell clear of any result, in the
+    # middle of two winners' candidate scans, and in a winner's normalization
+    # before its scan starts. Candidate 99 makes every winner a half-rate
+    # alias while the test is on, and 99 empty candidates ahead of it make
+    # each scan about 200 cycles long, so a write in the middle of a scan
+    # lands before the scan reaches the alias. Each write goes between
+    # samples of the next dwell, which stays open.
+    case.note("REFINE_TOL bit 31 written while the schedule runs")
+    frequency = 0x1C8000
+    step = 0x4000
+    tolerance = 0x2000
+    source = Signal(105, frequency, 40, amplitude=50, noise=3, timing=13)
+    switched = [(1, 40, frequency - 5 * step, 3, 6, step)] * 8
+    case.schedule(switched)
+    case.write(acq.REG_SCHED_LEN, len(switched))
+    case.write(acq.REG_REFINE_TOL, tolerance)
+    case.write(acq.REG_THRESHOLD, 0)
+    for c in range(99):
+        case.write(acq.REG_CANDIDATE + 2 * c, 0)
+    case.write(acq.REG_CANDIDATE + 198, 20 << 24 | frequency)
+    case.write(acq.REG_CANDIDATE + 199, 0xF0000000)
+    case.write(acq.REG_CAND_COUNT, 100)
+    case.start(1)
+    writes = {1: ("open", acq.HALF_RATE_OFF), 3: ("scan", 0),
+              5: ("scan", acq.HALF_RATE_OFF), 7: ("normalize", 0)}
+    places = {"open": "in the open dwell", "scan": "in the last winner's scan",
+              "normalize": "before the last winner's scan"}
+    for index, entry in enumerate(switched):
+        n = 0
+        if index in writes:
+            where, switch = writes[index]
+            case.note(f"dwell {index}: bit 31 written {switch >> 31} {places[where]}")
+            if where == "open":
+                case.dwell(source, 200, marker=False)
+                n = 200
+                case.write(acq.REG_REFINE_TOL, switch | tolerance)
+            else:
+                n = switch_write(case, source, switch | tolerance, where)
+        case.dwell(source, length_of(entry) - n, first=n)
+    case.settle(len(plan) + 7 + len(switched))
+    case.read(acq.REG_REFINE_TOL)
+    case.read(acq.REG_CTRL)
+    case.read(acq.REG_CAND_COUNT)
+    for word in range(200, 206):
+        case.read(acq.REG_CANDIDATE + word)
     case.finish()
 
-    seen = [(r["params"]["entry"], r["params"]["depth"]) for r in case.engine.results()]
+    records = case.engine.results()
+    seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
     wanted = [(0, 0), (1, 0), (1, 1), (0, 0), (1, 0), (1, 1), (0, 0),
               (0, 0), (0, 1), (1, 0),
               (0, 0), (17, 0), (0, 0), (17, 0)]
+    wanted += [(index, 0) for index in range(len(switched))]
     if seen != wanted:
         raise acq.ModelError(f"sequence: entries and depths {seen}")
-    for record in case.engine.results()[len(plan) + 3:]:
+    for record in records[len(plan) + 3:len(plan) + 7]:
         if min(energy for energy, _ in record["hyp"][:4]) == 0:
             raise acq.ModelError("sequence: an empty lane in the first partition")
+    switched_records = records[-len(switched):]
+    copies = [r["alias_test_off"] for r in switched_records]
+    flags = [r["flags"] for r in switched_records]
+    if copies != [False, True, True, False, False, True, False, False] \
+            or flags != [0 if copy else 2 for copy in copies]:
+        raise acq.ModelError(f"sequence: copies {copies} flags {flags}")
+    if any(r["frequency"] != frequency or r["dropped"] for r in switched_records):
+        raise acq.ModelError("sequence: a switched dwell's winner is off the candidate")
+    return case
+
+
+def switch_write(case, signal, value, where, first=0):
+    """Samples of signal from n = first on until a write of REFINE_TOL can
+    land in the middle of the pending winner's candidate scan ("scan") or of
+    the time between its readout and its scan ("normalize"), then the write.
+    Returns the next n."""
+    n = first
+    while True:
+        window = case.engine.pending_scan_window()
+        if window is not None:
+            if where == "scan":
+                lo = window["scan"][1] + acq.MARGIN
+                hi = window["result"][0] - acq.MARGIN
+            else:
+                lo = window["readout_end"][1] + acq.MARGIN
+                hi = window["scan"][0] - acq.MARGIN
+            # The write takes effect with its last data word, two slots after
+            # the header.
+            if 8 > hi:
+                raise acq.ModelError(f"no room for a write in the winner's {where}")
+            if 8 >= (lo + hi) // 2:
+                case.write(acq.REG_REFINE_TOL, value)
+                return n
+        case.sample(*signal(n))
+        n += 1
+
+
+def read_pairs(case, addresses, tokens, hold=False):
+    """A read every 8 cycles, each followed in the next slot by its token: a
+    sample, "marker" or None for an empty slot. With hold set, out_ready is low
+    for 2 cycles in every 16, where the reply of a memory read is first
+    offered."""
+    for index, (address, token) in enumerate(zip(addresses, tokens)):
+        if address is None:
+            case.idle(4)
+        else:
+            case.free_read(address)
+        if token is None:
+            case.idle(4)
+        elif token == "marker":
+            case.marker()
+        else:
+            case.sample(*token)
+        if hold and index % 2:
+            case.silent_ready(0)
+            case.idle(2)
+            case.silent_ready(1)
+
+
+def dwell_tokens(signal, count, tail):
+    return [signal(n) for n in range(count)] + ["marker"] + [None] * tail
+
+
+def case_read_hold():
+    case = Case("read_hold", engine=SpacedEngine)
+    for index in range(16):
+        case.write(acq.REG_SCHEDULE + 0x40 + index, mix(0x401D, index))
+
+    # Headers that are not quieted go out in the next slot, so each group
+    # below is in consecutive slots.
+    case.note("three reads in consecutive slots with out_ready low: held, then dropped")
+    case.idle(64)
+    case.ready(0)
+    case.read(acq.REG_SCHEDULE + 0x40)
+    case.read(acq.REG_SCHEDULE + 0x41, held=True)
+    case.read(acq.REG_SCHEDULE + 0x42, dropped=True)
+    case.note("samples pass the held read")
+    for n in range(6):
+        case.sample(n, -n)
+    case.ready(1)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
+    case.read(acq.REG_IDLE_DROPS)
+
+    case.note("two reads in consecutive slots, both answered")
+    case.idle(48)
+    case.ready(0)
+    case.read(acq.REG_SCHEDULE + 0x43)
+    case.read(acq.REG_SCHEDULE + 0x44, held=True)
+    case.idle(200)
+    case.ready(1)
+    case.read(acq.REG_READ_DROPS)
+
+    case.note("samples and a write to a counter while a read of it is held")
+    case.idle(48)
+    case.ready(0)
+    case.read(acq.REG_ID)
+    case.read(acq.REG_IDLE_DROPS, held=True)
+    for n in range(3):
+        case.sample(-n, n)
+    case.write(acq.REG_IDLE_DROPS, 0)
+    for n in range(2):
+        case.sample(n, n)
+    case.read(acq.REG_THRESHOLD, dropped=True)
+    case.ready(1)
+    case.read(acq.REG_IDLE_DROPS)
+
+    case.note("READ_DROPS cleared while a read of it is held")
+    case.idle(48)
+    case.ready(0)
+    case.read(acq.REG_CTRL)
+    case.read(acq.REG_READ_DROPS, held=True)
+    case.read(acq.REG_SCHED_LEN, dropped=True)
+    case.write(acq.REG_READ_DROPS, 0)
+    case.ready(1)
+    case.read(acq.REG_STATUS)
+    case.read(acq.REG_READ_DROPS)
+
+    # The reply ahead is taken in the cycles after directive 4, so one of the
+    # four delays puts its last word at the edge of the write's last data
+    # word whatever the egress's word spacing is.
+    case.note("a write's last data word at the edge where the reply ahead is taken")
+    for delay in range(4):
+        case.idle(48)
+        case.ready(0)
+        case.read(acq.REG_SCHEDULE + 0x45 + 2 * delay)
+        case.read(acq.REG_SCHEDULE + 0x46 + 2 * delay, held=True)
+        case.idle(32)
+        case.header(acq.REG_THRESHOLD)
+        case.data(0x1000 + delay)
+        if delay:
+            case.idle(delay)
+        case.take(2)
+        case.data(0x00C0)
+        case.idle(32)
+        case.ready(1)
+        case.read(acq.REG_THRESHOLD)
+
+    case.note("reset with a read held: no reply and no count")
+    case.idle(48)
+    case.ready(0)
+    case.read(acq.REG_ID)
+    case.read(acq.REG_SAMPLE_COUNT, held=True)
+    case.idle(32)
+    case.reset(4)
+    case.ready(1)
+    case.read(acq.REG_READ_DROPS)
+    case.idle(48)
+    case.ready(0)
+    case.read(acq.REG_SCHEDULE + 0x4D)
+    case.read(acq.REG_SCHEDULE + 0x4E, held=True)
+    case.idle(32)
+    case.ready(1)
+    case.read(acq.REG_READ_DROPS)
+    case.read(acq.REG_STATUS)
+
+    # The result's first word is taken and the egress is held, so the read
+    # that follows surely finds the rest of the result ahead of its reply.
+    # out_ready rises right after the header, so H is 0.
+    case.note("result packet ahead of a read")
+    entry = (1, 8, 0x260000, 0, 3, 0x4000)
+    signal = Signal(111, acq.hypothesis_frequency(0x260000, 0x4000, 5), 8, amplitude=50,
+                    noise=3, timing=1, pattern=[1, -1])
+    case.schedule([entry])
+    case.write(acq.REG_SCHED_LEN, 1)
+    case.idle(48)
+    case.take(1)
+    taken = case.words_taken()
+    case.start(1)
+    case.dwell(signal, length_of(entry))
+    case.wait_words(taken + 1)
+    case.read(acq.REG_SCHEDULE + 0x4F)
+    case.ready(1)
+    case.settle(1)
+
+    # The reply ahead waits with out_ready low, so the edge at which it is
+    # taken, and with it the start of the held read's bound, moves a cycle at
+    # a time. The delays step across the whole window in which the interface
+    # lets a result be offered (16 + 4L to 24 + 4L + 90 cycles after the
+    # marker with CAND_COUNT 0), so that in one dwell the egress starts the
+    # result in the cycle the held reply reaches it. Each dwell follows a
+    # reset, which clears CAND_COUNT and keeps the model's timeline short.
+    case.note("a held read against a result packet, one delay after the marker in each dwell")
+    length = entry[1]
+    first = 16 + 4 * length - 8
+    last = 24 + 4 * length + acq.RESULT_CYCLES + 4
+    for trial, delay in enumerate(range(first, last + 1)):
+        case.idle(4 * acq.MARGIN)
+        case.reset(4)
+        case.write(acq.REG_SCHED_LEN, 1)
+        case.start(1)
+        case.ready(0)
+        case.read(acq.REG_ID)
+        case.read(acq.REG_SCHEDULE + 0x40 + trial % 16, swap=True)
+        case.dwell(signal, length_of(entry))
+        case.idle(delay)
+        case.ready(1)
+        case.settle(2 + trial)
+    sweep = last - first + 1
+
+    # The same with a write whose last data word is accepted at the edge where
+    # the reply ahead is taken, so that the held read goes a cycle later and
+    # its bound is 15 + H. out_ready rises a cycle before a slot edge, so the
+    # reply ahead's two words are taken at that edge and the one before. The
+    # write goes to REFINE_TOL, which no test reads with CAND_COUNT 0. With
+    # THRESHOLD at its top the winner is not written to the list, and the
+    # result comes 2 cycles earlier than in the sweep above, which puts its
+    # start in the cycle that the held reply reaches the egress at one slot
+    # edge of the window. In every second dwell out_ready is low for 2
+    # cycles, 8 cycles after that edge, so such a reply also meets the bound
+    # with H = 2.
+    case.note("a held read against a result packet, with a write at the edge where the reply ahead is taken")
+    results = len(case.engine.result_ends)
+    edges = range((first - 6) // 4 * 4, last - 2, 4)
+    for trial, (edge, hold) in enumerate((edge, hold) for edge in edges for hold in (0, 2)):
+        case.idle(4 * acq.MARGIN)
+        case.reset(4)
+        case.write(acq.REG_THRESHOLD, MASK32)
+        case.write(acq.REG_SCHED_LEN, 1)
+        case.start(1)
+        case.ready(0)
+        case.read(acq.REG_ID)
+        case.read(acq.REG_SCHEDULE + 0x40 + trial % 16, swap=True)
+        case.dwell(signal, length_of(entry))
+        case.silent_word(acq.IN_HEADER, acq.REG_REFINE_TOL)
+        case.silent_word(acq.IN_DATA, trial)
+        case.idle(edge - 10)
+        case.ready(1)
+        case.silent_word(acq.IN_DATA, 0)
+        if hold:
+            case.idle(7)
+            case.silent_ready(0)
+            case.idle(hold)
+            case.silent_ready(1)
+        case.settle(results + trial + 1)
+    shared = 2 * len(edges)
+
+    # A reply that meets a result packet falls 7 cycles behind its header,
+    # and a read every 8 cycles with 2 cycles of hold in every 16 makes none of
+    # it up, so the second result leaves a read behind a waiting reply and a
+    # held read. The bench follows the drop rule from the cycles it sees, and
+    # strikes the dropped read's reply from the reference.
+    case.note("reads every 8 cycles, out_ready low 2 cycles in every 16, three results")
+    backlog_entry = (1, 8, 0x2A0000, 0, 1, 0x4000)
+    backlog_signal = Signal(121, acq.hypothesis_frequency(0x2A0000, 0x4000, 9), 8,
+                            amplitude=50, noise=3, timing=3, pattern=[1, -1, -1])
+    case.idle(4 * acq.MARGIN)
+    case.reset(4)
+    case.schedule([backlog_entry] * 3)
+    case.write(acq.REG_SCHED_LEN, 3)
+    case.start(1)
+    results = len(case.engine.result_ends)
+    tokens = []
+    for _ in range(3):
+        tokens += dwell_tokens(backlog_signal, length_of(backlog_entry), 0)
+    tokens += [None] * 48
+    addresses = [acq.REG_SCHEDULE + 0x40 + index % 16 for index in range(len(tokens))]
+    case.read_group(1)
+    read_pairs(case, addresses, tokens, hold=True)
+    case.read_group(0, 1)
+    case.settle(results + 3)
+    case.quiet("read", reply_gone=True)
+    case.spaced_read(acq.REG_READ_DROPS, flag="drops")
+    case.write(acq.REG_READ_DROPS, 0)
+
+    # The same reads with out_ready high keep up with results that are more
+    # than 56 cycles apart. They go to the candidate memory while the
+    # refinement scans it, and the same dwell without reads gives the result
+    # time without host traffic.
+    case.note("candidate reads every 8 cycles with out_ready high, results 200 cycles apart")
+    candidates = 32
+    for index in range(2 * candidates):
+        case.write(acq.REG_CANDIDATE + index, mix(0xCA5, index))
+    case.write(acq.REG_CAND_COUNT, candidates)
+    case.write(acq.REG_THRESHOLD, MASK32)
+    case.schedule([backlog_entry] * 3)
+    case.write(acq.REG_SCHED_LEN, 3)
+    case.start(1)
+    bound = 24 + 4 * backlog_entry[1] + 2 * candidates + acq.RESULT_CYCLES
+    results = len(case.engine.result_ends)
+    tail = 80
+    quiet = dwell_tokens(backlog_signal, length_of(backlog_entry), tail)
+    case.time_result(bound)
+    read_pairs(case, [None] * len(quiet), quiet)
+    case.wait_results(results + 1)
+    addresses = [acq.REG_CANDIDATE + index % (2 * candidates) for index in range(len(quiet))]
+    case.read_group(1)
+    case.time_result(bound)
+    read_pairs(case, addresses, quiet)
+    case.read_group(2, 0)
+    case.wait_results(results + 2)
+
+    # Reads in every slot are held in turn, and each held read reaches the
+    # memory in whatever slot cycle the reply ahead is taken. A memory read's
+    # reply takes at least 7 cycles, so the replies fall behind and reads are
+    # dropped.
+    case.note("candidate reads in every slot while the refinement scans, out_ready high")
+    case.read_group(1)
+    case.time_result(bound)
+    for n in range(length_of(backlog_entry)):
+        case.sample(*backlog_signal(n))
+    case.marker()
+    for index in range(2 * tail):
+        case.free_read(acq.REG_CANDIDATE + index % (2 * candidates))
+    case.read_group(0, 1)
+    case.settle(results + 3)
+    case.quiet("read", reply_gone=True)
+    case.spaced_read(acq.REG_READ_DROPS, flag="drops")
+    case.write(acq.REG_READ_DROPS, 0)
+    case.write(acq.REG_CAND_COUNT, 0)
+
+    case.note("three reads in consecutive slots with out_ready high, all answered")
+    case.quiet("read", reply_gone=True)
+    for index in range(3):
+        case.spaced_read(acq.REG_SCHEDULE + 0x40 + index)
+    case.idle(4 * acq.MARGIN)
+    case.read(acq.REG_DWELLS_DONE)
+    case.read_counters(read_drops=True)
+    case.finish()
+
+    outcomes = [outcome for _, outcome in case.engine.read_log]
+    if (outcomes.count("held"), outcomes.count("dropped")) != (10 + sweep + shared, 3):
+        raise acq.ModelError(f"read_hold: {outcomes.count('held')} reads held, "
+                             f"{outcomes.count('dropped')} dropped")
+    words = case.engine.expected
+    ahead = next(i for i, word in enumerate(words) if word[0] == acq.OUT_RESULT)
+    if words[ahead + 8] != (acq.OUT_READ, mix(0x401D, 15) & 0xFFFF):
+        raise acq.ModelError("read_hold: the reply does not follow the result")
+    check_winner(case.engine.results()[0], 5, signal.symbol_end(8), "read_hold")
     return case
 
 
@@ -1149,15 +1658,16 @@ def case_read_spacing(bursts=((16, 2), (24, 10), (40, 26)), reads=64, check=True
     case.read(acq.REG_SAMPLE_COUNT)
     case.finish()
 
-    drops = [dropped for _, dropped in case.engine.read_log]
-    if any(drops) or case.engine.counters[acq.REG_READ_DROPS]:
-        raise acq.ModelError("read_spacing: a read was dropped")
+    if any(outcome != "kept" for _, outcome in case.engine.read_log) \
+            or case.engine.counters[acq.REG_READ_DROPS]:
+        raise acq.ModelError("read_spacing: a read was held or dropped")
     return case
 
 
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,
-         case_refine, case_alias_scale, case_stray, case_sequence, case_read_spacing]
+         case_refine, case_alias_scale, case_stray, case_sequence, case_read_spacing,
+         case_read_hold]
 
 
 def main(names):

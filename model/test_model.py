@@ -215,6 +215,95 @@ class Aliases(unittest.TestCase):
         self.assertEqual(engine._alias_flags(0x0A0100, 8, 5001, None), 0)
         self.assertEqual(engine._alias_flags(0x0A0000, 16, 10, None), 0)
 
+    def test_half_rate_left_out(self):
+        engine = self.engine_with([(16, 0x0A0000, 5000), (16, 0x0A0000 // 3, 5000)], 0x100)
+        self.assertEqual(engine._alias_flags(0x0A0000, 32, 10, None, True), 0)
+        self.assertEqual(engine._alias_flags(0x0A0000, 8, 10, None, True), 0)
+        self.assertEqual(engine._alias_flags(0x0A0000 // 3, 16, 10, None, True), 1)
+
+
+class HalfRateSwitch(unittest.TestCase):
+    def write(self, engine, address, value):
+        engine.word(acq.IN_HEADER, address)
+        engine.word(acq.IN_DATA, value & 0xFFFF)
+        engine.word(acq.IN_DATA, value >> 16)
+
+    def test_bit_31_reads_back_and_resets(self):
+        engine = acq.Engine()
+        engine.ready(1)
+        read_backs = []
+        for value in (0xFF123456, 0x7F123456):
+            self.write(engine, acq.REG_REFINE_TOL, value)
+            read_backs.append(engine._register(acq.REG_REFINE_TOL))
+        self.write(engine, acq.REG_REFINE_TOL, 0x80000000)
+        engine.idle(64)
+        engine.reset(4)
+        read_backs.append(engine._register(acq.REG_REFINE_TOL))
+        self.assertEqual(read_backs, [0x80123456, 0x00123456, 0])
+
+    def scanning_engine(self, switch):
+        """One L = 8 dwell of zero samples, up to its readout's end. Its
+        winner (hypothesis 0) is scanned against 99 empty candidates and a
+        last one that makes it a half-rate alias."""
+        engine = acq.Engine()
+        engine.ready(1)
+        word0, word1 = acq.encode_entry(1, 8, 0x200000, 0, 1, 0x1000)
+        self.write(engine, acq.REG_SCHEDULE, word0)
+        self.write(engine, acq.REG_SCHEDULE + 1, word1)
+        for index in range(99):
+            self.write(engine, acq.REG_CANDIDATE + 2 * index, 0)
+        self.write(engine, acq.REG_CANDIDATE + 198, 16 << 24 | 0x200000)
+        self.write(engine, acq.REG_CANDIDATE + 199, 0x10000000)
+        self.write(engine, acq.REG_CAND_COUNT, 100)
+        self.write(engine, acq.REG_REFINE_TOL, switch | 0x100)
+        self.write(engine, acq.REG_SCHED_LEN, 1)
+        self.write(engine, acq.REG_CTRL, 1)
+        engine.idle(128)
+        for _ in range(24):
+            engine.word(acq.IN_SAMPLE, 0)
+        engine.word(acq.IN_MARKER, 0)
+        while engine.pending_scan_window() is None:
+            engine.idle(4)
+            engine.word(acq.IN_SAMPLE, 0)
+        return engine
+
+    def idle_to(self, engine, offset):
+        """Idle so that a write's last data word comes offset cycles after
+        the next accepted word as it stands now."""
+        engine.idle(engine._accept_offset() + offset - 8 - engine.cursor)
+
+    def test_write_in_the_scan_applies_from_the_next_winner(self):
+        for switch in (0, acq.HALF_RATE_OFF):
+            engine = self.scanning_engine(switch)
+            window = engine.pending_scan_window()
+            self.idle_to(engine, (window["scan"][1] + window["result"][0]) // 2)
+            self.write(engine, acq.REG_REFINE_TOL, (switch ^ acq.HALF_RATE_OFF) | 0x100)
+            engine.finish()
+            self.assertEqual(engine.results()[-1]["flags"], 0 if switch else 2)
+            self.assertEqual(engine.half_rate_off, not switch)
+
+    def test_write_before_the_scan_applies_to_the_winner(self):
+        engine = self.scanning_engine(0)
+        window = engine.pending_scan_window()
+        self.idle_to(engine, (window["readout_end"][1] + window["scan"][0]) // 2)
+        self.write(engine, acq.REG_REFINE_TOL, acq.HALF_RATE_OFF | 0x100)
+        engine.finish()
+        self.assertEqual(engine.results()[-1]["flags"], 0)
+
+    def test_write_that_may_meet_the_scan_start_is_refused(self):
+        engine = self.scanning_engine(0)
+        window = engine.pending_scan_window()
+        self.idle_to(engine, window["scan"][1])
+        with self.assertRaises(acq.ModelError):
+            self.write(engine, acq.REG_REFINE_TOL, acq.HALF_RATE_OFF | 0x100)
+
+    def test_tolerance_write_in_the_scan_is_refused(self):
+        engine = self.scanning_engine(0)
+        window = engine.pending_scan_window()
+        self.idle_to(engine, (window["scan"][1] + window["result"][0]) // 2)
+        with self.assertRaises(acq.ModelError):
+            self.write(engine, acq.REG_REFINE_TOL, 0x200)
+
 
 class Link(unittest.TestCase):
     def test_status_first_then_reply(self):
@@ -235,23 +324,50 @@ class ReadDrops(unittest.TestCase):
         self.read(engine, address)
 
     def held_engine(self):
-        """A reply that waits behind out_ready low, and a second read."""
+        """A reply that waits behind out_ready low, a held read and a third read."""
         engine = acq.Engine()
         engine.ready(1)
         engine.idle(64)
         engine.ready(0)
         self.read(engine, acq.REG_ID)
         engine.idle(20)
+        self.read(engine, acq.REG_SCHED_LEN)
         self.read(engine, acq.REG_THRESHOLD)
         return engine
 
-    def test_second_read_is_dropped(self):
+    def test_second_read_is_held_and_third_dropped(self):
         engine = self.held_engine()
         engine.ready(1)
         engine.finish()
-        self.assertEqual(engine.read_log, [(acq.REG_ID, False), (acq.REG_THRESHOLD, True)])
+        self.assertEqual(engine.read_log, [(acq.REG_ID, "kept"), (acq.REG_SCHED_LEN, "held"),
+                                           (acq.REG_THRESHOLD, "dropped")])
         self.assertEqual(engine.expected, [(acq.OUT_STATUS, 0xAC01),
-                                           (acq.OUT_READ, 0x0001), (acq.OUT_END, 0x4143)])
+                                           (acq.OUT_READ, 0x0001), (acq.OUT_END, 0x4143),
+                                           (acq.OUT_READ, 0), (acq.OUT_END, 0)])
+
+    def test_held_read_sees_a_write_before_its_issue(self):
+        engine = self.held_engine()
+        engine.word(acq.IN_HEADER, acq.REG_SCHED_LEN)
+        engine.word(acq.IN_DATA, 0x0042)
+        engine.word(acq.IN_DATA, 0)
+        engine.ready(1)
+        engine.finish()
+        self.assertEqual(engine.expected[3:], [(acq.OUT_READ, 0x42), (acq.OUT_END, 0)])
+
+    def test_reset_abandons_a_held_read(self):
+        engine = self.held_engine()
+        engine.reset(4)
+        engine.ready(1)
+        engine.finish()
+        self.assertEqual(engine.expected, [(acq.OUT_STATUS, 0xAC01), (acq.OUT_STATUS, 0xAC01)])
+
+    def test_write_that_may_meet_the_issue_is_refused(self):
+        engine = self.held_engine()
+        engine.ready(1)
+        with self.assertRaises(acq.ModelError):
+            engine.word(acq.IN_HEADER, acq.REG_SCHED_LEN)
+            engine.word(acq.IN_DATA, 0x0042)
+            engine.word(acq.IN_DATA, 0)
 
     def test_counter_and_status_bit(self):
         engine = self.held_engine()
@@ -263,7 +379,7 @@ class ReadDrops(unittest.TestCase):
         engine.word(acq.IN_DATA, 0)
         self.quiet_read(engine, acq.REG_STATUS)
         engine.finish()
-        self.assertEqual(engine.expected[3:], [(acq.OUT_READ, 1), (acq.OUT_END, 0),
+        self.assertEqual(engine.expected[5:], [(acq.OUT_READ, 1), (acq.OUT_END, 0),
                                                (acq.OUT_READ, 0), (acq.OUT_END, 0x20),
                                                (acq.OUT_READ, 0), (acq.OUT_END, 0)])
 
@@ -273,7 +389,7 @@ class ReadDrops(unittest.TestCase):
         self.quiet_read(engine, acq.REG_ID)
         self.quiet_read(engine, acq.REG_CTRL)
         engine.finish()
-        self.assertEqual([dropped for _, dropped in engine.read_log], [False, False])
+        self.assertEqual([outcome for _, outcome in engine.read_log], ["kept", "kept"])
         self.assertEqual(len(engine.expected), 5)
 
     def test_read_that_may_meet_the_reply_is_refused(self):

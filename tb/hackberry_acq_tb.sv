@@ -54,6 +54,10 @@ module hackberry_acq_tb;
   logic [1:0] expected_type [$];
   logic [15:0] expected_data [$];
   int expected_line [$];
+  bit expected_swap [$];
+  bit expected_free [$];
+  bit expected_drops [$];
+  int expected_read [$];
 
   // ingress drive for the next rising edge
   logic drive_valid = 1'b0;
@@ -71,6 +75,40 @@ module hackberry_acq_tb;
   bit budget_active = 1'b0;
   int budget_left = 0;
   logic [15:0] lfsr = 16'hACE1;
+
+  // Read replies in flight, oldest first. A read's bound runs from its
+  // header's edge, or for a held read from the edge at which the reply ahead
+  // was taken (read_start -1 until then).
+  int reply_bound = 14;
+  int read_start [$];
+  int read_low [$];
+  bit read_shared [$];
+  int write_words = 0;
+  bit write_done = 1'b0;
+  bit reply_ended = 1'b0;
+  int replies_checked = 0;
+  int replies_held = 0;
+  int replies_shared = 0;
+  int reads_dropped = 0;
+  int least_margin = 1000000;
+  int swaps_seen = 0;
+  int write_cycles = 1;
+  int least_write_margin = 1000000;
+
+  // Read groups. The replies of a group's reads are marked free in the
+  // reference: they may pass the group's result packets, and the reply of a
+  // read that the drop rule drops is struck out.
+  bit group_open = 1'b0;
+  int group_reads = 0;
+  int group_first = 0;
+  int group_held = 0;
+  int group_drops = 0;
+  int drops_unread = 0;
+
+  // result timing (directive 10)
+  int result_bound = -1;
+  int result_marker = -1;
+  int result_accesses = 0;
 
   // outputs sampled for the coming rising edge
   logic seen_in_ready;
@@ -124,6 +162,9 @@ module hackberry_acq_tb;
     string line;
     logic [31:0] kind;
     logic [31:0] data;
+    string flag;
+    bit flagged;
+    int free_replies;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -131,6 +172,7 @@ module hackberry_acq_tb;
       return;
     end
     line_number = 0;
+    free_replies = 0;
     while ($fgets(line, file) != 0) begin
       line_number++;
       if (line.len() == 0 || line[0] == "#")
@@ -138,13 +180,22 @@ module hackberry_acq_tb;
       fields = $sscanf(line, "%h %h", kind, data);
       if (fields <= 0)
         continue;
-      if (fields != 2 || kind > 3 || data > 32'hFFFF) begin
+      flag = "";
+      flagged = $sscanf(line, "%h %h %s", kind, data, flag) == 3;
+      if (fields != 2 || (flagged && flag != "swap" && flag != "free" && flag != "drops")
+          || kind > 3 || data > 32'hFFFF) begin
         fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
         return;
       end
       expected_type.push_back(kind[1:0]);
       expected_data.push_back(data[15:0]);
       expected_line.push_back(line_number);
+      expected_swap.push_back(flag == "swap");
+      expected_free.push_back(flag == "free");
+      expected_drops.push_back(flag == "drops");
+      expected_read.push_back(flag == "free" ? free_replies : -1);
+      if (flag == "free" && kind == 2)
+        free_replies++;
     end
     $fclose(file);
   endtask
@@ -202,10 +253,133 @@ module hackberry_acq_tb;
     previous_ready = out_ready;
 
     accepted_now = in_valid && seen_in_ready === 1'b1;
+    reply_ended = 1'b0;
+    time_result();
     if (accepted_now)
       count_accepted();
     if (seen_out_valid === 1'b1 && out_ready)
       take_word();
+    if (rst_n === 1'b1)
+      track_reads();
+    else
+      clear_reads();
+  endtask
+
+  // Result time, from the end-of-dwell word to the result's first word
+  // offered. Each host access to a memory may delay the engine a cycle, so
+  // every memory header accepted in between adds a cycle to the bound.
+  task automatic time_result();
+    int elapsed;
+    int allowed;
+
+    if (result_bound < 0)
+      return;
+    if (result_marker < 0) begin
+      if (accepted_now && in_type == 2'd3) begin
+        result_marker = cycle;
+        result_accesses = 0;
+      end
+      return;
+    end
+    if (accepted_now && in_type == 2'd1 && (in_data[9:8] == 2'd1 || in_data[9:8] == 2'd2) && in_data[14:10] == 5'd0)
+      result_accesses++;
+    if (seen_out_valid === 1'b1 && seen_out_type === 2'd1 && (last_taken_type == 2'd2 || last_taken_type == 2'd3)) begin
+      elapsed = cycle - result_marker;
+      allowed = result_bound + result_accesses;
+      $display("case %s: result packet offered %0d cycles after its end-of-dwell word, %0d memory headers in between, allowed %0d + %0d",
+               case_name, elapsed, result_accesses, result_bound, result_accesses);
+      if (elapsed > allowed)
+        fail($sformatf("result packet offered %0d cycles after the end-of-dwell word of cycle %0d, allowed %0d + %0d for memory headers",
+                       elapsed, result_marker, result_bound, result_accesses));
+      result_bound = -1;
+      result_marker = -1;
+    end
+  endtask
+
+  function automatic bit in_map(input logic [9:0] address);
+    return address <= 10'h008 || (address >= 10'h010 && address <= 10'h018)
+        || (address >= 10'h020 && address <= 10'h03F) || (address >= 10'h100 && address <= 10'h2FF);
+  endfunction
+
+  function automatic bit read_only(input logic [9:0] address);
+    return address == 10'h000 || address == 10'h002 || address == 10'h008
+        || (address >= 10'h020 && address <= 10'h03F);
+  endfunction
+
+  task automatic clear_reads();
+    read_start.delete();
+    read_low.delete();
+    read_shared.delete();
+    write_words = 0;
+  endtask
+
+  // reply time bound
+  task automatic track_reads();
+    int elapsed;
+    int allowed;
+    string shared_text;
+
+    write_done = 1'b0;
+    if (accepted_now && in_type == 2'd2 && write_words > 0) begin
+      write_done = (write_words == 2);
+      write_words = (write_words == 1) ? 2 : 0;
+    end
+
+    for (int i = 0; i < read_start.size(); i++)
+      if (read_start[i] >= 0 && read_start[i] < cycle && !out_ready)
+        read_low[i]++;
+
+    if (reply_ended) begin
+      if (read_start.size() == 0 || read_start[0] < 0) begin
+        fail("read reply with no read outstanding");
+        return;
+      end
+      elapsed = cycle - read_start[0];
+      allowed = reply_bound + read_low[0] + (read_shared[0] ? write_cycles : 0);
+      if (elapsed > allowed) begin
+        shared_text = read_shared[0] ? $sformatf(" + %0d for a write", write_cycles) : "";
+        fail($sformatf("read reply taken %0d cycles after cycle %0d, allowed %0d + %0d with out_ready low%s",
+                       elapsed, read_start[0], reply_bound, read_low[0], shared_text));
+      end
+      if (allowed - elapsed < least_margin)
+        least_margin = allowed - elapsed;
+      if (read_shared[0] && allowed - elapsed < least_write_margin)
+        least_write_margin = allowed - elapsed;
+      replies_checked++;
+      void'(read_start.pop_front());
+      void'(read_low.pop_front());
+      void'(read_shared.pop_front());
+      if (read_start.size() > 0) begin
+        read_start[0] = cycle;
+        read_shared[0] = write_done;
+        replies_held++;
+        if (write_done)
+          replies_shared++;
+      end
+    end
+
+    if (accepted_now && in_type == 2'd1) begin
+      write_words = 0;
+      if (in_data[14:10] == 5'd0 && in_map(in_data[9:0])) begin
+        if (!in_data[15]) begin
+          if (!read_only(in_data[9:0]))
+            write_words = 1;
+        end else if (read_start.size() == 2) begin
+          reads_dropped++;
+          if (group_open)
+            strike_reply(group_reads++);
+        end else begin
+          if (group_open) begin
+            group_reads++;
+            if (read_start.size() != 0)
+              group_held++;
+          end
+          read_start.push_back(read_start.size() == 0 ? cycle : -1);
+          read_low.push_back(0);
+          read_shared.push_back(1'b0);
+        end
+      end
+    end
   endtask
 
   task automatic check_link();
@@ -277,7 +451,132 @@ module hackberry_acq_tb;
     end
   endtask
 
+  // The reply of a group read that the drop rule dropped never comes.
+  task automatic strike_reply(input int read);
+    for (int i = words_taken; i + 1 < expected_type.size(); i++) begin
+      if (expected_free[i] && expected_read[i] == read) begin
+        repeat (2) begin
+          expected_type.delete(i);
+          expected_data.delete(i);
+          expected_line.delete(i);
+          expected_swap.delete(i);
+          expected_free.delete(i);
+          expected_drops.delete(i);
+          expected_read.delete(i);
+        end
+        group_drops++;
+        drops_unread++;
+        return;
+      end
+    end
+    fail($sformatf("read %0d of the read groups is dropped but has no free reply in the reference", read));
+  endtask
+
+  function automatic bit result_at(input int first);
+    if (first < 0 || first + 8 > expected_type.size())
+      return 1'b0;
+    for (int i = 0; i < 7; i++)
+      if (expected_type[first + i] != 2'd1)
+        return 1'b0;
+    return expected_type[first + 7] == 2'd2;
+  endfunction
+
+  // Turns the ten reference words from first on by shift places, so that
+  // a reply and the result packet next to it change sides.
+  task automatic turn_words(input int first, input int shift);
+    rotate_words(first, 10, shift);
+    for (int i = 0; i < 10; i++)
+      expected_swap[first + i] = 1'b0;
+    swaps_seen++;
+  endtask
+
+  // Turns count reference words from first on by shift places.
+  task automatic rotate_words(input int first, input int count, input int shift);
+    logic [1:0] kinds [$];
+    logic [15:0] values [$];
+    int lines [$];
+    bit swaps [$];
+    bit frees [$];
+    bit drops [$];
+    int reads [$];
+    int from;
+
+    for (int i = 0; i < count; i++) begin
+      from = first + (i + shift) % count;
+      kinds.push_back(expected_type[from]);
+      values.push_back(expected_data[from]);
+      lines.push_back(expected_line[from]);
+      swaps.push_back(expected_swap[from]);
+      frees.push_back(expected_free[from]);
+      drops.push_back(expected_drops[from]);
+      reads.push_back(expected_read[from]);
+    end
+    for (int i = 0; i < count; i++) begin
+      expected_type[first + i] = kinds[i];
+      expected_data[first + i] = values[i];
+      expected_line[first + i] = lines[i];
+      expected_swap[first + i] = swaps[i];
+      expected_free[first + i] = frees[i];
+      expected_drops[first + i] = drops[i];
+      expected_read[first + i] = reads[i];
+    end
+  endtask
+
+  // A free reply and a result packet of its group may come in either order,
+  // so the one seen first is brought forward in the reference. Words of
+  // other packets are never passed.
+  task automatic place_free_words();
+    int at = words_taken;
+
+    if (at >= expected_type.size() || last_taken_type == 2'd0 || last_taken_type == 2'd1)
+      return;
+    if (seen_out_type === expected_type[at] && seen_out_data === expected_data[at])
+      return;
+    if (seen_out_type === 2'd0 && !expected_free[at]) begin
+      for (int i = at; i + 1 < expected_type.size(); i++) begin
+        if (expected_free[i] && expected_type[i] == 2'd0) begin
+          rotate_words(at, i + 2 - at, i - at);
+          return;
+        end
+        if (expected_free[i] || expected_type[i] == 2'd0 || expected_type[i] == 2'd3)
+          return;
+      end
+    end else if (seen_out_type === 2'd1 && expected_free[at]) begin
+      for (int i = at; i + 8 <= expected_type.size(); i++) begin
+        if (!expected_free[i]) begin
+          if (result_at(i))
+            rotate_words(at, i + 8 - at, i - at);
+          return;
+        end
+      end
+    end
+  endtask
+
+  // A reply marked swap may go on either side of the result packet next to
+  // it, because the model cannot place the two to the cycle. The reference
+  // is put in the order seen, and every word is still compared.
+  task automatic place_swapped_reply();
+    int at = words_taken;
+
+    if (at + 10 > expected_type.size())
+      return;
+    if (seen_out_type === expected_type[at] && seen_out_data === expected_data[at])
+      return;
+    if (expected_swap[at] && expected_swap[at + 1] && result_at(at + 2)) begin
+      turn_words(at, 2);
+    end else if (result_at(at) && expected_swap[at + 8] && expected_swap[at + 9]) begin
+      turn_words(at, 8);
+    end
+  endtask
+
   task automatic take_word();
+    place_swapped_reply();
+    place_free_words();
+    if (words_taken < expected_type.size() && expected_drops[words_taken]) begin
+      expected_data[words_taken] += drops_unread;
+      expected_drops[words_taken] = 1'b0;
+      drops_unread = 0;
+    end
     if (words_taken >= expected_type.size())
       fail($sformatf("word %0d: expected none (the reference ends), seen %s", words_taken, word_text(seen_out_type, seen_out_data)));
     else if (seen_out_type !== expected_type[words_taken] || seen_out_data !== expected_data[words_taken])
@@ -286,6 +585,8 @@ module hackberry_acq_tb;
                      word_text(seen_out_type, seen_out_data)));
     if (seen_out_type == 2'd2 && last_taken_type == 2'd1)
       results_ended++;
+    if (seen_out_type == 2'd2 && last_taken_type == 2'd0)
+      reply_ended = 1'b1;
     last_taken_type = seen_out_type;
     words_taken++;
     if (budget_active && budget_left > 0)
@@ -324,6 +625,27 @@ module hackberry_acq_tb;
         fail($sformatf("ingress word %s (%s line %0d) not accepted within %0d cycles", word_text(kind, data), stimulus_path, stimulus_line, WAIT_LIMIT));
     end while (!accepted_now && !finished);
     drive_valid = 1'b0;
+  endtask
+
+  // directive 8: A = 1 opens a read group, A = 0 closes it with at least B
+  // of its reads dropped, A = 2 with at most B
+  task automatic read_group(input int action, input int drops);
+    if (action == 1) begin
+      group_open = 1'b1;
+      group_first = group_reads;
+      group_held = 0;
+      group_drops = 0;
+      return;
+    end
+    group_open = 1'b0;
+    $display("case %s: read group of %0d reads, %0d held, %0d dropped", case_name,
+             group_reads - group_first, group_held, group_drops);
+    if (action == 0 && group_drops < drops)
+      fail($sformatf("%0d reads of the read group dropped, at least %0d expected", group_drops, drops));
+    else if (action == 2 && group_drops > drops)
+      fail($sformatf("%0d reads of the read group dropped, at most %0d allowed", group_drops, drops));
+    else if (action != 0 && action != 2)
+      fail($sformatf("%s line %0d: read group action %0d is not 0, 1 or 2", stimulus_path, stimulus_line, action));
   endtask
 
   task automatic wait_results(input int count);
@@ -372,6 +694,10 @@ module hackberry_acq_tb;
       fail("no +case=NAME given");
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("reply_bound=%d", reply_bound))
+      reply_bound = 14;
+    if (!$value$plusargs("write_cycles=%d", write_cycles))
+      write_cycles = 1;
 
     fork
       forever begin
@@ -426,6 +752,11 @@ module hackberry_acq_tb;
           window_open = (a != 0);
           window_used = 1'b1;
         end
+        8: read_group(a, b);
+        10: begin
+          result_bound = a;
+          result_marker = -1;
+        end
         default: fail($sformatf("%s line %0d: no directive %0d", stimulus_path, stimulus_line, op));
       endcase
       if (!finished)
@@ -457,7 +788,16 @@ module hackberry_acq_tb;
         fail($sformatf("word %0d: expected none, seen %s offered after the last reference word", words_taken, word_text(seen_out_type, seen_out_data)));
     end
 
+    if (!finished && read_start.size() != 0)
+      fail($sformatf("%0d reads never answered", read_start.size()));
+
     if (!finished) begin
+      if (replies_checked > 0)
+        $display("case %s: %0d read replies within %0d + H cycles (%0d held, %0d after a write), %0d reads dropped, least margin %0d, %0d replies swapped with a result",
+                 case_name, replies_checked, reply_bound, replies_held, replies_shared, reads_dropped, least_margin, swaps_seen);
+      if (replies_shared > 0)
+        $display("case %s: least margin %0d after a write, within %0d + %0d + H cycles",
+                 case_name, least_write_margin, reply_bound, write_cycles);
       if (window_used && window_words_at_last > 0)
         $display("FIGURE sample_cycles %0.2f", real'(window_last_cycle - window_first_cycle) / real'(window_words_at_last));
       $display("case %s: %0d egress words compared, %0d ingress words accepted, %0d cycles", case_name, words_taken, words_accepted, cycle);

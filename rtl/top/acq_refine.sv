@@ -4,7 +4,8 @@
 // third-harmonic and half-rate aliases on normalized energies, applies the
 // threshold to the raw energy and appends or overwrites its chain's
 // candidate. It then decides whether the next dwell refines the winner and
-// hands the result packet to the egress.
+// hands the result packet to the egress. The half-rate test is left out for
+// a winner whose candidate scan starts with REFINE_TOL bit 31 set.
 module acq_refine
   import acq_pkg::*;
 (
@@ -31,6 +32,7 @@ module acq_refine
   input  logic [42:0] grid_total,
 
   input  logic [23:0] refine_tol,
+  input  logic        half_rate_off,
   input  logic [31:0] threshold,
   input  logic [7:0]  cand_count,
   input  logic [3:0]  refine_depth,
@@ -302,6 +304,18 @@ module acq_refine
   assign near_alias = !alias_above[27] && !alias_below[27];
   assign scan_end = (state == F_SCAN) && reads_done && (inflight_valid == 2'b00) && !stage_b_valid;
 
+  // copy of the half-rate switch for this winner's scan, on the free clock
+  // with a hold mux like the register's own bit
+  logic        alias_test_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alias_test_off <= 1'b0;
+    end else if (state == F_NORMALIZE && normalize_done) begin
+      alias_test_off <= half_rate_off;
+    end
+  end
+
   // decision
   logic        below;
   logic        full;
@@ -362,7 +376,7 @@ module acq_refine
             if ((near_harmonic_low || near_harmonic_high) && same_length && stronger) begin
               flag_harmonic <= 1'b1;
             end
-            if (near_alias && octave_length && not_weaker) begin
+            if (near_alias && octave_length && not_weaker && !alias_test_off) begin
               flag_alias <= 1'b1;
             end
           end

@@ -30,6 +30,7 @@ module acq_regs
   output logic [7:0]  sched_len,
   output logic [3:0]  refine_depth,
   output logic [23:0] refine_tol,
+  output logic        half_rate_off,
   output logic [31:0] threshold,
   output logic [7:0]  cand_count,
   input  logic        cand_append,
@@ -216,6 +217,16 @@ module acq_regs
     end
   end
 
+  // REFINE_TOL bit 31 runs on the free clock and holds with a mux on D, so
+  // that a spare flop can carry it in a metal-only change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_rate_off <= 1'b0;
+    end else if (write_refine_tol) begin
+      half_rate_off <= reg_wdata[31];
+    end
+  end
+
   always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 32'd0;
@@ -300,7 +311,7 @@ module acq_regs
       REG_STATUS: read_value = status_word;
       REG_SCHED_LEN: read_value = {24'd0, sched_len};
       REG_REFINE_DEPTH: read_value = {28'd0, refine_depth};
-      REG_REFINE_TOL: read_value = {8'd0, refine_tol};
+      REG_REFINE_TOL: read_value = {half_rate_off, 7'd0, refine_tol};
       REG_THRESHOLD: read_value = threshold;
       REG_CAND_COUNT: read_value = {24'd0, cand_count};
       REG_SAMPLE_COUNT: read_value = sample_count;

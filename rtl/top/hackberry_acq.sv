@@ -97,6 +97,7 @@ module hackberry_acq
   logic [7:0]  sched_len;
   logic [3:0]  refine_depth;
   logic [23:0] refine_tol;
+  logic        half_rate_off;
   logic [31:0] threshold;
   logic [7:0]  cand_count;
   logic        cand_append;
@@ -161,6 +162,7 @@ module hackberry_acq
     .sched_len(sched_len),
     .refine_depth(refine_depth),
     .refine_tol(refine_tol),
+    .half_rate_off(half_rate_off),
     .threshold(threshold),
     .cand_count(cand_count),
     .cand_append(cand_append),
@@ -458,6 +460,7 @@ module hackberry_acq
     .winner_energy(winner_energy),
     .grid_total(grid_total),
     .refine_tol(refine_tol),
+    .half_rate_off(half_rate_off),
     .threshold(threshold),
     .cand_count(cand_count),
     .refine_depth(refine_depth),
