@@ -1,22 +1,37 @@
-// Reset synchronizer, asserted asynchronously and released on the second edge
+// Reset synchronizer.
+// The engine's reset asserts and releases on the clock, on the second edge
+// after rst_n falls or rises, so that the logic in front of the memories
+// only ever changes after an edge. The port reset clears in_ready and
+// out_valid as soon as rst_n falls and releases with the engine's reset. A
+// pulse of rst_n that falls and rises between two edges still resets the
+// engine, since the first stage then reads the pulse from the port reset.
 module acq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_port
 );
 
   logic [1:0] stages;
+  logic       engine_reset_seen;
 
+  // clocked stages, with no asynchronous clear
+  always_ff @(posedge clk) begin
+    stages <= {stages[0], rst_n && (engine_reset_seen || !stages[0])};
+  end
+
+  // cleared by rst_n, set again once the engine has been in reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stages <= 2'b00;
+      engine_reset_seen <= 1'b0;
     end else begin
-      stages <= {stages[0], 1'b1};
+      engine_reset_seen <= engine_reset_seen || !stages[1];
     end
   end
 
   // the tester drives the reset directly in test mode
   assign rst_n_sync = test_mode ? rst_n : stages[1];
+  assign rst_n_port = test_mode ? rst_n : (engine_reset_seen && stages[1]);
 
 endmodule

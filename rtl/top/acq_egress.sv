@@ -8,6 +8,7 @@ module acq_egress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   output logic        out_valid,
@@ -43,12 +44,15 @@ module acq_egress
   logic [31:0] read_data;
   logic [15:0] packet [8];
 
+  logic        offered;
+  logic        offered_next;
   logic        advance;
   logic        taken;
   logic        accept_result;
 
-  assign taken = out_valid && out_ready;
-  assign advance = !out_valid || out_ready;
+  assign taken = offered && out_ready;
+  assign advance = !offered || out_ready;
+  assign offered_next = advance ? (status_pending || (sending != SEND_NONE) || read_pending || result_pending) : offered;
   assign accept_result = result_valid && !result_busy;
   assign count_result_drop = result_valid && result_busy;
   assign reply_waiting = read_busy;
@@ -91,7 +95,7 @@ module acq_egress
       holds_read_end <= 1'b0;
       holds_result_end <= 1'b0;
       word_index <= 3'd0;
-      out_valid <= 1'b0;
+      offered <= 1'b0;
       out_type <= OUT_STATUS;
       out_data <= 16'd0;
     end else begin
@@ -113,10 +117,10 @@ module acq_egress
       end
 
       // the output register holds its word until it is taken
+      offered <= offered_next;
       if (advance) begin
         holds_read_end <= 1'b0;
         holds_result_end <= 1'b0;
-        out_valid <= 1'b1;
         if (status_pending) begin
           status_pending <= 1'b0;
           out_type <= OUT_STATUS;
@@ -147,16 +151,24 @@ module acq_egress
           word_index <= 3'd1;
           out_type <= OUT_RESULT;
           out_data <= packet[0];
-        end else begin
-          out_valid <= 1'b0;
         end
       end
     end
   end
 
+  // out_valid is offered on the port reset, which clears it as soon as
+  // rst_n falls
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= offered_next;
+    end
+  end
+
   // output words stay put until taken
   property stable_until_taken;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!port_rst_n)
       out_valid && !out_ready |=> out_valid && $stable(out_type) && $stable(out_data);
   endproperty
 

@@ -4,6 +4,7 @@ module acq_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -18,6 +19,7 @@ module acq_ingress
 );
 
   logic [1:0]  slot;
+  logic        slot_ready;
   logic        accept;
   logic        count_enable;
   logic        count_clk;
@@ -26,16 +28,28 @@ module acq_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 2'd0;
-      in_ready <= 1'b0;
+      slot_ready <= 1'b0;
     end else begin
       slot <= slot + 2'd1;
+      slot_ready <= (slot == 2'd3);
+    end
+  end
+
+  // in_ready is slot_ready on the port reset, which clears it as soon as
+  // rst_n falls
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= (slot == 2'd3);
     end
   end
 
   assign accept = in_valid && in_ready;
 
-  // word register, held with a mux because it sits on the port path
+  // Word register, held with a mux because it sits on the port path. As
+  // rst_n falls only word_valid sees in_ready drop, so a word is taken whole
+  // or not at all.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -45,8 +59,8 @@ module acq_ingress
   end
 
   always_ff @(posedge clk) begin
-    word_type <= accept ? in_type : word_type;
-    word_data <= accept ? in_data : word_data;
+    word_type <= (in_valid && slot_ready) ? in_type : word_type;
+    word_data <= (in_valid && slot_ready) ? in_data : word_data;
   end
 
   // Samples are counted one cycle after acceptance, so the count seen with

@@ -4,6 +4,7 @@
 // keeps its largest bin, the lowest k winning a tie, and a search over the
 // 16 hypotheses after the last word picks the winner, lowest j first. The
 // sum of all bins of the grid is taken on the way and held with the winner.
+// The host reads a copy of the bests, taken once a bank's last word is in.
 module acq_peak
   import acq_pkg::*;
 (
@@ -29,7 +30,6 @@ module acq_peak
   output logic [31:0] winner_energy,
   output logic [42:0] grid_total,
 
-  input  logic        host_read,
   input  logic [3:0]  host_hyp,
   output logic [31:0] hyp_energy_read,
   output logic [6:0]  hyp_bin_read
@@ -82,7 +82,7 @@ module acq_peak
   assign stream = capture_valid[0] && (state == R_WAIT);
   assign stream_end = stream && capture_last[0];
   assign start = (state == R_IDLE) && (pending != 2'd0) && refine_idle;
-  assign search_step = (state == R_SEARCH) && !host_read;
+  assign search_step = (state == R_SEARCH);
   assign search_last = search_step && (search_index == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,18 +230,49 @@ module acq_peak
     end
   end
 
-  // One read port serves both the host and the search, the host first.
-  logic [3:0] read_index;
+  // host copy of the bests
+  logic                                 publish;
+  logic                                 publish_clk;
+  logic [HYPOTHESES-1:0][BIN_BITS-1:0] host_energy;
+  logic [HYPOTHESES-1:0][6:0]          host_bin;
 
-  assign read_index = host_read ? host_hyp : search_index;
-  assign hyp_energy_read = hyp_energy[read_index];
-  assign hyp_bin_read = hyp_bin[read_index];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      publish <= 1'b0;
+    end else begin
+      publish <= stream_end;
+    end
+  end
+
+  acq_clock_gate u_publish_gate (
+    .clk(clk),
+    .enable(publish),
+    .test_enable(scan_en),
+    .gated_clk(publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_energy <= '0;
+      host_bin <= '0;
+    end else begin
+      host_energy <= hyp_energy;
+      host_bin <= hyp_bin;
+    end
+  end
+
+  assign hyp_energy_read = host_energy[host_hyp];
+  assign hyp_bin_read = host_bin[host_hyp];
 
   // overall winner
-  logic winner_enable;
-  logic winner_clk;
+  logic [BIN_BITS-1:0] search_energy;
+  logic [6:0]          search_bin;
+  logic                winner_enable;
+  logic                winner_clk;
 
-  assign winner_enable = search_step && ((search_index == 4'd0) || (hyp_energy_read > winner_energy));
+  assign search_energy = hyp_energy[search_index];
+  assign search_bin = hyp_bin[search_index];
+  assign winner_enable = search_step && ((search_index == 4'd0) || (search_energy > winner_energy));
 
   acq_clock_gate u_winner_gate (
     .clk(clk),
@@ -252,8 +283,8 @@ module acq_peak
 
   always_ff @(posedge winner_clk) begin
     winner_hyp <= search_index;
-    winner_offset <= hyp_bin_read;
-    winner_energy <= hyp_energy_read;
+    winner_offset <= search_bin;
+    winner_energy <= search_energy;
   end
 
   // the four streams run in lockstep

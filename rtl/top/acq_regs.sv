@@ -57,7 +57,6 @@ module acq_regs
   input  logic        count_read_drop,
 
   // hypothesis results
-  output logic        hyp_read,
   output logic [3:0]  hyp_index,
   input  logic [31:0] hyp_energy,
   input  logic [6:0]  hyp_bin,
@@ -300,7 +299,6 @@ module acq_regs
   assign read_dropped = (counter[CNT_READ_DROPS] != 16'd0);
   assign status_word = {10'd0, read_dropped, status_bank, status_depth, 1'b0, status_entry,
                         4'd0, status_refine, status_readout, status_open, status_armed};
-  assign hyp_read = reg_read && (reg_addr[9:5] == 5'h01);
   assign hyp_index = reg_addr[3:0];
 
   always_comb begin

@@ -152,6 +152,7 @@ module acq_sequencer
   logic        take_high;
   logic        restore;
   logic        refine_setup;
+  logic        own_decision;
   logic        entry_bad;
   logic        metric_valid;
   logic        first_metric;
@@ -173,7 +174,7 @@ module acq_sequencer
   assign take_low = (prep == P_TAKE_LOW);
   assign take_high = (prep == P_TAKE_HIGH);
   assign restore = close_now && !tail && ctrl_run;
-  assign refine_setup = (prep == P_WAIT_RESULT) && decide_valid && decide_mode && decide_refine && ctrl_run;
+  assign refine_setup = (prep == P_WAIT_RESULT) && own_decision && decide_refine && ctrl_run;
   assign entry_bad = (next_length < 7'(L_MIN)) || (next_length > 7'(L_MAX)) || (sched_rdata[27:16] == 12'd0);
 
   // schedule memory
@@ -275,7 +276,7 @@ module acq_sequencer
         end
       end
       P_WAIT_RESULT: begin
-        if (decide_valid && decide_mode) begin
+        if (own_decision) begin
           if (decide_refine) begin
             prep_next = P_LOAD;
             load_phase_next = L_COMPUTE;
@@ -367,20 +368,22 @@ module acq_sequencer
     .gated_clk(next_high_clk)
   );
 
+  // A short dwell's retry wins over a take of the look-ahead load in the
+  // same cycle, since that load starts again after the retry.
   always_ff @(posedge next_low_clk) begin
-    if (take_low) begin
+    if (restore) begin
+      next_rail <= dwell_rail;
+      next_length <= dwell_length;
+      next_base <= dwell_base;
+    end else if (take_low) begin
       next_rail <= sched_rdata[31];
       next_length <= sched_rdata[30:24];
       next_base <= sched_rdata[23:0];
     end else begin
       next_rail <= dwell_rail;
       next_length <= dwell_length;
-      if (restore) begin
-        next_base <= dwell_base;
-      end else begin
-        // the winner sits at hypothesis 8 of the refined grid
-        next_base <= decide_freq - {5'd0, refined_step, 3'd0};
-      end
+      // the winner sits at hypothesis 8 of the refined grid
+      next_base <= decide_freq - {5'd0, refined_step, 3'd0};
     end
   end
 
@@ -397,14 +400,14 @@ module acq_sequencer
   end
 
   always_ff @(posedge next_high_clk) begin
-    if (take_high) begin
-      next_shift <= sched_rdata[31:28];
-      next_symbols <= sched_rdata[27:16];
-      next_step <= sched_rdata[15:0];
-    end else if (restore) begin
+    if (restore) begin
       next_shift <= dwell_shift;
       next_symbols <= dwell_symbols;
       next_step <= dwell_step;
+    end else if (take_high) begin
+      next_shift <= sched_rdata[31:28];
+      next_symbols <= sched_rdata[27:16];
+      next_step <= sched_rdata[15:0];
     end else if (refine_setup) begin
       next_shift <= dwell_shift;
       next_symbols <= dwell_symbols;
@@ -539,6 +542,43 @@ module acq_sequencer
     end
   end
 
+  // Results come in the order of the complete dwells. A dwell that waits for
+  // its result notes how many complete dwells came before it and takes the
+  // decision with that number, so a result of a dwell from before a restart
+  // of the run is passed by. At most two results are owed when a dwell
+  // opens, since both banks are then not busy at once.
+  logic [1:0] closed_count;
+  logic [1:0] result_count;
+  logic [1:0] wait_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_count <= 2'd0;
+      result_count <= 2'd0;
+      wait_count <= 2'd0;
+    end else begin
+      if (close_now && tail) begin
+        closed_count <= closed_count + 2'd1;
+      end
+      if (decide_valid) begin
+        result_count <= result_count + 2'd1;
+      end
+      if (open_now) begin
+        wait_count <= closed_count;
+      end
+    end
+  end
+
+  assign own_decision = decide_valid && decide_mode && (result_count == wait_count);
+
+  property results_owed_at_open;
+    @(posedge clk) disable iff (!rst_n)
+      open_now |-> (2'(closed_count - result_count) <= 2'd2);
+  endproperty
+
+  assert_results_owed_at_open: assert property (results_owed_at_open)
+    else $error("a dwell opened with three results owed");
+
   // dwell records, kept per bank until the refinement takes them
   logic [1:0][6:0] saved_entry;
   logic [1:0][3:0] saved_depth;
@@ -614,11 +654,25 @@ module acq_sequencer
 
   assign close_complete = close_now && tail;
 
+  // entry and depth of the last armed dwell
+  logic [6:0] armed_entry;
+  logic [3:0] armed_depth;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_entry <= 7'd0;
+      armed_depth <= 4'd0;
+    end else if (prep == P_READY && prep_next == P_ARMED) begin
+      armed_entry <= entry;
+      armed_depth <= next_depth;
+    end
+  end
+
   // status and counters
   assign status_armed = (prep == P_ARMED);
   assign status_open = dwell_open;
-  assign status_entry = entry;
-  assign status_depth = next_depth;
+  assign status_entry = armed_entry;
+  assign status_depth = armed_depth;
   assign status_bank = bank;
 
   assign count_idle_drop = sample_valid && !dwell_open;

@@ -24,14 +24,17 @@ module hackberry_acq
   // chains are stitched after placement
   assign scan_out = 4'b0000;
 
-  // reset
+  // Reset. Only in_ready and out_valid clear as soon as rst_n falls; the
+  // rest of the top and the partitions follow on the second edge.
   logic core_rst_n;
+  logic port_rst_n;
 
   acq_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(core_rst_n)
+    .rst_n_sync(core_rst_n),
+    .rst_n_port(port_rst_n)
   );
 
   // ingress
@@ -43,6 +46,7 @@ module hackberry_acq
   acq_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -118,7 +122,6 @@ module hackberry_acq
   logic        count_done;
   logic        count_bad_entry;
 
-  logic        hyp_read;
   logic [3:0]  hyp_index;
   logic [31:0] hyp_energy;
   logic [6:0]  hyp_bin;
@@ -183,7 +186,6 @@ module hackberry_acq
     .count_done(count_done),
     .count_bad_entry(count_bad_entry),
     .count_read_drop(count_read_drop),
-    .hyp_read(hyp_read),
     .hyp_index(hyp_index),
     .hyp_energy(hyp_energy),
     .hyp_bin(hyp_bin),
@@ -430,7 +432,6 @@ module hackberry_acq
     .winner_offset(winner_offset),
     .winner_energy(winner_energy),
     .grid_total(grid_total),
-    .host_read(hyp_read),
     .host_hyp(hyp_index),
     .hyp_energy_read(hyp_energy),
     .hyp_bin_read(hyp_bin)
@@ -484,6 +485,7 @@ module hackberry_acq
   acq_egress u_egress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .out_valid(out_valid),
     .out_ready(out_ready),
