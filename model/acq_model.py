@@ -30,6 +30,10 @@ RESULT_CYCLES = 90
 # a cycle each.
 SCAN_START_CYCLES = (66, RESULT_CYCLES)
 RUN_START_CYCLES = 64
+RETRY_CYCLES = 32
+# A register read takes its value two cycles after its header is accepted
+# (Hackberry-ACQ interface, section Egress order, Register reads).
+READ_CAPTURE_CYCLES = 2
 MARGIN = 12
 
 # registers
@@ -187,6 +191,10 @@ def entry_valid(entry):
     return 8 <= entry["L"] <= 120 and entry["symbols"] != 0
 
 
+def hyp_address(address):
+    return address is not None and REG_HYP_ENERGY <= address < REG_HYP_BIN + HYPOTHESES
+
+
 def hypothesis_frequency(base, step, j):
     return (base + j * step) & MASK24
 
@@ -308,6 +316,7 @@ class Packet:
         self.nodes = []
         self.follower = None
         self.swappable = False
+        self.alternatives = [None] * len(words)
 
     @property
     def scheduled(self):
@@ -336,6 +345,7 @@ class Dwell:
         self.extremes = {"Y": 0, "D": 0, "M": 0}
         self.ties = 0
         self.alias_test_off = False
+        self.run_cleared = False
 
     @property
     def complete(self):
@@ -405,6 +415,7 @@ class Engine:
         self.candidates = [None] * 256
         self.expected = []
         self.swappable = []
+        self.alternatives = []
         self.words_taken = []
         self.result_ends = []
         self.dwell_log = []
@@ -451,7 +462,8 @@ class Engine:
         self.held = None
         self.written = None
         self.engine_events = []
-        self.chain_owner = None
+        self.reading = None
+        self.spinning = False
         self.scan_open = False
         self.egress_current = None
         self.egress_queue = []
@@ -488,7 +500,8 @@ class Engine:
         self.last_accept = None
 
     def _counter(self, address, amount=1):
-        self.counters[address] = min(self.counters[address] + amount, COUNTER_MAX)
+        if self.counters[address] is not None:
+            self.counters[address] = min(self.counters[address] + amount, COUNTER_MAX)
 
     # event ordering
 
@@ -497,6 +510,9 @@ class Engine:
             return self._meets_held(category, event.payload["address"])
         if event.kind == "scan":
             return category == "write" and self.written == REG_REFINE_TOL
+        # A sample that reaches an open dwell cannot open the armed one.
+        if category == "sample" and self.open is not None:
+            return False
         table = {
             "sample": {"arm"},
             "write": {"arm", "ro_end", "result"},
@@ -505,6 +521,12 @@ class Engine:
             "reset": {"result", "reply"},
         }
         return event.kind in table.get(category, ())
+
+    def _tolerates(self, category, event):
+        """Whether an ingress word may meet an interacting event, because its
+        outcome then takes either value (a read of HYP_ENERGY or HYP_BIN
+        near a readout)."""
+        return category == "read" and event.kind == "ro_end" and hyp_address(self.reading)
 
     @staticmethod
     def _engine_changes(address):
@@ -550,7 +572,7 @@ class Engine:
             lo, hi = self._event_bounds(event, offset)
             if hi is not None and hi <= settled:
                 self.recent.remove(event)
-            elif self._interacts(category, event):
+            elif self._interacts(category, event) and not self._tolerates(category, event):
                 raise ModelError(f"{category} at {offset} is too close to an "
                                  f"earlier {event.kind}")
         # Events that surely come first are run before a meeting is judged,
@@ -565,6 +587,8 @@ class Engine:
                         ready = True
                     elif lo is not None and lo >= offset + MARGIN:
                         ready = False
+                    elif self._tolerates(category, event):
+                        continue
                     else:
                         meeting = meeting or (event, lo, hi)
                         continue
@@ -609,7 +633,8 @@ class Engine:
     # sequencer
 
     def _select(self, index):
-        """Next valid schedule entry from index on, or None when run ends."""
+        """Next valid schedule entry from index on, or None when run ends or
+        a looping schedule has no valid entry."""
         examined = 0
         while True:
             if index >= self.sched_len:
@@ -618,8 +643,12 @@ class Engine:
                 else:
                     self.ctrl &= ~1
                     return None, examined
+            # The sequencer then skips entries for as long as run and loop
+            # stay set, and BAD_ENTRIES counts at a rate of its own.
             if examined > self.sched_len:
-                raise ModelError("loop over a schedule with no valid entry")
+                self.spinning = True
+                self.counters[REG_BAD_ENTRIES] = None
+                return None, examined
             word0 = self.schedule[2 * index]
             word1 = self.schedule[2 * index + 1]
             if word0 is None or word1 is None:
@@ -634,6 +663,9 @@ class Engine:
             index += 1
 
     def _arm_now(self, params):
+        if self.armed is not None:
+            raise ModelError(f"entry {params['entry']} armed while entry "
+                             f"{self.armed['entry']} waits to open")
         self.armed = params
         self.status_entry = params["entry"]
         self.status_depth = params["depth"]
@@ -649,7 +681,16 @@ class Engine:
         self.pending = [e for e in self.pending if e.kind != "arm"]
         self.armed = None
 
+    def _unfinished_dwells(self):
+        """The open dwell and the closed ones whose result is not formed."""
+        dwells = [e.payload["dwell"] for e in self.pending if e.kind in ("ro_end", "result")]
+        if self.open is not None:
+            dwells.append(self.open)
+        return dwells
+
     def _start_run(self, node):
+        for dwell in self._unfinished_dwells():
+            dwell.run_cleared = True
         params, examined = self._select(0)
         if params is None:
             return
@@ -666,6 +707,7 @@ class Engine:
         offset = self._accept_offset()
         category, action = self._decode(in_type, data & MASK16)
         self.written = self.header["address"] if category == "write" else None
+        self.reading = data & 0x3FF if category == "read" else None
         self._sync(category, offset)
         self.last_accept = offset
         action(offset)
@@ -746,8 +788,11 @@ class Engine:
         marker = self._node_at(offset)
         if not dwell.complete:
             self._counter(REG_SHORT_DWELLS)
+            if dwell.run_cleared and self.ctrl & 1:
+                raise ModelError("short dwell of a run that was stopped and started again")
             if self.ctrl & 1:
-                self._arm_now(dwell.params)
+                retry = self.timeline.after([(marker, 0, RETRY_CYCLES)])
+                self._schedule("arm", retry, params=dwell.params)
             return
         self._counter(REG_DWELLS_DONE)
         self.next_bank = 1 - dwell.bank
@@ -762,11 +807,11 @@ class Engine:
         result = self.timeline.node()
         self.timeline.constrain(end, result, lo=0)
         self.next_result_node = result
-        self._schedule("ro_end", end, dwell=dwell, result=result)
+        self._schedule("ro_end", end, dwell=dwell, result=result, start=start)
         self.dwell_log.append({"params": dict(dwell.params), "start": dwell.start,
                                "bank": dwell.bank, "grid": [list(b) for b in dwell.grid],
                                "ties": dwell.ties, "extremes": dict(dwell.extremes)})
-        if dwell.refine or not self.ctrl & 1:
+        if dwell.refine or dwell.run_cleared or not self.ctrl & 1:
             return
         params, _ = self._select(dwell.params["entry"] + 1)
         if params is None:
@@ -807,6 +852,8 @@ class Engine:
         if address == REG_SAMPLE_COUNT:
             return self.sample_count
         if address in COUNTERS:
+            if self.counters[address] is None:
+                raise ModelError(f"{COUNTERS[address]} read after a schedule with no valid entry")
             return self.counters[address]
         if REG_HYP_ENERGY <= address < REG_HYP_ENERGY + HYPOTHESES:
             return self.hyp_energy[address - REG_HYP_ENERGY]
@@ -829,6 +876,14 @@ class Engine:
         if self.scan_open and address not in (REG_CTRL, REG_SCHED_LEN) and not switch_only \
                 and address not in COUNTERS and not REG_SCHEDULE <= address < REG_CANDIDATE:
             raise ModelError("write during a refinement scan")
+        # While the sequencer skips a schedule with no valid entry, only a
+        # write that clears run has an outcome that does not depend on where
+        # it is in the schedule.
+        if self.spinning:
+            if address == REG_CTRL and not value & 1:
+                self.spinning = False
+            elif address in (REG_CTRL, REG_SCHED_LEN) or REG_SCHEDULE <= address < REG_CANDIDATE:
+                raise ModelError("schedule or control written while no entry is valid")
         if address == REG_CTRL:
             was_running = self.ctrl & 1
             self.ctrl = value & 7
@@ -851,7 +906,8 @@ class Engine:
         elif address == REG_CAND_COUNT:
             self.cand_count = value & 0xFF
         elif address in COUNTERS:
-            self.counters[address] = 0
+            if address != REG_BAD_ENTRIES or not self.spinning:
+                self.counters[address] = 0
         else:
             memory, index = self._memory(address)
             memory[index] = value & MASK32
@@ -903,6 +959,35 @@ class Engine:
                     raise ModelError(f"held read is issued near a {other.kind}")
         self._send_reply(event.payload["address"], event.node, event.payload["swappable"])
 
+    def _hyp_other(self, address, node):
+        """The value other than the current one that a read of HYP_ENERGY or
+        HYP_BIN issued at node may give, or None. A read during a readout
+        gives the old or the new value (Hackberry-ACQ interface, section
+        Requests that meet), and near the end of one the model cannot tell
+        which."""
+        others = []
+        for event in self.pending:
+            if event.kind != "ro_end":
+                continue
+            _, hi = self.timeline.bounds(event.payload["start"], node)
+            if hi is None or hi + READ_CAPTURE_CYCLES >= 0:
+                best, _ = peak_search(event.payload["dwell"].grid)
+                others.append(([energy for energy, _ in best], [k for _, k in best]))
+        for event in self.engine_events:
+            if event.kind != "ro_end":
+                continue
+            lo, _ = self.timeline.bounds(event.node, node)
+            if lo is None or lo < MARGIN:
+                others.append(event.payload["before"])
+        if not others:
+            return None
+        if len(others) > 1:
+            raise ModelError(f"read of {address:#x} may meet two readouts")
+        energies, bins = others[0]
+        if address < REG_HYP_BIN:
+            return energies[address - REG_HYP_ENERGY]
+        return bins[address - REG_HYP_BIN]
+
     def swap_read(self):
         """The next read is held and its reply may meet a result packet at
         the egress in any cycle. The model cannot place the two to the cycle,
@@ -917,6 +1002,12 @@ class Engine:
         words = [(OUT_READ, value & MASK16), (OUT_END, value >> 16)]
         packet = Packet("reply", words, arrival)
         packet.swappable = swappable
+        other = self._hyp_other(address, node) if hyp_address(address) else None
+        if other is not None:
+            if swappable:
+                raise ModelError("a reply that may change sides also has two values")
+            halves = [(other & MASK16, value & MASK16), (other >> 16, value >> 16)]
+            packet.alternatives = [word if word != own else None for word, own in halves]
         self.last_reply = packet
         self._schedule("reply", arrival, packet=packet)
 
@@ -962,6 +1053,7 @@ class Engine:
         words, that meets no internal event (and, for a read, finds no reply
         waiting)."""
         start = self._accept_offset()
+        self.reading = None
         for offset in range(start, start + limit, 4):
             try:
                 self._sync(category, offset + 4 * ahead)
@@ -975,6 +1067,7 @@ class Engine:
 
     def _on_ro_end(self, event):
         dwell = event.payload["dwell"]
+        event.payload["before"] = (list(self.hyp_energy), list(self.hyp_bin))
         best, winner = peak_search(dwell.grid)
         for j, (energy, k) in enumerate(best):
             self.hyp_energy[j] = energy
@@ -1058,8 +1151,9 @@ class Engine:
         total = sum(sum(bins) for bins in dwell.grid)
         normalized = normalized_energy(energy, total, dwell.length, dwell.shift, dwell.symbols)
         depth = params["depth"]
-        skip = self.chain_owner if depth > 0 else None
-        flags = self._alias_flags(frequency, dwell.length, normalized, skip,
+        # candidate entry of the refinement chain that this dwell belongs to
+        owner = params.get("owner") if depth > 0 else None
+        flags = self._alias_flags(frequency, dwell.length, normalized, owner,
                                   dwell.alias_test_off)
         if energy < self.threshold:
             flags |= 4
@@ -1069,10 +1163,9 @@ class Engine:
                 flags |= 8
                 accepted = False
             else:
-                self.chain_owner = self.cand_count
+                owner = self.cand_count
                 self.cand_count += 1
         if accepted:
-            owner = self.chain_owner
             self.candidates[2 * owner] = dwell.length << 24 | frequency
             self.candidates[2 * owner + 1] = normalized
         words = [
@@ -1091,12 +1184,13 @@ class Engine:
                       alias_test_off=dwell.alias_test_off)
         packet = Packet("result", words, event.node)
         record["dropped"] = not self._egress_arrive(packet)
-        if not dwell.refine or not self.ctrl & 1:
+        # A dwell of a run that was stopped starts no dwell of the new run.
+        if not dwell.refine or dwell.run_cleared or not self.ctrl & 1:
             return
         step = params["step"] // 4
         if accepted and depth < self.refine_depth and step:
             following = dict(params, depth=depth + 1, step=step,
-                             base=(frequency - 8 * step) & MASK24)
+                             base=(frequency - 8 * step) & MASK24, owner=owner)
         else:
             following, _ = self._select(params["entry"] + 1)
             if following is None:
@@ -1180,6 +1274,7 @@ class Engine:
             self.last_word_node = node
             self.expected.append(packet.words[len(packet.nodes) - 1])
             self.swappable.append(packet.swappable)
+            self.alternatives.append(packet.alternatives[len(packet.nodes) - 1])
             self.words_taken.append(node)
             if self.ready_mode == 0:
                 self.allowance -= 1
@@ -1278,6 +1373,7 @@ class Engine:
             keep = [i for i, n in enumerate(self.words_taken) if n not in gone]
             self.expected = [self.expected[i] for i in keep]
             self.swappable = [self.swappable[i] for i in keep]
+            self.alternatives = [self.alternatives[i] for i in keep]
             self.words_taken = [self.words_taken[i] for i in keep]
             self.result_ends = [n for n in self.result_ends if n not in gone]
         self.words_taken = [None] * len(self.words_taken)

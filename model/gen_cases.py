@@ -27,6 +27,7 @@ class SpacedEngine(acq.Engine):
         # by the case. The egress must be empty of model packets, because
         # these replies bypass its queue.
         offset = self._accept_offset()
+        self.reading = None
         self._sync("read", offset)
         self._egress_advance(self._node_at(offset))
         if self.egress_current is not None or self.pending:
@@ -38,6 +39,7 @@ class SpacedEngine(acq.Engine):
         for word in [(acq.OUT_READ, value & 0xFFFF), (acq.OUT_END, value >> 16)]:
             self.expected.append(word)
             self.swappable.append(flag)
+            self.alternatives.append(None)
             self.words_taken.append(None)
             flag = False
 
@@ -54,6 +56,7 @@ class SpacedEngine(acq.Engine):
         for word in [(acq.OUT_READ, value & 0xFFFF), (acq.OUT_END, value >> 16)]:
             self.expected.append(word)
             self.swappable.append("free")
+            self.alternatives.append(None)
             self.words_taken.append(None)
 
 
@@ -213,10 +216,19 @@ class Case:
         os.makedirs(CASE_DIR, exist_ok=True)
         with open(os.path.join(CASE_DIR, self.name + ".stim"), "w") as stim:
             stim.write("\n".join(self.lines) + "\n")
+        engine = self.engine
+        if not len(engine.expected) == len(engine.swappable) == len(engine.alternatives):
+            raise acq.ModelError(f"{self.name}: reference words and their fields differ in number")
         with open(os.path.join(CASE_DIR, self.name + ".exp"), "w") as exp:
             exp.write(HEADER + "\n")
-            for (out_type, out_data), flag in zip(self.engine.expected, self.engine.swappable):
+            for (out_type, out_data), flag, other in zip(engine.expected, engine.swappable,
+                                                         engine.alternatives):
                 flag = "swap" if flag is True else flag or ""
+                # A word with two allowed values carries the other one.
+                if other is not None:
+                    if flag:
+                        raise acq.ModelError(f"{self.name}: a word both {flag} and with two values")
+                    flag = f"or {other:x}"
                 exp.write(f"{out_type:x} {out_data:x}{' ' + flag if flag else ''}\n")
 
 
@@ -1664,10 +1676,278 @@ def case_read_spacing(bursts=((16, 2), (24, 10), (40, 26)), reads=64, check=True
     return case
 
 
+def case_short_retry(invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6), name="short_retry"):
+    case = Case(name)
+    step = 0x0C34
+    frequency = 0xA92C54
+    first = (1, 8, frequency - 5 * step, 0, 1, step)
+    last = (1, 8, 0xA907B8, 2, 1, 0x1000)
+    bad = [(1, 8, 0x300000 + 0x10000 * i, 3, 0, 0x0800 + i) for i in range(max(invalid))]
+    signal = Signal(131, frequency, 8, amplitude=50, noise=3, timing=2, pattern=[1, -1, 1])
+    last_signal = Signal(132, acq.hypothesis_frequency(0xA907B8, 0x1000, 10), 8, amplitude=50,
+                         noise=3, timing=5, pattern=[-1, 1, 1])
+
+    # The sequencer loads the next entry while a dwell is open and skips the
+    # invalid ones on the way. A marker that ends the first dwell short meets
+    # that load at a cycle of the implementation's own, so the marker comes
+    # after each of the first samples with each number of invalid entries.
+    results = 0
+    for count in invalid:
+        entries = [first] + bad[:count] + [last]
+        case.schedule(entries)
+        case.write(acq.REG_SCHED_LEN, len(entries))
+        for sample in markers:
+            case.note(f"{count} invalid entries, marker after sample {sample}")
+            case.start(1)
+            case.dwell(signal, sample + 1)
+            case.idle(acq.RETRY_CYCLES + 2 * acq.MARGIN)
+            case.dwell(signal, length_of(first))
+            case.dwell(last_signal, length_of(last))
+            results += 2
+            case.settle(results)
+    case.read(acq.REG_SHORT_DWELLS)
+    case.read(acq.REG_DWELLS_DONE)
+    case.read(acq.REG_CTRL)
+    case.finish()
+
+    # A dwell of one symbol at this step hardly tells its hypotheses apart,
+    # so the retry is judged by its fields and not by its winner.
+    records = case.engine.results()
+    fields = ("rail", "L", "base", "shift", "symbols", "step", "entry", "depth")
+    for index, record in enumerate(records):
+        if index % 2 == 0:
+            wanted = dict(acq.decode_entry(*acq.encode_entry(*first)), entry=0, depth=0)
+        else:
+            count = invalid[index // 2 // len(markers)]
+            wanted = dict(acq.decode_entry(*acq.encode_entry(*last)), entry=count + 1, depth=0)
+        if any(record["params"][key] != wanted[key] for key in fields) or record["dropped"]:
+            raise acq.ModelError(f"{name}: result {index} has the fields {record['params']}")
+    if case.engine.counters[acq.REG_SHORT_DWELLS] != len(invalid) * len(markers):
+        raise acq.ModelError(f"{name}: not every first dwell was short")
+    return case
+
+
+def case_restart_refine():
+    case = Case("restart_refine")
+    step = 0x4000
+    base = 0x180000
+    entry = (1, 8, base, 1, 1, step)
+    first = Signal(141, acq.hypothesis_frequency(base, step, 5), 8, amplitude=50, noise=3,
+                   timing=3, pattern=[1, -1, 1])
+    second = Signal(142, acq.hypothesis_frequency(base, step, 11), 8, amplitude=50, noise=3,
+                    timing=1, pattern=[-1, 1, 1])
+    refined = Signal(143, acq.hypothesis_frequency(base, step, 11) + step // 4, 8, amplitude=50,
+                     noise=3, timing=6, pattern=[1, 1, -1])
+    idle = Signal(144, 0x200000, 8, amplitude=50, noise=3)
+    case.schedule([entry])
+    case.write(acq.REG_SCHED_LEN, 1)
+    case.write(acq.REG_REFINE_DEPTH, 1)
+    case.write(acq.REG_THRESHOLD, 0)
+    case.write(acq.REG_REFINE_TOL, 0)
+    case.write(acq.REG_CAND_COUNT, 0)
+    case.start(5)
+
+    # Dwell A was open when run was cleared, so it gives its result and its
+    # candidate but starts no refinement. The new run's first dwell B refines
+    # once, and its refinement overwrites B's candidate.
+    case.note("run cleared and set again while dwell A is open")
+    case.dwell(first, 4, marker=False)
+    case.write(acq.REG_CTRL, 0)
+    case.write(acq.REG_CTRL, 5)
+    case.dwell(first, 36, first=4)
+    case.note("dwell B, the first of the new run")
+    case.dwell(second, 40)
+    case.settle(2)
+    case.note("refinement of B")
+    case.dwell(refined, 40)
+    case.settle(3)
+    case.note("run has cleared at the end of the schedule: samples are dropped")
+    case.dwell(idle, 40)
+    case.idle(4 * acq.MARGIN)
+    case.read(acq.REG_CTRL)
+    case.read(acq.REG_CAND_COUNT)
+    for word in range(4):
+        case.read(acq.REG_CANDIDATE + word)
+    case.read_counters()
+    case.finish()
+
+    # A refinement of A's winner would test other frequencies than B's.
+    records = case.engine.results()
+    seen = [(r["params"]["depth"], r["flags"]) for r in records]
+    if seen != [(0, 0), (0, 0), (1, 0)]:
+        raise acq.ModelError(f"restart_refine: depths and flags {seen}")
+    winners = [r["frequency"] for r in records]
+    if winners[0] == winners[1]:
+        raise acq.ModelError("restart_refine: A and B have the same winner")
+    if records[2]["params"]["base"] != winners[1] - 8 * (step // 4) \
+            or records[2]["params"]["step"] != step // 4:
+        raise acq.ModelError("restart_refine: the refinement is not built from B's winner")
+    candidates = case.engine.candidates
+    if case.engine.cand_count != 2 or [candidates[0] & MASK24, candidates[2] & MASK24] \
+            != [winners[0], winners[2]]:
+        raise acq.ModelError("restart_refine: the list does not hold A's and the refined winner")
+    return case
+
+
+def case_hyp_readout():
+    case = Case("hyp_readout")
+    base = 0x100000
+    step = 0x2000
+    entry = (1, 20, base, 0, 1, step)
+    addresses = [acq.REG_HYP_ENERGY + j for j in range(acq.HYPOTHESES)]
+    addresses += [acq.REG_HYP_BIN + j for j in range(acq.HYPOTHESES)]
+
+    # Every dwell has its own signal, with the symbol boundary late in the
+    # bin order, so that old and new values differ and a readout streamed
+    # only in part gives neither.
+    def signal(index):
+        hypothesis = (3 + 5 * index) % acq.HYPOTHESES
+        boundary = 12 + index % 8
+        return Signal(150 + index, acq.hypothesis_frequency(base, step, hypothesis), 20,
+                      amplitude=40, noise=4, timing=(19 - boundary) % 20)
+
+    case.schedule([entry])
+    case.write(acq.REG_SCHED_LEN, 1)
+    case.write(acq.REG_THRESHOLD, MASK32)
+    case.start(3)
+    length = length_of(entry)
+    case.dwell(signal(0), length)
+    marker = case.engine.last_accept
+    window = (28, 84)
+    for index, address in enumerate(addresses):
+        # The read header takes the slot after this many samples of the
+        # next dwell, from 28 to 84 cycles after the marker.
+        ahead = 6 + 7 * index % 15
+        following = signal(index + 1)
+        case.note(f"read of {address:#x} during the readout, {4 * ahead + 4} cycles after the marker")
+        case.dwell(following, ahead, marker=False)
+        case.header(address, read=True)
+        if case.engine.read_log[-1] != (address, "kept"):
+            raise acq.ModelError(f"hyp_readout: read of {address:#x} not answered at once")
+        delay = case.engine.last_accept - marker
+        if not window[0] <= delay <= window[1]:
+            raise acq.ModelError(f"hyp_readout: read {delay} cycles after the marker")
+        case.dwell(following, length - ahead, first=ahead)
+        marker = case.engine.last_accept
+    case.quiet("write")
+    case.write(acq.REG_CTRL, 0)
+    case.settle(len(addresses) + 1)
+    case.hyp_dump()
+    case.finish()
+
+    alternatives = case.engine.alternatives
+    words = [i for i, word in enumerate(case.engine.expected) if word[0] == acq.OUT_READ]
+    either = sum(1 for i in words[:len(addresses)] if alternatives[i] is not None)
+    if either < len(addresses) - 4 or any(alternatives[i] is not None for i in words[len(addresses):]):
+        raise acq.ModelError(f"hyp_readout: {either} of {len(addresses)} reads may give two values")
+    return case
+
+
+def read_status(case, entry, depth):
+    """A read of STATUS, with the entry and depth that the model gives checked."""
+    case.read(acq.REG_STATUS)
+    seen = (case.engine.status_entry, case.engine.status_depth)
+    if seen != (entry, depth):
+        raise acq.ModelError(f"{case.name}: STATUS gives entry and depth {seen}, "
+                             f"not {(entry, depth)}")
+
+
+def case_status_armed():
+    case = Case("status_armed")
+    entries = [(1, 20, 0x0C0000, 2, 6, 0x3000), (1, 9, 0x240000, 0, 1, 0x4000)]
+    signals = [Signal(171, acq.hypothesis_frequency(0x0C0000, 0x3000, 9), 20, amplitude=45,
+                      noise=3, timing=4),
+               Signal(172, acq.hypothesis_frequency(0x240000, 0x4000, 2), 9, amplitude=50,
+                      noise=3, timing=1)]
+    case.schedule(entries)
+    case.write(acq.REG_SCHED_LEN, len(entries))
+    case.start(1)
+
+    # The sequencer loads entry 1 while entry 0's dwell is open, and STATUS
+    # still gives the dwell that was armed last.
+    case.note("STATUS in the open dwell of entry 0, then of entry 1")
+    first = length_of(entries[0])
+    case.dwell(signals[0], 110, marker=False)
+    read_status(case, 0, 0)
+    case.dwell(signals[0], first - 110, first=110)
+    case.dwell(signals[1], 60, marker=False)
+    read_status(case, 1, 0)
+    case.marker()
+    case.settle(2)
+    read_status(case, 1, 0)
+
+    case.note("run cleared while the dwell of entry 0 is open")
+    case.start(1)
+    case.dwell(signals[0], 40, marker=False)
+    case.write(acq.REG_CTRL, 0)
+    case.dwell(signals[0], 20, marker=False, first=40)
+    read_status(case, 0, 0)
+    case.dwell(signals[0], first - 60, first=60)
+    case.settle(3)
+    read_status(case, 0, 0)
+    case.read(acq.REG_CTRL)
+
+    # With loop set and no valid entry the sequencer skips entries for as
+    # long as run stays set and arms nothing. The reads fall on different
+    # cycles of its walk through the schedule.
+    invalid = [(1, 8, 0x100000, 0, 0, 0x1000), (1, 7, 0x110000, 0, 3, 0x1000),
+               (1, 121, 0x120000, 0, 3, 0x1000), (0, 8, 0x130000, 1, 0, 0x1000),
+               (1, 0, 0x140000, 0, 2, 0x1000)]
+    case.note("no valid entry and loop set after a reset: nothing is armed")
+    case.idle(4 * acq.MARGIN)
+    case.reset(4)
+    case.schedule(invalid)
+    case.write(acq.REG_SCHED_LEN, len(invalid))
+    case.start(3)
+    for spacing in range(6):
+        case.idle(spacing + 1)
+        read_status(case, 0, 0)
+    case.read(acq.REG_CTRL)
+    case.write(acq.REG_CTRL, 0)
+    case.idle(4 * acq.MARGIN)
+    case.write(acq.REG_BAD_ENTRIES, 0)
+    case.read(acq.REG_BAD_ENTRIES)
+
+    # Entry 2's dwell and its refinement are the last dwells armed. After
+    # entry 2 is made invalid, STATUS keeps its entry and depth 1.
+    case.note("no valid entry and loop set after a refinement dwell of entry 2")
+    refining = (1, 8, 0x1E0000, 1, 1, 0x4000)
+    refine_signal = Signal(173, acq.hypothesis_frequency(0x1E0000, 0x4000, 6), 8, amplitude=50,
+                           noise=3, timing=2, pattern=[1, -1, 1])
+    case.schedule(invalid[:2] + [refining])
+    case.write(acq.REG_SCHED_LEN, 3)
+    case.write(acq.REG_REFINE_DEPTH, 1)
+    case.start(5)
+    case.dwell(refine_signal, length_of(refining))
+    case.settle(4)
+    case.dwell(refine_signal, length_of(refining))
+    case.settle(5)
+    read_status(case, 2, 1)
+    case.read(acq.REG_CTRL)
+    case.schedule(invalid[2:3], first=2)
+    case.start(7)
+    for spacing in range(6):
+        case.idle(spacing + 1)
+        read_status(case, 2, 1)
+    case.write(acq.REG_CTRL, 0)
+    case.idle(4 * acq.MARGIN)
+    case.write(acq.REG_BAD_ENTRIES, 0)
+    read_status(case, 2, 1)
+    case.read_counters()
+    case.finish()
+
+    records = case.engine.results()
+    seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
+    if seen != [(0, 0), (1, 0), (0, 0), (2, 0), (2, 1)]:
+        raise acq.ModelError(f"status_armed: entries and depths {seen}")
+    return case
+
+
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,
          case_refine, case_alias_scale, case_stray, case_sequence, case_read_spacing,
-         case_read_hold]
+         case_read_hold, case_short_retry, case_restart_refine, case_hyp_readout,
+         case_status_armed]
 
 
 def main(names):

@@ -400,5 +400,171 @@ class ReadDrops(unittest.TestCase):
             self.read(engine, acq.REG_CTRL)
 
 
+def write(engine, address, value):
+    engine.word(acq.IN_HEADER, address)
+    engine.word(acq.IN_DATA, value & 0xFFFF)
+    engine.word(acq.IN_DATA, value >> 16)
+
+
+def samples(engine, count, seed=0):
+    for n in range(count):
+        engine.word(acq.IN_SAMPLE, acq.MASK16 & (n * 0x3B29 + seed * 0x1F7))
+
+
+def marker(engine):
+    engine.word(acq.IN_MARKER, 0)
+
+
+def running_engine(entries, ctrl, registers=()):
+    """An engine with the schedule written and run set, idle until its first
+    dwell is surely armed."""
+    engine = acq.Engine()
+    engine.ready(1)
+    for index, entry in enumerate(entries):
+        word0, word1 = acq.encode_entry(*entry)
+        write(engine, acq.REG_SCHEDULE + 2 * index, word0)
+        write(engine, acq.REG_SCHEDULE + 2 * index + 1, word1)
+    write(engine, acq.REG_SCHED_LEN, len(entries))
+    for address, value in registers:
+        write(engine, address, value)
+    write(engine, acq.REG_CTRL, ctrl)
+    engine.idle(160)
+    return engine
+
+
+def settle(engine, results):
+    engine.wait_results(results)
+    engine.idle(112)
+
+
+class ShortRetry(unittest.TestCase):
+    entries = [(1, 8, 0x200000, 0, 1, 0x0C34), (1, 8, 0x300000, 3, 0, 0x0800),
+               (1, 8, 0xA907B8, 2, 1, 0x1000)]
+
+    def test_retry_keeps_the_fields_of_the_short_dwell(self):
+        engine = running_engine(self.entries, 1)
+        samples(engine, 2)
+        marker(engine)
+        engine.idle(64)
+        samples(engine, 24, seed=1)
+        marker(engine)
+        samples(engine, 24, seed=2)
+        marker(engine)
+        engine.finish()
+        fields = ("L", "base", "shift", "symbols", "step", "entry", "depth")
+        seen = [[r["params"][key] for key in fields] for r in engine.results()]
+        self.assertEqual(seen, [[8, 0x200000, 0, 1, 0x0C34, 0, 0],
+                                [8, 0xA907B8, 2, 1, 0x1000, 2, 0]])
+        self.assertEqual(engine.counters[acq.REG_SHORT_DWELLS], 1)
+
+    def test_sample_while_the_retry_may_be_armed_is_refused(self):
+        engine = running_engine(self.entries, 1)
+        samples(engine, 2)
+        marker(engine)
+        engine.idle(acq.RETRY_CYCLES)
+        with self.assertRaises(acq.ModelError):
+            samples(engine, 1)
+
+
+class RunRestart(unittest.TestCase):
+    def test_open_dwell_starts_no_refinement(self):
+        step = 0x4000
+        engine = running_engine([(1, 8, 0x180000, 1, 1, step)], 5,
+                                [(acq.REG_REFINE_DEPTH, 1), (acq.REG_THRESHOLD, 0)])
+        samples(engine, 4)
+        write(engine, acq.REG_CTRL, 0)
+        write(engine, acq.REG_CTRL, 5)
+        samples(engine, 36)
+        marker(engine)
+        samples(engine, 40, seed=1)
+        marker(engine)
+        engine.wait_results(1)
+        self.assertIsNone(engine.armed)
+        self.assertIsNone(engine.pending_arm_window())
+        settle(engine, 2)
+        samples(engine, 40, seed=2)
+        marker(engine)
+        settle(engine, 3)
+        samples(engine, 40, seed=3)
+        marker(engine)
+        engine.finish()
+        records = engine.results()
+        self.assertEqual([r["params"]["depth"] for r in records], [0, 0, 1])
+        self.assertEqual(records[2]["params"]["base"], records[1]["frequency"] - 8 * (step // 4))
+        self.assertEqual(engine.cand_count, 2)
+        self.assertEqual([engine.candidates[0] & acq.MASK24, engine.candidates[2] & acq.MASK24],
+                         [records[0]["frequency"], records[2]["frequency"]])
+        self.assertEqual(engine.ctrl, 4)
+        self.assertEqual(engine.counters[acq.REG_STRAY_MARKERS], 1)
+
+    def test_open_dwell_arms_no_next_entry(self):
+        entries = [(1, 8, 0x180000, 1, 1, 0x4000), (1, 8, 0x280000, 1, 1, 0x4000)]
+        engine = running_engine(entries, 1)
+        samples(engine, 4)
+        write(engine, acq.REG_CTRL, 0)
+        write(engine, acq.REG_CTRL, 1)
+        samples(engine, 36)
+        marker(engine)
+        samples(engine, 24, seed=1)
+        marker(engine)
+        engine.finish()
+        self.assertEqual([r["params"]["entry"] for r in engine.results()], [0, 0])
+
+
+class HypReadout(unittest.TestCase):
+    def read_after_marker(self, delay):
+        """One L = 20 dwell and a read of HYP_ENERGY[5] accepted delay cycles
+        after its marker. Returns the engine and the reply's two words."""
+        engine = running_engine([(1, 20, 0x100000, 0, 1, 0x2000)], 1)
+        samples(engine, 60)
+        marker(engine)
+        engine.idle(delay - 4)
+        engine.word(acq.IN_HEADER, 0x8000 | acq.REG_HYP_ENERGY + 5)
+        engine.finish()
+        reply = [word[0] for word in engine.expected].index(acq.OUT_READ)
+        return (engine, engine.alternatives[reply:reply + 2],
+                engine.expected[reply:reply + 2])
+
+    def test_read_before_the_readout_gives_the_old_value(self):
+        _, alternatives, words = self.read_after_marker(12)
+        self.assertEqual(alternatives, [None, None])
+        self.assertEqual(words, [(acq.OUT_READ, 0), (acq.OUT_END, 0)])
+
+    def test_read_during_the_readout_gives_either_value(self):
+        engine, alternatives, words = self.read_after_marker(40)
+        energy = engine.results()[0]["hyp"][5][0]
+        self.assertGreater(energy, 0xFFFF)
+        self.assertEqual(words, [(acq.OUT_READ, 0), (acq.OUT_END, 0)])
+        self.assertEqual(alternatives, [energy & acq.MASK16, energy >> 16])
+
+
+class StatusEntry(unittest.TestCase):
+    invalid = [(1, 8, 0x100000, 0, 0, 0x1000), (1, 121, 0x110000, 0, 3, 0x1000),
+               (1, 7, 0x120000, 0, 3, 0x1000)]
+
+    def test_no_valid_entry_arms_nothing(self):
+        engine = running_engine(self.invalid, 3)
+        self.assertEqual(engine._register(acq.REG_STATUS), 0)
+        self.assertEqual(engine._register(acq.REG_CTRL), 3)
+        with self.assertRaises(acq.ModelError):
+            engine._register(acq.REG_BAD_ENTRIES)
+        with self.assertRaises(acq.ModelError):
+            write(engine, acq.REG_SCHED_LEN, 1)
+        write(engine, acq.REG_CTRL, 0)
+        write(engine, acq.REG_BAD_ENTRIES, 0)
+        self.assertEqual(engine._register(acq.REG_BAD_ENTRIES), 0)
+
+    def test_entry_of_the_open_dwell_after_run_is_cleared(self):
+        entries = [(1, 20, 0x0C0000, 2, 6, 0x3000), (1, 9, 0x240000, 0, 1, 0x4000)]
+        engine = running_engine(entries, 1)
+        samples(engine, 100)
+        self.assertEqual(engine._register(acq.REG_STATUS), 0x2)
+        write(engine, acq.REG_CTRL, 0)
+        samples(engine, 60)
+        marker(engine)
+        engine.finish()
+        self.assertEqual(engine._register(acq.REG_STATUS), 0x100000)
+
+
 if __name__ == "__main__":
     unittest.main()

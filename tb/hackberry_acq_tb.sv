@@ -58,6 +58,13 @@ module hackberry_acq_tb;
   bit expected_free [$];
   bit expected_drops [$];
   int expected_read [$];
+  bit expected_either [$];
+  logic [15:0] expected_other [$];
+
+  // A register value with two allowed values (field "or") must give both of
+  // its halves from the same one: 1 after a low half equal to the first
+  // value alone, 2 after one equal to the other value alone.
+  int either_side = 0;
 
   // ingress drive for the next rising edge
   logic drive_valid = 1'b0;
@@ -165,6 +172,8 @@ module hackberry_acq_tb;
     string flag;
     bit flagged;
     int free_replies;
+    logic [31:0] other;
+    bit either;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -181,8 +190,14 @@ module hackberry_acq_tb;
       if (fields <= 0)
         continue;
       flag = "";
+      other = 0;
       flagged = $sscanf(line, "%h %h %s", kind, data, flag) == 3;
-      if (fields != 2 || (flagged && flag != "swap" && flag != "free" && flag != "drops")
+      either = flag == "or";
+      if (either && ($sscanf(line, "%h %h %s %h", kind, data, flag, other) != 4 || other > 32'hFFFF)) begin
+        fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+        return;
+      end
+      if (fields != 2 || (flagged && !either && flag != "swap" && flag != "free" && flag != "drops")
           || kind > 3 || data > 32'hFFFF) begin
         fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
         return;
@@ -194,6 +209,8 @@ module hackberry_acq_tb;
       expected_free.push_back(flag == "free");
       expected_drops.push_back(flag == "drops");
       expected_read.push_back(flag == "free" ? free_replies : -1);
+      expected_either.push_back(either);
+      expected_other.push_back(other[15:0]);
       if (flag == "free" && kind == 2)
         free_replies++;
     end
@@ -463,6 +480,8 @@ module hackberry_acq_tb;
           expected_free.delete(i);
           expected_drops.delete(i);
           expected_read.delete(i);
+          expected_either.delete(i);
+          expected_other.delete(i);
         end
         group_drops++;
         drops_unread++;
@@ -499,6 +518,8 @@ module hackberry_acq_tb;
     bit frees [$];
     bit drops [$];
     int reads [$];
+    bit eithers [$];
+    logic [15:0] others [$];
     int from;
 
     for (int i = 0; i < count; i++) begin
@@ -510,6 +531,8 @@ module hackberry_acq_tb;
       frees.push_back(expected_free[from]);
       drops.push_back(expected_drops[from]);
       reads.push_back(expected_read[from]);
+      eithers.push_back(expected_either[from]);
+      others.push_back(expected_other[from]);
     end
     for (int i = 0; i < count; i++) begin
       expected_type[first + i] = kinds[i];
@@ -519,6 +542,8 @@ module hackberry_acq_tb;
       expected_free[first + i] = frees[i];
       expected_drops[first + i] = drops[i];
       expected_read[first + i] = reads[i];
+      expected_either[first + i] = eithers[i];
+      expected_other[first + i] = others[i];
     end
   endtask
 
@@ -569,7 +594,17 @@ module hackberry_acq_tb;
     end
   endtask
 
+  function automatic string expected_text(input int at);
+    if (expected_either[at])
+      return $sformatf("%s or %04h", word_text(expected_type[at], expected_data[at]), expected_other[at]);
+    return word_text(expected_type[at], expected_data[at]);
+  endfunction
+
   task automatic take_word();
+    bit first_value;
+    bit other_value;
+    string hint;
+
     place_swapped_reply();
     place_free_words();
     if (words_taken < expected_type.size() && expected_drops[words_taken]) begin
@@ -577,12 +612,27 @@ module hackberry_acq_tb;
       expected_drops[words_taken] = 1'b0;
       drops_unread = 0;
     end
-    if (words_taken >= expected_type.size())
+    if (words_taken >= expected_type.size()) begin
       fail($sformatf("word %0d: expected none (the reference ends), seen %s", words_taken, word_text(seen_out_type, seen_out_data)));
-    else if (seen_out_type !== expected_type[words_taken] || seen_out_data !== expected_data[words_taken])
-      fail($sformatf("word %0d: expected %s (reference line %0d), seen %s", words_taken,
-                     word_text(expected_type[words_taken], expected_data[words_taken]), expected_line[words_taken],
-                     word_text(seen_out_type, seen_out_data)));
+    end else begin
+      first_value = seen_out_data === expected_data[words_taken];
+      other_value = 1'b0;
+      if (expected_either[words_taken]) begin
+        other_value = seen_out_data === expected_other[words_taken] && either_side != 1;
+        first_value = first_value && either_side != 2;
+      end
+      hint = "";
+      if (expected_either[words_taken] && either_side != 0)
+        hint = either_side == 1 ? ", the first value as in the low half" : ", the other value as in the low half";
+      if (seen_out_type !== expected_type[words_taken] || !(first_value || other_value))
+        fail($sformatf("word %0d: expected %s (reference line %0d%s), seen %s", words_taken,
+                       expected_text(words_taken), expected_line[words_taken], hint,
+                       word_text(seen_out_type, seen_out_data)));
+      if (seen_out_type == 2'd0 && expected_either[words_taken])
+        either_side = first_value ? 1 : 2;
+      else
+        either_side = 0;
+    end
     if (seen_out_type == 2'd2 && last_taken_type == 2'd1)
       results_ended++;
     if (seen_out_type == 2'd2 && last_taken_type == 2'd0)
