@@ -120,14 +120,20 @@ Reset
 -----
 
 ``rst_n`` is active low and enters at the middle of the north edge. It may be
-asserted and released at any time, without regard to the clock. The block
-resets at once and leaves reset through its own two-stage synchronizer, on the
-second rising edge after ``rst_n`` rises, so the clock must run for the
-release to take effect. ``in_ready`` rises in the first slot cycle 0 after that, and
-the first egress word is the status word. While ``rst_n`` is low,
-``in_ready`` and ``out_valid`` are low. A reset abandons everything in
-progress, but the schedule and candidate memories keep their contents. With
-``test_mode`` high the raw pin drives the reset, for the tester.
+asserted and released at any time, without regard to the clock. ``in_ready``
+and ``out_valid`` go low as soon as ``rst_n`` falls, so no port accepts or
+offers a word from then on. The rest of the block takes the reset through its
+own two-stage synchronizer on the second rising edge after ``rst_n`` falls,
+and leaves it on the second rising edge after ``rst_n`` rises, so the clock
+must run for the reset and for the release to take effect. ``in_ready`` first
+rises four cycles after the release, in slot cycle 0 of the second slot, and
+the first egress word is the status word. A reset abandons everything in
+progress, but the schedule and candidate memories keep their contents. A
+memory access in progress as the reset asserts completes at its own address
+or does not happen. A write packet whose last data word was taken before
+``rst_n`` fell may still complete, and a word offered on the ingress as
+``rst_n`` falls is taken whole or not at all. With ``test_mode`` high the raw
+pin drives every reset pin past the synchronizer, for the tester.
 
 Scan
 ----

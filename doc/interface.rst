@@ -11,10 +11,20 @@ Clock, reset and slots
 ----------------------
 
 Everything runs on ``clk``, at 137.5 MHz, or at 150 MHz in the speed grade
-(`Hackberry-ACQ specification`, section Speed grade of 150 MHz). ``rst_n`` is asserted asynchronously
-and released through a two-stage synchronizer, so the engine leaves reset on
-the second rising edge after ``rst_n`` rises. In test mode (``test_mode`` high)
-the raw port drives the reset.
+(`Hackberry-ACQ specification`, section Speed grade of 150 MHz).
+
+``rst_n`` may be asserted and released at any time. ``in_ready`` and
+``out_valid`` go low as soon as ``rst_n`` falls and stay low while the engine
+is in reset, so no port accepts or offers a word from then on. The rest of the
+engine takes the reset through a two-stage synchronizer on the second rising
+edge after ``rst_n`` falls, and leaves it on the second rising edge after
+``rst_n`` rises. Every input of the two memories therefore changes only after
+a clock edge, also when the reset asserts, so a memory access in progress then
+completes at its own address or does not happen, and the memories keep their
+contents. For instance, a write packet whose last data word was taken before
+``rst_n`` fell may still complete in those two cycles, and a word offered on
+the ingress as ``rst_n`` falls is taken whole or not at all. In test mode
+(``test_mode`` high) the raw port drives the reset.
 
 A free-running two-bit slot counter starts at 0 in the first cycle after reset
 and counts every cycle. Cycle 0 of each four-cycle slot is the only cycle in
@@ -26,8 +36,6 @@ cycles.
 The two grades differ only in the clock period and in the port budgets that
 follow from it (`Port timing`_). Every cycle count in this document holds
 unchanged in both.
-
-While the reset is asserted ``in_ready`` and ``out_valid`` are low.
 
 Top-level ports
 ---------------
@@ -152,11 +160,15 @@ address  name              mode  fields
 =======  ================  ====  ============================================================
 0x000    ID                RO    0x41430001
 0x001    CTRL              RW    0: run, 1: loop, 2: refine
-0x002    STATUS            RO    0: armed, 1: open, 2: readout, 3: refine busy,
+0x002    STATUS            RO    0: armed, 1: open,
+                                 2: readout, from the readout's start until its peak
+                                 search has ended, 3: refine busy,
                                  15:8: entry and 19:16: depth of the last armed dwell,
+                                 held until the next dwell is armed,
                                  20: bank of the next dwell to open,
                                  21: a read was dropped (READ_DROPS is not 0)
-0x003    SCHED_LEN         RW    7:0: schedule entries used, 0 to 128
+0x003    SCHED_LEN         RW    7:0: schedule entries used, 0 to 128.
+                                 Values above 128 must not be written.
 0x004    REFINE_DEPTH      RW    3:0: most refinement dwells after a scheduled one
 0x005    REFINE_TOL        RW    23:0: frequency tolerance of the alias tests,
                                  31: half-rate test off
@@ -172,12 +184,14 @@ address  name              mode  fields
 0x016    DWELLS_DONE       CNT   complete dwells, counted at their marker
 0x017    BAD_ENTRIES       CNT   schedule entries skipped as invalid
 0x018    READ_DROPS        CNT   read headers dropped while a reply waited and a read was held
-0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15) in the last readout
+0x020+j  HYP_ENERGY[j]     RO    best bin energy of hypothesis j (0 to 15)
 0x030+j  HYP_BIN[j]        RO    6:0: offset k of that bin
 0x100+i  SCHEDULE[i]       RW    word i of the schedule memory, 0 to 255
 0x200+i  CANDIDATE[i]      RW    word i of the candidate memory, 0 to 255
 =======  ================  ====  ============================================================
 
+HYP_ENERGY and HYP_BIN hold the bests of the last complete readout and
+change together two cycles after the top captures a readout's last word.
 A CAND_COUNT written above 128 reads back as written, and the refinement
 takes it as 128: the scan covers all 128 candidates and the list is full.
 Every other address is outside the map. Registers marked CNT are 16-bit
@@ -215,14 +229,18 @@ Writing CTRL with run set while run is clear starts the schedule at entry 0.
 The refine bit is sampled when each dwell opens, and that dwell's result
 decides on refinement by the sampled value.
 After the last entry (SCHED_LEN - 1) the sequencer starts again at entry 0 if
-loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once. The sequencer moves to the next entry,
-skips and counts bad entries, and clears run at the end of the schedule when a
-dwell's marker arrives (refinement off) or when its result is formed
-(refinement on). The first dwell after run is set is armed within 64 cycles,
-plus 8 cycles for each skipped entry.
+loop is set, and otherwise clears run. With SCHED_LEN 0 it clears run at once.
+The sequencer moves to the next entry, skipping and counting bad entries,
+when a dwell opens (refinement off) or when its result is formed (refinement
+on), and clears run at the end of the schedule at that dwell's marker or
+result. BAD_ENTRIES counts an entry each time it is skipped, so a short
+dwell's retry counts the skips after it again. The first dwell after run is
+set is armed within 64 cycles, plus 8 cycles for each skipped entry.
+
 Clearing run stops the arming of new dwells. An armed dwell that has not
-opened is disarmed, and an open dwell runs on to its marker and gives its
-result.
+opened is disarmed. An open dwell runs on to its marker and gives its result,
+and its candidate is appended or overwritten as usual, but it starts no
+refinement, even when run is set again before its result.
 
 Dwells
 ------
@@ -253,20 +271,23 @@ run one at a time in the order of the dwells.
 Arming time
 ~~~~~~~~~~~
 
-When refinement is off, the sequencer loads the next dwell's lanes while the
-current one is open. If the bank of the next dwell is free when the marker
+When refinement is off, the sequencer loads the next dwell while the current
+one is open, within 64 cycles of its opening plus 8 for each skipped entry.
+If that load has ended and the bank of the next dwell is free when the marker
 arrives, the next dwell is armed within the marker's slot, so the first sample
-accepted after the marker is its n = 0. Otherwise the dwell is armed within 8
-cycles of the bank's readout ending.
+accepted after the marker is its n = 0. Otherwise it is armed within 8 cycles
+of the later of the two.
 
 A readout starts between 16 and 24 cycles after the marker is accepted, or
-within 8 cycles of the end of the readout or result before it, whichever is
-later, and takes exactly 4L
-cycles of that bank's L. The result packet is offered to the egress at most
-2 x CAND_COUNT + 90 cycles after the readout ends, plus a cycle for each
-host access to a top memory in that time (`Requests that meet`_). The delay from the end
-of a readout to its result depends only on CAND_COUNT, so results stay as far
-apart as their readouts. When refinement is on, the next dwell is armed at
+within 8 cycles of the end of the readout or of the offer of the result
+before it, whichever is later, and takes exactly 4L cycles of that bank's L.
+The result packet's first word is offered on the egress at most
+2 x CAND_COUNT + 94 cycles after the top captures the readout's last word,
+2 fewer for a rejected winner, plus a cycle for each host access to a top
+memory in that time (`Requests that meet`_). Reads of HYP_ENERGY and HYP_BIN
+do not delay the peak search or the result. A readout waits for the
+refinement ahead of it, so results are always far more than a packet apart.
+When refinement is on, the next dwell is armed at
 most 64 cycles after the result packet is offered, and samples until then are
 dropped. With out_ready high the egress offers a word at least every second
 cycle, and a read reply's last word is taken at most 14 + H cycles after
@@ -339,6 +360,7 @@ so no refinement follows. Candidate c takes candidate words 2c and 2c+1:
 =========  =======  =================================================
 word       bits     field
 =========  =======  =================================================
+2c         31       0
 2c         30:24    L
 2c         23:0     frequency word
 2c+1       31:0     normalized energy N, in the form above
@@ -359,11 +381,13 @@ word   out_type        data
 1      result          15:12 hypothesis, 6:0 offset k of the winner
 2      result          frequency word bits 15:0
 3      result          14:8 L, 7:0 frequency word bits 23:16
-4      result          energy bits 15:0
-5      result          energy bits 31:16
+4      result          energy E bits 15:0
+5      result          energy E bits 31:16
 6      result          start count bits 15:0
 7      end of packet   start count bits 31:16
 =====  ==============  ==============================================================
+
+Bits not named are 0.
 
 Flags: bit 0 third harmonic, bit 1 half-rate alias, bit 2 below threshold, bit
 3 list full. The full flag is set only for a winner that passed the other
@@ -498,11 +522,17 @@ Requests that meet
 =========================================================  =====================================================================
 case                                                       outcome
 =========================================================  =====================================================================
-write to CTRL, SCHED_LEN or the schedule while a dwell     the sequencer reads an entry when it loads that dwell; a write decoded
-runs                                                       before the load is used, a later one from the next load on
+write to CTRL, SCHED_LEN or the schedule during a dwell    the sequencer reads an entry when it loads that dwell; a write decoded
+                                                           before the load is used, a later one from the next load on
 write to CAND_COUNT in the cycle a winner is appended      the written value stands
 write to the candidate memory during a refinement scan     the order is free: the scan may see the old or the new word
 write to REFINE_TOL bit 31 during a refinement scan        it applies from the next winner (`Results`_)
+write to THRESHOLD or REFINE_DEPTH during a winner's test  the order is free: each test may use the old or the new value
+write to REFINE_TOL bits 23:0 during a winner's test       the order is free: each test may use the old or the new value
+write to CAND_COUNT during a refinement scan               the scan covers every candidate below the smaller count and none at or
+                                                           above the larger, the winner is appended at the old or the new count,
+                                                           and the result may come up to 3 cycles after its bound taken with the
+                                                           larger count
 host access to a top memory in a cycle the engine uses it  the host goes first, the engine waits a cycle for each host access; a held
                                                            read can reach a memory in any slot cycle, and one that follows a write
                                                            makes the engine wait two cycles in a row

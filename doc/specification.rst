@@ -444,10 +444,10 @@ sample.
 While a dwell is open the sequencer keeps n, k and the symbol count in
 counters, sets the metric flags of each sample and drops the tail. On the
 marker it sends a complete or short close, and it moves to the other bank
-after a complete one. With refinement off the next entry is loaded while the
-current dwell runs, so it is armed in the marker's slot whenever its bank is
-free. With refinement on the next dwell depends on the result and is armed
-after it.
+after a complete one. With refinement off the next entry is loaded when the
+current dwell opens, so it is armed in the marker's slot when that load has
+ended and its bank is free. With refinement on the next dwell depends on the
+result and is armed after it.
 
 Peak search
 ~~~~~~~~~~~
@@ -456,8 +456,11 @@ The peak search raises ``ro_start`` at all four partitions and takes the four
 streams in parallel, four bins a cycle. For each hypothesis it keeps the
 largest bin with a strict comparison, so that among equal bins the lowest
 offset stays. After the last word it compares the 16 hypothesis bests in order
-0 to 15, again strictly, so ties go to the lowest hypothesis. The bests go to
-HYP_ENERGY and HYP_BIN, and the winner goes to the refinement controller.
+0 to 15, again strictly, so ties go to the lowest hypothesis, and the winner
+goes to the refinement controller. HYP_ENERGY and HYP_BIN are a copy of the
+bests, taken two cycles after the last word is captured. The host reads the
+copy and the search reads the bests, so register reads never delay the search
+or the result.
 
 Refinement
 ~~~~~~~~~~
@@ -467,9 +470,7 @@ dwells of different L, shift and symbols can be compared. The peak search
 sums every bin of the grid as it streams past (T, 43 bits), and the controller
 forms 16 L E - T and symbols L^3 with shift-and-add multiplies, brings both
 to a leading one, and divides them bit by bit into a 25-bit mantissa. The
-exponent is the difference of the two shifts plus shift - 4. Every step runs
-for a fixed number of cycles, whatever the data, so the time from readout to
-result still depends on CAND_COUNT alone.
+exponent is the difference of the two shifts plus shift - 4.
 
 It then reads the candidate list, two words per candidate, and tests the
 winner for third-harmonic and half-rate aliases on normalized energies and
@@ -477,9 +478,12 @@ against the threshold on the raw energy. It writes or overwrites the winner's
 candidate entry with the normalized energy, and decides whether the next dwell
 refines the winner (a quarter of the step, the winner at hypothesis 8) or goes
 on with the schedule. The rules are in `Hackberry-ACQ interface`, section
-Results. The normalization takes 66 cycles and the scan about two
-cycles per candidate, which is why the result packet follows the readout
-within 2 × CAND_COUNT + 90 cycles.
+Results. The normalization takes 66 cycles and the scan about two cycles per
+candidate, and an accepted winner passes two candidate-write states before
+its result, which a rejected one skips. The result packet's first word is
+offered on the egress at most 2 × CAND_COUNT + 94 cycles after the top
+captures the readout's last word, 2 fewer for a rejected winner, plus a
+cycle for each host access to a top memory in that time.
 
 The half-rate test looks both ways, because the schedule may run the alias's
 L before the true one. With a true symbol of 20 samples, a dwell at L = 40
@@ -576,20 +580,37 @@ clock tree, while its flops join existing leaves as they are.
 Reset
 ~~~~~
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in the top, so the engine leaves reset on the second rising edge
-after ``rst_n`` rises. The synchronizer's output resets the top and, through
-their ``rst_n`` pins, all four partitions, so the whole engine leaves reset on
-one edge and all slot counters start together. The release is a timed path
-(recovery and removal) across both levels. The partition's ``rst_n``,
-``scan_en`` and ``test_mode`` pins feed buffer trees directly and are the only
-inputs besides ``clk`` that have no pin flip-flop. In test mode the raw port
-drives the reset, so the tester controls it.
+``rst_n`` may be asserted and released at any time. The two-stage
+synchronizer in the top, ``acq_reset_sync``, has two outputs. The clocked
+reset asserts on the second rising edge after ``rst_n`` falls and releases on
+the second rising edge after ``rst_n`` rises. It resets the rest of the top
+and, through their ``rst_n`` pins, all four partitions, so the whole engine
+enters and leaves reset on one edge and all slot counters start together. The
+port reset clears ``in_ready`` and ``out_valid``. It asserts with ``rst_n``
+and releases with the clocked reset, so no port accepts or offers a word from
+the moment ``rst_n`` falls. A pulse of ``rst_n`` that falls and rises
+between two edges still resets the engine, because the first stage then
+takes the pulse from a flag that ``rst_n`` clears and only the clocked reset
+sets again. Both edges of the clocked reset are timed paths (recovery and
+removal) across both levels. The partition's ``rst_n``, ``scan_en`` and ``test_mode``
+pins feed buffer trees directly and are the only inputs besides ``clk`` that
+have no pin flip-flop. In test mode the tester drives ``rst_n`` past the
+synchronizer to every reset pin.
+
+Because the clocked reset asserts on a clock edge, every input of the two top
+memories changes only after a clock edge, also when the reset asserts. A
+memory access in progress then completes at its own address or does not
+happen. A write packet whose last data word was taken before ``rst_n`` fell
+may still complete in the two cycles before the clocked reset, and a word
+offered on the ingress as ``rst_n`` falls is taken whole or not at all:
+``in_ready`` enters the clocked logic only through the ingress's word valid
+flag, while the word itself is taken on the slot count. The own check
+``make reset-assertion`` holds the top's netlist to these rules.
 
 There is one clock domain, so a reset always resets the whole engine. While
-the reset is asserted ``in_ready``, ``out_valid``, ``bc_valid`` and
-``ro_valid`` are low, so no port accepts or offers a transfer while the logic
-behind it is in reset. A reset abandons the open dwell, the readout, the
+the clocked reset is asserted ``bc_valid`` and ``ro_valid`` are low as well,
+so no port accepts or offers a transfer while the logic behind it is in
+reset. A reset abandons the open dwell, the readout, the
 refinement and the packets in progress, and the memories keep their contents
 (`Hackberry-ACQ interface`, section Reset in mid-traffic).
 
