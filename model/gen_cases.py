@@ -1273,9 +1273,19 @@ def case_sequence():
     case.read(acq.REG_CAND_COUNT)
     for word in range(200, 206):
         case.read(acq.REG_CANDIDATE + word)
-    case.finish()
 
-    records = case.engine.results()
+    # The control parts start after a reset. Memories keep their contents
+    # through it, so each part writes every schedule and candidate word that
+    # it reads, and each must give the same words when generated alone.
+    ended = len(case.engine.results())
+    starts = []
+    for part in SEQUENCE_PARTS:
+        starts.append(clean_start(case))
+        part(case)
+    case.finish()
+    check_parts(case, starts)
+
+    records = case.engine.results()[:ended]
     seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
     wanted = [(0, 0), (1, 0), (1, 1), (0, 0), (1, 0), (1, 1), (0, 0),
               (0, 0), (0, 1), (1, 0),
@@ -1676,8 +1686,42 @@ def case_read_spacing(bursts=((16, 2), (24, 10), (40, 26)), reads=64, check=True
     return case
 
 
-def case_short_retry(invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6), name="short_retry"):
-    case = Case(name)
+# control parts of sequence
+
+def clean_start(case):
+    """Reset once every word so far has left; gives the number of reference
+    words before it."""
+    case.quiet("reset", reply_gone=True)
+    words = list(case.engine.expected)
+    case.wait_words(len(words))
+    case.idle(4 * acq.MARGIN)
+    case.reset(10)
+    if case.engine.expected[:len(words)] != words or len(case.engine.expected) != len(words) + 1:
+        raise acq.ModelError(f"{case.name}: words other than the status packet meet the reset")
+    return len(words)
+
+
+def sequence_part(part):
+    """One control part of sequence as a case of its own."""
+    case = Case("sequence_" + part.__name__[len("part_"):])
+    part(case)
+    case.finish()
+    return case
+
+
+def check_parts(case, starts):
+    engine = case.engine
+    ends = starts[1:] + [len(engine.expected)]
+    for part, start, end in zip(SEQUENCE_PARTS, starts, ends):
+        alone = sequence_part(part).engine
+        if (engine.expected[start:end], engine.swappable[start:end],
+                engine.alternatives[start:end]) \
+                != (alone.expected, alone.swappable, alone.alternatives):
+            raise acq.ModelError(f"{case.name}: {part.__name__} gives other words "
+                                 f"than when it runs alone")
+
+
+def part_short_retry(case, invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6)):
     step = 0x0C34
     frequency = 0xA92C54
     first = (1, 8, frequency - 5 * step, 0, 1, step)
@@ -1686,12 +1730,14 @@ def case_short_retry(invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6), name="sho
     signal = Signal(131, frequency, 8, amplitude=50, noise=3, timing=2, pattern=[1, -1, 1])
     last_signal = Signal(132, acq.hypothesis_frequency(0xA907B8, 0x1000, 10), 8, amplitude=50,
                          noise=3, timing=5, pattern=[-1, 1, 1])
+    known = len(case.engine.results())
+    results = len(case.engine.result_ends)
 
     # The sequencer loads the next entry while a dwell is open and skips the
     # invalid ones on the way. A marker that ends the first dwell short meets
     # that load at a cycle of the implementation's own, so the marker comes
     # after each of the first samples with each number of invalid entries.
-    results = 0
+    case.note("short dwells retried while the next entry loads")
     for count in invalid:
         entries = [first] + bad[:count] + [last]
         case.schedule(entries)
@@ -1708,12 +1754,13 @@ def case_short_retry(invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6), name="sho
     case.read(acq.REG_SHORT_DWELLS)
     case.read(acq.REG_DWELLS_DONE)
     case.read(acq.REG_CTRL)
-    case.finish()
 
     # A dwell of one symbol at this step hardly tells its hypotheses apart,
     # so the retry is judged by its fields and not by its winner.
-    records = case.engine.results()
+    records = case.engine.results()[known:]
     fields = ("rail", "L", "base", "shift", "symbols", "step", "entry", "depth")
+    if len(records) != 2 * len(invalid) * len(markers):
+        raise acq.ModelError(f"{case.name}: {len(records)} results of short retries")
     for index, record in enumerate(records):
         if index % 2 == 0:
             wanted = dict(acq.decode_entry(*acq.encode_entry(*first)), entry=0, depth=0)
@@ -1721,14 +1768,13 @@ def case_short_retry(invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6), name="sho
             count = invalid[index // 2 // len(markers)]
             wanted = dict(acq.decode_entry(*acq.encode_entry(*last)), entry=count + 1, depth=0)
         if any(record["params"][key] != wanted[key] for key in fields) or record["dropped"]:
-            raise acq.ModelError(f"{name}: result {index} has the fields {record['params']}")
+            raise acq.ModelError(f"{case.name}: short retry result {index} has the fields "
+                                 f"{record['params']}")
     if case.engine.counters[acq.REG_SHORT_DWELLS] != len(invalid) * len(markers):
-        raise acq.ModelError(f"{name}: not every first dwell was short")
-    return case
+        raise acq.ModelError(f"{case.name}: not every first dwell was short")
 
 
-def case_restart_refine():
-    case = Case("restart_refine")
+def part_restart_refine(case):
     step = 0x4000
     base = 0x180000
     entry = (1, 8, base, 1, 1, step)
@@ -1739,6 +1785,9 @@ def case_restart_refine():
     refined = Signal(143, acq.hypothesis_frequency(base, step, 11) + step // 4, 8, amplitude=50,
                      noise=3, timing=6, pattern=[1, 1, -1])
     idle = Signal(144, 0x200000, 8, amplitude=50, noise=3)
+    known = len(case.engine.results())
+    results = len(case.engine.result_ends)
+    case.note("run restarted while a refining dwell is open")
     case.schedule([entry])
     case.write(acq.REG_SCHED_LEN, 1)
     case.write(acq.REG_REFINE_DEPTH, 1)
@@ -1757,10 +1806,10 @@ def case_restart_refine():
     case.dwell(first, 36, first=4)
     case.note("dwell B, the first of the new run")
     case.dwell(second, 40)
-    case.settle(2)
+    case.settle(results + 2)
     case.note("refinement of B")
     case.dwell(refined, 40)
-    case.settle(3)
+    case.settle(results + 3)
     case.note("run has cleared at the end of the schedule: samples are dropped")
     case.dwell(idle, 40)
     case.idle(4 * acq.MARGIN)
@@ -1769,28 +1818,25 @@ def case_restart_refine():
     for word in range(4):
         case.read(acq.REG_CANDIDATE + word)
     case.read_counters()
-    case.finish()
 
     # A refinement of A's winner would test other frequencies than B's.
-    records = case.engine.results()
+    records = case.engine.results()[known:]
     seen = [(r["params"]["depth"], r["flags"]) for r in records]
     if seen != [(0, 0), (0, 0), (1, 0)]:
-        raise acq.ModelError(f"restart_refine: depths and flags {seen}")
+        raise acq.ModelError(f"{case.name}: restarted run's depths and flags {seen}")
     winners = [r["frequency"] for r in records]
     if winners[0] == winners[1]:
-        raise acq.ModelError("restart_refine: A and B have the same winner")
+        raise acq.ModelError(f"{case.name}: A and B have the same winner")
     if records[2]["params"]["base"] != winners[1] - 8 * (step // 4) \
             or records[2]["params"]["step"] != step // 4:
-        raise acq.ModelError("restart_refine: the refinement is not built from B's winner")
+        raise acq.ModelError(f"{case.name}: the refinement is not built from B's winner")
     candidates = case.engine.candidates
     if case.engine.cand_count != 2 or [candidates[0] & MASK24, candidates[2] & MASK24] \
             != [winners[0], winners[2]]:
-        raise acq.ModelError("restart_refine: the list does not hold A's and the refined winner")
-    return case
+        raise acq.ModelError(f"{case.name}: the list does not hold A's and the refined winner")
 
 
-def case_hyp_readout():
-    case = Case("hyp_readout")
+def part_hyp_readout(case):
     base = 0x100000
     step = 0x2000
     entry = (1, 20, base, 0, 1, step)
@@ -1806,6 +1852,9 @@ def case_hyp_readout():
         return Signal(150 + index, acq.hypothesis_frequency(base, step, hypothesis), 20,
                       amplitude=40, noise=4, timing=(19 - boundary) % 20)
 
+    known = len(case.engine.expected)
+    results = len(case.engine.result_ends)
+    case.note("HYP registers read during readouts")
     case.schedule([entry])
     case.write(acq.REG_SCHED_LEN, 1)
     case.write(acq.REG_THRESHOLD, MASK32)
@@ -1823,24 +1872,27 @@ def case_hyp_readout():
         case.dwell(following, ahead, marker=False)
         case.header(address, read=True)
         if case.engine.read_log[-1] != (address, "kept"):
-            raise acq.ModelError(f"hyp_readout: read of {address:#x} not answered at once")
+            raise acq.ModelError(f"{case.name}: read of {address:#x} not answered at once")
         delay = case.engine.last_accept - marker
         if not window[0] <= delay <= window[1]:
-            raise acq.ModelError(f"hyp_readout: read {delay} cycles after the marker")
+            raise acq.ModelError(f"{case.name}: read {delay} cycles after the marker")
         case.dwell(following, length - ahead, first=ahead)
         marker = case.engine.last_accept
     case.quiet("write")
     case.write(acq.REG_CTRL, 0)
-    case.settle(len(addresses) + 1)
+    case.settle(results + len(addresses) + 1)
     case.hyp_dump()
-    case.finish()
 
+    # last reply in the reference
+    case.quiet("read", reply_gone=True)
     alternatives = case.engine.alternatives
-    words = [i for i, word in enumerate(case.engine.expected) if word[0] == acq.OUT_READ]
+    words = [i for i, word in enumerate(case.engine.expected)
+             if i >= known and word[0] == acq.OUT_READ]
     either = sum(1 for i in words[:len(addresses)] if alternatives[i] is not None)
-    if either < len(addresses) - 4 or any(alternatives[i] is not None for i in words[len(addresses):]):
-        raise acq.ModelError(f"hyp_readout: {either} of {len(addresses)} reads may give two values")
-    return case
+    if len(words) != 2 * len(addresses) or either < len(addresses) - 4 \
+            or any(alternatives[i] is not None for i in words[len(addresses):]):
+        raise acq.ModelError(f"{case.name}: {either} of {len(addresses)} reads "
+                             f"may give two values")
 
 
 def read_status(case, entry, depth):
@@ -1852,13 +1904,15 @@ def read_status(case, entry, depth):
                              f"not {(entry, depth)}")
 
 
-def case_status_armed():
-    case = Case("status_armed")
+def part_status_armed(case):
     entries = [(1, 20, 0x0C0000, 2, 6, 0x3000), (1, 9, 0x240000, 0, 1, 0x4000)]
     signals = [Signal(171, acq.hypothesis_frequency(0x0C0000, 0x3000, 9), 20, amplitude=45,
                       noise=3, timing=4),
                Signal(172, acq.hypothesis_frequency(0x240000, 0x4000, 2), 9, amplitude=50,
                       noise=3, timing=1)]
+    known = len(case.engine.results())
+    results = len(case.engine.result_ends)
+    case.note("STATUS gives the dwell armed last")
     case.schedule(entries)
     case.write(acq.REG_SCHED_LEN, len(entries))
     case.start(1)
@@ -1873,7 +1927,7 @@ def case_status_armed():
     case.dwell(signals[1], 60, marker=False)
     read_status(case, 1, 0)
     case.marker()
-    case.settle(2)
+    case.settle(results + 2)
     read_status(case, 1, 0)
 
     case.note("run cleared while the dwell of entry 0 is open")
@@ -1883,7 +1937,7 @@ def case_status_armed():
     case.dwell(signals[0], 20, marker=False, first=40)
     read_status(case, 0, 0)
     case.dwell(signals[0], first - 60, first=60)
-    case.settle(3)
+    case.settle(results + 3)
     read_status(case, 0, 0)
     case.read(acq.REG_CTRL)
 
@@ -1919,9 +1973,9 @@ def case_status_armed():
     case.write(acq.REG_REFINE_DEPTH, 1)
     case.start(5)
     case.dwell(refine_signal, length_of(refining))
-    case.settle(4)
+    case.settle(results + 4)
     case.dwell(refine_signal, length_of(refining))
-    case.settle(5)
+    case.settle(results + 5)
     read_status(case, 2, 1)
     case.read(acq.REG_CTRL)
     case.schedule(invalid[2:3], first=2)
@@ -1934,20 +1988,19 @@ def case_status_armed():
     case.write(acq.REG_BAD_ENTRIES, 0)
     read_status(case, 2, 1)
     case.read_counters()
-    case.finish()
 
-    records = case.engine.results()
+    records = case.engine.results()[known:]
     seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
     if seen != [(0, 0), (1, 0), (0, 0), (2, 0), (2, 1)]:
-        raise acq.ModelError(f"status_armed: entries and depths {seen}")
-    return case
+        raise acq.ModelError(f"{case.name}: STATUS part's entries and depths {seen}")
 
+
+SEQUENCE_PARTS = [part_short_retry, part_restart_refine, part_hyp_readout, part_status_armed]
 
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,
          case_refine, case_alias_scale, case_stray, case_sequence, case_read_spacing,
-         case_read_hold, case_short_retry, case_restart_refine, case_hyp_readout,
-         case_status_armed]
+         case_read_hold]
 
 
 def main(names):
