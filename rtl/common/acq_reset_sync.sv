@@ -4,7 +4,8 @@
 // only ever changes after an edge. The port reset clears in_ready and
 // out_valid as soon as rst_n falls and releases with the engine's reset. A
 // pulse of rst_n that falls and rises between two edges still resets the
-// engine, since the first stage then reads the pulse from the port reset.
+// engine, once: the first stage then holds the reset until the engine has
+// been in it.
 module acq_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -18,7 +19,7 @@ module acq_reset_sync (
 
   // clocked stages, with no asynchronous clear
   always_ff @(posedge clk) begin
-    stages <= {stages[0], rst_n && (engine_reset_seen || !stages[0])};
+    stages <= {stages[0], rst_n && (engine_reset_seen || !stages[1])};
   end
 
   // cleared by rst_n, set again once the engine has been in reset

@@ -135,6 +135,7 @@ module acq_sequencer
   logic [6:0]  dwell_entry;
 
   logic        dwell_open;
+  logic        dwell_in_run;
   logic        bank;
   logic [1:0]  bank_busy;
   logic [7:0]  sample_index;
@@ -173,7 +174,7 @@ module acq_sequencer
 
   assign take_low = (prep == P_TAKE_LOW);
   assign take_high = (prep == P_TAKE_HIGH);
-  assign restore = close_now && !tail && ctrl_run;
+  assign restore = close_now && !tail && ctrl_run && dwell_in_run;
   assign refine_setup = (prep == P_WAIT_RESULT) && own_decision && decide_refine && ctrl_run;
   assign entry_bad = (next_length < 7'(L_MIN)) || (next_length > 7'(L_MAX)) || (sched_rdata[27:16] == 12'd0);
 
@@ -512,6 +513,17 @@ module acq_sequencer
       end else begin
         offset <= offset + 7'd1;
       end
+    end
+  end
+
+  // A short dwell is retried only in the run that opened it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_in_run <= 1'b0;
+    end else if (open_now) begin
+      dwell_in_run <= 1'b1;
+    end else if (!ctrl_run || run_start) begin
+      dwell_in_run <= 1'b0;
     end
   end
 
