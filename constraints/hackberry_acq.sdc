@@ -79,10 +79,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$outside -max $scan_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# rst_n is asserted asynchronously and released through the reset
-# synchronizer, or by the tester in test mode. It needs no hold check, and its
-# assertion must reach every reset pin within one period of the port.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# In functional mode rst_n reaches only the reset synchronizer and, through
+# its port reset, the clears of in_ready and out_valid, which must come
+# within one period of the port. In test mode the tester drives it past the
+# synchronizer to every reset pin, between scan operations on the 40 ns
+# shift clock, so the flow, where test_mode is free, gives it five periods
+# as it gives scan_en. It needs no hold check.
+set reset_periods [expr {$sdc_mode eq "flow" ? 5 : 1}]
+set_max_delay -ignore_clock_latency [expr {$reset_periods * $period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # In the flow, scan_en and test_mode are timed rather than held. They change

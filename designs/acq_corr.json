@@ -33,7 +33,8 @@
       "+case=rounding",
       "+case=refine",
       "+case=stray",
-      "+case=sequence"
+      "+case=sequence",
+      "+case=read_hold"
     ]
   },
   "spec": "doc/specification.rst",

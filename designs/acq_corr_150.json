@@ -1,10 +1,10 @@
 {
   "top": "acq_corr",
   "files": [
-    "build/g150/src/rtl/common/acq_pkg.sv",
-    "build/g150/src/rtl/common/acq_clock_gate.sv",
-    "build/g150/src/rtl/common/acq_sram_256x64.sv",
-    "build/g150/src/rtl/corr/*.sv"
+    "rtl/common/acq_pkg.sv",
+    "rtl/common/acq_clock_gate.sv",
+    "rtl/common/acq_sram_256x64.sv",
+    "rtl/corr/*.sv"
   ],
   "inc": [],
   "defines": [
@@ -26,37 +26,37 @@
     "top": "hackberry_acq_tb",
     "instance": "dut.u_corr0",
     "files": [
-      "build/g150/src/rtl/common/acq_reset_sync.sv",
-      "build/g150/src/rtl/common/acq_sram_256x32.sv",
-      "build/g150/src/rtl/top/*.sv",
-      "build/g150/src/tb/models/*.v",
-      "build/g150/src/tb/hackberry_acq_tb.sv"
+      "rtl/common/acq_reset_sync.sv",
+      "rtl/common/acq_sram_256x32.sv",
+      "rtl/top/*.sv",
+      "tb/models/*.v",
+      "tb/hackberry_acq_tb.sv"
     ],
     "inc": [],
     "defines": [
       "ACQ_GRADE_150"
     ],
     "data": [
-      "build/g150/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +case_dir=build/g150/src/tests/cases",
-      "+case=dwell_edges +case_dir=build/g150/src/tests/cases",
-      "+case=back_to_back +case_dir=build/g150/src/tests/cases",
-      "+case=readout_order +case_dir=build/g150/src/tests/cases",
-      "+case=reset_mid +case_dir=build/g150/src/tests/cases",
-      "+case=egress_hold +case_dir=build/g150/src/tests/cases",
-      "+case=config +case_dir=build/g150/src/tests/cases",
-      "+case=rounding +case_dir=build/g150/src/tests/cases",
-      "+case=refine +case_dir=build/g150/src/tests/cases",
-      "+case=stray +case_dir=build/g150/src/tests/cases",
-      "+case=sequence +case_dir=build/g150/src/tests/cases",
-      "+case=read_hold +case_dir=build/g150/src/tests/cases"
+      "+case=workload",
+      "+case=dwell_edges",
+      "+case=back_to_back",
+      "+case=readout_order",
+      "+case=reset_mid",
+      "+case=egress_hold",
+      "+case=config",
+      "+case=rounding",
+      "+case=refine",
+      "+case=stray",
+      "+case=sequence",
+      "+case=read_hold"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/g150/src/model/acq_model.py",
+  "model": "model/acq_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

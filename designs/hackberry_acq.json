@@ -30,7 +30,7 @@
       "+case=refine",
       "+case=stray",
       "+case=sequence",
-      "+case=read_spacing"
+      "+case=read_hold"
     ]
   },
   "spec": "doc/specification.rst",

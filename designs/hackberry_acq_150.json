@@ -1,13 +1,13 @@
 {
   "top": "hackberry_acq",
   "files": [
-    "build/g150/src/rtl/common/acq_pkg.sv",
-    "build/g150/src/rtl/common/acq_clock_gate.sv",
-    "build/g150/src/rtl/common/acq_sram_256x64.sv",
-    "build/g150/src/rtl/corr/*.sv",
-    "build/g150/src/rtl/common/acq_reset_sync.sv",
-    "build/g150/src/rtl/common/acq_sram_256x32.sv",
-    "build/g150/src/rtl/top/*.sv"
+    "rtl/common/acq_pkg.sv",
+    "rtl/common/acq_clock_gate.sv",
+    "rtl/common/acq_sram_256x64.sv",
+    "rtl/corr/*.sv",
+    "rtl/common/acq_reset_sync.sv",
+    "rtl/common/acq_sram_256x32.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "defines": [
@@ -28,34 +28,34 @@
   "bench": {
     "top": "hackberry_acq_tb",
     "files": [
-      "build/g150/src/tb/models/*.v",
-      "build/g150/src/tb/hackberry_acq_tb.sv"
+      "tb/models/*.v",
+      "tb/hackberry_acq_tb.sv"
     ],
     "inc": [],
     "defines": [
       "ACQ_GRADE_150"
     ],
     "data": [
-      "build/g150/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +case_dir=build/g150/src/tests/cases",
-      "+case=dwell_edges +case_dir=build/g150/src/tests/cases",
-      "+case=back_to_back +case_dir=build/g150/src/tests/cases",
-      "+case=readout_order +case_dir=build/g150/src/tests/cases",
-      "+case=reset_mid +case_dir=build/g150/src/tests/cases",
-      "+case=egress_hold +case_dir=build/g150/src/tests/cases",
-      "+case=config +case_dir=build/g150/src/tests/cases",
-      "+case=rounding +case_dir=build/g150/src/tests/cases",
-      "+case=refine +case_dir=build/g150/src/tests/cases",
-      "+case=stray +case_dir=build/g150/src/tests/cases",
-      "+case=sequence +case_dir=build/g150/src/tests/cases",
-      "+case=read_hold +case_dir=build/g150/src/tests/cases"
+      "+case=workload",
+      "+case=dwell_edges",
+      "+case=back_to_back",
+      "+case=readout_order",
+      "+case=reset_mid",
+      "+case=egress_hold",
+      "+case=config",
+      "+case=rounding",
+      "+case=refine",
+      "+case=stray",
+      "+case=sequence",
+      "+case=read_hold"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/g150/src/model/acq_model.py",
+  "model": "model/acq_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -1,11 +1,11 @@
-# Layout of a metal-only base (release 1.3): the top laid out in full from
-# BASE_NETLIST with the spare pool, which flow/spares.tcl places between
-# global placement and the scan stitch. The stages are those of the top in
-# flow/stages.mk, on the top's scripts, with the base's settings read after
-# the grade's (flow/settings/hackberry_acq$(GRADE)_base.tcl). The including
-# Makefile sets BASE_NETLIST, BASE_LAYOUT and BASE_FLOW_GRADE. After the
-# detailed route, slew and load are repaired once more on the extracted
-# wires (flow/routed_eco.tcl), which the releases before 1.3 did not do.
+# Layout of the top: laid out in full from BASE_NETLIST with a pool of spare
+# cells for changes in metal only, which flow/spares.tcl places between
+# global placement and the scan stitch. The stages run the top's scripts,
+# with the spare pool's settings read after the grade's
+# (flow/settings/hackberry_acq$(GRADE)_base.tcl). The including Makefile
+# sets BASE_NETLIST, BASE_LAYOUT and BASE_FLOW_GRADE. After the detailed
+# route, slew and load are repaired once more on the extracted wires
+# (flow/routed_eco.tcl).
 
 BASE_SETTINGS := flow/settings/hackberry_acq$(BASE_FLOW_GRADE).tcl flow/settings/spare_pool.tcl
 BASE_INPUTS := $(call level_inputs,hackberry_acq) $(BASE_SETTINGS)
@@ -65,17 +65,18 @@ $(BASE_LAYOUT)/hackberry_acq_routed.png: $(BASE_LAYOUT)/final.odb flow/picture.t
 	$(call level_env,hackberry_acq) DEF_FILE=$(BASE_LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_hackberry_acq) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $@.log 2>&1
 
-.PHONY: base-floorplan base-place base-spares base-cts base-groute base-route base-final base-path-classes base-routed-picture
-base-floorplan: $(BASE_LAYOUT)/3_pdn.odb
-base-spares: $(BASE_LAYOUT)/4_spares.odb
-base-place: $(BASE_LAYOUT)/6_detail_place.odb
-base-cts: $(BASE_LAYOUT)/8_clock_tree.odb
-base-groute: $(BASE_LAYOUT)/9_global_route.odb
-base-route: $(BASE_LAYOUT)/10_detail_route.odb
-base-final: $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.gds
-base-path-classes: $(BASE_LAYOUT)/path_classes_place.rpt $(BASE_LAYOUT)/path_classes_groute.rpt
+.PHONY: hackberry_acq-floorplan hackberry_acq-place hackberry_acq-spares hackberry_acq-cts hackberry_acq-groute
+.PHONY: hackberry_acq-route hackberry_acq-final hackberry_acq-path-classes hackberry_acq-routed-picture
+hackberry_acq-floorplan: $(BASE_LAYOUT)/3_pdn.odb
+hackberry_acq-spares: $(BASE_LAYOUT)/4_spares.odb
+hackberry_acq-place: $(BASE_LAYOUT)/6_detail_place.odb
+hackberry_acq-cts: $(BASE_LAYOUT)/8_clock_tree.odb
+hackberry_acq-groute: $(BASE_LAYOUT)/9_global_route.odb
+hackberry_acq-route: $(BASE_LAYOUT)/10_detail_route.odb
+hackberry_acq-final: $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.gds
+hackberry_acq-path-classes: $(BASE_LAYOUT)/path_classes_place.rpt $(BASE_LAYOUT)/path_classes_groute.rpt
 	@cat $^
-base-routed-picture: $(BASE_LAYOUT)/hackberry_acq_routed.png
+hackberry_acq-routed-picture: $(BASE_LAYOUT)/hackberry_acq_routed.png
 
 # Placed pictures with the spare clusters outlined: the die, and the column
 # with the north channel's ends
@@ -88,17 +89,17 @@ $(BASE_LAYOUT)/spares_column.png: $(BASE_LAYOUT)/6_detail_place.def flow/spare_p
 	klayout -zz -r flow/spare_picture.py -rd def=$< -rd lef="$(SPARE_PICTURE_LEFS)" \
 	  -rd window="2100 0 2860 1240" -rd out=$@ -rd width=900 > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 
-.PHONY: base-picture
-base-picture: $(BASE_LAYOUT)/spares_placed.png $(BASE_LAYOUT)/spares_column.png
+.PHONY: spare-picture
+spare-picture: $(BASE_LAYOUT)/spares_placed.png $(BASE_LAYOUT)/spares_column.png
 
-# Spare report of the base, a hand-off view
+# Spare report of the top, a hand-off view
 $(BASE_LAYOUT)/spare_report.txt: $(BASE_LAYOUT)/final.def flow/spare_report.py $(hackberry_acq_BLOCK_LEF) $(BUILD)/acq_corr/layout/final.v
 	$(PYTHON_EXE) flow/spare_report.py --def $(BASE_LAYOUT)/final.def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(call memory_lef,$(hackberry_acq_MEMORIES)) $(hackberry_acq_BLOCK_LEF) \
 	  --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(stdcell_corner_slow).lib \
 	  --partition-netlist $(BUILD)/acq_corr/layout/final.v \
-	  --command 'make RELEASE=1.3 BASE=$(BASE) base-spare-report' --out $@.part
+	  --command 'make SPEED=$(SPEED) spare-report' --out $@.part
 	mv $@.part $@
 
-.PHONY: base-spare-report
-base-spare-report: $(BASE_LAYOUT)/spare_report.txt
+.PHONY: spare-report
+spare-report: $(BASE_LAYOUT)/spare_report.txt

@@ -1,9 +1,9 @@
-# Top level, metal-only base of the 150 MHz grade (release 1.3): the grade's
-# settings, then those of the base
+# Top level of the 150 MHz grade with its spare pool: the grade's settings,
+# then those of the pool
 source [file join [file dirname [info script]] hackberry_acq_150.tcl]
 source [file join [file dirname [info script]] spare_pool.tcl]
 
-# Margins from the timing correlation (make RELEASE=1.3 BASE=150
+# Margins from the timing correlation (make SPEED=150
 # timing-correlation). With the grade's 0.3 ns the flow read up to 0.48 ns
 # more setup slack than the lower of sign-off and flat timing, at a data pin
 # of u_cand's memory, and 0.49 ns then left u_refine.cand_freq3[23] at

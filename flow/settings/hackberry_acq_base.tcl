@@ -1,8 +1,8 @@
-# Top level, metal-only base of the 137.5 MHz grade (release 1.3): settings
-# that differ from the top's own, read after them
+# Top level of the 137.5 MHz grade with its spare pool: settings that
+# differ from the top's own, read after them
 source [file join [file dirname [info script]] spare_pool.tcl]
 
-# Margins from the timing correlation (make RELEASE=1.3 timing-correlation):
+# Margins from the timing correlation (make timing-correlation):
 # the flow's slack against the lower of sign-off's and flat timing's on the
 # same endpoints. On the base's layouts the flow read up to 0.40 to 0.44 ns
 # more setup slack at the slow corner, largest at u_peak's clock-gate enables

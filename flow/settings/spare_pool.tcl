@@ -1,4 +1,4 @@
-# Spare pool of the metal-only bases (release 1.3), read by flow/spares.tcl
+# Spare pool of the top, for changes in metal only, read by flow/spares.tcl
 
 # Cell types of a cluster
 # The gates follow the top's own logic (a22oi, inv, nand2, o21ai, nor2 and
