@@ -257,7 +257,8 @@ The end-of-dwell word then closes the dwell:
 * if it arrives earlier, the dwell is short. It gives no result and starts no
   readout, ``SHORT_DWELLS`` counts it, and the same dwell (entry, depth and
   lanes) is armed again on the same bank within 32 cycles of the marker.
-  Samples until then are dropped.
+  Samples until then are dropped. A dwell that was open when run was
+  cleared is not armed again, and the new run starts at entry 0;
 
 An end-of-dwell word with no open dwell (the engine stopped, or a dwell armed
 but not yet opened) is counted in ``STRAY_MARKERS`` and changes nothing else.
@@ -284,7 +285,9 @@ before it, whichever is later, and takes exactly 4L cycles of that bank's L.
 The result packet's first word is offered on the egress at most
 2 x CAND_COUNT + 94 cycles after the top captures the readout's last word,
 2 fewer for a rejected winner, plus a cycle for each host access to a top
-memory in that time (`Requests that meet`_). Reads of HYP_ENERGY and HYP_BIN
+memory in that time (`Requests that meet`_), and later by the words of a read
+reply sent ahead of it and by each cycle in which out_ready holds the egress.
+Reads of HYP_ENERGY and HYP_BIN
 do not delay the peak search or the result. A readout waits for the
 refinement ahead of it, so results are always far more than a packet apart.
 When refinement is on, the next dwell is armed at
@@ -556,7 +559,11 @@ Reset in mid-traffic
 --------------------
 
 A reset abandons the open dwell, the readout, the refinement, the packet being
-decoded, a held read and the packet being sent. After the reset the ingress takes words as
+decoded, a held read and the packet being sent. A candidate entry being
+written as the reset takes effect can keep its old word 2c+1 with its new
+word 2c. A pulse of rst_n low at one edge or at none still resets the
+engine once: the engine takes the reset on the second edge after rst_n
+falls and leaves it on the fourth. After the reset the ingress takes words as
 in normal operation. The slot counter is 0 in the
 first cycle after the synchronizer releases the reset, and in_ready, a
 flip-flop, first rises in slot cycle 0 of the second slot, four cycles after

@@ -483,7 +483,8 @@ candidate, and an accepted winner passes two candidate-write states before
 its result, which a rejected one skips. The result packet's first word is
 offered on the egress at most 2 × CAND_COUNT + 94 cycles after the top
 captures the readout's last word, 2 fewer for a rejected winner, plus a
-cycle for each host access to a top memory in that time.
+cycle for each host access to a top memory in that time, and later by a read
+reply sent ahead of it or an egress held by out_ready.
 
 The half-rate test looks both ways, because the schedule may run the alias's
 L before the true one. With a true symbol of 20 samples, a dwell at L = 40
