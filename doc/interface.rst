@@ -18,10 +18,9 @@ Everything runs on ``clk``, at 137.5 MHz, or at 150 MHz in the speed grade
 is in reset, so no port accepts or offers a word from then on. The rest of the
 engine takes the reset through a two-stage synchronizer on the second rising
 edge after ``rst_n`` falls, and leaves it on the second rising edge after
-``rst_n`` rises. Every input of the two memories therefore changes only after
-a clock edge, also when the reset asserts, so a memory access in progress then
-completes at its own address or does not happen, and the memories keep their
-contents. For instance, a write packet whose last data word was taken before
+``rst_n`` rises. A memory access at the edge where the reset asserts
+completes at its own address, and the memories are not accessed again until
+the engine leaves reset, so they keep their contents. For instance, a write packet whose last data word was taken before
 ``rst_n`` fell may still complete in those two cycles, and a word offered on
 the ingress as ``rst_n`` falls is taken whole or not at all. In test mode
 (``test_mode`` high) the raw port drives the reset.

@@ -598,15 +598,19 @@ pins feed buffer trees directly and are the only inputs besides ``clk`` that
 have no pin flip-flop. In test mode the tester drives ``rst_n`` past the
 synchronizer to every reset pin.
 
-Because the clocked reset asserts on a clock edge, every input of the two top
-memories changes only after a clock edge, also when the reset asserts. A
-memory access in progress then completes at its own address or does not
-happen. A write packet whose last data word was taken before ``rst_n`` fell
+Because the clocked reset asserts on a clock edge, the flops in front of the
+two top memories hold through that edge, so an access at it completes at its
+own address. Their clears then reach the memories' inputs a few nanoseconds
+later, too late for the next edge, so the synchronizer also keeps a plain
+copy of its last stage, ``allow``, which holds both memories' enables low
+from the next edge until the engine leaves reset. No access is therefore
+made from a half-cleared address or word. A write packet whose last data word was taken before ``rst_n`` fell
 may still complete in the two cycles before the clocked reset, and a word
 offered on the ingress as ``rst_n`` falls is taken whole or not at all:
 ``in_ready`` enters the clocked logic only through the ingress's word valid
-flag, while the word itself is taken on the slot count. The own check
-``make reset-assertion`` holds the top's netlist to these rules.
+flag, while the word itself is taken on the slot count. The own checks
+``make reset-assertion`` and ``make reset-timing`` hold the top's netlist and
+its routed timing to these rules.
 
 There is one clock domain, so a reset always resets the whole engine. While
 the clocked reset is asserted ``bc_valid`` and ``ro_valid`` are low as well,

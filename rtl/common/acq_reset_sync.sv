@@ -11,11 +11,13 @@ module acq_reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic rst_n_sync,
-  output logic rst_n_port
+  output logic rst_n_port,
+  output logic memory_allow
 );
 
   logic [1:0] stages;
   logic       engine_reset_seen;
+  logic       allow;
 
   // clocked stages, with no asynchronous clear
   always_ff @(posedge clk) begin
@@ -31,8 +33,18 @@ module acq_reset_sync (
     end
   end
 
+  // The clears of the engine's flops reach the memories' inputs a few
+  // nanoseconds after the edge at which the reset asserts, too late for the
+  // next edge. A copy of the last stage, on a plain timed path, keeps the
+  // memories from being accessed from that next edge on, and lets them be
+  // used again as the engine leaves reset.
+  always_ff @(posedge clk) begin
+    allow <= stages[0];
+  end
+
   // the tester drives the reset directly in test mode
   assign rst_n_sync = test_mode ? rst_n : stages[1];
   assign rst_n_port = test_mode ? rst_n : (engine_reset_seen && stages[1]);
+  assign memory_allow = test_mode || allow;
 
 endmodule

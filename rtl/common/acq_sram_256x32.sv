@@ -3,6 +3,7 @@ module acq_sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        allow,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,8 +16,8 @@ module acq_sram_256x32 (
   logic        capture_clk;
   logic [31:0] macro_data;
 
-  // no access while the chains shift
-  assign memory_enable = enable & ~scan_en;
+  // no access while the chains shift, or while the reset takes hold
+  assign memory_enable = enable & allow & ~scan_en;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),

@@ -28,13 +28,15 @@ module hackberry_acq
   // rest of the top and the partitions follow on the second edge.
   logic core_rst_n;
   logic port_rst_n;
+  logic memory_allow;
 
   acq_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n_sync(core_rst_n),
-    .rst_n_port(port_rst_n)
+    .rst_n_port(port_rst_n),
+    .memory_allow(memory_allow)
   );
 
   // ingress
@@ -214,6 +216,7 @@ module hackberry_acq
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .allow(memory_allow),
     .enable(sched_select),
     .write(sched_write),
     .address(sched_addr),
@@ -225,6 +228,7 @@ module hackberry_acq
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .allow(memory_allow),
     .enable(cand_select),
     .write(cand_write),
     .address(cand_addr),
