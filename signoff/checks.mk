@@ -203,7 +203,7 @@ flat-timing:
 # reset check of the memories follow.
 .PHONY: own-checks
 own-checks: scan-shift xcheck xcheck-netlist clock-report port-budgets budget-table flat-timing \
-  antenna-strict spare-report timing-correlation reset-assertion
+  antenna-strict spare-report timing-correlation reset-assertion reset-timing
 
 # The kit's antenna deck made stricter as the sign-off notes describe: a
 # driver that only a higher metal joins no longer protects a gate. It reads
@@ -263,3 +263,18 @@ reset-assertion-synth: $(hackberry_acq_NETLIST) acq_corr-views
 	@mkdir -p $(CHECKS_DIR)/reset
 	python3 $(CHECK_SCRIPTS)/reset_assertion.py --netlist $(hackberry_acq_NETLIST) $(RESET_CHECK_ARGS) \
 	  --out $(CHECKS_DIR)/reset/synth.txt
+
+# Setup and hold from the clocked reset through the clears to the memories,
+# which static timing leaves out by default. The layout tool cannot turn the
+# clear arcs on, so OpenROAD runs this check, on the routed DEF.
+RESET_TIMING_TOOL := openroad
+
+.PHONY: reset-timing
+reset-timing:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@$(call level_settings,hackberry_acq) CHECK_LAYOUT=$(LAYOUT_DIR_hackberry_acq)/final.def \
+	  CHECK_SDC=$(hackberry_acq_FUNC_SDC) CHECK_REPORT=$(CHECKS_DIR)/reset/timing.rpt \
+	  timeout $(CHECK_TIME_LIMIT_S) $(RESET_TIMING_TOOL) -exit -no_init -threads $(THREADS) \
+	  $(CHECK_SCRIPTS)/reset_timing.tcl > $(CHECKS_DIR)/reset/timing.log 2>&1; \
+	  status=$$?; grep -E "^reset timing|FAIL|rror" $(CHECKS_DIR)/reset/timing.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "RESET TIMING PASS" $(CHECKS_DIR)/reset/timing.log; then exit 1; fi; echo "RESET TIMING PASS"
