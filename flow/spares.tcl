@@ -367,4 +367,22 @@ foreach inst $spare_insts {
 }
 puts [format "spare cells placed, at most %.1f um from their cluster's anchor" $moved]
 
+# A data input port that drives one buffer keeps it. The clock tree's design
+# repair once moved rst_n's buffer behind the test-mode select, leaving that
+# gate on the port, which sign-off refuses.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "spare stage: the nets of $held_ports input ports held"
+
 save_stage

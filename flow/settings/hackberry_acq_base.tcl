@@ -11,3 +11,8 @@ source [file join [file dirname [info script]] spare_pool.tcl]
 # covered neither.
 set setup_margin 0.45
 set hold_margin 0.11
+
+# Placement density. The top's 624 flops of the host copy of the bests went
+# into the column between the memories, where a global route at 0.55 left
+# u_refine's adder behind the candidate memory 0.58 ns short.
+set place_density 0.50
