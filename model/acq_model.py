@@ -788,9 +788,10 @@ class Engine:
         marker = self._node_at(offset)
         if not dwell.complete:
             self._counter(REG_SHORT_DWELLS)
-            if dwell.run_cleared and self.ctrl & 1:
-                raise ModelError("short dwell of a run that was stopped and started again")
-            if self.ctrl & 1:
+            # A short dwell is retried only in the run that opened it. After a
+            # restart the new run's entry 0 opens next (Hackberry-ACQ
+            # interface, section Dwells).
+            if self.ctrl & 1 and not dwell.run_cleared:
                 retry = self.timeline.after([(marker, 0, RETRY_CYCLES)])
                 self._schedule("arm", retry, params=dwell.params)
             return

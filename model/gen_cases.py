@@ -98,6 +98,13 @@ class Case:
         self.lines.append(f"5 {cycles:x} 0")
         self.engine.reset(cycles)
 
+    def reset_pulse(self, fall, rise):
+        """rst_n low from fall to rise hundredths of a period after a rising
+        edge, for less than a period. The engine takes it as a reset of one
+        cycle."""
+        self.lines.append(f"11 {fall:x} {rise:x}")
+        self.engine.reset(1)
+
     def wait_words(self, count):
         self.lines.append(f"6 {count:x} 0")
         self.engine.wait_words(count)
@@ -686,7 +693,16 @@ def case_reset_mid():
         case.dwell(signals[0], length_of(entries[0]))
         case.settle(3 + after_reset)
         case.read(acq.REG_CAND_COUNT)
+
+    # Memories keep their contents through a reset, so each part writes the
+    # schedule words that it uses, and each must give the same words when
+    # generated alone.
+    starts = []
+    for part in RESET_PARTS:
+        starts.append(clean_start(case))
+        part(case)
     case.finish()
+    check_parts(case, RESET_PARTS, starts)
     results = case.engine.results()
     check_winner(results[0], 7, signals[0].symbol_end(16), "reset_mid first dwell")
     check_winner(results[3], 7, signals[0].symbol_end(16), "reset_mid last dwell")
@@ -694,6 +710,66 @@ def case_reset_mid():
         raise acq.ModelError(f"reset_mid: flags {[r['flags'] for r in results[-2:]]} "
                              "around the reset with bit 31 set")
     return case
+
+
+# reset parts of reset_mid
+
+def part_held_reset(case):
+    # The egress keeps its word on offer until out_ready rises, so an egress
+    # that kept any of its state through the reset would offer that word, or
+    # one made of its reset fields, in place of the status word.
+    case.note("reset with a read reply held on the egress, out_ready low until well after the release")
+    case.write(acq.REG_THRESHOLD, 0x1234)
+    hold_reply(case, acq.REG_ID)
+    case.reset(4)
+    case.idle(12)
+    case.ready(1)
+    case.read(acq.REG_THRESHOLD)
+    case.read(acq.REG_READ_DROPS)
+
+
+def part_short_pulses(case):
+    entry = (1, 16, 0x1A0000, 2, 6, 0x3000)
+    signal = Signal(53, acq.hypothesis_frequency(0x1A0000, 0x3000, 7), 16, amplitude=50,
+                    noise=3, timing=5)
+    case.schedule([entry])
+
+    # The bench checks the edge at which the engine leaves the reset, and
+    # the status word and in_ready after it, which a second reset of the
+    # engine would delay. Each pulse shape comes once in each cycle of a slot.
+    for fall, rise in ((25, 75), (75, 140)):
+        for phase in range(4):
+            case.note(f"rst_n low from {fall} to {rise} hundredths of a period after a rising edge, "
+                      f"{phase} idle cycles after a held read, with a dwell open")
+            case.write(acq.REG_THRESHOLD, 0x5A5A0000 | fall << 8 | phase)
+            case.write(acq.REG_SCHED_LEN, 1)
+            case.start(1)
+            case.dwell(signal, 20, marker=False)
+            hold_reply(case, acq.REG_SAMPLE_COUNT)
+            if phase:
+                case.idle(phase)
+            case.reset_pulse(fall, rise)
+            case.idle(12)
+            case.ready(1)
+            for address in (acq.REG_THRESHOLD, acq.REG_CTRL, acq.REG_STATUS,
+                            acq.REG_SAMPLE_COUNT, acq.REG_IDLE_DROPS):
+                case.read(address)
+
+
+RESET_PARTS = [part_held_reset, part_short_pulses]
+
+
+def hold_reply(case, address):
+    """A read whose reply is surely on offer with out_ready low once the next
+    directive comes."""
+    case.quiet("mode", reply_gone=True)
+    case.wait_words(len(case.engine.expected))
+    case.ready(0)
+    case.read(address)
+    case.quiet("reset")
+    reply = case.engine.egress_current
+    if reply is None or reply.kind != "reply" or reply.nodes:
+        raise acq.ModelError(f"{case.name}: no reply held on the egress")
 
 
 def case_egress_hold():
@@ -1283,7 +1359,7 @@ def case_sequence():
         starts.append(clean_start(case))
         part(case)
     case.finish()
-    check_parts(case, starts)
+    check_parts(case, SEQUENCE_PARTS, starts)
 
     records = case.engine.results()[:ended]
     seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
@@ -1686,7 +1762,7 @@ def case_read_spacing(bursts=((16, 2), (24, 10), (40, 26)), reads=64, check=True
     return case
 
 
-# control parts of sequence
+# parts of a case
 
 def clean_start(case):
     """Reset once every word so far has left; gives the number of reference
@@ -1701,25 +1777,27 @@ def clean_start(case):
     return len(words)
 
 
-def sequence_part(part):
-    """One control part of sequence as a case of its own."""
-    case = Case("sequence_" + part.__name__[len("part_"):])
+def part_case(name, part):
+    """One part of the case name as a case of its own."""
+    case = Case(name + "_" + part.__name__[len("part_"):])
     part(case)
     case.finish()
     return case
 
 
-def check_parts(case, starts):
+def check_parts(case, parts, starts):
     engine = case.engine
     ends = starts[1:] + [len(engine.expected)]
-    for part, start, end in zip(SEQUENCE_PARTS, starts, ends):
-        alone = sequence_part(part).engine
+    for part, start, end in zip(parts, starts, ends):
+        alone = part_case(case.name, part).engine
         if (engine.expected[start:end], engine.swappable[start:end],
                 engine.alternatives[start:end]) \
                 != (alone.expected, alone.swappable, alone.alternatives):
             raise acq.ModelError(f"{case.name}: {part.__name__} gives other words "
                                  f"than when it runs alone")
 
+
+# control parts of sequence
 
 def part_short_retry(case, invalid=(1, 2, 3, 4), markers=(1, 2, 3, 4, 5, 6)):
     step = 0x0C34
@@ -1995,7 +2073,88 @@ def part_status_armed(case):
         raise acq.ModelError(f"{case.name}: STATUS part's entries and depths {seen}")
 
 
-SEQUENCE_PARTS = [part_short_retry, part_restart_refine, part_hyp_readout, part_status_armed]
+def part_restart_short(case):
+    step = 0x4000
+    entries = [(1, 16, 0x0C0000 + 0x60000 * i, 1, 2, step) for i in range(4)]
+    signals = [Signal(181 + i, acq.hypothesis_frequency(entries[i][2], step, 3 + 4 * i), 16,
+                      amplitude=50, noise=3, timing=5 + i) for i in range(2)]
+    known = len(case.engine.results())
+    results = len(case.engine.result_ends)
+
+    # Each short marker is followed by a wait long enough for a retry to be
+    # armed, so that the first sample after it opens whatever is armed.
+    case.note("run restarted while entry 1 is open, then a short marker")
+    case.schedule(entries)
+    case.write(acq.REG_SCHED_LEN, len(entries))
+    case.write(acq.REG_THRESHOLD, 0)
+    case.write(acq.REG_CAND_COUNT, 0)
+    case.start(3)
+    case.dwell(signals[0], length_of(entries[0]))
+    case.dwell(signals[1], 10, marker=False)
+    case.write(acq.REG_CTRL, 0)
+    case.write(acq.REG_CTRL, 3)
+    case.dwell(signals[1], 30, first=10)
+    case.idle(acq.RETRY_CYCLES + 2 * acq.MARGIN)
+    case.note("entry 0 of the new run, then entry 1")
+    case.dwell(signals[0], length_of(entries[0]))
+    case.dwell(signals[1], length_of(entries[1]))
+    results += 3
+    case.settle(results)
+    case.quiet("write")
+    case.write(acq.REG_CTRL, 0)
+    case.read(acq.REG_SHORT_DWELLS)
+    case.read(acq.REG_DWELLS_DONE)
+    case.read(acq.REG_CTRL)
+
+    # The old chain's depth-1 dwell would refine to depth 2 if it were
+    # retried. The new run's entry 0 refines from its own winner.
+    case.note("run restarted while a depth-1 refinement dwell is open, then a short marker")
+    refining = (1, 8, 0x180000, 1, 3, step)
+    first = Signal(185, acq.hypothesis_frequency(0x180000, step, 6), 8, amplitude=50, noise=3,
+                   timing=3, pattern=[1, -1, 1])
+    again = Signal(186, acq.hypothesis_frequency(0x180000, step, 12), 8, amplitude=50, noise=3,
+                   timing=1, pattern=[-1, 1, 1])
+    case.schedule([refining])
+    case.write(acq.REG_SCHED_LEN, 1)
+    case.write(acq.REG_REFINE_DEPTH, 3)
+    case.write(acq.REG_REFINE_TOL, 0)
+    case.write(acq.REG_CAND_COUNT, 0)
+    case.start(5)
+    case.dwell(first, length_of(refining))
+    results += 1
+    case.settle(results)
+    case.dwell(first, 4, marker=False)
+    case.write(acq.REG_CTRL, 0)
+    case.write(acq.REG_CTRL, 5)
+    case.dwell(first, 28, first=4)
+    case.idle(acq.RETRY_CYCLES + 2 * acq.MARGIN)
+    case.note("entry 0 of the new run at depth 0, then its own refinement")
+    case.dwell(again, length_of(refining))
+    results += 1
+    case.settle(results)
+    case.dwell(again, length_of(refining))
+    results += 1
+    case.settle(results)
+    case.quiet("write")
+    case.write(acq.REG_CTRL, 0)
+    case.read(acq.REG_CTRL)
+    case.read(acq.REG_CAND_COUNT)
+    for word in range(4):
+        case.read(acq.REG_CANDIDATE + word)
+    case.read_counters()
+
+    records = case.engine.results()[known:]
+    seen = [(r["params"]["entry"], r["params"]["depth"]) for r in records]
+    if seen != [(0, 0), (0, 0), (1, 0), (0, 0), (0, 0), (0, 1)]:
+        raise acq.ModelError(f"{case.name}: entries and depths after the restarts {seen}")
+    if records[5]["params"]["base"] != records[4]["frequency"] - 8 * (step // 4):
+        raise acq.ModelError(f"{case.name}: the refinement is not built from the new run's winner")
+    if records[3]["frequency"] == records[4]["frequency"]:
+        raise acq.ModelError(f"{case.name}: the two chains have the same winner")
+
+
+SEQUENCE_PARTS = [part_short_retry, part_restart_refine, part_hyp_readout, part_status_armed,
+                  part_restart_short]
 
 CASES = [case_workload, case_back_to_back, case_config, case_dwell_edges,
          case_readout_order, case_reset_mid, case_egress_hold, case_rounding,

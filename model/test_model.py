@@ -510,6 +510,50 @@ class RunRestart(unittest.TestCase):
         engine.finish()
         self.assertEqual([r["params"]["entry"] for r in engine.results()], [0, 0])
 
+    def test_short_dwell_of_the_old_run_is_not_retried(self):
+        entries = [(1, 16, 0x100000 + 0x80000 * i, 1, 2, 0x4000) for i in range(4)]
+        engine = running_engine(entries, 3)
+        samples(engine, 64)
+        marker(engine)
+        samples(engine, 10, seed=1)
+        write(engine, acq.REG_CTRL, 0)
+        write(engine, acq.REG_CTRL, 3)
+        samples(engine, 30, seed=1)
+        marker(engine)
+        engine.idle(acq.RETRY_CYCLES + 2 * acq.MARGIN)
+        samples(engine, 64, seed=2)
+        marker(engine)
+        samples(engine, 64, seed=3)
+        marker(engine)
+        engine.finish()
+        seen = [(r["params"]["entry"], r["params"]["depth"]) for r in engine.results()]
+        self.assertEqual(seen, [(0, 0), (0, 0), (1, 0)])
+        self.assertEqual(engine.counters[acq.REG_SHORT_DWELLS], 1)
+
+    def test_short_refinement_dwell_of_the_old_run_is_not_retried(self):
+        step = 0x4000
+        engine = running_engine([(1, 8, 0x180000, 1, 3, step)], 5,
+                                [(acq.REG_REFINE_DEPTH, 3), (acq.REG_THRESHOLD, 0)])
+        samples(engine, 40)
+        marker(engine)
+        settle(engine, 1)
+        samples(engine, 4, seed=1)
+        write(engine, acq.REG_CTRL, 0)
+        write(engine, acq.REG_CTRL, 5)
+        samples(engine, 28, seed=1)
+        marker(engine)
+        engine.idle(acq.RETRY_CYCLES + 2 * acq.MARGIN)
+        samples(engine, 40, seed=2)
+        marker(engine)
+        settle(engine, 2)
+        samples(engine, 40, seed=3)
+        marker(engine)
+        engine.finish()
+        records = engine.results()
+        self.assertEqual([r["params"]["depth"] for r in records], [0, 0, 1])
+        self.assertEqual(records[2]["params"]["base"], records[1]["frequency"] - 8 * (step // 4))
+        self.assertEqual(engine.counters[acq.REG_SHORT_DWELLS], 1)
+
 
 class HypReadout(unittest.TestCase):
     def read_after_marker(self, delay):

@@ -8,8 +8,10 @@ module hackberry_acq_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int WATCHDOG_CYCLES = 2000000;
   localparam int POWER_ON_RESET_CYCLES = 4;
-  // rising edges from the rise of rst_n to the first one with in_ready high
-  localparam int FIRST_READY_EDGE = 7;
+  // rising edges from the engine's release to the first one with the status
+  // word offered, and to the first one with in_ready high
+  localparam int STATUS_EDGE = 2;
+  localparam int FIRST_READY_EDGE = 5;
 
   // design ports
   logic clk = 1'b0;
@@ -123,10 +125,15 @@ module hackberry_acq_tb;
   logic [1:0] seen_out_type;
   logic [15:0] seen_out_data;
 
-  // reset tracking
+  // reset tracking, in rising edges of clk counted from the start
   bit first_reset_done = 1'b0;
-  int edges_since_release = 0;
+  int rising_edges = 0;
+  int fall_edge = 0;
+  int release_edge = 0;
   int first_slot_edge = 0;
+  int resets = 0;
+  int resets_held = 0;
+  int pulses = 0;
 
   // protocol history
   logic previous_valid = 1'b0;
@@ -255,11 +262,7 @@ module hackberry_acq_tb;
     if (rst_n !== 1'b1) begin
       if (seen_in_ready !== 1'b0 || seen_out_valid !== 1'b0)
         fail($sformatf("in_ready %b and out_valid %b while rst_n is low", seen_in_ready, seen_out_valid));
-      first_reset_done = 1'b1;
-      edges_since_release = 0;
-      previous_checked = 1'b0;
     end else if (first_reset_done) begin
-      edges_since_release++;
       check_link();
     end
 
@@ -399,27 +402,47 @@ module hackberry_acq_tb;
     end
   endtask
 
+  // out_valid falls only at a rising edge that takes its word, or as rst_n
+  // falls. A fall at any other time withdraws a word, or ends one offered for
+  // no time, as by an engine reset twice for one rst_n pulse.
+  always @(negedge out_valid) begin
+    if (first_reset_done && rst_n === 1'b1
+        && !(clk === 1'b1 && seen_out_valid === 1'b1 && out_ready === 1'b1))
+      fail($sformatf("out_valid fell at %0.3f ns, rising edge %0d, with rst_n high and no word taken", $realtime, rising_edges));
+  end
+
   task automatic check_link();
+    int position;
+
     if ($isunknown({seen_in_ready, seen_out_valid, seen_out_type, seen_out_data}))
       fail($sformatf("unknown output after reset: in_ready %b out_valid %b out_type %b out_data %h", seen_in_ready, seen_out_valid, seen_out_type, seen_out_data));
 
-    // The synchronizer releases the engine on the second rising edge after
-    // rst_n rises. The slot counter is 0 in the cycle after that edge, and
-    // in_ready, a flip-flop, first rises four cycles later.
-    if (edges_since_release <= 2) begin
+    // Rising edges from the engine's release, 0 for the release itself. The
+    // slot counter is 0 in the cycle after the release, the egress offers
+    // the status word from the next edge on, and in_ready, a flip-flop,
+    // first rises four cycles after the slot counter starts.
+    position = rising_edges + 1 - release_edge;
+    if (position <= 0) begin
       if (seen_in_ready !== 1'b0 || seen_out_valid !== 1'b0)
-        fail($sformatf("in_ready %b and out_valid %b at rising edge %0d after rst_n rose, with the engine still in reset", seen_in_ready, seen_out_valid, edges_since_release));
-    end else if (edges_since_release < FIRST_READY_EDGE) begin
-      if (seen_in_ready !== 1'b0)
-        fail($sformatf("in_ready high at rising edge %0d after rst_n rose, before the first slot cycle 0", edges_since_release));
-    end else if (edges_since_release == FIRST_READY_EDGE) begin
-      if (seen_in_ready !== 1'b1)
-        fail($sformatf("in_ready low at rising edge %0d after rst_n rose, in the first slot cycle 0", edges_since_release));
-      first_slot_edge = cycle;
-    end else if (seen_in_ready === 1'b1 && (cycle - first_slot_edge) % 4 != 0) begin
-      fail($sformatf("in_ready high outside slot cycle 0 (%0d cycles after the first slot)", cycle - first_slot_edge));
-    end else if (seen_in_ready !== 1'b1 && (cycle - first_slot_edge) % 4 == 0) begin
-      fail($sformatf("in_ready low in slot cycle 0 (%0d cycles after the first slot): the ingress stalled", cycle - first_slot_edge));
+        fail($sformatf("in_ready %b and out_valid %b at rising edge %0d from the engine's release, with the engine still in reset", seen_in_ready, seen_out_valid, position));
+    end else begin
+      if (position < STATUS_EDGE && seen_out_valid !== 1'b0)
+        fail($sformatf("out_valid high at rising edge %0d from the engine's release, before the status word", position));
+      if (position == STATUS_EDGE && (seen_out_valid !== 1'b1 || seen_out_type !== 2'd3 || seen_out_data !== 16'hAC01))
+        fail($sformatf("status word 3 ac01 not offered at rising edge %0d from the engine's release: out_valid %b, %s", position, seen_out_valid, word_text(seen_out_type, seen_out_data)));
+
+      if (position < FIRST_READY_EDGE) begin
+        if (seen_in_ready !== 1'b0)
+          fail($sformatf("in_ready high at rising edge %0d from the engine's release, before the first slot cycle 0", position));
+      end else if (position == FIRST_READY_EDGE) begin
+        if (seen_in_ready !== 1'b1)
+          fail($sformatf("in_ready low at rising edge %0d from the engine's release, in the first slot cycle 0", position));
+        first_slot_edge = cycle;
+      end else if (seen_in_ready === 1'b1 && (cycle - first_slot_edge) % 4 != 0) begin
+        fail($sformatf("in_ready high outside slot cycle 0 (%0d cycles after the first slot)", cycle - first_slot_edge));
+      end else if (seen_in_ready !== 1'b1 && (cycle - first_slot_edge) % 4 == 0) begin
+        fail($sformatf("in_ready low in slot cycle 0 (%0d cycles after the first slot): the ingress stalled", cycle - first_slot_edge));
+      end
     end
 
     // held word
@@ -643,6 +666,31 @@ module hackberry_acq_tb;
       budget_left--;
   endtask
 
+  // The synchronizer asserts the engine's reset on the second rising edge
+  // after rst_n falls. It releases it on the second edge after rst_n rises,
+  // but not before the fourth after the fall, so a pulse that no edge sees
+  // low or that one edge sees low resets the engine once, for one cycle.
+  task automatic reset_fell();
+    resets++;
+    if (out_valid === 1'b1 && out_ready === 1'b0)
+      resets_held++;
+    fall_edge = rising_edges;
+    first_reset_done = 1'b1;
+    previous_checked = 1'b0;
+    clear_reads();
+  endtask
+
+  task automatic reset_rose();
+    release_edge = rising_edges + 2;
+    if (release_edge < fall_edge + 4)
+      release_edge = fall_edge + 4;
+  endtask
+
+  task automatic reset_ports_low(input string moment);
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("in_ready %b and out_valid %b while rst_n is low, %s", in_ready, out_valid, moment));
+  endtask
+
   // reset directive
   // rst_n falls and rises a quarter period after a rising edge, clear of both
   // clock edges. The first cycle after the rise is the next tick.
@@ -654,11 +702,55 @@ module hackberry_acq_tb;
       @(posedge clk);
     #(period_ns / 4.0);
     in_valid = 1'b0;
+    reset_fell();
     rst_n = 1'b0;
     repeat (cycles) tick();
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+    reset_rose();
+  endtask
+
+  // directive 11: rst_n low for less than a period, from A to B hundredths of
+  // a period after a rising edge, such as 25 to 75 (between two edges) or 75
+  // to 140 (across one). The bench sees the ports only on falling edges, so
+  // they are also checked just after the fall and just before the rise.
+  task automatic apply_reset_pulse(input int fall, input int rise);
+    realtime start;
+    int taken;
+
+    if (fall <= 0 || fall >= 100 || rise <= fall || rise - fall >= 100
+        || fall % 50 < 5 || fall % 50 > 45 || rise % 50 < 5 || rise % 50 > 45) begin
+      fail($sformatf("%s line %0d: rst_n pulse from %0d to %0d hundredths of a period is not shorter than a period, or comes within 5 hundredths of a clock edge",
+                     stimulus_path, stimulus_line, fall, rise));
+      return;
+    end
+    drive_valid = 1'b0;
+    @(posedge clk);
+    start = $realtime;
+
+    // A word taken at the falling edge before the fall would be lost, since
+    // the pulse clears out_valid before the rising edge that moves it.
+    taken = words_taken;
+    for (int h = 50; h < fall; h += 100)
+      tick();
+    if (words_taken != taken)
+      fail($sformatf("word %0d offered and out_ready high at the rising edge that the rst_n pulse cuts off", taken));
+
+    #(start + fall * period_ns / 100.0 - $realtime);
+    in_valid = 1'b0;
+    reset_fell();
+    rst_n = 1'b0;
+    pulses++;
+    #(period_ns / 100.0);
+    reset_ports_low("just after it fell");
+    for (int h = 50; h < rise; h += 100)
+      if (h > fall)
+        tick();
+    #(start + rise * period_ns / 100.0 - $realtime);
+    reset_ports_low("just before it rose");
+    rst_n = 1'b1;
+    reset_rose();
   endtask
 
   task automatic offer_word(input logic [1:0] kind, input logic [15:0] data);
@@ -753,6 +845,7 @@ module hackberry_acq_tb;
       forever begin
         #(period_ns / 2.0);
         clk = 1'b1;
+        rising_edges++;
         #(period_ns / 2.0);
         clk = 1'b0;
       end
@@ -807,6 +900,7 @@ module hackberry_acq_tb;
           result_bound = a;
           result_marker = -1;
         end
+        11: apply_reset_pulse(a, b);
         default: fail($sformatf("%s line %0d: no directive %0d", stimulus_path, stimulus_line, op));
       endcase
       if (!finished)
@@ -850,6 +944,8 @@ module hackberry_acq_tb;
                  case_name, least_write_margin, reply_bound, write_cycles);
       if (window_used && window_words_at_last > 0)
         $display("FIGURE sample_cycles %0.2f", real'(window_last_cycle - window_first_cycle) / real'(window_words_at_last));
+      $display("case %s: %0d resets (%0d shorter than a period), %0d with out_valid high and out_ready low as rst_n fell",
+               case_name, resets, pulses, resets_held);
       $display("case %s: %0d egress words compared, %0d ingress words accepted, %0d cycles", case_name, words_taken, words_accepted, cycle);
       finished = 1'b1;
       $display("BENCH PASS");
