@@ -53,7 +53,7 @@ reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is released through the two clocked stages of u_reset_sync, and asserted through them too everywhere but in in_ready and out_valid, which its port reset clears at once; in_ready reaches the clocked logic only through u_ingress.word_valid, so a word offered as rst_n falls is taken whole or not at all, the flops in front of the memories hold through the edge of the assertion, and the synchronizer's allow flop keeps the memories' enables low from the next edge until the release (make reset-assertion, make reset-timing)"
+reason = "rst_n is released through the two clocked stages of u_reset_sync, and asserted through them too in the top's own logic; its port reset clears in_ready, out_valid and the partitions at once, and each partition output enters the clocked logic through one register; in_ready reaches the clocked logic only through u_ingress.word_valid, so a word offered as rst_n falls is taken whole or not at all, the flops in front of the memories hold through the edge of the assertion, and the synchronizer's allow flop keeps the memories' enables low from the next edge until the release (make reset-assertion, make reset-timing)"
 
 [[crossing]]
 scheme = "other"

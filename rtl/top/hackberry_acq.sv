@@ -24,8 +24,8 @@ module hackberry_acq
   // chains are stitched after placement
   assign scan_out = 4'b0000;
 
-  // Reset. Only in_ready and out_valid clear as soon as rst_n falls; the
-  // rest of the top and the partitions follow on the second edge.
+  // Reset. in_ready, out_valid and the partitions clear as soon as rst_n
+  // falls; the rest of the top follows on the second edge.
   logic core_rst_n;
   logic port_rst_n;
   logic memory_allow;
@@ -345,7 +345,7 @@ module hackberry_acq
 
   acq_corr u_corr0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .bc_valid(bc_valid[0]),
@@ -362,7 +362,7 @@ module hackberry_acq
 
   acq_corr u_corr1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .bc_valid(bc_valid[1]),
@@ -379,7 +379,7 @@ module hackberry_acq
 
   acq_corr u_corr2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .bc_valid(bc_valid[2]),
@@ -396,7 +396,7 @@ module hackberry_acq
 
   acq_corr u_corr3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .bc_valid(bc_valid[3]),

@@ -927,6 +927,9 @@ def rule_c(context):
                     captures.setdefault(endpoint.instance, path)
                 else:
                     scan_only.add(endpoint.instance)
+            elif endpoint.role == "partition" and endpoint.pin == context.reset:
+                # a partition cleared at once is judged by rule d
+                continue
             elif endpoint.role in ("clock", "memory clock", "partition", "partition clock"):
                 context.violation("c", "IMMEDIATE %s reaches %s pin %s: %s"
                                   % (describe(design, name), endpoint.role, endpoint_text(endpoint), path))
@@ -974,21 +977,45 @@ def rule_c(context):
 
 
 def rule_d(context):
+    """A partition on the clocked reset gives TIMED outputs. A partition
+    whose reset follows rst_n at once gives IMMEDIATE outputs, and each of
+    them must then enter the clocked logic through one register and reach no
+    memory, partition or clock pin through logic."""
     design = context.design
     reset = context.reset
     partitions = sorted(design.instances_of("partition"))
     context.report("rule d: partition resets")
-    outputs = 0
+    timed = 0
+    immediate = 0
     for name in partitions:
-        outputs += len(design.outputs(name))
         net = design.instances[name].pins.get(reset)
         end = "%s/%s" % (name, reset)
         if net is None:
             context.violation("d", "%s has no connected %s pin" % (describe(design, name), reset))
-        elif net in context.reset_steps:
-            context.violation("d", "%s has %s in its asynchronous support: %s" % (end, reset, context.reset_path(net, end)))
-    context.report("  %d partition instances, %d %s pins checked, %d outputs taken as TIMED"
-                   % (len(partitions), len(partitions), reset, outputs))
+            continue
+        if net not in context.reset_steps:
+            timed += len(design.outputs(name))
+            continue
+        context.report("  %s is cleared at once: %s" % (end, context.reset_path(net, end)))
+        for pin, output in design.outputs(name):
+            immediate += 1
+            reached, steps = combinational_fanout(design, [output])
+            captures = {}
+            for endpoint, via in reached:
+                path = "%s/%s -> %s -> %s" % (name, pin, forward_path(design, steps, via), endpoint_text(endpoint))
+                if endpoint.role == "data" and endpoint.instance not in context.immediate_set:
+                    if endpoint.instance in context.live:
+                        captures.setdefault(endpoint.instance, path)
+                elif endpoint.role in ("memory", "memory clock", "clock", "partition", "partition clock"):
+                    context.violation("d", "output %s/%s of a partition cleared at once reaches %s pin %s: %s"
+                                      % (name, pin, endpoint.role, endpoint_text(endpoint), path))
+            if len(captures) > 1:
+                context.violation("d", "output %s/%s of a partition cleared at once feeds the data pins of %d TIMED registers"
+                                  % (name, pin, len(captures)))
+                for path in sorted(captures.values()):
+                    context.report("    %s" % path)
+    context.report("  %d partition instances, %d %s pins checked, %d outputs taken as TIMED, %d as IMMEDIATE and captured once each"
+                   % (len(partitions), len(partitions), reset, timed, immediate))
 
 
 def main():
