@@ -638,3 +638,127 @@ records ECO 2 in metal only and Release 1.4 run.
        and the stricter antenna deck (``antenna-strict``, 0 markers)
    * - the grade's define reaching synthesis, simulation and equivalence
      - the grade's design file and synthesis (``RELEASE=1.4 BASE=150``)
+
+Release 1.5: control faults and the reset at assertion
+------------------------------------------------------
+
+Release 1.5 mends five faults of the top's control logic in 1.4 (a short
+dwell retried with the next entry's fields, decisions of dwells from before
+a restart of run, HYP registers read from a partly streamed bank, STATUS
+showing the entry loaded ahead, and memory writes cut by a reset), changes
+the reset scheme and lays the top out again. The changed plan (the
+specification's sections Sequencer, Peak search, Refinement and Reset, and
+the interface) was reviewed by one reviewer who had no part in it and who
+read the requirements, the plan and the RTL of the change, and worked the
+cases below in simulations of their own. Items 30 to 34 are the faults
+shown, and item 35 one that sign-off found after the review. The fixes are
+in commits 0b5ec8e, a04a769, 7f3a05a and the partitions' reset, and the runs
+are in the run record Release 1.5 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - A pulse of ``rst_n`` low at one edge reset the engine for a cycle,
+       released it and reset it again, and ``out_valid`` rose for no time at
+       the edge between; a long reset whose end met the flag's clear at an
+       edge did the same.
+     - medium
+     - The first stage takes ``rst_n && (engine_reset_seen || !stages[1])``,
+       so the reset holds until the last stage has seen it: one reset, from
+       the second to the fourth edge after the fall.
+     - reset_mid's short-pulse part (a pulse between two edges and one
+       across an edge), which failed on the earlier synchronizer; the
+       interface's section Reset in mid-traffic
+   * - 31
+     - Run cleared and set again while a dwell is open, then a short
+       marker: the retry reopened the old dwell instead of entry 0 (with
+       refinement on, a refinement dwell of the old chain was retried and
+       refined deeper).
+     - high
+     - A short dwell is retried only in the run that opened it
+       (``dwell_in_run``).
+     - a part of the sequence run, which failed before the fix; the
+       interface's section Dwells
+   * - 32
+     - The result bound was exceeded by a read reply sent ahead of the
+       result (97 cycles against 96 with CAND_COUNT 1) and by out_ready
+       holding the egress.
+     - medium
+     - The interface and specification add both to the bound.
+     - the reviewer's timed runs; no bench case times it (verification
+       plan, What is not checked)
+   * - 33
+     - A reset that takes hold between the two writes of an accepted winner
+       leaves word 2c new and word 2c+1 old.
+     - low
+     - None in the RTL: the two words are written in consecutive cycles and
+       a reset may fall between them. The interface says so under Reset in
+       mid-traffic.
+     - the reviewer's simulation; no bench case (verification plan, What is
+       not checked)
+   * - 34
+     - The clears of the flops in front of the memories reach the memories'
+       inputs 4 to 7 ns after the edge where the reset asserts, so the next
+       edge could take a half-cleared address, word or enable: timed with
+       the clear arcs on, setup at the slow corner missed by 2.669 ns at
+       150 MHz.
+     - high
+     - ``acq_reset_sync`` keeps a plain copy of its last stage, ``allow``,
+       that holds both memories' enables low from the next edge until the
+       engine leaves reset.
+     - ``make reset-timing`` (hold of the clears at the asserting edge, and
+       A_MEN a constant 0 with the allow flop at 0), which failed on the
+       layout without the flop; ``make reset-assertion``
+
+   * - 35
+     - Found by sign-off's gate-level simulation after the review: with the
+       partitions on the clocked reset, a netlist started in all ones ran
+       the partitions for two edges before their reset, and a partition's
+       grid assertion failed in every run (acq_grid.sv line 78).
+     - high
+     - The partitions take the port reset, which asserts with ``rst_n``
+       and releases with the clocked reset; their grid memories hold
+       nothing that outlives a reset, and each of their outputs enters the
+       top's clocked logic through one register.
+     - sign-off's gate-level simulation (gatesim) in the release run;
+       ``make reset-assertion``, whose rule d now checks the one capture
+       register of each output of a partition cleared at once
+
+.. list-table:: Checked and found sound
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - covered by
+   * - a long reset, and a pulse low at exactly two edges: the engine takes
+       the reset on the second edge after the fall and leaves it on the
+       second after the rise, ``in_ready`` first rises four cycles later
+       and the status word comes first
+     - the bench's reset checks in every run, and reset_mid
+   * - a write packet whose last word is taken just before the reset
+       completes, and one whose word is not taken does not happen
+     - the reviewer's simulations; ``make reset-assertion`` for the single
+       capture flop
+   * - test mode, scan shift and power-up with a stopped clock
+     - the four-state reset check (``xcheck``, ``xcheck-netlist``) and scan
+       shift through every chain
+   * - the decision counters: at most two results owed when a dwell opens,
+       so two-bit counts never alias; a restart passes the old decision by
+     - the assertion ``assert_results_owed_at_open`` in every bench run,
+       and the sequence run
+   * - a retry meeting a take of either schedule word, with valid and
+       invalid entries
+     - the sequence run's short-retry part (24 alignments)
+   * - STATUS loaded only when a dwell is armed
+     - the sequence run's STATUS part
+   * - the HYP copy two cycles after the last word, and a search that no
+       host read holds; the result bound of 2 x CAND_COUNT + 94 cycles (93 +
+       2K measured, 2 fewer rejected)
+     - the sequence run's HYP part and the reviewer's timed runs

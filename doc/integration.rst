@@ -122,8 +122,9 @@ Reset
 ``rst_n`` is active low and enters at the middle of the north edge. It may be
 asserted and released at any time, without regard to the clock. ``in_ready``
 and ``out_valid`` go low as soon as ``rst_n`` falls, so no port accepts or
-offers a word from then on. The rest of the block takes the reset through its
-own two-stage synchronizer on the second rising edge after ``rst_n`` falls,
+offers a word from then on, and the four partitions are reset at once too.
+The top's own logic takes the reset through its own two-stage synchronizer
+on the second rising edge after ``rst_n`` falls,
 and leaves it on the second rising edge after ``rst_n`` rises, so the clock
 must run for the reset and for the release to take effect. ``in_ready`` first
 rises four cycles after the release, in slot cycle 0 of the second slot, and

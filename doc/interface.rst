@@ -15,9 +15,9 @@ Everything runs on ``clk``, at 137.5 MHz, or at 150 MHz in the speed grade
 
 ``rst_n`` may be asserted and released at any time. ``in_ready`` and
 ``out_valid`` go low as soon as ``rst_n`` falls and stay low while the engine
-is in reset, so no port accepts or offers a word from then on. The rest of the
-engine takes the reset through a two-stage synchronizer on the second rising
-edge after ``rst_n`` falls, and leaves it on the second rising edge after
+is in reset, so no port accepts or offers a word from then on. The partitions
+are reset at once as well. The top's own logic takes the reset through a
+two-stage synchronizer on the second rising edge after ``rst_n`` falls, and leaves it on the second rising edge after
 ``rst_n`` rises. A memory access at the edge where the reset asserts
 completes at its own address, and the memories are not accessed again until
 the engine leaves reset, so they keep their contents. For instance, a write packet whose last data word was taken before
@@ -581,7 +581,7 @@ which are those of the partition's own hypotheses.
 port                    dir    width  use
 ======================  =====  =====  ==============================================
 clk                     in     1      clock, a sink of the top's tree
-rst_n                   in     1      the top's synchronized reset
+rst_n                   in     1      the top's port reset
 scan_en                 in     1      scan shift enable
 test_mode               in     1      test mode
 bc_valid                in     1      broadcast word valid

@@ -584,12 +584,16 @@ Reset
 ``rst_n`` may be asserted and released at any time. The two-stage
 synchronizer in the top, ``acq_reset_sync``, has two outputs. The clocked
 reset asserts on the second rising edge after ``rst_n`` falls and releases on
-the second rising edge after ``rst_n`` rises. It resets the rest of the top
-and, through their ``rst_n`` pins, all four partitions, so the whole engine
-enters and leaves reset on one edge and all slot counters start together. The
-port reset clears ``in_ready`` and ``out_valid``. It asserts with ``rst_n``
-and releases with the clocked reset, so no port accepts or offers a word from
-the moment ``rst_n`` falls. A pulse of ``rst_n`` that falls and rises
+the second rising edge after ``rst_n`` rises, and it resets the top's own
+logic. The port reset asserts with ``rst_n`` and releases with the clocked
+reset. It clears ``in_ready`` and ``out_valid``, so no port accepts or offers
+a word from the moment ``rst_n`` falls, and, through their ``rst_n`` pins,
+all four partitions, whose grid memories hold nothing that outlives a reset.
+The whole engine leaves reset on one edge, so all slot counters start
+together. The partitions take the port reset rather than the clocked one
+because they must be in reset from power-up on: the clocked reset asserts
+only after two edges, and a partition's assertions fail on its power-up
+state in those cycles. A pulse of ``rst_n`` that falls and rises
 between two edges still resets the engine, because the first stage then
 takes the pulse from a flag that ``rst_n`` clears and only the clocked reset
 sets again. Both edges of the clocked reset are timed paths (recovery and

@@ -66,6 +66,12 @@ of a group it strikes that read's reply from the reference. ``drops`` on a
 read data word adds the number of reads dropped in groups since the last such
 word, so a read of READ_DROPS after a group expects the bench's count.
 
+A field ``or`` followed by a second hex value allows either value for that
+word. The model writes it for a read of HYP_ENERGY or HYP_BIN close to a
+readout, which may give the old or the new value. Both words of one reply
+must then come from the same value, which the bench checks wherever the two
+values differ in both halves.
+
 A result packet counts as ended when an end-of-packet word is taken right
 after a result word, so read replies and packets cut by a reset are not
 counted. The pseudo-random ``out_ready`` is bit 0 of a 16-bit Galois LFSR
@@ -101,9 +107,10 @@ extra word                   a word is taken or offered after the last reference
 reset                        ``in_ready`` and ``out_valid`` are low in every cycle while
                              ``rst_n`` is low
 reset release                ``in_ready`` and ``out_valid`` stay low at the first two
-                             rising edges after ``rst_n`` rises, ``in_ready`` stays low
-                             up to the sixth and is high at the seventh, the first slot
-                             cycle 0
+                             rising edges after ``rst_n`` rises, and ``in_ready`` first
+                             rises four cycles after the second, in slot cycle 0 of the
+                             second slot, so it is low up to the sixth and high at the
+                             seventh
 slot rate                    ``in_ready`` is high exactly every fourth cycle from then on
 held word                    while ``out_valid`` is high and ``out_ready`` low,
                              ``out_valid``, ``out_type`` and ``out_data`` do not change
@@ -149,14 +156,14 @@ number of replies, held reads and reads dropped, and the least margin to the
 bound, for all replies and for those after a write, before its verdict.
 
 A timed result counts from the end-of-dwell word, because the bench cannot
-see the end of the readout. The interface lets the readout end at most
-24 + 4L cycles after that word and the result follow within
-2 × CAND_COUNT + 90 cycles (Hackberry-ACQ interface, section Arming time),
-and each host access to a memory can delay the engine a cycle (section
-Requests that meet). The bench therefore adds a cycle for every memory
-header, which is how the review of the held read counts host accesses
-against the result bound (`Hackberry-ACQ design review`, section Release
-1.1: the held read, item 15).
+see the end of the readout. The interface lets a readout start at most 24
+cycles after that word and take 4L cycles, and the result's first word follow
+within 2 × CAND_COUNT + 94 cycles of the top's capture of the readout's last
+word (Hackberry-ACQ interface, section Arming time). Each host access to a
+memory can delay the engine a cycle (section Requests that meet). The bench
+therefore adds a cycle for every memory header, which is how the review of
+the held read counts host accesses against the result bound
+(`Hackberry-ACQ design review`, section Release 1.1: the held read, item 15).
 
 Runs
 ----
@@ -372,10 +379,10 @@ after the metal-only change.
 The model stores bit 31, reads it back at bit 31 and clears it on reset, and
 bits 30:24 still read 0. It takes each winner's copy of the bit at a
 scan-start event, which it places 66 to 90 cycles after the readout ends.
-The normalization takes 66 cycles, and with no candidates the result comes
-within 90 (`Hackberry-ACQ specification`, section Refinement). Because the
-model cannot place that event to the cycle, it refuses a REFINE_TOL write
-less than 12 cycles from it. A write during a scan is allowed only if it
+The normalization takes 66 cycles (`Hackberry-ACQ specification`, section
+Refinement), and 90 is the model's own bound on the result with no
+candidates. Because the model cannot place that event to the cycle, it
+refuses a REFINE_TOL write less than 12 cycles from it. A write during a scan is allowed only if it
 leaves the tolerance bits as they are. When a write to bit 31 needs it, the
 model also bounds the result from below by the scan's reads, two cycles for
 each candidate. Cases without such a write leave that bound out, so they are
@@ -436,6 +443,73 @@ read-back of the bit (word 106), where the patched RTL gives bit 31 set
 and the run fails, as it should. The traces and the figures of this section
 were run on the patched copy of commit 9384771.
 
+Control faults of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources now hold both ECOs, so every case runs on the RTL in ``rtl/``
+and ``make bench`` runs all 14 of them. The sign-off list in every design
+file has the 12 runs that sign-off allows: the 11 of release 1.0 and
+read_hold. Four new parts of sequence, each after a reset, cover faults of
+the top's control logic in release 1.4. The generator builds each part
+alone as well and requires the same words, so no part leans on memory
+contents that another left, and requires that a reset between parts removes
+only the new status packet. On the RTL of 1.4 sequence fails at word 324,
+the first new part, and each part alone failed at the word given. All pass
+on the RTL of commit ea664e2 and later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - part of sequence
+     - what it checks
+     - first miss on 1.4, part alone
+   * - short retry
+     - entry A (L 8, step 0x0c34), then 1 to 4 invalid entries, then C
+       (base 0xa907b8). A ends short after 1 to 6 samples, 24 alignments in
+       all, and each retry must test A's frequencies with A's L, shift and
+       symbols. The fault showed for a marker after the second sample with
+       1 to 4 invalid entries and after the fifth with 3 or 4.
+     - word 2, entry 0 with C's frequency
+   * - run restart
+     - run cleared and set again while a refining dwell is open. The old
+       dwell gives its result and starts no refinement, the new run's
+       depth-1 dwell refines its own winner, CAND_COUNT reads 2 and each
+       candidate holds its own chain's winner.
+     - word 18, a depth-1 result of the old chain
+   * - HYP reads
+     - HYP_ENERGY and HYP_BIN read 28 to 84 cycles after each of 32
+       markers. Each reply must be the old or the new value (``or``).
+     - word 1, a running best of no dwell
+   * - STATUS
+     - STATUS during a long dwell, after run is cleared in a dwell, and
+       with every entry invalid under loop, where nothing is armed.
+     - word 1, entry 1 during entry 0's dwell
+
+The model arms a short dwell's retry within 32 cycles of its marker, starts
+nothing in the new run for a dwell that was open or waiting for its result
+when run was set again, gives each refinement dwell its own chain's
+candidate entry, and keeps STATUS when loop runs over invalid entries only.
+It has eight new self-tests, each seen to fail on a model broken on
+purpose, and ``python3 model/test_model.py`` passes 38 of 38. The 14
+earlier cases are generated byte for byte as before.
+
+The fifth fault, a memory write cut by a reset, cannot be seen in a
+simulation without delays. ``make reset-assertion`` checks the routed
+netlist instead (``signoff/checks/reset_assertion.py``): every flop in front
+of a memory input takes the clocked reset, the reset that asserts at once
+clears only ``in_ready``, ``out_valid`` and the synchronizer's flag, and
+``in_ready`` reaches the clocked logic through one flop. On the netlist of
+the 1.4 RTL it fails with 54 memory pins that follow ``rst_n`` at once and
+41 flops in front of them, and it fails on hand-edited netlists that move
+one such flop or a partition's reset to the port reset or give ``in_ready``
+a second capture flop. CI runs it on the synthesized netlist. ``make
+reset-timing`` times the same reset on the routed top with the clear arcs
+on: the clears hold at the edge where the reset asserts, and with the
+synchronizer's allow flop at 0 both memories' A_MEN are a constant 0. On
+the 150 MHz layout without that flop, setup through the clears to the
+memories missed by 2.669 ns.
+
 Throughput figure
 -----------------
 
@@ -490,8 +564,8 @@ still waiting behind a result and is held, and none is dropped. READ_DROPS is
 read after each group and matches the bench's count.
 
 Three dwells with L = 8 and CAND_COUNT 32 time their results, one with no
-reads and one during each candidate group. The interface's bound from the
-end-of-dwell word is 24 + 32 + 2 × 32 + 90 = 210 cycles:
+reads and one during each candidate group. They were timed against
+24 + 32 + 2 × 32 + 90 = 210 cycles from the end-of-dwell word:
 
 =============================  ==============  ======  ===============
 dwell                          memory headers  result  allowed
@@ -502,12 +576,10 @@ a candidate read in each slot  55              222     265
 =============================  ==============  ======  ===============
 
 The result columns are cycles from the end-of-dwell word to the result's
-first word. Without reads the result comes 1 cycle inside the interface's
-bound, and the reads delay it by 11 and 13 cycles. The result bound
-therefore holds under host traffic only with a cycle for each host access,
-as the review counts them, and not as 2 × CAND_COUNT + 90 alone. The
-interface's section Arming time now says so; before release 1.3 it stated
-the cycle for each host access only in its table of requests that meet.
+first word. Without reads the result comes 1 cycle inside that bound, and
+the reads delay it by 11 and 13 cycles. The result bound therefore holds
+under host traffic only with a cycle for each host access, as the review and
+the interface's section Arming time count them.
 
 Build and run
 -------------
@@ -852,10 +924,23 @@ What is not checked
   is not cycle-accurate. The cases keep every sample clear of the
   arming-time bounds of the Hackberry-ACQ interface (section Dwells, Arming
   time).
-* Requests whose order the interface leaves free (a read of HYP_ENERGY or
-  HYP_BIN during a readout, a write to the candidate memory during a
-  refinement scan). The bench compares against one reference word, so the
-  cases must keep such requests apart.
+* Requests whose order the interface leaves free, but for reads of
+  HYP_ENERGY and HYP_BIN near a readout, which the ``or`` field covers (a
+  write to the candidate memory during a refinement scan, a write to
+  THRESHOLD, REFINE_DEPTH, REFINE_TOL or CAND_COUNT while a winner is
+  tested). The cases keep such requests apart. In sequence's HYP part the
+  RTL gave the old value in every read, so the new value's side is not
+  exercised.
+* BAD_ENTRIES after a short dwell's retry, which counts the skips after it
+  again, and STATUS bit 0 after run is restarted during a dwell. No case
+  reads them there.
+* A candidate entry left half written by a reset between its two writes,
+  and the result bound with a read reply ahead of the result or the egress
+  held by out_ready. No case places a reset or a reply to the cycle there.
+* The reset within a cycle. The bench drives ``rst_n`` a quarter period
+  after an edge and simulates without delays, so the safety of the memories
+  at reset assertion rests on ``make reset-assertion`` and on sign-off's
+  timing of the clocked reset.
 * Counter saturation at 0xFFFF, which would take about 260,000 cycles.
 * The order of a held reply and a result packet that meet at the egress.
   The reference model cannot place the two to the cycle, so in read_hold's
@@ -880,5 +965,5 @@ What is not checked
   scan 83 cycles after the refinement sees the end of the readout, close to
   the model's upper bound of 90, and the model's 12-cycle margin covers the
   difference.
-* The new logic of release 1.4 in sign-off's mutants. The mutants drawn in
-  the run on the patched copy did not reach it.
+* The new logic of releases 1.4 and 1.5 wherever sign-off's drawn mutants
+  did not reach it.
