@@ -7,6 +7,7 @@
 module acq_normalize (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // held from start until done
@@ -255,7 +256,7 @@ module acq_normalize (
 
   // T never exceeds 16 L E, since E is the largest of the 16 L bins
   property total_within_bound;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       subtract |-> ({product, 4'd0} >= total);
   endproperty
 

@@ -10,6 +10,7 @@ module acq_peak
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        close_complete,
@@ -289,7 +290,7 @@ module acq_peak
 
   // the four streams run in lockstep
   property streams_in_lockstep;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       (capture_valid == '0 || capture_valid == '1) && (capture_last == '0 || capture_last == '1);
   endproperty
 

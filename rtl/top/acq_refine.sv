@@ -11,6 +11,7 @@ module acq_refine
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // dwell record, taken when the readout ends
@@ -137,6 +138,7 @@ module acq_refine
   acq_normalize u_normalize (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .start(normalize_start),
     .length(length),

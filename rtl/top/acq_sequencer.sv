@@ -10,6 +10,7 @@ module acq_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // ingress word, one cycle ahead of the decoded word
@@ -584,7 +585,7 @@ module acq_sequencer
   assign own_decision = decide_valid && decide_mode && (result_count == wait_count);
 
   property results_owed_at_open;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
       open_now |-> (2'(closed_count - result_count) <= 2'd2);
   endproperty
 

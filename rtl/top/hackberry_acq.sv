@@ -25,7 +25,9 @@ module hackberry_acq
   assign scan_out = 4'b0000;
 
   // Reset. in_ready, out_valid and the partitions clear as soon as rst_n
-  // falls; the rest of the top follows on the second edge.
+  // falls; the rest of the top follows on the second edge. The assertions
+  // also wait for the port reset, because from power-up the top's own logic
+  // runs two edges before its clocked reset takes hold.
   logic core_rst_n;
   logic port_rst_n;
   logic memory_allow;
@@ -264,6 +266,7 @@ module hackberry_acq
   acq_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .word_valid(word_valid),
     .word_type(word_type),
@@ -421,6 +424,7 @@ module hackberry_acq
   acq_peak u_peak (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .close_complete(close_complete),
     .refine_idle(refine_idle),
@@ -448,6 +452,7 @@ module hackberry_acq
   acq_refine u_refine (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .readout_done(bank_release),
     .record_entry(record_entry),
@@ -522,7 +527,7 @@ module hackberry_acq
   end
 
   property sample_reaches_partitions;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !port_rst_n)
       $past(accept_sample, TOP_LATENCY) |->
         copies_idle
         || (copies_carry_sample
@@ -530,7 +535,7 @@ module hackberry_acq
   endproperty
 
   property broadcast_sample_was_accepted;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !port_rst_n)
       (bc_valid[0] && bc_cmd[0] == BC_SAMPLE) |-> $past(accept_sample, TOP_LATENCY) && copies_carry_sample;
   endproperty
 
