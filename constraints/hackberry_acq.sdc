@@ -80,8 +80,8 @@ set_input_delay {*}$outside -max $scan_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # In functional mode rst_n reaches only the reset synchronizer and, through
-# its port reset, the clears of in_ready and out_valid, which must come
-# within one period of the port. In test mode the tester drives it past the
+# its port reset, the clears of in_ready, out_valid and the partitions, which
+# must come within one period of the port. In test mode the tester drives it past the
 # synchronizer to every reset pin, between scan operations on the 40 ns
 # shift clock, so the flow, where test_mode is free, gives it five periods
 # as it gives scan_en. It needs no hold check.

@@ -37,10 +37,10 @@ Deliverables
 
 Everything is built by make from a clean checkout of the repository and the
 installed tools. None of these files is committed, and the targets are listed
-at the head of the Makefile. Each release has its own hand-off folder. That
-of release 1.1 is ``build/handoff``, and the 150 MHz grade's is
-``build/g150/handoff``, made by ``make signoff RELEASE=1.2`` or ``make
-RELEASE=1.2 handoff``.
+at the head of the Makefile. The hand-off folder of the 137.5 MHz grade is
+``build/handoff`` and that of the 150 MHz grade ``build/g150/handoff``, made
+by ``make signoff`` or, once it has run, by ``make handoff`` (with
+``SPEED=150`` for the grade).
 
 Links
 -----
@@ -170,9 +170,9 @@ through u_corr0, u_corr1, the top's own flip-flops, u_corr2 and u_corr3 to
 ``scan_out[i]``, with a lockup latch wherever it passes from one clock tree to
 another. The memories are not in the chains, and their enables are held off
 while ``scan_en`` is high, so shifting never writes them. Capture runs on the
-functional clock and is timed as the functional mode. Each chain holds 2,727
-flip-flops, 500 in each partition and 727 in the top, and four lockup
-latches.
+functional clock and is timed as the functional mode. Each chain holds 500
+flip-flops in each partition, a quarter of the top's own with the spare
+flops, and four lockup latches. The hand-off notes give each chain's length.
 
 Power
 -----
