@@ -26,7 +26,7 @@ module survivors_context (
   assign both_decoded = dut.sample_valid && dut.marker_valid;
 
   // first partition
-  logic        core_rst_n;
+  logic        partition_rst_n;
   logic        streaming;
   logic [1:0]  pending;
   logic        head_ready;
@@ -42,7 +42,8 @@ module survivors_context (
   logic [23:0] word_frequency;
   logic [23:0] shadow;
 
-  assign core_rst_n = dut.core_rst_n;
+  // the partitions' own reset, which the monitors follow
+  assign partition_rst_n = dut.port_rst_n;
   assign streaming = dut.u_corr0.u_readout.streaming;
   assign pending = dut.u_corr0.u_readout.pending;
   assign head_ready = dut.u_corr0.u_readout.head_ready;
@@ -80,8 +81,8 @@ module survivors_context (
       mutant_next[1] = 4'd10;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge partition_rst_n) begin
+    if (!partition_rst_n) begin
       mutant_wait[0] <= 4'd0;
       mutant_wait[1] <= 4'd0;
     end else begin
@@ -113,7 +114,7 @@ module survivors_context (
   // the design's. head_wait is the killed survivor, whose proof must fail.
   logic ready_begin;
 
-  assign ready_begin = core_rst_n && !streaming && pending != 2'd0;
+  assign ready_begin = partition_rst_n && !streaming && pending != 2'd0;
 
   always_comb begin
 `ifdef VALID_HEAD
@@ -121,7 +122,7 @@ module survivors_context (
 `elsif WAIT_SECOND
     bad = ready_begin && (entry_valid[0] && mutant_wait[0] == 4'd0) != head_ready;
 `elsif LENGTH_SECOND
-    bad = core_rst_n && entry_valid[1] && open;
+    bad = partition_rst_n && entry_valid[1] && open;
 `elsif SHADOW_LANE3
     bad = open && shadow_differs && mutant_shadow != shadow;
 `elsif HEAD_WAIT
