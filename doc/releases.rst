@@ -8,6 +8,78 @@ at a flip-flop or memory clock pin in the own clock report at the slow
 corner, and skew is taken over every such pin. Power is sign-off's estimate
 at the typical corner from the bench's activity.
 
+1.5
+---
+
+Not signed off. Release 1.4 stays the signed-off hand-off.
+
+Release 1.5 mends five faults of the top's control logic in release 1.4,
+found at both grades: a short dwell that ended while the next entry was
+taken was retried with that entry's fields; after run was cleared and set
+again over a refining dwell, dwells and candidates of the two runs mixed;
+HYP_ENERGY and HYP_BIN read during a readout gave values of no dwell;
+STATUS showed the entry being loaded ahead; and a reset asserted during a
+memory write could write another word. The sources now hold the function
+of ECO 1 and ECO 2 as well (the patches of ``eco/read_hold`` and
+``eco/half_rate_off`` applied), and the top is laid out again in full for
+each grade, with the spare pool of release 1.3, on the released partitions
+byte for byte. The reset scheme changes: ``in_ready``, ``out_valid`` and
+the partitions are reset at once, the top's own logic on the second edge
+after ``rst_n`` falls, and an allow flop keeps both top memories idle from
+the edge after the reset asserts until the release (`Hackberry-ACQ
+specification`, section Reset). The review of the change is in
+`Hackberry-ACQ design review`, items 30 to 35, and the layout runs in the
+run record Top layouts of release 1.5.
+
+``make signoff`` builds both grades side by side from ``rtl/``: the
+partitions, the tops, the whole sign-off runs of ``signoff/acq_corr.toml``,
+``signoff/hackberry_acq.toml``, ``signoff/acq_corr_150.toml`` and
+``signoff/hackberry_acq_150.toml``, the survivors' proofs, the own checks
+(``make reset-assertion`` and ``make reset-timing`` added) and a hand-off
+folder per grade (``build/handoff`` and ``build/g150/handoff``), with the
+notes `Hackberry-ACQ hand-off notes` and its 150 MHz counterpart. The ECO
+stages of releases 1.1 and 1.4 are no longer built; releases 1.0 to 1.4 and
+their notes build at c6d49fd.
+
+One ``make signoff SIGNOFF_JOBS=6`` from a clean clone of 29d7679 gave
+SIGNOFF PASS on both partitions, and on both tops every sign-off check but
+crossings passed (the reset synchronizer's first stages feed more than one
+flip-flop). The port-budget check missed 6 and 1 of 1,184 pin times, and the
+survivors' proof valid_head gave no verdict; the run record Release 1.5 run
+gives the lines, and ``signoff/pending`` the open items.
+
+Figures
+~~~~~~~
+
+The figures are those of the release run from 29d7679 (runs, Release 1.5
+run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - figure
+     - 137.5 MHz
+     - 150 MHz
+   * - sign-off setup and hold
+     - +0.327 and +0.397 ns; +0.073 and +0.118 ns
+     - +0.253 and +0.437 ns; +0.079 and +0.096 ns
+   * - flat timing
+     - functional setup +0.257 ns, hold +0.049 ns
+     - functional setup +0.224 ns, hold +0.070 ns
+   * - cells, cell area, power, IR drop
+     - 13,177 synthesized, 414,071 um2, 91.1 mW, 0.078%
+     - 13,227 synthesized, 409,187 um2, 100.5 mW, 0.093%
+   * - coverage and mutants
+     - 99.8% lines, 97.7% branches; 100% (control 90%)
+     - the same
+   * - clock
+     - insertion 2.254 ns, skew 0.443 ns, hold cells 3.88%
+     - insertion 2.594 ns, skew 0.359 ns, hold cells 1.98%
+   * - open
+     - crossings, port budgets, survivors' proofs, timing correlation
+     - the same
+
 1.4
 ---
 

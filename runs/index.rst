@@ -370,3 +370,43 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 0 (19 nets)
      - 0
      - 339,481
+   * - `top layouts of 1.5 <014_top_layout_1_5.rst>`_
+     - 120f342
+     - hackberry_acq
+     - routed, sign-off's figure checks with ``--record`` (slack, electrical, gate simulation, power and others), all passed
+     - +0.397
+     - 0
+     - +0.118
+     - 89 (free tracks)
+     - 0
+     - 414,071
+   * - `top layouts of 1.5 <014_top_layout_1_5.rst>`_
+     - 120f342
+     - hackberry_acq_150
+     - routed, sign-off's figure checks with ``--record``, all passed
+     - +0.437
+     - 0
+     - +0.096
+     - 205 (free tracks)
+     - 0
+     - 409,187
+   * - `release 1.5 run <015_release_1_5.rst>`_
+     - 29d7679
+     - hackberry_acq
+     - ``make signoff`` from a clean clone: SIGNOFF FAIL on crossings alone; port budgets, survivors' proofs open
+     - +0.397
+     - 0
+     - +0.118
+     - 89 (free tracks)
+     - 0
+     - 414,071
+   * - `release 1.5 run <015_release_1_5.rst>`_
+     - 29d7679
+     - hackberry_acq_150
+     - ``make signoff`` from a clean clone: SIGNOFF FAIL on crossings alone; port budgets open
+     - +0.437
+     - 0
+     - +0.096
+     - 205 (free tracks)
+     - 0
+     - 409,187

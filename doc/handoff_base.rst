@@ -1,861 +1,0 @@
-Hackberry-ACQ hand-off notes, 137.5 MHz base (release 1.3)
-===========================================================
-
-Hackberry-ACQ is the subcarrier and symbol-rate acquisition engine of the
-ground receiver. It is one hard block in IHP SG13G2, ``hackberry_acq``, which
-runs on one clock at 137.5 MHz and sits between the carrier loop to the north
-and the symbol synchronizer to the south. The top holds its own logic, two
-memories and four placed copies of one hardened correlator partition,
-``acq_corr``, with four memories each, so 18 memories in all. Its behaviour at
-the ports is given in `Hackberry-ACQ interface` and its design in
-`Hackberry-ACQ specification`.
-
-These notes go with the hand-off folder of release 1.3 for the 137.5 MHz
-grade. Release 1.3 is the base for later changes in metal only. The top was
-laid out again in full with a pool of spare cells, under the grade's targets,
-outline, floorplan and function, and this base replaces the ECO'd 1.0 top of
-release 1.1 as the grade's hand-off. The function is that of release 1.1, the
-held register read included, and the RTL is not changed. The top starts from
-the synthesis of the patched 1.1 sources that ECO 1 was taken from, the copy
-in ``build/eco1/src`` with the patches of ``eco/read_hold`` applied. These
-are the same patched sources that release 1.2 builds from in its own folder.
-Unlike release 1.1, the top is placed and routed in full rather than edited on
-the routed 1.0 top.
-
-The partition is the released partition of 1.0, byte for byte (GDS digest
-788ea6f6c5eba36d), with its abstract and budgets. It holds no spare cells. A
-change inside the partition is therefore a new partition base in all layers,
-signed off in its four placed contexts. From release 1.3 on, the top's base
-layers are frozen, and a later change reconnects spare cells in metal alone
-(see Spare cells and metal-only changes below, and `Hackberry-ACQ
-specification`, section Spare cells: the metal-only bases of release 1.3).
-
-The folder is ``build/handoff-base``. ``make signoff RELEASE=1.3`` builds it
-at the end of the whole flow of both bases, which run side by side, after the
-sign-off runs, the own checks and the spare report. ``make signoff RELEASE=1.3
-BASE=137`` does the same for this base alone, and once these have run, ``make
-RELEASE=1.3 BASE=137 handoff`` builds the folder again. The folders of release
-1.1 (``build/handoff``) and release 1.0 (``build/handoff-1.0``) are separate
-and are not touched by the base.
-
-Views
------
-
-Every file of the folder is listed in ``SHA256SUMS`` with its digest. The
-column "made by" gives the make target that writes the file, always run with
-``RELEASE=1.3 BASE=137``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 40 18 14
-
-   * - file
-     - view
-     - made by
-     - run
-   * - hackberry_acq.gds
-     - routed top with its spare cells, merged with the cells', memories'
-       and partition's layouts
-     - ``base-final``
-     - release 1.3
-   * - hackberry_acq.lef
-     - abstract of the top
-     - ``top-views``
-     - release 1.3
-   * - hackberry_acq_slow.lib, _typ.lib, _fast.lib
-     - timing models of the top, one a corner
-     - ``top-views``
-     - release 1.3
-   * - hackberry_acq_slow.spef, _fast.spef
-     - sign-off's extraction of the routed top, from the whole run of
-       ``signoff/hackberry_acq_base.toml``
-     - ``signoff-base``
-     - release 1.3
-   * - hackberry_acq.v
-     - routed netlist of the top, partitions as ``acq_corr`` instances and
-       spare cells as ``spare_*`` instances
-     - ``base-final``
-     - release 1.3
-   * - hackberry_acq.sdc, _func.sdc, _shift.sdc
-     - constraints of the top
-     - committed, ``constraints/``
-     - none
-   * - acq_corr.gds
-     - routed partition of release 1.0, merged with the cells' and memories'
-       layouts
-     - ``acq_corr-final``
-     - release 1.0
-   * - acq_corr.lef
-     - abstract of the partition
-     - ``acq_corr-views``
-     - release 1.0
-   * - acq_corr_slow.lib, _typ.lib, _fast.lib
-     - timing models of the partition, one a corner
-     - ``acq_corr-views``
-     - release 1.0
-   * - acq_corr.v
-     - routed netlist of the partition
-     - ``acq_corr-final``
-     - release 1.0
-   * - acq_corr.sdc, _func.sdc, _shift.sdc
-     - the partition's budget constraints
-     - committed, ``constraints/``
-     - none
-   * - acq_corr_budgets.txt
-     - budget table by port group, measured in the base's four placed copies
-     - ``port-budgets``, ``budget-table``
-     - release 1.3
-   * - clock_report.txt
-     - insertion, skew and memory offsets, hold-buffer area, spare flops
-     - ``clock-report``
-     - release 1.3
-   * - spare_report.txt
-     - every spare cell with its place, ties, clock leaf and scan position,
-       the counts per region, reachability in metal and ECO 1's fit
-     - ``base-spare-report``
-     - release 1.3
-   * - handoff_base.rst
-     - these notes
-     - committed
-     - none
-
-The partition's files are rebuilt by each release run and are the same as
-those of release 1.0, byte for byte. The timing models come from each level's
-routed database with its propagated clock tree and extracted wires, so they
-carry the tree's latency to every register. They are written with the kit's
-standard-cell Liberty (revision 0.1.4), as the flow times. Each corner is
-written in a session of its own, since with several corners loaded every model
-would take the slow corner's clock-to-output. The models leave out the driving
-cell of the constraints, because the chip drives the ports itself. The
-abstracts obstruct every layer that the level uses, up to TopMetal2 at the
-top, so nothing of the chip is placed or routed over the block. The SPEF files
-are sign-off's extraction, not the flow's. The hand-off target refuses them
-unless sign-off read the same routed layout that the other views come from,
-and it refuses a clock report or budget table that is older than that
-extraction or that lacks a section. The spare report is made again whenever
-the routed DEF is newer.
-
-Corners and modes
------------------
-
-The corners and modes are those of release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 26 34
-
-   * - corner
-     - standard cells
-     - memories
-     - views
-   * - slow
-     - slow_1p08V_125C
-     - slow_1p08V_125C
-     - Liberty of both levels, SPEF of the top
-   * - typ
-     - typ_1p20V_25C
-     - typ_1p20V_25C
-     - Liberty of both levels
-   * - fast
-     - fast_1p32V_m40C
-     - fast_1p32V_m55C
-     - Liberty of both levels, SPEF of the top
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 22 34
-
-   * - mode
-     - constraints
-     - clock
-     - scan_en and test_mode
-   * - func
-     - hackberry_acq_func.sdc
-     - 7.2727 ns, 137.5 MHz
-     - both held at 0
-   * - shift
-     - hackberry_acq_shift.sdc
-     - 40 ns, 25 MHz
-     - both held at 1
-
-Each mode file sets the mode and reads ``hackberry_acq.sdc`` from its own
-folder, so the three files stay together. Read alone, the shared file gives
-the flow's constraints, with scan_en and test_mode left free. Both modes use
-0.22 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation on
-cells and wires. The partition's files follow the same pattern.
-
-Floorplan
----------
-
-The floorplan is that of release 1.1. The partition is 1,073.76 by
-1,152.90 um and the top 4,959.36 by 1,239.84 um. Both outlines follow from the
-floorplan settings, and the top's is derived from the partition's abstract as
-a 4:1 strip. The LEF files are the reference for every figure below. The four
-copies stand in one row, 3.78 um above the top's south edge, and the top's
-column lies between the inner pair. Each copy's pin group faces the column,
-which is why the east pair is mirrored about the vertical axis.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 30 32
-
-   * - instance
-     - orientation
-     - west edge, from the top's west edge
-     - pin group
-   * - u_corr0
-     - R0
-     - 19.20 um
-     - east end of its north edge
-   * - u_corr1
-     - R0
-     - 1,122.96 um
-     - east end of its north edge
-   * - top column
-     -
-     - 2,196.72 um, 565.92 um wide
-     - ingress north, egress south
-   * - u_corr2
-     - MY
-     - 2,762.64 um
-     - west end of its north edge
-   * - u_corr3
-     - MY
-     - 3,866.40 um
-     - west end of its north edge
-
-The top relies on the keep-outs below. They hold no cells of the top, and
-the plain channels carry only supply straps. The north channel above the
-partitions holds the top's cells near the column, the partition pin wires, the
-clock trunk and the spare clusters of the four channel regions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 20 44
-
-   * - region
-     - size
-     - use
-   * - plain channels, u_corr0 to u_corr1 and u_corr2 to u_corr3
-     - 30 um wide
-     - keep-out up to the partitions' north edge, supply straps only
-   * - margins west of u_corr0 and east of u_corr3
-     - 19.2 um wide
-     - keep-out up to the partitions' north edge
-   * - halo round each partition
-     - 5 um
-     - keep-out
-   * - pin band above each partition
-     - 30 um high
-     - keep-out, for the pin wires as they turn toward the column
-   * - north channel
-     - 79.38 um high
-     - the top's cells, pin wires, clock trunk and spare clusters
-   * - halo round each memory, both levels
-     - 8 um
-     - keep-out
-   * - strips beside the top's memory pair
-     - column edge to halo
-     - keep-out, for the wires that leave the pair's channel
-
-Pins
-----
-
-The pins are those of release 1.1. Signal pins are placed by groups, each
-held to a stretch of its edge that is measured from an anchor on that edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 36 12 10 16
-
-   * - level
-     - edge
-     - stretch
-     - layer
-     - pitch
-     - ports
-   * - top
-     - north
-     - 2,379.68 to 2,579.68 um from the west corner, centred
-     - Metal4
-     - 2 um
-     - clk, rst_n, in_*
-   * - top
-     - south
-     - 2,379.68 to 2,579.68 um from the west corner, centred
-     - Metal4
-     - 2 um
-     - out_*
-   * - top
-     - west
-     - 1,162.34 to 1,232.34 um from the south corner
-     - Metal3
-     - 2 um
-     - scan_en, test_mode, scan_in
-   * - top
-     - east
-     - 1,162.34 to 1,232.34 um from the south corner
-     - Metal3
-     - 2 um
-     - scan_out
-   * - partition
-     - north
-     - 710.76 to 1,065.76 um from the west corner of the upright abstract
-     - Metal4
-     - 4 um
-     - all 79 signal ports
-
-The top's supply pins are its TopMetal2 straps, 2.2 um wide, which run east
-to west over the whole die. VDD and VSS alternate 37.8 um apart, so each net
-has a strap every 75.6 um. The chip's grid joins them there. The partition's
-supply pins are its TopMetal1 straps, which run north to south with the same
-width and spacing. The top's own TopMetal1 straps stop at the partitions,
-and its TopMetal2 straps join the partitions' TopMetal1 pins. Inside the
-block the static IR drop is held to 2.0% in the partitions and 1.0% in the
-top, from the top's supply pins.
-
-Spare cells and metal-only changes
-----------------------------------
-
-The top holds 972 spare cells in 32 clusters, spread over seven regions near
-the logic that a later change is most likely to touch. The three column
-regions are each sized to take a change of ECO 1's size (11 flip-flops and 83
-gates) on their own, and each north-channel region holds about a quarter of
-that. The spare report (``spare_report.txt``) lists every one of them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 38 8 8 8 8 8 8
-
-   * - region
-     - place
-     - clusters
-     - gates
-     - flops
-     - ties
-     - diodes
-     - cells
-   * - north
-     - column north, round the flops of the ingress, decoder, sequencer and
-       peak search
-     - 8
-     - 112
-     - 12
-     - 44
-     - 8
-     - 176
-   * - memories
-     - column middle, along the channel between the two memories' pin edges
-     - 8
-     - 112
-     - 12
-     - 44
-     - 8
-     - 176
-   * - south
-     - column south, round the flops of the refinement controller and egress
-     - 8
-     - 112
-     - 12
-     - 44
-     - 8
-     - 176
-   * - channel0 to channel3
-     - north channel over each partition, one cluster at its broadcast copies
-       and one at its readout capture
-     - 2 each
-     - 28 each
-     - 3 each
-     - 11 each
-     - 69 each
-     - 111 each
-   * - pool
-     -
-     - 32
-     - 448
-     - 48
-     - 176
-     - 300
-     - 972
-
-Every cluster holds 14 gates of the mix below, and every second cluster
-carries an XNOR2 and a NAND3 in place of the XOR2 and NOR3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 52
-
-   * - cell
-     - a cluster
-     - why
-   * - sg13g2_a22oi_1, inv_1, nand2_1, nor2_1
-     - 2 each
-     - the top's commonest gates and most of ECO 1's
-   * - sg13g2_a21oi_1, o21ai_1
-     - 1 each
-     - common in the top, and ties turn them into a NAND2 or NOR2
-   * - sg13g2_mux2_1
-     - 1
-     - with ties an AND2, OR2, NAND2B or NOR2B
-   * - sg13g2_xor2_1 or xnor2_1
-     - 1
-     - ECO 1's XOR2, or an inverter or buffer with a tie
-   * - sg13g2_nor3_1 or nand3_1
-     - 1
-     - ECO 1's three-input gates, and its OR4 and NOR4 with NOR2s
-   * - sg13g2_buf_4
-     - 1
-     - to drive a new long net
-   * - sg13g2_sdfrbpq_1
-     - 2 or 1, in turn
-     - spare flip-flops, 12 in each column region
-   * - sg13g2_tiehi, sg13g2_tielo
-     - 5 or 6
-     - one for every eight tied inputs at most
-   * - sg13g2_antennanp
-     - 1 in the column, 34 or 35 in the channel
-     - unconnected antenna diodes
-
-Spare gates have no function in the base. Every gate input is on a tie cell
-of its own cluster. Inputs of NOR2, NOR3 and O21AI cells are tied high and all
-others low, so each cluster has both values at hand. A tie cell drives at
-most eight inputs, the library's fanout limit. Gate outputs are open. The
-gates, ties, diodes and tie nets are not to be touched, and every spare cell
-has a fixed place, so the flow's repair and fill left them as placed.
-
-The spare flip-flops are clocked, reset and scanned like the registers beside
-them. Each takes its clock, reset and scan enable from the nearest register
-that is free of clock gates and reset from the synchronizer, and its D is tied
-low. The clock tree builder took them as ordinary sinks, so every spare flop
-hangs on a leaf buffer of the tree, 10 or 11 levels from ``clk``, and the scan
-stitch put them into the chains by place (see Scan). After reset a spare flop
-holds 0, and in function it keeps 0.
-
-From release 1.3 on, the base layers of the top are frozen. Every cell, its
-place and orientation, and the filler in the rows stay as they are in this
-base. A later change reconnects spares with Metal1 to Metal5 and Via1 to Via4
-and leaves TopMetal1, TopMetal2 and their vias unchanged. The top's signals
-are routed on Metal1 to Metal5 only, so a later change keeps every routing
-layer that the base uses. Every spare input must be reachable that way. The spare report checks that a Via1
-fits on each input pin without touching supply wiring, a routing blockage or
-a block's obstruction, and all 1,104 inputs of this base pass. Spacing to
-those shapes is not checked, so the change's own DRC has the last word.
-
-A later change uses the spare report as follows:
-
-* choose the region next to the logic to change, where the counts table gives
-  what each region holds,
-* map each new gate onto spares with the report's substitution table, which
-  is checked against the library's functions for every input value. A gate
-  is taken from a spare of the same function, or from one spare with unused
-  inputs moved to the cluster's tie-high or tie-low, or from a small network
-  of spares,
-* move a spare's inputs off its tie net onto the new nets, and put any input
-  that stays unused on the tie that the table names, keeping each tie within
-  eight loads (the tie table gives every tie net's load),
-* use a spare flop by moving its D off the tie. Its clock, reset and scan
-  enable stay as they are, and its Q already drives the next scan input, so
-  the chain order and lengths in the report still hold,
-* where a north-channel spare input is joined to a partition output, connect
-  one of the cluster's diodes to that net. The partition abstract carries no
-  antenna values, so the router can't judge that net's antenna ratio, and a
-  diode could not be added later without a new cell.
-
-The report's section ECO 1 fit shows the method on ECO 1 itself. Its 83 gates
-need at least 94 spare gates, and the allocation takes 99 of the north
-region's 112 gates and 11 of its 12 flops. ECO 1 fits in each column region
-of this base. A cell that a later change no longer uses stays in place, and
-its inputs must not be left floating. The change is judged by a sign-off
-configuration that holds its layout to this base's ports, pins, outline and
-placement, as ECO 1's configuration held it to the 1.0 top.
-
-The integrator sees the spares as ordinary cells named ``spare_*`` in the
-netlist and layout. They take about 10,300 um² of cell area, and the 48
-spare flops add to the clock tree's load like any other register.
-
-Scan
-----
-
-Each level has four chains, in the order of release 1.1. Chain i of the top
-runs as follows, with a lockup latch at each step where it passes from one
-clock tree to another, placed next to the pin where it enters the next tree.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - order
-     - element
-     - lockup latch before it
-   * - 1
-     - ``scan_in[i]``, west edge
-     -
-   * - 2
-     - u_corr0, its chain i
-     -
-   * - 3
-     - u_corr1, its chain i
-     - scan_lockup_i_1
-   * - 4
-     - the top's own flip-flops, band i
-     - scan_lockup_i_2
-   * - 5
-     - u_corr2, its chain i
-     - scan_lockup_i_3
-   * - 6
-     - u_corr3, its chain i
-     - scan_lockup_i_4
-   * - 7
-     - ``scan_out[i]``, east edge
-     -
-
-The latches are sg13g2_dllrq_1 with RESET_B tied high and the gate on
-``clk``, so they are open while the clock is low. That makes 16 in all, and
-the top's sign-off configuration allows them by name. Inside a partition the
-chains take strips from west to east, and in the top's column bands from
-south to north. Each chain is ordered by nearest neighbour between its ports,
-with ungated flip-flops at both ends. The memories are in no chain, and
-shifting never writes them, because their enables are held off while
-``scan_en`` is high. Capture runs on the functional clock and is timed as the
-functional mode.
-
-The spare flops are scan flip-flops and join the chains like any other
-register, so the lengths differ from release 1.1. ECO 1's flip-flops are no
-longer a separate group in chain 3, since the base is synthesized with them.
-The bands are split by count, so each of the top's bands holds 12 flip-flops
-more than the same registers give without spares (730, 730, 730 and 729, as
-in release 1.2), while the spare flops fall into the bands by place.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - chain
-     - 0
-     - 1
-     - 2
-     - 3
-   * - in the partitions
-     - 4 x 500
-     - 4 x 500
-     - 4 x 500
-     - 4 x 500
-   * - in the top
-     - 742
-     - 742
-     - 742
-     - 741
-   * - of which spare flops
-     - 20
-     - 10
-     - 6
-     - 12
-   * - whole chain
-     - 2,742
-     - 2,742
-     - 2,742
-     - 2,741
-
-The spare report gives each spare flop's chain and position.
-
-Reset and test mode
--------------------
-
-Reset and test mode work as in release 1.1. ``rst_n`` is active low. It may be
-asserted at any time, without regard to the clock, and its release passes a
-two-stage synchronizer in the top, so the block leaves reset on the second
-rising edge after ``rst_n`` rises. The clock must run for the release to take
-effect. The synchronizer resets all four partitions through their ``rst_n``
-pins, so the whole engine leaves reset on one edge. While ``rst_n`` is low,
-``in_ready`` and ``out_valid`` are low. A reset abandons the work in progress,
-the memories keep their contents, and the first egress word after it is the
-status word. The spare flops are reset with the registers beside them. The
-details are in `Hackberry-ACQ interface`, sections Clock, reset and slots and
-Reset in mid-traffic, and in `Hackberry-ACQ specification`, section Reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - port
-     - in function
-     - in scan shift
-     - effect when high
-   * - test_mode
-     - held low by the chip
-     - high
-     - the raw ``rst_n`` drives every reset pin, past the synchronizer
-   * - scan_en
-     - held low by the chip
-     - high
-     - the chains shift, every clock gate opens, memory enables are off
-   * - rst_n
-     - reset, released through the synchronizer
-     - driven and held still by the tester
-     - normal operation
-
-The partition's ``test_mode`` pin reads nothing inside, since the top already
-selects the partition's reset in test mode. The pin stays on the boundary so
-that every level has the same scan interface.
-
-Assumptions about the neighbours
---------------------------------
-
-The block was timed with the budgets below at its ports. Each delay counts
-from the mean clock arrival at the block's port registers, so the chip's
-tree should deliver ``clk`` to the neighbours' port registers at the block's
-mean insertion delay, which the clock report gives. The constraint files take
-that mean arrival from a helper of the sign-off tools. A timer without it has
-to set the same delays against the mean insertion delay by hand. The limits
-come from `Hackberry-ACQ specification`, section Budgets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 28 16 12 16
-
-   * - ports
-     - outside the block
-     - delay in function
-     - minimum
-     - drive or load
-   * - in_valid, in_type, in_data
-     - launched by the carrier loop, north
-     - input 2.9 ns
-     - 0 ns
-     - sg13g2_buf_4
-   * - in_ready
-     - captured by the carrier loop
-     - output 2.9 ns
-     - 0 ns
-     - 10 fF
-   * - out_valid, out_type, out_data
-     - captured by the symbol synchronizer, south
-     - output 3.3 ns
-     - 0 ns
-     - 20 fF
-   * - out_ready
-     - launched by the symbol synchronizer
-     - input 3.3 ns
-     - 0 ns
-     - sg13g2_buf_4
-   * - scan_en, test_mode, scan_in, scan_out
-     - the tester
-     - 40% of the period
-     - 0 ns
-     - sg13g2_buf_4, 10 fF
-   * - rst_n
-     - the chip's reset
-     - input 40% of the period
-     - no hold check
-     - sg13g2_buf_4
-
-In scan shift every port has 40% of the 40 ns period. The assertion of
-``rst_n`` must reach every reset pin within one period of the port. The
-uncertainties above must also cover the clock's jitter at the pin.
-
-The partition's abstract was built to the budgets below, which are those of
-release 1.0. The budget table gives, for each of the four placed copies of
-this base, the figure that the top's side takes and the margin that is left.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 20 20 20
-
-   * - partition ports
-     - dir
-     - maximum, func
-     - maximum, shift
-     - minimum
-   * - bc_*, ro_start, rst_n
-     - in
-     - 4.3636 ns
-     - 24 ns
-     - -0.1 ns
-   * - ro_valid, ro_data, ro_last
-     - out
-     - 4.3636 ns
-     - 24 ns
-     - -0.25 ns
-   * - scan_in
-     - in
-     - 75% of the period
-     - 75% of the period
-     - 0 ns
-   * - scan_out
-     - out
-     - 75% of the period
-     - 75% of the period
-     - -3% in func, -0.5% in shift
-   * - scan_en, test_mode
-     - in
-     - 40% of the period
-     - 40% of the period
-     - 0 ns
-   * - clk
-     - in
-     - a sink of the top's tree
-     -
-     -
-
-Checks and results
-------------------
-
-Two revisions of the standard cells' Liberty time the figures below. The
-sign-off command reads the flow platform's copy, revision 0.1.3. The flow and
-the own checks, flat timing among them, read the kit's, revision 0.1.4. The
-timing tables of 11 cells differ between them, and the kit's revision reads
-the top's long paths about 0.14 ns slower. The column "Liberty" gives the
-revision behind each figure. Both read the same memory models and the same
-partition models, which the flow wrote with the kit's revision.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 20 16 26 14
-
-   * - check
-     - views
-     - limit
-     - result
-     - Liberty
-   * - sign-off of acq_corr, release 1.0
-     - partition GDS, netlist, constraints
-     - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks, setup +0.327 ns, hold +0.073 ns
-     - 0.1.3
-   * - sign-off of the base, ``signoff/hackberry_acq_base.toml``
-     - top GDS, netlist, constraints, partition views
-     - SIGNOFF PASS
-     - SIGNOFF PASS in the release run (runs, Release 1.3 run), setup
-       +0.669 ns, hold +0.103 ns in its record
-     - 0.1.3
-   * - equivalence of the top with the patched RTL
-     - top netlist
-     - proven
-     - proven by sign-off against the patched synthesis, against the
-       patched RTL 7 of 9,242 points by 20,000 random cycles
-     - none
-   * - equivalence of the partition with the RTL
-     - partition netlist
-     - proven
-     - proven by sign-off, 48 of 7,162 points by 20,000 random cycles
-     - none
-   * - spare report
-     - routed top DEF, partition netlist
-     - SPARE REPORT PASS
-     - SPARE REPORT PASS, 972 cells, 48 flops, 1,104 of 1,104 inputs
-       reachable, no tie over 8 loads, ECO 1 fits in every column region
-     - none
-   * - timing correlation, func, setup at slow and hold at fast
-     - routed top, sign-off's timing, flat timing
-     - margin needed within the flow's margin
-     - needed 0.40 and 0.04 ns, used 0.45 and 0.11 ns
-     - flow and flat 0.1.4, sign-off 0.1.3
-   * - flat timing, func and shift, slow and fast
-     - both netlists with sign-off's extraction
-     - no negative slack
-     - func setup +0.380 ns and hold +0.049 ns, shift setup +17.387 ns
-       and hold +0.049 ns
-     - 0.1.4
-   * - clock insertion, both levels and flat
-     - clock report
-     - at most 5.1 ns
-     - 1.638 ns in the partition, 2.214 ns flat (slow)
-     - 0.1.4
-   * - clock skew, flat
-     - clock report
-     - at most 0.6 ns
-     - 0.312 ns (slow)
-     - 0.1.4
-   * - hold-buffer area, each level
-     - clock report
-     - under 10% of cell area
-     - 3.90% in the partition, 0.49% in the top
-     - 0.1.4
-   * - partition port budgets in the four copies
-     - budget table
-     - no negative margin
-     - 0 misses in 1,184 pin times, least margin 0.113 ns
-     - 0.1.4
-   * - scan shift through every chain, both levels
-     - routed netlists
-     - every chain shifts
-     - 4 chains of 500, and of 2,742 (2,741 in chain 3) flip-flops, shift
-     - none
-   * - no unknown control output after reset
-     - RTL and routed netlists
-     - none
-     - none (RTL and both netlists)
-     - none
-   * - stricter antenna deck
-     - top GDS
-     - no marker
-     - 0 markers
-     - none
-
-The sign-off run of the base includes the bench on the RTL, gate simulation
-of the synthesized and routed netlists, coverage, mutants and the equivalence
-of each netlist with its RTL. Everything other than the two sign-off runs is
-an own check of the project, run by ``make RELEASE=1.3 BASE=137 own-checks``.
-The timing correlation compares the flow's slack on its own extraction with
-the lower of sign-off's and flat timing's on the same endpoints, and it is
-how the flow's margins of this base were set (`Hackberry-ACQ specification`,
-section Spare cells: the metal-only bases of release 1.3).
-
-Open items
-----------
-
-No item is open at release 1.3. The sign-off configurations' list of open
-items is empty. These points are known and stated for the integrator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - point
-     - note
-   * - cell limits
-     - The locked sign-off limits plan 30,000 cells for the partition and
-       26,000 for the top. They are deliberate ceilings, twice each estimate.
-       The base's spare cells count among the top's placed cells.
-   * - equivalence
-     - Sign-off proves each netlist equal to its RTL except for a small share
-       of compare points, which rest on 20,000 random cycles instead of a
-       proof: 48 of 7,162 in the partition and 7 of 9,242 in the top. The
-       spare cells need no entry in the check, since no spare reaches a
-       compared point in function.
-   * - unloaded readout pins
-     - ``ro_valid`` and ``ro_last`` of u_corr1 to u_corr3 drive nothing in
-       the top, which takes them from u_corr0 alone, so the budget table
-       shows them as untimed.
-   * - shortest dwell
-     - The half-rate test is specified for dwells of at least 100 symbols
-       (`Hackberry-ACQ interface`, section Shortest dwell).
-   * - register reads
-     - A read that arrives while a reply waits is held, and one that arrives
-       while another read is held is dropped and counted. Reads at least
-       14 + H cycles apart are never even held. Closer reads can fall behind
-       a result packet, and `Hackberry-ACQ interface`, section Register
-       reads, says when they are safe. A held read gives the register's
-       value when it is issued, so a host that reads a register and then
-       writes it must wait for the reply.
-   * - no spares in the partition
-     - The partition keeps the specification's 52% utilization in its fixed
-       outline and holds no spare cells. A change inside it is a new
-       partition base in all layers, signed off in its four placed contexts.
-   * - Liberty revisions
-     - Sign-off and the own checks read different revisions of the
-       standard-cell Liberty, as stated under Checks and results. Flat timing
-       is therefore the lower of the two readings, and the flow's margins of
-       this base cover it.
-   * - top clock report
-     - The top's section lists its own registers, the spare flops among
-       them, and the four partition clock pins apart. The flat skew is the
-       judged figure.
-   * - DRC run time
-     - The DRC decks read the top flat with all 18 memories and are the
-       longest part of the top's sign-off run. The base's configuration
-       therefore raises every tool's time-out fourfold, as in release 1.1.
-   * - stricter antenna deck
-     - The stricter antenna deck of the sign-off notes is an own check of
-       the base (``antenna-strict``), run by ``make signoff RELEASE=1.3``.
-       On this base's top GDS (digest 783ddf494e01fce0) it gave 0 markers.

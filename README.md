@@ -11,13 +11,13 @@ speed grade. The block is built in IHP SG13G2 as one top level,
 copies of one hardened correlator partition, `acq_corr`, with four SRAMs
 each.
 
-![routed top of the 137.5 MHz hand-off](doc/images/hackberry_acq_eco2_routed.png)
+![routed top of the 137.5 MHz hand-off](doc/images/hackberry_acq_routed.png)
 
-The routed top of the 137.5 MHz hand-off with ECO 2 (4,959.36 by 1,239.84 um) holds the
+The routed top of the 137.5 MHz hand-off (4,959.36 by 1,239.84 um) holds the
 partitions `u_corr0` to `u_corr3` west to east, with the top's column between
 the inner pair. The 150 MHz hand-off has the same floorplan.
 
-## Targets and results, release 1.4
+## Targets and results, release 1.5
 
 Each cell gives the partition, then the top, and each figure names its run.
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with
@@ -25,71 +25,74 @@ sign-off's extraction, 5% OCV and 0.22 ns of setup uncertainty.
 
 | target | 137.5 MHz hand-off | 150 MHz hand-off |
 | --- | --- | --- |
-| SIGNOFF PASS at every level | 29 and 31 checks [1.4 run] | 29 and 31 checks [1.4 run] |
-| setup at 7.2727 and 6.6667 ns, hold | +0.327; +0.669 ns, hold +0.073; +0.103 ns [1.4 run] | +0.253; +0.420 ns, hold +0.079; +0.102 ns [1.4 run] |
-| flat timing, functional | setup +0.380, hold +0.049 ns [1.4 run] | setup +0.224, hold +0.049 ns [1.4 run] |
-| partition budgets, four copies | 0 of 1,184 pin times missed [1.4 run] | the same |
-| one sample every 4 cycles | 4 cycles [1.4 run] | 4 cycles [1.4 run] |
+| SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on crossings, 29 other checks pass [1.5 run] | the same [1.5 run] |
+| setup at 7.2727 and 6.6667 ns, hold | +0.327; +0.397 ns, hold +0.073; +0.118 ns [1.5 run] | +0.253; +0.437 ns, hold +0.079; +0.096 ns [1.5 run] |
+| flat timing, functional | setup +0.257, hold +0.049 ns [1.5 run] | setup +0.224, hold +0.070 ns [1.5 run] |
+| partition budgets, four copies | 6 of 1,184 pin times missed, least -0.638 ns (open) [1.5 run] | 1 of 1,184 missed, -0.005 ns (open) [1.5 run] |
+| one sample every 4 cycles | 4 cycles [1.5 run] | 4 cycles [1.5 run] |
 | die at most 1,240,000 and 6,150,000 um2 | 1,237,938; 6,148,813 um2 [outline closure] | the same outlines |
 | 52% partition utilization | 52.2% [outline closure] | 52.1% [150 MHz closure] |
-| about 15,000 and 13,000 cells | 11,708 [outline closure]; 11,884 [1.4 run]; 972 spares | 11,665 [150 MHz closure]; 11,920 [1.4 run]; 972 spares |
-| clock insertion at most 5.1 ns | 1.638 ns [outline closure]; 2.214 ns flat [1.4 run] | 1.783 ns [150 MHz closure]; 2.325 ns flat [1.4 run] |
-| skew at most 0.6 ns flat | 0.312 ns [1.4 run] | 0.299 ns [1.4 run] |
-| hold buffers under 10% of cell area | 3.90%; 0.49% [1.4 run] | 3.81%; 0.57% [1.4 run] |
-| static IR drop 2.0% and 1.0% | 0.051%; 0.080% [1.4 run] | 0.084%; 0.109% [1.4 run] |
-| four scan chains per level | 4 x 500; 3 x 2,742 and 2,741 [1.4 run] | the same |
-| 90% line and branch coverage | 100%, 100%; 99.6%, 97.6% [1.4 run] | the same |
-| mutants at sign-off's bars | 96.7% (control 85%); 100% (90%) [1.4 run] | the same |
-| DRC and LVS clean | 0, pass [1.4 run] | 0, pass [1.4 run] |
-| spare pool, ECO 1 fits in a region | 972 cells, 1,104 inputs reachable, ECO 1 fits [spare bases] | the same |
-| ECO 2 in metal only | 2 spare flops and 5 gates, 0 cells added, moved or resized, 21 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 [ECO 2] | the same, 20 nets rerouted [ECO 2] |
+| about 15,000 and 13,000 cells | 11,708 [outline closure]; 13,177; 972 spares [1.5 run] | 11,665 [150 MHz closure]; 13,227; 972 spares [1.5 run] |
+| clock insertion at most 5.1 ns | 1.638 ns [outline closure]; 2.254 ns flat [1.5 run] | 1.783 ns [150 MHz closure]; 2.594 ns flat [1.5 run] |
+| skew at most 0.6 ns flat | 0.443 ns [1.5 run] | 0.359 ns [1.5 run] |
+| hold buffers under 10% of cell area | 3.90%; 3.88% [1.5 run] | 3.81%; 1.98% [1.5 run] |
+| static IR drop 2.0% and 1.0% | 0.078% VDD, 0.084% VSS (top) [1.5 run] | 0.093% VDD, 0.162% VSS (top) [1.5 run] |
+| four scan chains per level | 4 x 500; 4 x 2,904 [1.5 run] | the same [1.5 run] |
+| 90% line and branch coverage | 100%, 100%; 99.8%, 97.7% [1.5 run] | the same |
+| mutants at sign-off's bars | 96.7% (control 80%); 100% (90%) [1.5 run] | the same |
+| DRC and LVS clean | 0, pass [1.5 run] | 0, pass [1.5 run] |
+| memories safe at reset assertion | reset-assertion pass, reset-timing +0.809 ns [1.5 run] | pass, +0.735 ns [1.5 run] |
 
 ## Status
 
-Release 1.4 is released and is the hand-off of both grades: ECO 2, a switch
-in REFINE_TOL bit 31 that turns the half-rate alias test off, made in metal
-only on the 1.3 base of each grade ([Hackberry-ACQ
-specification](doc/specification.rst), section A change of function in metal
-only: ECO 2, release 1.4). One `make signoff` from a clean clone gave SIGNOFF
-PASS on both partitions and both ECO'd tops, with the layouts of 1.0 to 1.3
-rebuilt to their digests [1.4 run]. Nothing is open in
-[signoff/pending](signoff/pending), and the points that an integrator should
-know are in each grade's hand-off notes, section Open items. Flat timing reads
-the top lower than sign-off because the two read different Liberty revisions,
-and the flow margins cover the lower of the two. The releases with their runs
-and figures are in [Hackberry-ACQ releases](doc/releases.rst), and the ports
-and registers in [Hackberry-ACQ interface](doc/interface.rst).
+Release 1.5 is not signed off. It mends five
+faults of the top's control logic in release 1.4 (a short dwell's retry, a
+restart of run over a refining dwell, HYP registers read during a readout,
+STATUS during a dwell, and memory writes cut by a reset), with the
+function of ECO 1 and ECO 2 now in the sources, and lays the top out again
+in full, with its spare pool, on each grade's released partition
+([Hackberry-ACQ releases](doc/releases.rst), 1.5). One `make signoff` from a
+clean clone gave SIGNOFF PASS on both partitions, and on both tops every
+check but crossings passed: the reset synchronizer's first stages each feed
+more than one flip-flop [1.5 run]. The port-budget check misses 6 and 1 of
+1,184 pin times on u_corr3's broadcast inputs, and the survivors' proofs did
+not finish. These items stand in [signoff/pending](signoff/pending) with
+their figures and causes, and the hand-off notes' section Open items lists
+them. Release 1.4 (commit c6d49fd) stays the signed-off hand-off. The ports and registers are in [Hackberry-ACQ
+interface](doc/interface.rst).
+
+The ECO stages of releases 1.1 and 1.4 (`flow/eco*`, `eco/`, their sign-off
+configurations and design files) are no longer built. They and releases 1.0
+to 1.4 build at commit c6d49fd.
 
 ## Building
 
-CI runs `make check` from a clean checkout in about 14 minutes. It judges the
-designs and benches (ECO 2's patched copy included), takes the partition
-through placement, equivalence and early checks, places the 137.5 MHz base's
-top with its spares, and then routes the partition and that base as a release
-does and makes ECO 2 on it, with the spare report, the mask layers and
-sign-off's frozen, equivalence, rtl, structure and crossings checks.
+CI runs `make check` from a clean checkout in about 6 minutes. It judges the
+designs and benches of both levels and of the 150 MHz grade, takes the
+partition through placement, equivalence, the early checks and the floorplan
+check, places the top with its spares, and checks the top's netlist for the
+memories' safety at reset assertion.
 
-`make signoff` builds and judges the current release, 1.4, on both bases
-side by side. `BASE=137` or `BASE=150` takes one base, and `RELEASE=1.0`,
-`1.1`, `1.2` or `1.3` builds an earlier release as it was signed off.
+`make signoff` builds and judges both grades side by side, with the proofs of
+four surviving mutants. `SPEED=137` or `SPEED=150` takes one grade, and
 `SIGNOFF_JOBS=8` gives sign-off more cores.
 
 The project needs the machine's `signoff` command. It is the project's
-sign-off, and only SIGNOFF PASS counts. Synthesis, layout, simulation and equivalence run on
-the tools listed in [Tools](tools/README.rst) with their versions and steps.
-OpenROAD and KLayout draw the pictures, Python 3 runs the model, and the IHP
-SG13G2 kit is read from `$PDK_ROOT`.
+sign-off, and only SIGNOFF PASS counts. Synthesis, layout, simulation and
+equivalence run on the tools listed in [Tools](tools/README.rst) with their
+versions and steps. OpenROAD and KLayout draw the pictures and OpenROAD runs
+the reset-timing check, Python 3 runs the model, and the IHP SG13G2 kit is
+read from `$PDK_ROOT`.
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | layouts, whole sign-off runs, own checks and hand-off folder of the release |
+| `make signoff` | layouts, whole sign-off runs, own checks and hand-off folder of both grades |
 | `make own-checks`, `make handoff` | the own checks, and the hand-off folder with `SHA256SUMS` |
-| `make RELEASE=1.3 base-final` | a base's layout; also `base-spare-report`, `timing-correlation` |
-| `make eco1-final`, `make eco1-bench`, `make eco2-bench` | ECO 1's layout, and the ECOs' benches |
-| `make g150-TARGET` | `make RELEASE=1.2 TARGET` |
+| `make hackberry_acq-final`, `make acq_corr-final` | a level's layout; also `spare-report`, `timing-correlation` |
+| `make reset-assertion`, `make reset-timing` | the memories at reset assertion, on the netlist and in timing |
 | `make formal-survivors` | proofs that four surviving mutants change no output of the top |
 | `make bench`, `make cases` | the top-level bench, and its cases from the model |
-| `make synth-corr`, `make synth-top`, `make LEVEL-final` | synthesis and layout of a level |
+| `make synth-corr`, `make synth-top` | synthesis of a level |
 
 | folder | contents |
 | --- | --- |
@@ -99,13 +102,11 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `model/`, `tests/cases/` | bit-exact reference model, and the bench cases it generates |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by stage and their settings |
-| `eco/` | the patches of each ECO |
+| `eco/` | the patches of the ECOs of releases 1.1 and 1.4 |
 | `signoff/` | sign-off configurations, limits, open items, own checks |
 | `tools/` | everything that names the tools of the flow |
 | `runs/` | table of runs and a record of each run that decided something |
 
-[1.4 run]: runs/013_release_1_4.rst
-[ECO 2]: runs/012_eco2_metal_only.rst
-[spare bases]: runs/010_spare_bases.rst
+[1.5 run]: runs/015_release_1_5.rst
 [outline closure]: runs/004_outline_closure.rst
 [150 MHz closure]: runs/008_grade_150_closure.rst
