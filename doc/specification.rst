@@ -581,23 +581,55 @@ clock tree, while its flops join existing leaves as they are.
 Reset
 ~~~~~
 
-``rst_n`` may be asserted and released at any time. The two-stage
-synchronizer in the top, ``acq_reset_sync``, has two outputs. The clocked
-reset asserts on the second rising edge after ``rst_n`` falls and releases on
-the second rising edge after ``rst_n`` rises, and it resets the top's own
-logic. The port reset asserts with ``rst_n`` and releases with the clocked
-reset. It clears ``in_ready`` and ``out_valid``, so no port accepts or offers
-a word from the moment ``rst_n`` falls, and, through their ``rst_n`` pins,
-all four partitions, whose grid memories hold nothing that outlives a reset.
-The whole engine leaves reset on one edge, so all slot counters start
-together. The partitions take the port reset rather than the clocked one
-because they must be in reset from power-up on: the clocked reset asserts
-only after two edges, and a partition's assertions fail on its power-up
-state in those cycles. A pulse of ``rst_n`` that falls and rises
-between two edges still resets the engine, because the first stage then
-takes the pulse from a flag that ``rst_n`` clears and only the clocked reset
-sets again. Both edges of the clocked reset are timed paths (recovery and
-removal) across both levels. The partition's ``rst_n``, ``scan_en`` and ``test_mode``
+``rst_n`` may be asserted and released at any time. The reset synchronizer
+in the top, ``acq_reset_sync``, has two outputs. The clocked reset asserts on
+the second rising edge after ``rst_n`` falls and releases on the second
+rising edge after ``rst_n`` rises, and it resets the top's own logic. The
+port reset asserts with ``rst_n`` and releases with the clocked reset. It
+clears ``in_ready`` and ``out_valid``, so no port accepts or offers a word
+from the moment ``rst_n`` falls, and, through their ``rst_n`` pins, all four
+partitions, whose grid memories hold nothing that outlives a reset. The whole
+engine leaves reset on one edge, so all slot counters start together. The
+partitions take the port reset rather than the clocked one because they must
+be in reset from power-up on: the clocked reset asserts only after two edges,
+and a partition's assertions fail on its power-up state in those cycles.
+
+The synchronizer holds two chains of two flops, and in each the first flop
+feeds only the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - chain
+     - flops
+     - function
+   * - engine
+     - ``stages[0]``, ``stages[1]``
+     - rising edge, no clear. ``stages[0]`` takes
+       ``rst_n && (seen || !stages[1])``, and ``stages[1]`` is the clocked
+       reset and the memories' enable gate.
+   * - port
+     - ``seen_fall``, ``seen``
+     - cleared by ``rst_n``. ``seen_fall`` takes ``!stages[1]`` on the
+       falling edge, and ``seen`` takes ``seen || seen_fall`` on the rising
+       edge, so it holds once set. The port reset is
+       ``seen && stages[1]``.
+
+The port chain records that the engine has been in reset since ``rst_n``
+last fell. A pulse of ``rst_n`` that falls and rises between two edges
+clears it, and the engine's first stage then takes the reset from it until
+the engine has been in reset, so the engine is reset once and the port
+reset releases with it. After a long reset ``seen_fall`` takes the release
+on a falling edge, half a cycle before ``stages[0]`` samples ``rst_n`` on
+the rising edge, so ``seen`` is high by the edge at which ``stages[1]``
+rises and the port never leaves reset after the engine, whatever either
+first flop resolves to when ``rst_n`` rises near an edge. A pulse in the
+last cycle before the engine leaves a reset either ends with that reset or
+lengthens it by up to four cycles, with the port reset held throughout.
+
+Both edges of the clocked reset are timed paths (recovery and removal)
+across both levels. The partition's ``rst_n``, ``scan_en`` and ``test_mode``
 pins feed buffer trees directly and are the only inputs besides ``clk`` that
 have no pin flip-flop. In test mode the tester drives ``rst_n`` past the
 synchronizer to every reset pin.
@@ -605,16 +637,16 @@ synchronizer to every reset pin.
 Because the clocked reset asserts on a clock edge, the flops in front of the
 two top memories hold through that edge, so an access at it completes at its
 own address. Their clears then reach the memories' inputs a few nanoseconds
-later, too late for the next edge, so the synchronizer also keeps a plain
-copy of its last stage, ``allow``, which holds both memories' enables low
-from the next edge until the engine leaves reset. No access is therefore
-made from a half-cleared address or word. A write packet whose last data word was taken before ``rst_n`` fell
-may still complete in the two cycles before the clocked reset, and a word
-offered on the ingress as ``rst_n`` falls is taken whole or not at all:
-``in_ready`` enters the clocked logic only through the ingress's word valid
-flag, while the word itself is taken on the slot count. The own checks
-``make reset-assertion`` and ``make reset-timing`` hold the top's netlist and
-its routed timing to these rules.
+later, too late for the next edge, so both memories' enables are gated with
+``stages[1]`` itself, on a plain timed path, which holds them low from the
+next edge until the engine leaves reset. No access is therefore made from a
+half-cleared address or word. A write packet whose last data word was taken
+before ``rst_n`` fell may still complete in the two cycles before the
+clocked reset, and a word offered on the ingress as ``rst_n`` falls is taken
+whole or not at all: ``in_ready`` enters the clocked logic only through the
+ingress's word valid flag, while the word itself is taken on the slot count.
+The own checks ``make reset-assertion`` and ``make reset-timing`` hold the
+top's netlist and its routed timing to these rules.
 
 There is one clock domain, so a reset always resets the whole engine. While
 the clocked reset is asserted ``bc_valid`` and ``ro_valid`` are low as well,

@@ -51,7 +51,8 @@ reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is released through the two clocked stages of u_reset_sync, and asserted through them too in the top's own logic; its port reset clears in_ready, out_valid and the partitions at once, and each partition output enters the clocked logic through one register; in_ready reaches the clocked logic only through u_ingress.word_valid, so a word offered as rst_n falls is taken whole or not at all, the flops in front of the memories hold through the edge of the assertion, and the synchronizer's allow flop keeps the memories' enables low from the next edge until the release (make reset-assertion, make reset-timing)"
+gated_by = ["u_reset_sync.seen"]
+reason = "rst_n reaches two synchronizers in u_reset_sync. The engine's two clocked stages (stages) take it at the first stage's data pin, so the top's own logic enters and leaves reset on the clock. The port stages (seen_fall on the falling edge, then seen), cleared by rst_n, record that the engine has been in reset since rst_n fell; seen holds itself once set, an enable listed under gated_by, and gates the engine's first stage so that a short pulse still resets the engine. With the engine's last stage they give the port reset of in_ready, out_valid and the partitions, which asserts at once and is released with the engine's reset. Each partition output enters the clocked logic through one register, and in_ready reaches it only through u_ingress.word_valid, so a word offered as rst_n falls is taken whole or not at all. The flops in front of the memories hold through the edge of the assertion, and the engine's last stage keeps the memories' enables low from the next edge until the release (make reset-assertion, make reset-timing)"
 
 [[crossing]]
 scheme = "other"

@@ -5,9 +5,9 @@
 # nanoseconds later. Static timing leaves the clear-to-output arcs out by
 # default, so they are turned on here. The clears must hold at the edge where
 # the reset asserts (hold at the fast corner, every input pin of both
-# memories), and from the next edge on the synchronizer's allow flop must
+# memories), and from the next edge on the synchronizer's last stage must
 # keep A_MEN low whatever the clears do: with that flop at 0, A_MEN must be
-# a constant 0. The allow flop's own path to A_MEN is an ordinary one, which
+# a constant 0. The last stage's own path to A_MEN is an ordinary one, which
 # sign-off times.
 source [file join [file dirname [info script]] load_design.tcl]
 
@@ -33,10 +33,9 @@ proc synchronizer_flop {pattern} {
 }
 
 set start [synchronizer_flop {u_reset_sync\.stages\[1\].*}]
-set allow [synchronizer_flop {u_reset_sync\.allow.*}]
 set macros [get_cells -quiet {u_sched.u_macro u_cand.u_macro}]
-if {[llength $start] != 1 || [llength $allow] != 1 || [llength $macros] != 2} {
-  puts "RESET TIMING FAIL: found [llength $start] last stage, [llength $allow] allow flop and [llength $macros] memories, not 1, 1 and 2"
+if {[llength $start] != 1 || [llength $macros] != 2} {
+  puts "RESET TIMING FAIL: found [llength $start] last stage and [llength $macros] memories, not 1 and 2"
   exit 1
 }
 set ends [get_pins -of_objects $macros -filter "direction == input"]
@@ -67,12 +66,12 @@ if {[llength $paths] == 0} {
     -path_delay min -digits 3
 }
 
-# A_MEN held low by the allow flop
-set_case_analysis 0 [get_pins -of_objects $allow -filter "name == Q"]
+# A_MEN held low by the last stage
+set_case_analysis 0 [get_pins -of_objects $start -filter "name == Q"]
 foreach macro $macros {
   set pin [get_pins -of_objects $macro -filter "name == A_MEN"]
   set value [sta::pin_sim_logic_value $pin]
-  puts "reset timing enable: [get_full_name $pin] is $value with the allow flop at 0"
+  puts "reset timing enable: [get_full_name $pin] is $value with the last stage at 0"
   if {$value ne "0"} {
     set failed 1
   }
