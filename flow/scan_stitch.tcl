@@ -112,6 +112,26 @@ proc order_chain {flops start end} {
   return $order
 }
 
+# A flop on the falling edge takes its bit half a shift cycle after the flop
+# ahead of it. Next to a lockup latch, which opens on that same edge, it
+# would race the latch, so it is moved one place in from either end.
+proc falling_edge {inst} {
+  set driver [[[$inst findITerm $::flop_clock_pin] getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match $::clock_inverter_cells [[[$driver getInst] getMaster] getName]]}
+}
+
+proc inner_falling_edge {order} {
+  set last [expr {[llength $order] - 1}]
+  foreach end [list 0 $last] inner [list 1 [expr {$last - 1}]] {
+    if {[falling_edge [lindex $order $end]]} {
+      set moved [lindex $order $end]
+      set order [lreplace $order $end $end [lindex $order $inner]]
+      set order [lreplace $order $inner $inner $moved]
+    }
+  }
+  return $order
+}
+
 # Chain one list of flops from a net to a net
 proc stitch {order from_net} {
   set net $from_net

@@ -47,7 +47,7 @@ foreach name $chain_west {
 
 set from [block_pin [lindex $chain_west end] "scan_out\[$chain\]"]
 set to [block_pin [lindex $chain_east 0] "scan_in\[$chain\]"]
-set order [order_chain $members [near_pin $from] [near_pin $to]]
+set order [inner_falling_edge [order_chain $members [near_pin $from] [near_pin $to]]]
 set net [lockup scan_lockup_${chain}_$step $net $clock_net [centre [lindex $order 0]]]
 incr step
 set net [stitch $order $net]

@@ -18,5 +18,6 @@ set tie_high_cell sg13g2_tiehi
 set tie_high_pin L_HI
 
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_inverter_cells sg13g2_inv_*
 set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO

@@ -38,6 +38,37 @@ class Tracer:
                             if CLOCK_PIN in cells.get(cell, {}) and SCAN_DATA_PIN not in cells[cell]
                             and any(function in STATE_FUNCTIONS for _, function in cells[cell].values())}
 
+    def falling_edge(self, name):
+        """Whether a flop's clock pin sees the clock inverted, through
+        buffers, inverters and clock gates"""
+        net = self.netlist.instances[name][1].get(CLOCK_PIN)
+        inverted = False
+        visited = set()
+        while net is not None and net not in visited:
+            visited.add(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                break
+            source, cell, pin = driver
+            if cell == "assign":
+                net = pin
+                continue
+            if cell in self.partitions:
+                break
+            source_pins = self.netlist.instances[source][1]
+            cell_pins = self.cells.get(cell, {})
+            if CLOCK_PIN in cell_pins and cell_pins.get(pin, ("", ""))[0] == "output":
+                net = source_pins.get(CLOCK_PIN)
+                continue
+            inputs = [p for p, (direction, _) in cell_pins.items() if direction == "input"]
+            function = cell_pins.get(pin, ("", ""))[1]
+            function = function.replace("(", "").replace(")", "").replace(" ", "")
+            if len(inputs) != 1 or function not in (inputs[0], "!" + inputs[0]):
+                break
+            inverted ^= function.startswith("!")
+            net = source_pins.get(inputs[0])
+        return inverted
+
     def is_output(self, cell, pin):
         if cell in self.partitions:
             return self.partitions[cell][0].ports.get(pin.split("[")[0]) == "output"
@@ -93,8 +124,17 @@ class Tracer:
                 raise ChainError("chain %d: %s has its scan input open" % (chain, name))
         flops.reverse()
         segments.reverse()
-        length = len(flops) + sum(length for _, length in segments)
-        return {"length": length, "flops": flops, "latches": latches,
+        # A flop on the falling edge between two on the rising edge takes
+        # its bit half a cycle after the one before it and passes it on at
+        # the next rising edge, so it adds no shift cycle.
+        falling = [flop for flop in flops if self.falling_edge(flop)]
+        for flop in falling:
+            index = flops.index(flop)
+            if index == 0 or index == len(flops) - 1:
+                raise ChainError("chain %d has %s, a flop on the falling edge, at the end of a run of own flops"
+                                 % (chain, flop))
+        length = len(flops) - len(falling) + sum(length for _, length in segments)
+        return {"length": length, "flops": flops, "falling": falling, "latches": latches,
                 "inversions": inversions % 2, "segments": segments}
 
     def trace_all(self, chains):
@@ -149,8 +189,8 @@ def main():
     with open(args.plusargs, "w") as handle:
         for chain, entry in enumerate(result):
             through = " ".join("%s(%d)" % segment for segment in entry["segments"])
-            print("%s chain %d: %d flops (%d own), %d lockup latches, %s%s" % (
-                netlist.name, chain, entry["length"], len(entry["flops"]), entry["latches"],
+            print("%s chain %d: %d flops (%d own, %d on the falling edge), %d lockup latches, %s%s" % (
+                netlist.name, chain, entry["length"], len(entry["flops"]), len(entry["falling"]), entry["latches"],
                 "inverting" if entry["inversions"] else "not inverting",
                 ", through " + through if through else ""))
             handle.write("+length%d=%d\n+invert%d=%d\n" % (chain, entry["length"], chain, entry["inversions"]))
