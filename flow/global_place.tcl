@@ -52,13 +52,61 @@ foreach memory [$block getInsts] {
 }
 puts "capture flops set at memory pins: [llength $captured]"
 
+# Broadcast copies at their partition's pins
+# The four copies of a bus bit share their data net, so wire length does
+# not care where along the north channel a copy sits, and the column's
+# logic that spills into the channel at the top's density can push a copy
+# millimetres from its partition, past the partition's input budget. Each
+# copy is set in rows right north of its partition's pin band, over the
+# pins it drives, and held there while the rest is placed.
+set copies {}
+if {[info exists broadcast_copies]} {
+  foreach entry $partitions {
+    set partition [$block findInst [lindex $entry 0]]
+    set driven {}
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match $broadcast_copies [[$driver getInst] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      lappend driven [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$driver getInst]]
+    }
+    if {[llength $driven] == 0} {
+      error "no broadcast copies drive [$partition getName]"
+    }
+    set driven [lsort -integer -index 0 $driven]
+    set left [expr {[lindex $driven 0 0] / $site_width * $site_width}]
+    set right [lindex $driven end 0]
+    set x $left
+    set y [expr {int(ceil(([[$partition getBBox] yMax] + $pin_band * $dbu) / double($row_height))) * $row_height}]
+    foreach pair $driven {
+      set flop [lindex $pair 1]
+      set width [[$flop getMaster] getWidth]
+      if {$x > $left && $x + $width > $right} {
+        set x $left
+        incr y $row_height
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      lappend copies $flop
+      incr x $width
+    }
+    puts "broadcast copies set over the pins of [$partition getName]: [llength $driven]"
+  }
+}
+
 if {$place_timing_driven} {
   global_placement -timing_driven -density $place_density
 } else {
   global_placement -density $place_density
 }
 
-foreach flop $captured {
+foreach flop [concat $captured $copies] {
   $flop setPlacementStatus PLACED
 }
 

@@ -85,6 +85,9 @@ set place_density 0.55
 set place_timing_driven 1
 set capture_masters RM_IHPSG13_*
 set port_path_prefixes {in_ out_}
+# Registers of the broadcast bus that global placement sets over the pins
+# of the partition each drives
+set broadcast_copies u_broadcast.*
 
 # Longest wire that repair leaves unbuffered before global routing. The
 # reset and broadcast nets run 1 to 2 mm along the north channel to the
