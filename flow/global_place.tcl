@@ -57,10 +57,14 @@ puts "capture flops set at memory pins: [llength $captured]"
 # not care where along the north channel a copy sits, and the column's
 # logic that spills into the channel at the top's density can push a copy
 # millimetres from its partition, past the partition's input budget. Each
-# copy is set in rows right north of its partition's pin band, over the
-# pins it drives, and held there while the rest is placed.
+# copy is set in rows right north of its partition's pin band, centred over
+# the pins it drives, and held there while the rest is placed. A gap of one
+# copy's width between copies keeps their pins from crowding the channel's
+# routing: packed in rows as wide as the pin group they made the channel's
+# tightest area.
 set copies {}
 if {[info exists broadcast_copies]} {
+  set core [$block getCoreArea]
   foreach entry $partitions {
     set partition [$block findInst [lindex $entry 0]]
     set driven {}
@@ -80,21 +84,23 @@ if {[info exists broadcast_copies]} {
       error "no broadcast copies drive [$partition getName]"
     }
     set driven [lsort -integer -index 0 $driven]
-    set left [expr {[lindex $driven 0 0] / $site_width * $site_width}]
-    set right [lindex $driven end 0]
-    set x $left
+    set pitch 0
+    foreach pair $driven {
+      set pitch [expr {max($pitch, 2 * [[[lindex $pair 1] getMaster] getWidth])}]
+    }
+    set per_row [expr {int(ceil([llength $driven] / double($broadcast_copy_rows)))}]
+    set row_width [expr {$per_row * $pitch}]
+    set centre [expr {([lindex $driven 0 0] + [lindex $driven end 0]) / 2}]
+    set left [expr {min(max($centre - $row_width / 2, [$core xMin]), [$core xMax] - $row_width)}]
+    set left [expr {$left / $site_width * $site_width}]
     set y [expr {int(ceil(([[$partition getBBox] yMax] + $pin_band * $dbu) / double($row_height))) * $row_height}]
+    set index 0
     foreach pair $driven {
       set flop [lindex $pair 1]
-      set width [[$flop getMaster] getWidth]
-      if {$x > $left && $x + $width > $right} {
-        set x $left
-        incr y $row_height
-      }
-      $flop setLocation $x $y
+      $flop setLocation [expr {$left + ($index % $per_row) * $pitch}] [expr {$y + ($index / $per_row) * $row_height}]
       $flop setPlacementStatus FIRM
       lappend copies $flop
-      incr x $width
+      incr index
     }
     puts "broadcast copies set over the pins of [$partition getName]: [llength $driven]"
   }

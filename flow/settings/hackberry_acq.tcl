@@ -88,6 +88,7 @@ set port_path_prefixes {in_ out_}
 # Registers of the broadcast bus that global placement sets over the pins
 # of the partition each drives
 set broadcast_copies u_broadcast.*
+set broadcast_copy_rows 4
 
 # Longest wire that repair leaves unbuffered before global routing. The
 # reset and broadcast nets run 1 to 2 mm along the north channel to the
