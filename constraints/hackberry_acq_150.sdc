@@ -90,6 +90,25 @@ set reset_periods [expr {$sdc_mode eq "flow" ? 5 : 1}]
 set_max_delay -ignore_clock_latency [expr {$reset_periods * $period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The synchronizer's own flops keep the functional period in the flow too,
+# so that placement and repair see the path that sign-off times.
+if {$sdc_mode eq "flow"} {
+  set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to [get_cells -quiet {u_reset_sync.*}]
+}
+
+# Lockup latches take the partitions' scan outputs. A partition's scan_out
+# hold budget counts from the partition's mean clock arrival, while the
+# flow's hold check sees the launching flop's own, later arrival, and at
+# 137.5 MHz met hold by +0.035 ns where the budget was missed by 0.014 ns.
+# The latches' clock pins get 0.1 ns more hold uncertainty in the flow, so
+# that hold repair keeps the budget. They exist from the scan stitch on.
+if {$sdc_mode eq "flow"} {
+  set lockup_clocks [get_pins -quiet scan_lockup_*/GATE_N]
+  if {[llength $lockup_clocks] > 0} {
+    set_clock_uncertainty -hold 0.15 $lockup_clocks
+  }
+}
+
 # In the flow, scan_en and test_mode are timed rather than held. They change
 # only between scan operations, which run on the 40 ns shift clock, so their
 # setup paths get five functional periods while hold stays at the same edge.
