@@ -670,9 +670,10 @@ are in the run record Release 1.5 run.
        the edge between; a long reset whose end met the flag's clear at an
        edge did the same.
      - medium
-     - The first stage takes ``rst_n && (engine_reset_seen || !stages[1])``,
-       so the reset holds until the last stage has seen it: one reset, from
-       the second to the fourth edge after the fall.
+     - The engine's first stage takes ``rst_n && (seen || !stages[1])``,
+       where ``seen``, cleared by ``rst_n``, is set only once the engine has
+       been in reset, so the reset holds until the last stage has seen it:
+       one reset, from the second to the fourth edge after the fall.
      - reset_mid's short-pulse part (a pulse between two edges and one
        across an edge), which failed on the earlier synchronizer; the
        interface's section Reset in mid-traffic
@@ -710,12 +711,12 @@ are in the run record Release 1.5 run.
        the clear arcs on, setup at the slow corner missed by 2.669 ns at
        150 MHz.
      - high
-     - ``acq_reset_sync`` keeps a plain copy of its last stage, ``allow``,
-       that holds both memories' enables low from the next edge until the
-       engine leaves reset.
+     - Both memories' enables are gated with the synchronizer's last stage,
+       ``stages[1]``, on a plain timed path, which holds them low from the
+       next edge until the engine leaves reset.
      - ``make reset-timing`` (hold of the clears at the asserting edge, and
-       A_MEN a constant 0 with the allow flop at 0), which failed on the
-       layout without the flop; ``make reset-assertion``
+       A_MEN a constant 0 with the last stage at 0), which failed on the
+       layout without the gate; ``make reset-assertion``
 
    * - 35
      - Found by sign-off's gate-level simulation after the review: with the
@@ -730,6 +731,35 @@ are in the run record Release 1.5 run.
      - sign-off's gate-level simulation (gatesim) in the release run;
        ``make reset-assertion``, whose rule d now checks the one capture
        register of each output of a partition cleared at once
+   * - 36
+     - Found by sign-off's crossings check in the release 1.5 run: the
+       synchronizer's first stages fed more than one flop (``stages[0]``
+       fed ``stages[1]`` and the allow flop, and the flag cleared by
+       ``rst_n`` fed the port reset directly), so a metastable first stage
+       could reach the memories' gate or the partitions' reset.
+     - high
+     - Two chains of two flops, each first flop feeding only the second:
+       the engine's ``stages[0]``, ``stages[1]``, and the port's
+       ``seen_fall`` (falling edge) and ``seen``. ``seen_fall`` samples on
+       the falling edge so that the port never leaves reset after the
+       engine whatever either first flop resolves to (specification,
+       section Reset). The falling-edge flop sits inside the top's run of
+       own scan flops and counts as no shift cycle.
+     - sign-off's crossings check at both grades; the 14 bench cases;
+       ``make reset-assertion`` and ``make reset-timing``; scan shift
+       through every chain. The resolution argument rests on the
+       specification, not on a simulation, which cannot show a metastable
+       flop.
+   * - 37
+     - Found by the own port-budget check in the release 1.5 run: six
+       broadcast pin times of u_corr3 and u_corr2 missed their budget (least
+       -0.638 ns). The four copies of a bus bit share one data net, so
+       placement left all 128 copies in one group up to 3.2 mm from their
+       partition.
+     - medium
+     - Global placement sets each partition's copies in rows over the pins
+       they drive and holds them there while the rest is placed.
+     - the own port-budget check at both grades in the release run
 
 .. list-table:: Checked and found sound
    :header-rows: 1

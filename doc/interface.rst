@@ -562,7 +562,9 @@ decoded, a held read and the packet being sent. A candidate entry being
 written as the reset takes effect can keep its old word 2c+1 with its new
 word 2c. A pulse of rst_n low at one edge or at none still resets the
 engine once: the engine takes the reset on the second edge after rst_n
-falls and leaves it on the fourth. After the reset the ingress takes words as
+falls and leaves it on the fourth. A pulse in the last cycle before the
+engine leaves a reset either ends with that reset or lengthens it by up to
+four cycles, with in_ready and out_valid low throughout. After the reset the ingress takes words as
 in normal operation. The slot counter is 0 in the
 first cycle after the synchronizer releases the reset, and in_ready, a
 flip-flop, first rises in slot cycle 0 of the second slot, four cycles after

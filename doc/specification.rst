@@ -665,8 +665,12 @@ placement after the first global placement. Top chain i runs from
 segment, u_corr2 and u_corr3 to ``scan_out[i]`` on the east edge. Wherever a
 chain passes from one tree to another, a lockup latch (sg13g2_dllrq_1 with its
 reset tied off) is placed at the top, which makes four per chain and sixteen
-in all. The memories are not in the chains, and their wrappers hold the memory
-enable low while ``scan_en`` is high, so that shifting writes nothing.
+in all. The one flop on the falling edge, the reset synchronizer's
+``seen_fall``, sits inside the top's run of own flops, between two flops on
+the rising edge: it takes each bit half a shift cycle after the flop ahead
+of it and adds no shift cycle. The memories are not in the chains, and their
+wrappers hold the memory enable low while ``scan_en`` is high, so that
+shifting writes nothing.
 
 Floorplan
 ---------

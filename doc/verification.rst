@@ -518,7 +518,8 @@ The fifth fault, a memory write cut by a reset, cannot be seen in a
 simulation without delays. ``make reset-assertion`` checks the routed
 netlist instead (``signoff/checks/reset_assertion.py``): every flop in front
 of a memory input takes the clocked reset, the reset that asserts at once
-clears only ``in_ready``, ``out_valid`` and the synchronizer's flag, and
+clears only ``in_ready``, ``out_valid``, the partitions and the
+synchronizer's port stages, and
 ``in_ready`` reaches the clocked logic through one flop. On the netlist of
 the 1.4 RTL it fails with 54 memory pins that follow ``rst_n`` at once and
 41 flops in front of them, and it fails on hand-edited netlists that move
@@ -526,9 +527,23 @@ one such flop or a partition's reset to the port reset or give ``in_ready``
 a second capture flop. CI runs it on the synthesized netlist. ``make
 reset-timing`` times the same reset on the routed top with the clear arcs
 on: the clears hold at the edge where the reset asserts, and with the
-synchronizer's allow flop at 0 both memories' A_MEN are a constant 0. On
-the 150 MHz layout without that flop, setup through the clears to the
+synchronizer's last stage at 0 both memories' A_MEN are a constant 0. On
+the 150 MHz layout without that gate, setup through the clears to the
 memories missed by 2.669 ns.
+
+The reset synchronizer's two chains (specification, section Reset) are held
+to sign-off's crossings check at both grades: each first flop feeds only
+its second, and the port chain's hold is listed under ``gated_by``. The check
+failed on the synchronizer of the first 1.5 layouts, on a version whose
+falling-edge flop held itself, and on one without the ``gated_by`` entry. No
+simulation shows which way a metastable flop resolves, so the argument that
+the port never leaves reset after the engine rests on the specification's
+timing of the two first flops; the bench's reset checks and reset_mid's
+short pulses run on the RTL without delays. The falling-edge flop is on
+scan chain 3: the chain trace (``signoff/checks/scan_chains.py``) counts it
+as no shift cycle, the shift simulation then compares 2,921 bits with 0
+wrong, and the trace refuses a hand-edited netlist that moves the flop to the
+head of the top's run of own flops, next to a lockup latch.
 
 Throughput figure
 -----------------
