@@ -150,8 +150,8 @@ proc region_anchors {kind objects clusters} {
       }
       puts "spares $objects: [llength $copies] broadcast copy pins, [llength $captures] readout capture pins"
 
-      # The copies of the inner partitions' broadcast can sit in the column,
-      # so each anchor is held over its partition, north of the pin band
+      # The readout captures can sit in the column, so each anchor is held
+      # over its partition, north of the pin band
       lassign [box_um [$partition getBBox]] x0 - x1 y1
       set channel_y [expr {$y1 + $::pin_band + 2 * [[[lindex [$block getRows] 0] getSite] getHeight] / double($::dbu)}]
       foreach flops [list $copies $captures] {
