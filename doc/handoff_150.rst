@@ -662,9 +662,9 @@ makes the resets below from it.
      - on the second rising edge after ``rst_n`` falls
      - on the second rising edge after ``rst_n`` rises
      - the top's own logic
-   * - memory allow
-     - on the edge where the clocked reset asserts
-     - on the edge where the clocked reset releases
+   * - memory gate
+     - with the clocked reset, which is its source
+     - with the clocked reset
      - the enables of both top memories, held low from the next edge on
 
 While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low. The whole
@@ -674,7 +674,9 @@ the second slot, four cycles after the release, and the first egress word is
 the status word. The clock must run for the reset and for the release to
 take effect. A pulse of ``rst_n`` that is low at one rising edge or at none
 still resets the engine once, from the second to the fourth edge after it
-falls.
+falls, and the port reset holds until the engine leaves reset. The
+synchronizer has one flop on the falling edge, ``seen_fall``, which is on
+scan chain 3 and adds no shift cycle there.
 
 A memory access at the edge where the clocked reset asserts completes at its
 own address. The clears of the flops in front of the memories reach the
