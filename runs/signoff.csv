@@ -26,33 +26,33 @@ acq_corr_150,synth_cells,11665
 acq_corr_150,timed_endpoints,8748
 acq_corr_150,wire_length_um,996288
 hackberry_acq,bench_sample_cycles,4
-hackberry_acq,cell_area_um2,414071
+hackberry_acq,cell_area_um2,408933
 hackberry_acq,core_area_um2,6.10895e+06
 hackberry_acq,die_area_um2,6.14881e+06
-hackberry_acq,excepted_endpoints,3772
+hackberry_acq,excepted_endpoints,3776
 hackberry_acq,exceptions,4
-hackberry_acq,hold_slack_ns,0.118479
+hackberry_acq,hold_slack_ns,0.093969
 hackberry_acq,max_delays_ns,47.2727
 hackberry_acq,period_ns,7.2727
-hackberry_acq,power_mw,91.0502
-hackberry_acq,setup_slack_ns,0.397026
-hackberry_acq,synth_cells,13177
-hackberry_acq,timed_endpoints,18714
-hackberry_acq,wire_length_um,2.22777e+06
+hackberry_acq,power_mw,91.2775
+hackberry_acq,setup_slack_ns,0.190277
+hackberry_acq,synth_cells,13142
+hackberry_acq,timed_endpoints,18716
+hackberry_acq,wire_length_um,2.44936e+06
 hackberry_acq_150,bench_sample_cycles,4
-hackberry_acq_150,cell_area_um2,409187
+hackberry_acq_150,cell_area_um2,404718
 hackberry_acq_150,core_area_um2,6.10895e+06
 hackberry_acq_150,die_area_um2,6.14881e+06
-hackberry_acq_150,excepted_endpoints,3772
+hackberry_acq_150,excepted_endpoints,3776
 hackberry_acq_150,exceptions,4
-hackberry_acq_150,hold_slack_ns,0.095758
+hackberry_acq_150,hold_slack_ns,0.097647
 hackberry_acq_150,max_delays_ns,46.6667
 hackberry_acq_150,period_ns,6.6667
-hackberry_acq_150,power_mw,100.537
-hackberry_acq_150,setup_slack_ns,0.437407
-hackberry_acq_150,synth_cells,13227
-hackberry_acq_150,timed_endpoints,18714
-hackberry_acq_150,wire_length_um,2.18959e+06
+hackberry_acq_150,power_mw,99.7281
+hackberry_acq_150,setup_slack_ns,0.384094
+hackberry_acq_150,synth_cells,13189
+hackberry_acq_150,timed_endpoints,18716
+hackberry_acq_150,wire_length_um,2.26701e+06
 hackberry_acq_150_base,bench_sample_cycles,4
 hackberry_acq_150_base,cell_area_um2,339481
 hackberry_acq_150_base,core_area_um2,6.10895e+06
