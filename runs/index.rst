@@ -410,3 +410,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 205 (free tracks)
      - 0
      - 409,187
+   * - `second top layouts of 1.5 <016_top_relayout_1_5.rst>`_
+     - 3eff087
+     - hackberry_acq
+     - sign-off of slack, electrical, clocks, structure, crossings: pass
+     - +0.190
+     - 0
+     - +0.094
+     - 2,228 (free tracks)
+     - 0
+     - 408,933
+   * - `second top layouts of 1.5 <016_top_relayout_1_5.rst>`_
+     - 3eff087
+     - hackberry_acq_150
+     - sign-off of slack, electrical, clocks, structure, crossings: pass
+     - +0.384
+     - 0
+     - +0.098
+     - 542 (free tracks)
+     - 0
+     - 404,718
