@@ -91,7 +91,7 @@ set parents [lsort -unique [lmap group [dict keys $order] {
 }]]
 set scope [expr {[llength $parents] > 1 ? "all" : "$own"}]
 
-say "clock report of $name: [llength $sinks] clock sinks ([join $kinds {, }]), rising edge, propagated,\
+say "clock report of $name: [llength $sinks] clock sinks ([join $kinds {, }]), each from its active edge, propagated,\
   from the clock port [join [lmap port $clock_ports {get_full_name $port}] {, }]"
 
 # Spare flops of a base, counted among the top's flops

@@ -135,6 +135,16 @@ proc clock_arrival {pin corner} {
       return [list $early $late]
     }
   }
+
+  # A sink behind a clock inverter takes the falling edge, which reaches it
+  # as a rising transition; its arrival counts from that edge, half a period
+  # in on the constraints' clocks, which keep the default waveform
+  foreach line [split $said \n] {
+    if {[regexp {^\s*\((\S+) v\)\s+r\s+(-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
+      set fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
+      return [list [expr {$early - $fall}] [expr {$late - $fall}]]
+    }
+  }
   return {}
 }
 
