@@ -629,15 +629,16 @@ spare flop falls into the band of its place.
    * - of which spare flops
      - 24
      - 10
-     - 9
-     - 5
-   * - whole chain
+     - 13
+     - 1
+   * - shift cycles
      - 2,904
      - 2,904
      - 2,904
-     - 2,904
+     - 2,903
 
-The spare report gives each spare flop's chain and position.
+The spare report gives each spare flop's chain and position. Chain 3 holds
+the reset synchronizer's falling-edge flop, which adds no shift cycle.
 
 Reset and test mode
 -------------------
@@ -680,8 +681,10 @@ scan chain 3 and adds no shift cycle there.
 
 A memory access at the edge where the clocked reset asserts completes at its
 own address. The clears of the flops in front of the memories reach the
-memories' inputs a few nanoseconds after that edge, which is why the allow
-flop keeps both memories idle from the next edge until the release. No access
+memories' inputs a few nanoseconds after that edge, which is why the
+synchronizer's last stage, the clocked reset itself, gates both memories'
+enables on a plain timed path and keeps the memories idle from the next edge
+until the release. No access
 is made from a half-cleared address or word, and the memories keep their
 contents. A write packet whose last data word was taken before ``rst_n`` fell
 may still complete, and a word offered on the ingress as ``rst_n`` falls is
@@ -827,7 +830,7 @@ outputs 0.303 ns.
 Checks and results
 ------------------
 
-The top's figures are those of the release run of 1.5 (runs, Release 1.5
+The top's figures are those of the release run of 1.5 (runs, Second release 1.5
 run), which builds and judges this layout with ``make signoff``. The
 partition's are those of its own release (runs, Release 1.2 run), since its
 files are the same byte for byte.
@@ -857,18 +860,17 @@ which the flow wrote with the kit's revision.
    * - sign-off of the top, ``signoff/hackberry_acq_150.toml``
      - top GDS, netlist, constraints, partition views
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 29 checks pass and crossings fails on the reset
-       synchronizer (lock not applicable in the clone)
+     - SIGNOFF PASS, 30 checks (lock not applicable in the clone)
      - 0.1.3
    * - sign-off setup, func, slow
      - top netlist, sign-off's extraction, partition models
      - no negative slack
-     - +0.437 ns
+     - +0.384 ns
      - 0.1.3
    * - sign-off hold, func, fast
      - top netlist, sign-off's extraction, partition models
      - no negative slack
-     - +0.096 ns
+     - +0.098 ns
      - 0.1.3
    * - equivalence of the top with the RTL
      - top netlist
@@ -890,7 +892,7 @@ which the flow wrote with the kit's revision.
    * - power and static IR drop
      - top with the bench's activity
      - IR drop at most 1.0%
-     - 100.5 mW at typ, 0.093% on VDD and 0.162% on VSS
+     - 99.7 mW at typ, 0.103% on VDD and 0.095% on VSS
      - 0.1.3
    * - bench on the RTL, gate simulation of the synthesized and routed
        netlists
@@ -918,17 +920,17 @@ which the flow wrote with the kit's revision.
    * - timing correlation, func, setup at slow and hold at fast
      - routed top, sign-off's timing, flat timing
      - margin needed within the flow's 0.6 and 0.08 ns
-     - needed 4.52 and 0.09 ns, used 0.60 and 0.08 ns
+     - needed 0.93 and 0.05 ns, used 0.60 and 0.08 ns
      - flow and flat 0.1.4, sign-off 0.1.3
    * - flat timing, func, slow and fast
      - both netlists with sign-off's extraction
      - no negative slack
-     - setup +0.224 ns, hold +0.070 ns
+     - setup +0.224 ns, hold +0.078 ns
      - 0.1.4
    * - flat timing, shift, slow and fast
      - both netlists with sign-off's extraction
      - no negative slack
-     - setup +16.674 ns, hold +0.070 ns
+     - setup +16.165 ns, hold +0.078 ns
      - 0.1.4
    * - clock insertion, partition
      - clock report
@@ -938,12 +940,12 @@ which the flow wrote with the kit's revision.
    * - clock insertion, flat
      - clock report
      - at most 5.1 ns
-     - 2.594 ns (slow)
+     - 2.403 ns (slow)
      - 0.1.4
    * - clock skew, flat
      - clock report
      - at most 0.6 ns
-     - 0.359 ns (slow)
+     - 0.408 ns (slow)
      - 0.1.4
    * - hold-buffer area, partition
      - clock report
@@ -953,18 +955,17 @@ which the flow wrote with the kit's revision.
    * - hold-buffer area, top
      - clock report
      - under 10% of cell area
-     - 1.98%
+     - 1.32%
      - 0.1.4
    * - partition port budgets in the four copies, func and shift
      - budget table
      - no negative margin
-     - 1 miss in 1,184 pin times, least margin -0.005 ns at
-       u_corr3/bc_data[5] (func, slow)
+     - 0 misses in 1,184 pin times
      - 0.1.4
    * - scan shift through every chain, both levels
      - routed netlists
      - every chain shifts
-     - 4 chains of 500, and 4 of 2,904 flip-flops, shift with 0 wrong bits
+     - 4 chains of 500, and 3 of 2,904 and one of 2,903 shift cycles, 0 wrong bits
      - none
    * - no unknown control output after reset
      - RTL and routed netlists
@@ -978,9 +979,9 @@ which the flow wrote with the kit's revision.
      - none
    * - clears at the memories, ``make reset-timing``, fast
      - routed top DEF, sign-off's extraction
-     - clears hold at the asserting edge, A_MEN a constant 0 while allow is 0
-     - hold slack +0.735 ns, worst of 54 memory pins, A_MEN 0 at both
-       memories while allow is 0
+     - clears hold at the asserting edge, A_MEN a constant 0 while the clocked reset is asserted
+     - hold slack +1.289 ns, worst of 54 memory pins, A_MEN 0 at both
+       memories while the clocked reset is asserted
      - 0.1.4
    * - stricter antenna deck
      - top GDS
@@ -1002,11 +1003,10 @@ bases of release 1.3).
 Open items
 ----------
 
-Release 1.5 is not signed off. Its release run gave SIGNOFF FAIL on the top
-at both grades, on the crossings check alone (the reset synchronizer's first
-stages feed more than one flip-flop), and the port-budget check and the
-survivors' proofs did not pass. Each stands in ``signoff/pending`` with its
-figure and cause. These points are also known and stated for the
+Sign-off passes at both grades. Two own items stay open in
+``signoff/pending``: the survivors' proof valid_head reaches no verdict
+within its 6,600 s limit, and the timing correlation asks more setup margin
+of the flow than it keeps (listed below). These points are also known and stated for the
 integrator.
 
 .. list-table::
@@ -1015,6 +1015,20 @@ integrator.
 
    * - point
      - note
+   * - survivors' proof
+     - Four mutants of the partition survive sign-off's mutant check and are
+       argued equivalent in the top (`Hackberry-ACQ verification`). Three of
+       the proofs pass and head_wait fails as set, but valid_head reaches no
+       verdict within 6,600 s on the sources of 1.5, where the partitions'
+       port reset and the top's clocked reset are separate. Its argument in
+       the verification plan stands, unproved.
+   * - timing correlation
+     - The flow keeps 0.60 ns of setup margin, and the correlation with the
+       lower of sign-off's and flat timing's slack asks 0.93 ns, on the long
+       wires from the column to the broadcast copies' data pins and to
+       ``u_regs.stage1_value``, where the flow's extraction reads up to 1.1 ns
+       more slack than sign-off's. Sign-off and flat timing pass; the flow's
+       own figures on those paths are optimistic.
    * - flow's final report
      - The flow's final report extracts with the cut-layer resistances of the
        layout database, a tenth of the technology LEF's, so its slack and slew

@@ -11,7 +11,8 @@ at the typical corner from the bench's activity.
 1.5
 ---
 
-Not signed off. Release 1.4 stays the signed-off hand-off.
+Signed off by sign-off at both grades; the survivors' proof valid_head and
+the timing correlation stay open (below).
 
 Release 1.5 mends five faults of the top's control logic in release 1.4,
 found at both grades: a short dwell that ended while the next entry was
@@ -25,11 +26,14 @@ of ECO 1 and ECO 2 as well (the patches of ``eco/read_hold`` and
 each grade, with the spare pool of release 1.3, on the released partitions
 byte for byte. The reset scheme changes: ``in_ready``, ``out_valid`` and
 the partitions are reset at once, the top's own logic on the second edge
-after ``rst_n`` falls, and an allow flop keeps both top memories idle from
-the edge after the reset asserts until the release (`Hackberry-ACQ
-specification`, section Reset). The review of the change is in
-`Hackberry-ACQ design review`, items 30 to 35, and the layout runs in the
-run record Top layouts of release 1.5.
+after ``rst_n`` falls, and the synchronizer's last stage gates both top
+memories' enables from the edge after the reset asserts until the release.
+The synchronizer holds two chains of two flops, one of them on the falling
+edge (`Hackberry-ACQ specification`, section Reset). Global placement sets
+the broadcast copies over the pins of the partition each drives. The review
+of the change is in `Hackberry-ACQ design review`, items 30 to 37, and the
+layout runs in the run records Top layouts of release 1.5 and Second top
+layouts of 1.5.
 
 ``make signoff`` builds both grades side by side from ``rtl/``: the
 partitions, the tops, the whole sign-off runs of ``signoff/acq_corr.toml``,
@@ -41,18 +45,17 @@ notes `Hackberry-ACQ hand-off notes` and its 150 MHz counterpart. The ECO
 stages of releases 1.1 and 1.4 are no longer built; releases 1.0 to 1.4 and
 their notes build at c6d49fd.
 
-One ``make signoff SIGNOFF_JOBS=6`` from a clean clone of 29d7679 gave
-SIGNOFF PASS on both partitions, and on both tops every sign-off check but
-crossings passed (the reset synchronizer's first stages feed more than one
-flip-flop). The port-budget check missed 6 and 1 of 1,184 pin times, and the
-survivors' proof valid_head gave no verdict; the run record Release 1.5 run
-gives the lines, and ``signoff/pending`` the open items.
+The release run (runs, Second release 1.5 run) gave SIGNOFF PASS on both
+partitions (29 checks) and both tops (30 checks) and passed every own check.
+The survivors' proof valid_head reached no verdict within its 6,600 s limit
+(wait_second, length_second and shadow_lane3 proved, head_wait failed as
+set), and the timing correlation asks 1.13 and 0.93 ns of setup margin of
+the flow, which keeps 0.45 and 0.60 ns. Both stand in ``signoff/pending``.
 
 Figures
 ~~~~~~~
 
-The figures are those of the release run from 29d7679 (runs, Release 1.5
-run).
+The figures are those of the release run (runs, Second release 1.5 run).
 
 .. list-table::
    :header-rows: 1
@@ -62,22 +65,25 @@ run).
      - 137.5 MHz
      - 150 MHz
    * - sign-off setup and hold
-     - +0.327 and +0.397 ns; +0.073 and +0.118 ns
-     - +0.253 and +0.437 ns; +0.079 and +0.096 ns
+     - +0.327 and +0.190 ns; +0.073 and +0.094 ns
+     - +0.253 and +0.384 ns; +0.079 and +0.098 ns
    * - flat timing
-     - functional setup +0.257 ns, hold +0.049 ns
-     - functional setup +0.224 ns, hold +0.070 ns
+     - functional setup +0.104 ns, hold +0.049 ns
+     - functional setup +0.224 ns, hold +0.078 ns
    * - cells, cell area, power, IR drop
-     - 13,177 synthesized, 414,071 um2, 91.1 mW, 0.078%
-     - 13,227 synthesized, 409,187 um2, 100.5 mW, 0.093%
+     - 13,142 synthesized, 408,933 um2, 91.3 mW, 0.084% VDD
+     - 13,189 synthesized, 404,718 um2, 99.7 mW, 0.103% VDD
    * - coverage and mutants
      - 99.8% lines, 97.7% branches; 100% (control 90%)
      - the same
    * - clock
-     - insertion 2.254 ns, skew 0.443 ns, hold cells 3.88%
-     - insertion 2.594 ns, skew 0.359 ns, hold cells 1.98%
+     - insertion 2.513 ns, skew 0.481 ns, hold cells 3.00%
+     - insertion 2.403 ns, skew 0.408 ns, hold cells 1.32%
+   * - partition budgets
+     - 0 of 1,184 missed
+     - 0 of 1,184 missed
    * - open
-     - crossings, port budgets, survivors' proofs, timing correlation
+     - survivors' proof valid_head, timing correlation
      - the same
 
 1.4

@@ -783,10 +783,18 @@ project root:
 
    sby -f --prefix build/formal/survivors -j 3 tb/formal/survivors.sby
 
-Every task ends with PASS, ``head_wait`` because it found the counterexample
-it expects, a start pending while the head entry still had 9 cycles to wait.
-With 3 jobs the run takes about 28 minutes, nearly all of it the second
-entry's length, and the other tasks take 3 s to 5 minutes.
+Each task has a limit of 6,600 s, and one without a verdict by then fails.
+On the sources of release 1.4 every task ended with PASS, ``head_wait``
+because it found the counterexample it expects, a start pending while the
+head entry still had 9 cycles to wait. On the sources of release 1.5
+``wait_second``, ``length_second`` and ``shadow_lane3`` prove and
+``head_wait`` fails as set, each done within 86 minutes of the start of a
+run with 3 jobs, but
+``valid_head`` reaches the limit (runs, Second release 1.5 run). Since 1.5
+the partitions take the port reset and the top's own logic the clocked
+reset, so the proof must also cover the cycles in which the two differ. The
+single-clock tasks take the synchronizer's falling-edge flop on the rising
+edge, since ``rst_n`` changes only between rising edges there.
 
 The mutants figures of the partition, from ``signoff run --only mutants``
 with 4 jobs on the testbench of commit 6b0f068, are:

@@ -430,3 +430,23 @@ detailed router's violation count. Area is standard-cell area without macros.
      - 542 (free tracks)
      - 0
      - 404,718
+   * - `second release 1.5 run <017_release_1_5_second.rst>`_
+     - 1459042
+     - hackberry_acq
+     - ``make signoff`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.190
+     - 0
+     - +0.094
+     - 2,228 (free tracks)
+     - 0
+     - 408,933
+   * - `second release 1.5 run <017_release_1_5_second.rst>`_
+     - 1459042
+     - hackberry_acq_150
+     - ``make signoff`` from a clean clone, SIGNOFF PASS; own checks and hand-off pass
+     - +0.384
+     - 0
+     - +0.098
+     - 542 (free tracks)
+     - 0
+     - 404,718

@@ -25,41 +25,42 @@ sign-off's extraction, 5% OCV and 0.22 ns of setup uncertainty.
 
 | target | 137.5 MHz hand-off | 150 MHz hand-off |
 | --- | --- | --- |
-| SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on crossings, 29 other checks pass [1.5 run] | the same [1.5 run] |
-| setup at 7.2727 and 6.6667 ns, hold | +0.327; +0.397 ns, hold +0.073; +0.118 ns [1.5 run] | +0.253; +0.437 ns, hold +0.079; +0.096 ns [1.5 run] |
-| flat timing, functional | setup +0.257, hold +0.049 ns [1.5 run] | setup +0.224, hold +0.070 ns [1.5 run] |
-| partition budgets, four copies | 6 of 1,184 pin times missed, least -0.638 ns (open) [1.5 run] | 1 of 1,184 missed, -0.005 ns (open) [1.5 run] |
+| SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks [1.5 run] | the same [1.5 run] |
+| setup at 7.2727 and 6.6667 ns, hold | +0.327; +0.190 ns, hold +0.073; +0.094 ns [1.5 run] | +0.253; +0.384 ns, hold +0.079; +0.098 ns [1.5 run] |
+| flat timing, functional | setup +0.104, hold +0.049 ns [1.5 run] | setup +0.224, hold +0.078 ns [1.5 run] |
+| partition budgets, four copies | 0 of 1,184 pin times missed [1.5 run] | 0 of 1,184 missed [1.5 run] |
 | one sample every 4 cycles | 4 cycles [1.5 run] | 4 cycles [1.5 run] |
 | die at most 1,240,000 and 6,150,000 um2 | 1,237,938; 6,148,813 um2 [outline closure] | the same outlines |
 | 52% partition utilization | 52.2% [outline closure] | 52.1% [150 MHz closure] |
-| about 15,000 and 13,000 cells | 11,708 [outline closure]; 13,177; 972 spares [1.5 run] | 11,665 [150 MHz closure]; 13,227; 972 spares [1.5 run] |
-| clock insertion at most 5.1 ns | 1.638 ns [outline closure]; 2.254 ns flat [1.5 run] | 1.783 ns [150 MHz closure]; 2.594 ns flat [1.5 run] |
-| skew at most 0.6 ns flat | 0.443 ns [1.5 run] | 0.359 ns [1.5 run] |
-| hold buffers under 10% of cell area | 3.90%; 3.88% [1.5 run] | 3.81%; 1.98% [1.5 run] |
-| static IR drop 2.0% and 1.0% | 0.078% VDD, 0.084% VSS (top) [1.5 run] | 0.093% VDD, 0.162% VSS (top) [1.5 run] |
-| four scan chains per level | 4 x 500; 4 x 2,904 [1.5 run] | the same [1.5 run] |
+| about 15,000 and 13,000 cells | 11,708 [outline closure]; 13,142; 972 spares [1.5 run] | 11,665 [150 MHz closure]; 13,189; 972 spares [1.5 run] |
+| clock insertion at most 5.1 ns | 1.638 ns [outline closure]; 2.513 ns flat [1.5 run] | 1.783 ns [150 MHz closure]; 2.403 ns flat [1.5 run] |
+| skew at most 0.6 ns flat | 0.481 ns [1.5 run] | 0.408 ns [1.5 run] |
+| hold buffers under 10% of cell area | 3.90%; 3.00% [1.5 run] | 3.81%; 1.32% [1.5 run] |
+| static IR drop 2.0% and 1.0% | 0.084% VDD, 0.090% VSS (top) [1.5 run] | 0.103% VDD, 0.095% VSS (top) [1.5 run] |
+| four scan chains per level | 4 x 500; 3 x 2,904 and 2,903 shift cycles [1.5 run] | the same [1.5 run] |
 | 90% line and branch coverage | 100%, 100%; 99.8%, 97.7% [1.5 run] | the same |
 | mutants at sign-off's bars | 96.7% (control 80%); 100% (90%) [1.5 run] | the same |
 | DRC and LVS clean | 0, pass [1.5 run] | 0, pass [1.5 run] |
-| memories safe at reset assertion | reset-assertion pass, reset-timing +0.809 ns [1.5 run] | pass, +0.735 ns [1.5 run] |
+| memories safe at reset assertion | reset-assertion pass, reset-timing +0.747 ns [1.5 run] | pass, +1.289 ns [1.5 run] |
 
 ## Status
 
-Release 1.5 is not signed off. It mends five
-faults of the top's control logic in release 1.4 (a short dwell's retry, a
-restart of run over a refining dwell, HYP registers read during a readout,
-STATUS during a dwell, and memory writes cut by a reset), with the
-function of ECO 1 and ECO 2 now in the sources, and lays the top out again
-in full, with its spare pool, on each grade's released partition
-([Hackberry-ACQ releases](doc/releases.rst), 1.5). One `make signoff` from a
-clean clone gave SIGNOFF PASS on both partitions, and on both tops every
-check but crossings passed: the reset synchronizer's first stages each feed
-more than one flip-flop [1.5 run]. The port-budget check misses 6 and 1 of
-1,184 pin times on u_corr3's broadcast inputs, and the survivors' proofs did
-not finish. These items stand in [signoff/pending](signoff/pending) with
-their figures and causes, and the hand-off notes' section Open items lists
-them. Release 1.4 (commit c6d49fd) stays the signed-off hand-off. The ports and registers are in [Hackberry-ACQ
-interface](doc/interface.rst).
+Release 1.5 mends five faults of the top's control logic in release 1.4 (a
+short dwell's retry, a restart of run over a refining dwell, HYP registers
+read during a readout, STATUS during a dwell, and memory writes cut by a
+reset), with the function of ECO 1 and ECO 2 now in the sources, and lays the
+top out again in full, with its spare pool, on each grade's released
+partition ([Hackberry-ACQ releases](doc/releases.rst), 1.5). Its release run
+from a clean clone gave SIGNOFF PASS on both partitions and both tops, and
+every own check passed [1.5 run]. Two items stay open in
+[signoff/pending](signoff/pending): the survivors' proof valid_head reaches
+no verdict within its 6,600 s limit (the other three proofs pass and
+head_wait fails as set), and the timing correlation asks more setup margin
+of the flow than it keeps (1.13 ns against 0.45 at 137.5 MHz), on long wires
+where the flow's extraction reads more slack than sign-off's. So `make
+signoff` ends with a failure of the survivors' proofs. The hand-off notes'
+section Open items lists both. The ports and registers are in
+[Hackberry-ACQ interface](doc/interface.rst).
 
 The ECO stages of releases 1.1 and 1.4 (`flow/eco*`, `eco/`, their sign-off
 configurations and design files) are no longer built. They and releases 1.0
@@ -107,6 +108,6 @@ read from `$PDK_ROOT`.
 | `tools/` | everything that names the tools of the flow |
 | `runs/` | table of runs and a record of each run that decided something |
 
-[1.5 run]: runs/015_release_1_5.rst
+[1.5 run]: runs/017_release_1_5_second.rst
 [outline closure]: runs/004_outline_closure.rst
 [150 MHz closure]: runs/008_grade_150_closure.rst
