@@ -160,8 +160,10 @@ address  name              mode  fields
 0x000    ID                RO    0x41430001
 0x001    CTRL              RW    0: run, 1: loop, 2: refine
 0x002    STATUS            RO    0: armed, 1: open,
-                                 2: readout, from the readout's start until its peak
-                                 search has ended, 3: refine busy,
+                                 2: readout, from the readout's request, 3 cycles
+                                 after a complete dwell's marker or, when it waits,
+                                 the cycle after the result ahead of it is formed,
+                                 until its peak search has ended, 3: refine busy,
                                  15:8: entry and 19:16: depth of the last armed dwell,
                                  held until the next dwell is armed,
                                  20: bank of the next dwell to open,
@@ -278,9 +280,10 @@ arrives, the next dwell is armed within the marker's slot, so the first sample
 accepted after the marker is its n = 0. Otherwise it is armed within 8 cycles
 of the later of the two.
 
-A readout starts between 16 and 24 cycles after the marker is accepted, or
-within 8 cycles of the end of the readout or of the offer of the result
-before it, whichever is later, and takes exactly 4L cycles of that bank's L.
+A readout starts, with the top's capture of its first word, between 16 and
+24 cycles after the marker is accepted, or within 10 cycles of the end of the
+readout or of the offer of the result before it, whichever is later, and
+takes exactly 4L cycles of that bank's L.
 The result packet's first word is offered on the egress at most
 2 x CAND_COUNT + 94 cycles after the top captures the readout's last word,
 2 fewer for a rejected winner, plus a cycle for each host access to a top
@@ -530,7 +533,8 @@ write to CAND_COUNT in the cycle a winner is appended      the written value sta
 write to the candidate memory during a refinement scan     the order is free: the scan may see the old or the new word
 write to REFINE_TOL bit 31 during a refinement scan        it applies from the next winner (`Results`_)
 write to THRESHOLD or REFINE_DEPTH during a winner's test  the order is free: each test may use the old or the new value
-write to REFINE_TOL bits 23:0 during a winner's test       the order is free: each test may use the old or the new value
+write to REFINE_TOL bits 23:0 during a refinement scan     candidates compared before the write use the old value and the rest
+                                                           the new one
 write to CAND_COUNT during a refinement scan               the scan covers every candidate below the smaller count and none at or
                                                            above the larger, the winner is appended at the old or the new count,
                                                            and the result may come up to 3 cycles after its bound taken with the

@@ -11,8 +11,9 @@ at the typical corner from the bench's activity.
 1.5
 ---
 
-Signed off by sign-off at both grades; the survivors' proof valid_head and
-the timing correlation stay open (below).
+Not signed off. The sign-off command passes at both grades, but the
+survivors' proof valid_head and the timing correlation have not passed
+(below), and the release is signed off only when they do.
 
 Release 1.5 mends five faults of the top's control logic in release 1.4,
 found at both grades: a short dwell that ended while the next entry was
@@ -46,8 +47,8 @@ stages of releases 1.1 and 1.4 are no longer built; releases 1.0 to 1.4 and
 their notes build at c6d49fd.
 
 The release run (runs, Second release 1.5 run) gave SIGNOFF PASS on both
-partitions (29 checks) and both tops (30 checks) and passed every own check.
-The survivors' proof valid_head reached no verdict within its 6,600 s limit
+partitions (29 checks) and both tops (30 checks) and ended with exit status
+2. The survivors' proof valid_head reached no verdict within its 6,600 s limit
 (wait_second, length_second and shadow_lane3 proved, head_wait failed as
 set), and the timing correlation asks 1.13 and 0.93 ns of setup margin of
 the flow, which keeps 0.45 and 0.60 ns. Both stand in ``signoff/pending``.

@@ -50,16 +50,17 @@ short dwell's retry, a restart of run over a refining dwell, HYP registers
 read during a readout, STATUS during a dwell, and memory writes cut by a
 reset), with the function of ECO 1 and ECO 2 now in the sources, and lays the
 top out again in full, with its spare pool, on each grade's released
-partition ([Hackberry-ACQ releases](doc/releases.rst), 1.5). Its release run
-from a clean clone gave SIGNOFF PASS on both partitions and both tops, and
-every own check passed [1.5 run]. Two items stay open in
-[signoff/pending](signoff/pending): the survivors' proof valid_head reaches
-no verdict within its 6,600 s limit (the other three proofs pass and
-head_wait fails as set), and the timing correlation asks more setup margin
-of the flow than it keeps (1.13 ns against 0.45 at 137.5 MHz), on long wires
-where the flow's extraction reads more slack than sign-off's. So `make
-signoff` ends with a failure of the survivors' proofs. The hand-off notes'
-section Open items lists both. The ports and registers are in
+partition ([Hackberry-ACQ releases](doc/releases.rst), 1.5).
+
+Release 1.5 is not signed off, and will not be until the two items open in
+[signoff/pending](signoff/pending) pass. Its release run from a clean clone
+gave SIGNOFF PASS on both partitions and both tops [1.5 run], but ended with
+exit status 2: the survivors' proof valid_head reached no verdict within its
+6,600 s limit (the other three proofs pass and head_wait fails as set). The
+timing correlation of that run asks more setup margin of the flow than it
+keeps (1.13 ns against 0.45 at 137.5 MHz, 0.93 against 0.60 at 150 MHz), on
+long wires where the flow's extraction reads more slack than sign-off's. The
+hand-off notes' section Open items lists both. The ports and registers are in
 [Hackberry-ACQ interface](doc/interface.rst).
 
 The ECO stages of releases 1.1 and 1.4 (`flow/eco*`, `eco/`, their sign-off
